@@ -11,6 +11,9 @@ PNR := laypnr
 PNR_THREADS := 4
 PNR_RUN = $(PNR) -exit -no_init -threads $(PNR_THREADS)
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
+# The flow scripts take laypnr's own options and commands from this file.
+PNR_HOOKS := tools/pnr_hooks.tcl
+export FLOW_HOOKS := $(abspath $(PNR_HOOKS))
 
 # SIMULATION
 # $(SIM_RUN) --top TOP FILES.. compiles and runs in four states.

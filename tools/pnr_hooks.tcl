@@ -1,0 +1,14 @@
+# Commands and options of laypnr beyond OpenROAD's, which the flow scripts
+# take through tool_options and route_nets_on_layers in flow/settings.tcl.
+
+# The builder spends skew on timing unless -max_skew bounds it, and copies of
+# clock gates would each become a target of the hand balance.
+set ::tool_options(clock_tree_synthesis) {-max_skew 0.3 -no_gate_clones}
+
+# Nets of ports under case analysis (scan_en, test_mode) keep all their loads
+# unless repair is told to buffer them too.
+set ::tool_options(repair_design_ports) {-case_ports}
+
+proc route_nets_on_layers {nets layers} {
+  set_net_routing -layers $layers [get_nets $nets]
+}
