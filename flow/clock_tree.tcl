@@ -2,31 +2,657 @@ source [file join [file dirname [info script]] settings.tcl]
 
 load_stage place
 
-# CLOCK TREE
-# Leaves take at most eight sinks because of the kit's fanout limit of 8, and the skew bound keeps the
-# builder from spending skew on timing beyond the specification's 0.6 ns.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc centre {points} {
+  set count [llength $points]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]
+  return [list $x $y]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc port_centre {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  return [list [expr {min(max($x, [microns [$::core xMin]]), [microns [$::core xMax]])}] \
+               [expr {min(max($y, [microns [$::core yMin]]), [microns [$::core yMax]])}]]
+}
+
+# MACRO KEEP-OUTS
+# Boxes of neighbouring macros are merged, so that a point pushed out of one
+# never lands in the next one.
+set keep_out_margin 12.0
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keep_outs [list [expr {[microns [$box xMin]] - $keep_out_margin}] [expr {[microns [$box yMin]] - $keep_out_margin}] \
+                            [expr {[microns [$box xMax]] + $keep_out_margin}] [expr {[microns [$box yMax]] + $keep_out_margin}]]
+  }
+}
+set merged 1
+while {$merged} {
+  set merged 0
+  set next {}
+  foreach box $keep_outs {
+    set joined 0
+    for {set index 0} {$index < [llength $next]} {incr index} {
+      lassign [lindex $next $index] x0 y0 x1 y1
+      lassign $box a0 b0 a1 b1
+      if {$a0 <= $x1 && $a1 >= $x0 && $b0 <= $y1 && $b1 >= $y0} {
+        lset next $index [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+        set joined 1
+        set merged 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend next $box
+    }
+  }
+  set keep_outs $next
+}
+
+proc clear_of_macros {point} {
+  lassign $point x y
+  foreach box $::keep_outs {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
+# CLOCK BUFFERS
+set trunk_master sg13g2_buf_16
+set tap_master sg13g2_buf_16
+set macro_master sg13g2_buf_4
+set delay_master sg13g2_buf_2
+set repeater_spacing 650.0
+set clock_cells {}
+
+proc add_buffer {name master point input_net} {
+  lassign [clear_of_macros $point] x y
+  set x [expr {[microns [$::core xMin]] + round(($x - [microns [$::core xMin]]) / $::site_width) * $::site_width}]
+  set y [expr {[microns [$::core yMin]] + round(($y - [microns [$::core yMin]]) / $::row_height) * $::row_height}]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  lappend ::clock_cells $inst
+  return $net
+}
+
+# Carries a clock along a line of points with repeaters at most the spacing
+# apart, and returns the net that arrives at the last point.
+proc buffer_chain {name points input_net {spacing ""}} {
+  if {$spacing eq ""} {
+    set spacing $::repeater_spacing
+  }
+  set length 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set count [expr {max(1, int(ceil($length / $spacing - 1e-6)))}]
+  set net $input_net
+  for {set index 1} {$index < $count} {incr index} {
+    set wanted [expr {$length * $index / $count}]
+    set passed 0.0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+      set step [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+      if {$passed + $step >= $wanted - 1e-6} {
+        set share [expr {$step > 0 ? min(1.0, ($wanted - $passed) / $step) : 1.0}]
+        set point [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
+                        [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
+        break
+      }
+      set passed [expr {$passed + $step}]
+    }
+    set net [add_buffer ${name}_repeater_$index $::trunk_master $point $net]
+  }
+  return $net
+}
+
+# SINKS
+# Sinks are the clock pins on each clock's port net: registers, clock gates
+# and macros. The registers behind a gate count for the gate's place.
+set gate_master sg13g2_slgcp_1
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $gate_master} {
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+
+proc registers_behind {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne $::gate_master} {
+    return [list $iterm]
+  }
+  set found {}
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[$load getMTerm] getIoType] ne "OUTPUT"} {
+      lappend found {*}[registers_behind $load]
+    }
+  }
+  return $found
+}
+
+proc clock_sinks {port} {
+  set sinks {}
+  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# The regions of the floorplan keep their boxes in the database, but not
+# their members, so a sink belongs to the region that it stands in.
+proc region_of {point} {
+  lassign $point x y
+  set x [expr {round($x * $::dbu)}]
+  set y [expr {round($y * $::dbu)}]
+  foreach region [$::block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return [$region getName]
+      }
+    }
+  }
+  return front_end
+}
+
+set core_sinks [clock_sinks core_clk]
+set fabric_sinks [clock_sinks fab_clk]
+set register_sinks {}
+set macro_sinks {}
+foreach iterm $core_sinks {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macro_sinks $inst $iterm
+  } else {
+    set point [inst_centre $inst]
+    dict lappend register_sinks [region_of $point] [list $iterm $point]
+  }
+}
+
+# TAPS
+# Each lane gets four taps across its width. The front end is cut into three
+# bands from south to north with two taps each. Taps stand at the centre of
+# their share of the sinks, and each region has a hub at the centre of its own.
+proc split_by {entries axis parts} {
+  set sorted [lsort -real -command [list apply {{axis a b} {
+    expr {[lindex $a 1 $axis] < [lindex $b 1 $axis] ? -1 : [lindex $a 1 $axis] > [lindex $b 1 $axis] ? 1 : 0}
+  }} $axis] $entries]
+  set size [expr {double([llength $sorted]) / $parts}]
+  set pieces {}
+  for {set part 0} {$part < $parts} {incr part} {
+    lappend pieces [lrange $sorted [expr {round($part * $size)}] [expr {round(($part + 1) * $size) - 1}]]
+  }
+  return $pieces
+}
+
+set lane_regions {lane_0 lane_1 lane_2 lane_3}
+set lane_points {}
+foreach region $lane_regions {
+  lappend lane_points {*}[lmap entry [dict get $register_sinks $region] {lindex $entry 1}]
+}
+set root_point [centre $lane_points]
+
+set taps {}
+foreach region $lane_regions {
+  set entries [dict get $register_sinks $region]
+  dict set hubs $region [centre [lmap entry $entries {lindex $entry 1}]]
+  foreach piece [split_by $entries 0 4] {
+    dict lappend taps $region [centre [lmap entry $piece {lindex $entry 1}]]
+  }
+}
+set band_index 0
+foreach band [split_by [dict get $register_sinks front_end] 1 3] {
+  set region front_end_$band_index
+  dict set hubs $region [centre [lmap entry $band {lindex $entry 1}]]
+  foreach piece [split_by $band 0 2] {
+    dict lappend taps $region [centre [lmap entry $piece {lindex $entry 1}]]
+  }
+  incr band_index
+}
+
+# FABRIC RESET SYNCHRONIZER
+# fab_rst_n is timed from the mean fab_clk arrival and has little of the
+# core period left, so the synchronizer and the port's buffers are placed
+# at the pin, on the front end's side of the region border.
+set reset_port fab_rst_n
+set reset_stages {u_regs.u_fabric_reset_sync.stage\[0\]$_DFF_PP0_ u_regs.u_fabric_reset_sync.stage\[1\]$_DFF_PP0_}
+set reset_point [port_centre $reset_port]
+set front_end_box [lindex [[$block findRegion front_end] getBoundaries] 0]
+foreach box [[$block findRegion front_end] getBoundaries] {
+  if {[$box yMin] < [$front_end_box yMin]} {
+    set front_end_box $box
+  }
+}
+set reset_x [expr {min([lindex $reset_point 0], [microns [$front_end_box xMax]] - 20.0)}]
+set reset_y [expr {max([lindex $reset_point 1], [microns [$front_end_box yMin]]) + $row_height}]
+set reset_cells {}
+set net [[$block findBTerm $reset_port] getNet]
+while {1} {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+    break
+  }
+  lappend reset_cells [lindex $loads 0]
+  set net [[[lindex $loads 0] findITerm X] getNet]
+}
+foreach name $reset_stages {
+  lappend reset_cells [$block findInst $name]
+}
+foreach inst $reset_cells {
+  $inst setLocation [expr {round($reset_x * $dbu)}] [expr {round($reset_y * $dbu)}]
+  set reset_x [expr {$reset_x - [microns [[$inst getMaster] getWidth]] - $site_width}]
+}
+
+# The first stage gets a small buffer of its own at the port, and repair
+# must not put the port's other buffers back ahead of it.
+set reset_input [[$block findInst [lindex $reset_stages 0]] findITerm D]
+$reset_input disconnect
+set reset_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] fabric_reset_input]
+$reset_buffer setLocation [expr {round($reset_x * $dbu)}] [expr {round($reset_y * $dbu)}]
+$reset_buffer setPlacementStatus PLACED
+[$reset_buffer findITerm A] connect [[$block findBTerm $reset_port] getNet]
+set reset_net [odb::dbNet_create $block fabric_reset_input]
+[$reset_buffer findITerm X] connect $reset_net
+$reset_input connect $reset_net
+set_dont_touch [get_nets [list $reset_port fabric_reset_input]]
+set_dont_touch [get_cells fabric_reset_input]
+
+# CORE TRUNK
+# From the pin north past the reference memories, then straight to the root.
+set core_entry [port_centre core_clk]
+set trunk_turn [list [expr {[lindex $core_entry 0] + 45.0}] 400.0]
+set core_net [[$block findBTerm core_clk] getNet]
+set fabric_net [[$block findBTerm fab_clk] getNet]
+foreach iterm [concat $core_sinks $fabric_sinks] {
+  $iterm disconnect
+}
+set net [buffer_chain clock_trunk [list $core_entry $trunk_turn $root_point] $core_net]
+set root_net [add_buffer clock_root $trunk_master $root_point $net]
+
+# SINKS TO TAPS
+# Each register and clock gate goes to its nearest tap, where registers
+# and gates have a buffer each.
+set tap_names {}
+set tap_points {}
+dict for {region points} $taps {
+  set index 0
+  foreach point $points {
+    lappend tap_names ${region}_$index
+    lappend tap_points $point
+    incr index
+  }
+}
+set tap_registers {}
+set tap_gates {}
+dict for {region entries} $register_sinks {
+  foreach entry $entries {
+    lassign $entry iterm point
+    set best ""
+    foreach name $tap_names tap $tap_points {
+      set distance [expr {abs([lindex $tap 0] - [lindex $point 0]) + abs([lindex $tap 1] - [lindex $point 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    if {[[[$iterm getInst] getMaster] getName] eq $gate_master} {
+      dict lappend tap_gates $best $iterm
+    } else {
+      dict lappend tap_registers $best $iterm
+    }
+  }
+}
+
+# H-TREE
+# Targets are what the tree is balanced on below: the free registers of a
+# tap, the registers behind each clock gate, and each macro.
+set build_nets {}
+set targets {}
+dict for {region hub} $hubs {
+  set net [buffer_chain clock_hub_$region [list $root_point $hub] $root_net]
+  dict set hub_nets $region [add_buffer clock_hub_$region $trunk_master $hub $net]
+}
+
+proc sink_names {iterms} {
+  return [lmap iterm $iterms {$iterm getName}]
+}
+
+# Gates hang on the tap's feed where it has room for them, else on a tap
+# buffer of their own, which drives up to eight of them without a tree from
+# the builder.
+set fanout_limit 8
+
+proc add_tap {name point feed registers gates domain} {
+  if {[llength $registers] > 0} {
+    set net [add_buffer clock_tap_$name $::tap_master $point $feed]
+    foreach iterm $registers {
+      $iterm connect $net
+    }
+    lappend ::build_nets $net
+    lappend ::targets [list [$::block findInst clock_tap_$name] A [sink_names $registers] 0.0 $domain ""]
+  }
+  if {[llength $gates] == 0} {
+    return
+  }
+  set loads [llength [lsearch -all -not [lmap iterm [$feed getITerms] {[$iterm getMTerm] getIoType}] OUTPUT]]
+  if {$loads + [llength $gates] <= $::fanout_limit} {
+    set net $feed
+    set lift ""
+  } else {
+    set net [add_buffer clock_gates_$name $::tap_master $point $feed]
+    set lift $feed
+    if {[llength $gates] > $::fanout_limit} {
+      lappend ::build_nets $net
+    }
+  }
+  foreach iterm $gates {
+    $iterm connect $net
+    set behind [registers_behind $iterm]
+    if {[llength $behind] > 0} {
+      lappend ::targets [list [$iterm getInst] [[$iterm getMTerm] getName] [sink_names $behind] 0.0 $domain $lift]
+    }
+  }
+}
+
+foreach name $tap_names point $tap_points {
+  regexp {^(.*)_[0-9]+$} $name -> region
+  set feed [buffer_chain clock_tap_$name [list [dict get $hubs $region] $point] [dict get $hub_nets $region]]
+  dict set tap_feeds $name $feed
+  set registers [expr {[dict exists $tap_registers $name] ? [dict get $tap_registers $name] : {}}]
+  set gates [expr {[dict exists $tap_gates $name] ? [dict get $tap_gates $name] : {}}]
+  add_tap $name $point $feed $registers $gates core
+}
+
+# MACRO CLOCKS
+# Each macro has a buffer at its clock pins, fed from the nearest tap, and
+# is balanced to arrive ahead of the registers for its read paths.
+set macro_advance 0.175
+set index 0
+dict for {inst iterms} $macro_sinks {
+  set pin_box [[lindex $iterms 0] getBBox]
+  set pin_point [list [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
+                      [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
+  set best ""
+  foreach name $tap_names tap $tap_points {
+    set distance [expr {abs([lindex $tap 0] - [lindex $pin_point 0]) + abs([lindex $tap 1] - [lindex $pin_point 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  set tap [lindex $tap_points [lsearch -exact $tap_names $best]]
+  set feed [buffer_chain clock_macro_$index [list $tap $pin_point] [dict get $tap_feeds $best]]
+  set net [add_buffer clock_macro_$index $macro_master $pin_point $feed]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  lappend targets [list [$block findInst clock_macro_$index] A [sink_names $iterms] $macro_advance core ""]
+  incr index
+}
+
+# FABRIC CLOCK
+# One tap in the register file keeps the fab_clk insertion short. The port
+# drives the way there without a repeater, and the gates hang on it
+# directly, which saves a stage on the way to most fab_clk registers.
+# Repeaters every 450 um keep the 800 um from the pin fast.
+set fabric_spacing 450.0
+set fabric_registers {}
+set fabric_gates {}
+set fabric_points {}
+foreach iterm $fabric_sinks {
+  lappend fabric_points [inst_centre [$iterm getInst]]
+  if {[[[$iterm getInst] getMaster] getName] eq $gate_master} {
+    lappend fabric_gates $iterm
+  } else {
+    lappend fabric_registers $iterm
+  }
+}
+set fabric_point [centre $fabric_points]
+set feed [buffer_chain clock_fabric [list [port_centre fab_clk] $fabric_point] $fabric_net $fabric_spacing]
+add_tap fabric $fabric_point $feed $fabric_registers $fabric_gates fabric
+
+# TRUNK RULES
+# The trunk, hubs, tap feeds and macro feeds route on Metal4 and Metal5 at
+# twice the width and spacing.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_names {}
+foreach net [concat [list $core_net $fabric_net] [lmap inst $clock_cells {[$inst findITerm X] getNet}]] {
+  if {[lsearch -exact $build_nets $net] < 0} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    lappend trunk_names [$net getName]
+  }
+}
+
+route_nets_on_layers $trunk_names Metal4-Metal5
+
+detailed_placement
+check_placement
+
+# TREES BELOW THE TAPS
+# The builder works on the tap nets and every gated net alone. Leaves take
+# at most eight sinks because of the kit's fanout limit of 8. Gates are not
+# copied, so that each stays one target of the balance below.
 set_wire_rc -clock -layer Metal4
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.4 -apply_ndr none
+set build_names [concat [lmap net $build_nets {$net getName}] [lmap net $gated_nets {$net getName}]]
+clock_tree_synthesis -clk_nets $build_names -sink_clustering_size 8 -apply_ndr none \
+  {*}[tool_options clock_tree_synthesis]
+estimate_parasitics -placement
+
+# BALANCE
+# The builder balances neither its trees against each other nor the
+# registers behind a gate against the free ones. Each early target gets
+# buffers ahead of it until it meets the level of its clock, to the nearest
+# buffer delay. For core_clk the level is 0.1 ns under the latest target, or
+# the 95th percentile if that is later. Gates later than the level are first
+# moved up to the feed of their tap, ahead of the tap buffer and the
+# builder's tree, so that a few slow gates do not set the insertion of the
+# whole tree. fab_clk takes the same reach without the percentile, which
+# keeps its mean arrival low for the fab_rst_n budget and its registers in
+# one group around that mean.
+set balance_reach {core 0.1 fabric 0.1}
+set balance_percentile {core 0.95 fabric 0.0}
+set first_step 0.11
+set balance_rounds 8
+
+proc mean_arrival {pin_names} {
+  set total 0.0
+  set count 0
+  foreach name $pin_names {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      continue
+    }
+    set total [expr {$total + ($early + $late) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no timed clock pin among [lindex $pin_names 0] and the rest"
+  }
+  return [expr {$total / $count}]
+}
+
+proc sample {names size} {
+  set step [expr {max(1, [llength $names] / $size)}]
+  set picked {}
+  for {set index 0} {$index < [llength $names]} {incr index $step} {
+    lappend picked [lindex $names $index]
+  }
+  return $picked
+}
+
+proc balance_levels {targets arrivals} {
+  set levels {}
+  foreach domain {core fabric} {
+    set times [lsort -real [lmap target $targets arrival $arrivals {
+      expr {[lindex $target 3] == 0.0 && [lindex $target 4] eq $domain ? $arrival : [continue]}
+    }]]
+    set percentile [lindex $times [expr {int([dict get $::balance_percentile $domain] * ([llength $times] - 1))}]]
+    dict set levels $domain [expr {max([lindex $times end] - [dict get $::balance_reach $domain], $percentile)}]
+  }
+  return $levels
+}
+
+# Takes the delay buffer next to a pin out again; returns 0 if there is none.
+proc remove_delay {input} {
+  set net [$input getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set feed [[$inst findITerm A] getNet]
+  $input disconnect
+  $input connect $feed
+  set ::clock_cells [lsearch -all -inline -not -exact $::clock_cells $inst]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  return 1
+}
+
+set targets [lmap target $targets {lreplace $target 2 2 [sample [lindex $target 2] 100]}]
+set arrivals [lmap target $targets {mean_arrival [lindex $target 2]}]
+set first_arrivals $arrivals
+set levels [balance_levels $targets $arrivals]
+puts "balance levels at first: $levels"
+
+set lifted 0
+foreach target $targets arrival $arrivals {
+  lassign $target inst pin names advance domain feed
+  if {$feed ne "" && $arrival > [dict get $levels $domain] && [llength [$feed getITerms]] <= $fanout_limit} {
+    set input [$inst findITerm $pin]
+    $input disconnect
+    $input connect $feed
+    incr lifted
+  }
+}
+if {$lifted > 0} {
+  estimate_parasitics -placement
+  set arrivals [lmap target $targets {mean_arrival [lindex $target 2]}]
+  set levels [balance_levels $targets $arrivals]
+}
+puts "balance levels after moving up $lifted gates: $levels"
+
+set delay_index 0
+set added [lrepeat [llength $targets] 0]
+set steps [lrepeat [llength $targets] $first_step]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  set counts {}
+  foreach target $targets arrival $arrivals step $steps {
+    lassign $target inst pin names advance domain
+    set short [expr {[dict get $levels $domain] - $advance - $arrival}]
+    set count [expr {$round == 0 ? int(floor($short / $step)) : int(round($short / $step))}]
+    set input [$inst findITerm $pin]
+    for {set index 0} {$index < $count} {incr index} {
+      set feed [$input getNet]
+      $input disconnect
+      $input connect [add_buffer clock_delay_$delay_index $delay_master [inst_centre $inst] $feed]
+      incr delay_index
+    }
+    for {set index 0} {$index < -$count} {incr index} {
+      if {![remove_delay $input]} {
+        set count [expr {-$index}]
+        break
+      }
+    }
+    lappend counts $count
+  }
+  if {[llength [lsearch -all -exact -not $counts 0]] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set previous $arrivals
+  set arrivals [lmap target $targets {mean_arrival [lindex $target 2]}]
+  set index 0
+  foreach count $counts before $previous after $arrivals {
+    if {$count != 0} {
+      lset added $index [expr {[lindex $added $index] + $count}]
+      if {($after - $before) / $count > 0.02} {
+        lset steps $index [expr {($after - $before) / $count}]
+      }
+    }
+    incr index
+  }
+  puts [format "balance round %d: %d buffers net, targets from %.3f to %.3f ns" $round \
+    [tcl::mathop::+ {*}$counts] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+file mkdir $report_dir
+set report [open $report_dir/cts_balance.txt w]
+puts $report [format "%-64s %-7s %6s %9s %6s %9s" target clock sinks before_ns delays after_ns]
+foreach target $targets before $first_arrivals count $added after $arrivals {
+  lassign $target inst pin names advance domain
+  puts $report [format "%-64s %-7s %6d %9.3f %6d %9.3f" "[$inst getName]/$pin" $domain [llength $names] $before $count $after]
+}
+puts $report ""
+puts $report [format "%-64s %9s %9s" "tree buffer input" late_ns slew_ns]
+foreach inst $clock_cells {
+  if {[regexp {^clock_(root|hub|tap|gates)} [$inst getName]] && ![string match *repeater* [$inst getName]]} {
+    set pin [get_pins [$inst getName]/A]
+    puts $report [format "%-64s %9.3f %9.3f" [$inst getName] [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+  }
+}
+close $report
+
+# Repair must keep the hand-built tree as it stands.
+foreach inst $clock_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
 
 # Port budgets follow the built tree, so the constraints are read again with it.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
 # REPAIR AFTER THE TREE
+# Hold into the SRAMs needs a margin of 0.1 ns.
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
 
 # REPORTS
 estimate_parasitics -placement
-file mkdir $report_dir
-report_clock_skew > $report_dir/cts_skew.txt
-report_clock_latency > $report_dir/cts_latency.txt
+report_clock_latency -digits 3 > $report_dir/cts_latency.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/cts_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/cts_hold_paths.txt
+report_checks -from [get_ports $reset_port] -path_delay max -fields {slew cap fanout} -digits 3 > $report_dir/cts_fabric_reset.txt
 set summary [open $report_dir/cts_summary.txt w]
 puts $summary [format "setup WNS %.3f ns, TNS %.3f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $summary [format "hold WNS %.3f ns, TNS %.3f ns" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+puts $summary [format "clock cells placed by hand %d, of them delay buffers %d" [llength $clock_cells] \
+  [llength [lsearch -all -glob [lmap inst $clock_cells {$inst getName}] clock_delay_*]]]
 close $summary
 report_worst_slack -max
 report_worst_slack -min

@@ -1,0 +1,152 @@
+source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+
+set stage [setting_from_env CLOCK_STAGE cts]
+set def_file [setting_from_env CLOCK_DEF ""]
+set db_file [setting_from_env CLOCK_DB [stage_odb $stage]]
+set spef_file [setting_from_env CLOCK_SPEF ""]
+set estimate [setting_from_env CLOCK_ESTIMATE placement]
+set limited_clocks [setting_from_env CLOCK_LIMITED core_clk]
+set insertion_limit [setting_from_env CLOCK_INSERTION_LIMIT 3.0]
+set skew_limit [setting_from_env CLOCK_SKEW_LIMIT 0.6]
+set fanout_limit 8
+set report_file [setting_from_env CLOCK_REPORT $report_dir/clock_report_$stage.txt]
+
+set failures {}
+proc fail {message} {
+  lappend ::failures $message
+  puts "FAIL $message"
+}
+
+# DESIGN
+# The constraints are read as after the tree, so that every clock is propagated.
+foreach file [concat $lef_files $slow_libs [list $sdc_file] [expr {$def_file ne "" ? $def_file : $db_file}] \
+                [expr {$spef_file ne "" ? $spef_file : {}}]] {
+  if {![file readable $file]} {
+    puts "FAIL cannot read $file"
+    exit 1
+  }
+}
+read_kit
+if {$def_file ne ""} {
+  read_def $def_file
+} else {
+  read_db $db_file
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+if {$spef_file ne ""} {
+  read_spef $spef_file
+} else {
+  estimate_parasitics -$estimate
+}
+
+set block [ord::get_db_block]
+set macro_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock]} {
+      lappend macro_masters [$master getName]
+    }
+  }
+}
+
+# SINKS
+# Every register clock pin and macro clock pin is a sink. Cells that pass
+# a clock on (clock gates, dividers) are not.
+proc passes_clock {cell} {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[llength [get_property $pin clocks]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[passes_clock $cell]} {
+    continue
+  }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    fail "[get_full_name $pin] is reached by [llength $clocks] clocks"
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+    fail "[get_full_name $pin] has no clock arrival"
+    continue
+  }
+  set kind [expr {[get_property $cell ref_name] in $macro_masters ? "macro" : "register"}]
+  dict lappend sinks [get_full_name $clocks] [list [get_full_name $pin] $kind $early $late [expr {($early + $late) / 2.0}]]
+}
+
+# TABLE
+# Insertion runs from the earliest early to the latest late arrival. Skew
+# and the macro advance are taken between mid arrivals, where the derates
+# cancel.
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set lines {}
+lappend lines [format "%-10s %6s %6s %8s %8s %8s %8s %8s  %s" clock sinks macros min_ns mean_ns max_ns skew_ns advance earliest/latest]
+foreach clock [get_clocks *] {
+  set name [get_full_name $clock]
+  if {![dict exists $sinks $name]} {
+    fail "$name reaches no sink"
+    continue
+  }
+  set port [get_property $clock sources]
+  if {[llength $port] == 1 && [get_property $port is_port]} {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {[llength [$net getITerms]] > $fanout_limit} {
+      fail "$name has no tree: its port drives [llength [$net getITerms]] pins"
+    }
+  }
+  set entries [dict get $sinks $name]
+  set registers [lmap entry $entries {expr {[lindex $entry 1] eq "register" ? [lindex $entry 4] : [continue]}}]
+  set macros [lmap entry $entries {expr {[lindex $entry 1] eq "macro" ? [lindex $entry 4] : [continue]}}]
+  if {[llength $registers] == 0} {
+    fail "$name reaches no register"
+    continue
+  }
+  set by_mid [lsort -real -index 4 $entries]
+  set earliest [lindex $by_mid 0]
+  set latest [lindex $by_mid end]
+  set first [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 2}]]
+  set last [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 3}]]
+  set skew [expr {[lindex $latest 4] - [lindex $earliest 4]}]
+  set advance [expr {[llength $macros] ? [format %8.3f [expr {[mean $registers] - [mean $macros]}]] : "       -"}]
+  lappend lines [format "%-10s %6d %6d %8.3f %8.3f %8.3f %8.3f %s  %s" $name [llength $entries] [llength $macros] \
+    $first [mean [lmap entry $entries {lindex $entry 4}]] $last $skew $advance [lindex $earliest 0]]
+  lappend lines [format "%-10s %6s %6s %8s %8s %8s %8s %8s  %s" "" "" "" "" "" "" "" "" [lindex $latest 0]]
+  if {$name in $limited_clocks} {
+    if {$last > $insertion_limit} {
+      fail [format "%s insertion %.3f ns over %.3f ns" $name $last $insertion_limit]
+    }
+    if {$skew > $skew_limit} {
+      fail [format "%s skew %.3f ns over %.3f ns" $name $skew $skew_limit]
+    }
+  }
+}
+foreach name $limited_clocks {
+  if {[llength [get_clocks -quiet $name]] == 0} {
+    fail "no clock $name"
+  }
+}
+
+file mkdir [file dirname $report_file]
+set report [open $report_file w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+
+if {[llength $failures] > 0} {
+  puts "clock report: [llength $failures] failed"
+  exit 1
+}
+puts "clock report: passed"

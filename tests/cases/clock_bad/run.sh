@@ -1,0 +1,49 @@
+#!/bin/bash
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${FLOW_BUILD_DIR:-$root/build/flow/${FLOW_REVISION:-base}}
+out=$build/clock_bad
+mkdir -p "$out"
+# The caller names the timer, which must read the stage files as DEF or as its own database.
+read -r -a timer <<< "${CLOCK_TIMER:-openroad -exit}"
+
+passed=0
+failed=0
+
+# Each case below runs the report on a bad input and must see it fail with the line given.
+expect_failure() {
+  local name=$1 line=$2
+  shift 2
+  env "$@" CLOCK_REPORT="$out/$name.txt" "${timer[@]}" "$root/scripts/clock_report.tcl" > "$out/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ]; then
+    failed=$((failed + 1))
+    echo "$name: the report passed"
+  elif ! grep -q "^FAIL $line" "$out/$name.log"; then
+    failed=$((failed + 1))
+    echo "$name: not found: FAIL $line"
+    tail -3 "$out/$name.log"
+  else
+    passed=$((passed + 1))
+  fi
+}
+
+# fab_clk meets the limits with either timer, so only the tightened limits fail it.
+env CLOCK_DEF="$build/cts.def" CLOCK_LIMITED=fab_clk CLOCK_REPORT="$out/fabric.txt" \
+  "${timer[@]}" "$root/scripts/clock_report.tcl" > "$out/fabric.log" 2>&1
+if [ $? -eq 0 ]; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  echo "fabric: the report failed fab_clk at the normal limits"
+  grep "^FAIL" "$out/fabric.log"
+fi
+
+expect_failure no_tree "core_clk has no tree" CLOCK_DEF="$build/place.def"
+expect_failure no_file "cannot read" CLOCK_DEF="$out/missing.def"
+expect_failure insertion "fab_clk insertion" CLOCK_DEF="$build/cts.def" CLOCK_LIMITED=fab_clk CLOCK_INSERTION_LIMIT=0.5
+expect_failure skew "fab_clk skew" CLOCK_DEF="$build/cts.def" CLOCK_LIMITED=fab_clk CLOCK_SKEW_LIMIT=0.05
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
