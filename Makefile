@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 REVISION ?= base
 BUILD := build
 BASE_DIR := $(BUILD)/flow/base
@@ -16,7 +17,7 @@ export FLOW_NETLIST := $(abspath $(NETLIST))
 export FLOW_SDC := $(abspath $(FUNC_SDC))
 export FLOW_THREADS := $(PNR_THREADS)
 
-.PHONY: all synth equiv floorplan place vectors model-check bench early reset-sim scan-sim check-floorplan check-floorplan-bad equiv-layout place-timing ci cts FORCE
+.PHONY: all synth equiv floorplan place route final gds vectors model-check bench early reset-sim scan-sim check-floorplan check-floorplan-bad equiv-layout place-timing ci cts route-check route-check-bad pictures scan-sim-final reset-sim-final check-floorplan-final signoff clock-report clock-report-bad FORCE
 all: place
 
 # CONTENT STAMPS
@@ -54,11 +55,15 @@ equiv: $(NETLIST)
 	@tail -1 $(EQUIV_DIR)/run.log
 
 # EQUIVALENCE OF THE LAYOUT
-LAYOUT_NETLIST := $(FLOW_DIR)/place.v
-EQUIV_LAYOUT_DIR = $(shell mkdir -p $(FLOW_DIR) && cd $(FLOW_DIR) && pwd -P)/equiv
+# LAYOUT_STAGE=place proves the placed netlist, the default the last netlist of the flow.
+LAYOUT_STAGE ?= final
+LAYOUT_NETLIST := $(FLOW_DIR)/$(LAYOUT_STAGE).v
+EQUIV_LAYOUT_DIR = $(shell mkdir -p $(FLOW_DIR) && cd $(FLOW_DIR) && pwd -P)/equiv_$(LAYOUT_STAGE)
 
-$(LAYOUT_NETLIST): $(FLOW_DIR)/place.def scripts/scan_shift/write_netlist.tcl
+$(FLOW_DIR)/place.v: $(FLOW_DIR)/place.def scripts/scan_shift/write_netlist.tcl
 	SCAN_DEF=$(abspath $<) SCAN_NETLIST=$(abspath $@) $(PNR_RUN) scripts/scan_shift/write_netlist.tcl > $(FLOW_DIR)/place_netlist.log 2>&1 || { tail -20 $(FLOW_DIR)/place_netlist.log; rm -f $@; exit 1; }
+
+$(FLOW_DIR)/final.v: $(FLOW_DIR)/final.def
 
 equiv-layout: $(LAYOUT_NETLIST) $(NETLIST)
 	rm -rf $(EQUIV_LAYOUT_DIR)
@@ -73,7 +78,7 @@ equiv-layout: $(LAYOUT_NETLIST) $(NETLIST)
 # LAYOUT
 # Each stage reads the database of the one before it and writes its own, with a DEF beside it.
 define layout_stage
-$(FLOW_DIR)/$(1).md5: $(3) $(FUNC_SDC) flow/settings.tcl flow/$(2).tcl FORCE
+$(FLOW_DIR)/$(1).md5: $(3) $(FUNC_SDC) flow/settings.tcl $(PNR_HOOKS) flow/$(2).tcl FORCE
 	$$(call stamp,$$(PNR_VERSION))
 
 $(FLOW_DIR)/$(1).def: $(FLOW_DIR)/$(1).md5
@@ -88,10 +93,37 @@ $(eval $(call layout_stage,global_place,global_place,$(FLOW_DIR)/grid.def))
 $(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/global_place.def))
 $(eval $(call layout_stage,place,detail_place,$(FLOW_DIR)/scan_stitch.def))
 $(eval $(call layout_stage,cts,clock_tree,$(FLOW_DIR)/place.def))
+$(eval $(call layout_stage,global_route,global_route,$(FLOW_DIR)/cts.def))
+$(eval $(call layout_stage,route,detail_route,$(FLOW_DIR)/global_route.def))
+$(eval $(call layout_stage,eco,eco,$(FLOW_DIR)/route.def))
+$(eval $(call layout_stage,final,final,$(FLOW_DIR)/eco.def))
 
 floorplan: $(FLOW_DIR)/floorplan.def
 place: $(FLOW_DIR)/place.def
 cts: $(FLOW_DIR)/cts.def
+route: $(FLOW_DIR)/route.def
+final: $(FLOW_DIR)/final.def
+gds: $(FLOW_DIR)/final.gds
+
+# GDS
+# The DEF is streamed with the kit's cell and memory layouts by the flow's own KLayout scripts, from their
+# installed place. The memories' bit-cell kit cells are empty by design.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MEMORY_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MEMORY_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MEMORY_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
+	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_DIR) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map > $(FLOW_DIR)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=chirk_chest -rd in_def=$(abspath $<) -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file="" -rd out_file=$(abspath $(@:.gds=.tmp.gds)) -rd tech_file=$(abspath $(FLOW_DIR))/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; rm -f $(@:.gds=.tmp.gds); exit 1; }
+	mv $(@:.gds=.tmp.gds) $@
 
 # MODEL
 vectors:
@@ -130,6 +162,53 @@ place-timing: $(FLOW_DIR)/place.def
 ci:
 	bash scripts/ci.sh
 
+# ROUTED LAYOUT
+# Router DRC, antennas and slack on extracted parasitics after the ECO stage, against signoff/pending.
+route-check: $(FLOW_DIR)/final.def
+	python3 scripts/check_route.py $(FLOW_DIR)/reports/eco_summary.txt signoff/pending
+
+route-check-bad:
+	bash tests/cases/route_bad/run.sh
+
+pictures: $(FLOW_DIR)/final.def
+	FLOW_PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1 || { tail -5 $(FLOW_DIR)/picture_final.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/congestion_picture.tcl > $(FLOW_DIR)/picture_congestion.log 2>&1 || { tail -5 $(FLOW_DIR)/picture_congestion.log; exit 1; }
+
+scan-sim-final: $(FLOW_DIR)/final.def
+	$(SCAN_SIM) $(CHECK_DIR)/scan_final_$(REVISION) $(FLOW_DIR)/final.v $(FLOW_DIR)/reports/scan_chains.txt
+
+reset-sim-final: $(FLOW_DIR)/final.def
+	$(RESET_SIM) $(CHECK_DIR)/reset_final_$(REVISION) $(FLOW_DIR)/final.v
+
+check-floorplan-final: $(FLOW_DIR)/final.def
+	CHECK_DEF=$(FLOW_DIR)/final.def openroad -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_final.log 2>&1 || { grep -E '^FAIL' $(FLOW_DIR)/check_floorplan_final.log; tail -3 $(FLOW_DIR)/check_floorplan_final.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/check_floorplan_final.log
+
+# CLOCK TREE
+# Insertion delay and skew of each clock at the slow corner, memory clock pins included.
+# CLOCK_STAGE=final CLOCK_SPEF=$(FLOW_DIR)/eco_slow.spef measures the routed tree on its extraction.
+CLOCK_STAGE ?= cts
+export CLOCK_STAGE
+
+clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).def
+	$(PNR_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1 || { grep -E '^FAIL' $(FLOW_DIR)/clock_report.log; tail -3 $(FLOW_DIR)/clock_report.log; exit 1; }
+	@sed -n '/^clock /,$$p' $(FLOW_DIR)/clock_report.log
+
+clock-report-bad: $(FLOW_DIR)/place.def $(FLOW_DIR)/cts.def
+	CLOCK_TIMER="$(PNR_RUN)" bash tests/cases/clock_bad/run.sh
+
+# WHOLE SIGN-OFF
+# Rebuilds the level to GDS, runs every check of the sign-off command in both modes, then the project's own
+# scripts on the routed layout. Each part runs even when one before it fails.
+signoff: $(FLOW_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) --out $(BUILD)/signoff/$(REVISION) 2>&1 | tee $(BUILD)/signoff/$(REVISION).log; \
+	status=$${PIPESTATUS[0]}; \
+	for check in route-check scan-sim-final reset-sim-final check-floorplan-final; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final CLOCK_SPEF=$(abspath $(FLOW_DIR))/eco_slow.spef || status=1; \
+	exit $$status
+
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(FLOW_DIR)/place.def
 	openroad -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 || { grep -E '^FAIL' $(FLOW_DIR)/check_floorplan.log; tail -3 $(FLOW_DIR)/check_floorplan.log; exit 1; }
@@ -139,3 +218,49 @@ check-floorplan-bad: $(FLOW_DIR)/place.def
 	bash tests/cases/floorplan_bad/run.sh
 
 FORCE:
+
+# HAND-OFF VIEWS
+# The views of one stage's database, final unless VIEW_STAGE names another. Each corner's SPEF and
+# Liberty come from a make call of their own (VIEW_CORNER), whose session loads that corner alone.
+VIEW_STAGE ?= final
+VIEW_CORNER ?= slow
+VIEW_CORNERS := slow typ fast
+VIEW_DIR = $(FLOW_DIR)/views
+POWER_DEF ?= $(FLOW_DIR)/final.def
+
+export FLOW_VIEW_STAGE := $(VIEW_STAGE)
+export FLOW_VIEW_DIR = $(abspath $(VIEW_DIR))
+
+.PHONY: views views-lef views-netlist views-sdc views-corner views-spef views-liberty power-sources power-sources-bad
+
+views: views-lef views-netlist views-sdc gds
+	for corner in $(VIEW_CORNERS); do $(MAKE) views-corner VIEW_CORNER=$$corner || exit 1; done
+
+$(VIEW_DIR)/views.md5: $(FLOW_DIR)/$(VIEW_STAGE).def flow/settings.tcl flow/views.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(VIEW_DIR)/chirk_chest.lef $(VIEW_DIR)/chirk_chest.v $(VIEW_DIR)/chirk_chest.sdc &: $(VIEW_DIR)/views.md5
+	$(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views.log 2>&1 || { tail -20 $(VIEW_DIR)/views.log; exit 1; }
+
+views-lef: $(VIEW_DIR)/chirk_chest.lef
+views-netlist: $(VIEW_DIR)/chirk_chest.v
+views-sdc: $(VIEW_DIR)/chirk_chest.sdc
+
+$(VIEW_DIR)/views_$(VIEW_CORNER).md5: $(FLOW_DIR)/$(VIEW_STAGE).def $(FUNC_SDC) flow/settings.tcl flow/views_corner.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(VIEW_DIR)/chirk_chest_$(VIEW_CORNER).spef $(VIEW_DIR)/chirk_chest_$(VIEW_CORNER).lib &: $(VIEW_DIR)/views_$(VIEW_CORNER).md5
+	FLOW_VIEW_CORNER=$(VIEW_CORNER) $(PNR_RUN) flow/views_corner.tcl > $(VIEW_DIR)/views_$(VIEW_CORNER).log 2>&1 || { tail -20 $(VIEW_DIR)/views_$(VIEW_CORNER).log; exit 1; }
+
+views-spef: $(VIEW_DIR)/chirk_chest_$(VIEW_CORNER).spef
+views-liberty: $(VIEW_DIR)/chirk_chest_$(VIEW_CORNER).lib
+views-corner: views-spef views-liberty
+
+# POWER FEED POINTS
+# Sign-off's IR check is fed where the chip's TopMetal2 rails cross the TopMetal1 straps. The points are
+# written from the layout into a committed file, which must be made again whenever the grid or the outline moves.
+power-sources: $(POWER_DEF)
+	python3 scripts/power_sources.py $< signoff/chirk_chest.power.toml
+
+power-sources-bad:
+	bash tests/cases/power_bad/run.sh

@@ -30,9 +30,11 @@ set memory_masters [list $sample_master $single_port_master $covariance_master]
 
 set lef_files [list $tech_lef $cell_lef]
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $memory_masters {
   lappend lef_files $sram_dir/lef/$master.lef
   lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
 
 set site CoreSite
@@ -91,6 +93,20 @@ set place_density 0.62
 set place_pad 1
 set place_seed 1
 
+# ROUTING
+# Hold into the memories needs more than the specification's 0.05 ns of
+# uncertainty once parasitics are extracted.
+set hold_margin 0.1
+set eco_hold_margin 0.05
+set antenna_cell sg13g2_antennanp
+set rcx_rules $platform_dir/rcx_patterns.rules
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Synchronizers whose first stage must stand at the input port.
+set pin_synchronizers {
+  fab_rst_n u_regs.u_fabric_reset_sync.stage*
+}
+
 # SCAN
 # Chains 0 to 14 take core_clk registers and chain 15 those of fab_clk.
 set scan_clocks {core_clk 15 fab_clk 1}
@@ -107,27 +123,84 @@ set scan_band_height 30.24
 # First stages of the synchronizer wrappers, whose data may come from a port.
 set first_stage_pattern {\.(stage\\\[0\\\]|first)(\\\[[0-9]+\\\])*(\$.*)?$}
 
+# TOOL LAYER
+# Options and commands of the place-and-route tool beyond OpenROAD's stand in
+# the tool layer's hook file, named by FLOW_HOOKS. Without it the flow runs on
+# OpenROAD's own.
+proc tool_options {command} {
+  if {[info exists ::tool_options($command)]} {
+    return $::tool_options($command)
+  }
+  return {}
+}
+
+proc route_nets_on_layers {nets layers} {
+  puts "WARNING: no layer rule for [llength $nets] nets without the tool layer"
+}
+
+set hook_file [setting_from_env FLOW_HOOKS ""]
+if {$hook_file ne ""} {
+  source $hook_file
+}
+
 # STAGE FILES
 proc stage_odb {name} {
   return $::build_dir/$name.odb
 }
 
-proc read_kit {} {
+# Stages up to the clock tree time the slow corner alone. From the tree on,
+# hold is repaired at the fast corner too, so both are loaded.
+proc read_kit {{corners slow}} {
   foreach lef $::lef_files {
     read_lef $lef
   }
-  foreach lib $::slow_libs {
-    read_liberty $lib
+  if {$corners eq "slow"} {
+    foreach lib $::slow_libs {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
-proc load_stage {name} {
-  read_kit
+proc load_stage {name {corners slow}} {
+  read_kit $corners
   read_db [stage_odb $name]
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# The kit's extraction rules are nominal. Sign-off times the slow corner with
+# their capacitance times 1.12 and the fast one times 0.88, so a copy of the
+# SPEF carries that factor in its capacitance unit.
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+
+proc write_corner_spef {nominal corner target} {
+  set factor [dict get $::corner_capacitance $corner]
+  set source [open $nominal r]
+  set scaled [open $target.tmp w]
+  set found 0
+  while {!$found && [gets $source line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $factor}] $unit"
+      set found 1
+    }
+    puts $scaled $line
+  }
+  if {!$found} {
+    error "no *C_UNIT line in $nominal"
+  }
+  fcopy $source $scaled
+  close $source
+  close $scaled
+  file rename -force $target.tmp $target
 }
 
 proc save_stage {name} {
