@@ -152,9 +152,10 @@ Second reading
      - high
      - Each bank stores its delays, and the updates wait while both banks
        are full.
-     - run ``backpressure`` for the delays kept with each bank. No run yet
-       holds both banks full, which needs tap stalls of over 1,300 cycles,
-       so the hold of the updates is untested and listed as open.
+     - run ``backpressure`` for the delays kept with each bank, and run
+       ``longpacket``, which holds tap ready low until both banks are full
+       and checks that the next symbol's updates wait and that every word
+       comes out as the model gives it.
    * - R5
      - A packet that started right after a core reset ran with the reset
        configuration.

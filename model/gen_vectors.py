@@ -26,6 +26,7 @@ ESTIMATION_NOISE = 0.01
 SIGNIFICANT_TAPS = 6
 DECAY_SAMPLES = 16.0
 SINUSOIDS = 4
+CONSTANT_LEVEL = 0.7
 
 
 # CHANNEL
@@ -62,6 +63,21 @@ class Multipath:
         return taps
 
 
+class FixedPaths:
+    def __init__(self, paths):
+        self.delays = [delay for delay, _ in paths]
+        self.gains = [gain for _, gain in paths]
+
+    def gain(self, antenna, tap, n):
+        return self.gains[tap]
+
+    def response(self, antenna, n):
+        taps = [0j] * PREAMBLE_TAPS
+        for delay, gain in zip(self.delays, self.gains):
+            taps[delay] = gain
+        return taps
+
+
 def quantize(value, fraction):
     scale = 1 << fraction
     return (sat(int(math.floor(value.real * scale + 0.5)), 16),
@@ -69,6 +85,8 @@ def quantize(value, fraction):
 
 
 def constellation(rng, modulation):
+    if modulation == "constant":
+        return complex(CONSTANT_LEVEL, CONSTANT_LEVEL)
     if modulation == "qpsk":
         level = REFERENCE_RMS / math.sqrt(2)
         return complex(rng.choice((-1, 1)) * level, rng.choice((-1, 1)) * level)
@@ -86,11 +104,12 @@ class Packet:
     modulation: str = "qpsk"
     zeros: tuple = None             # reference samples forced to zero, [start, stop)
     doppler: float = 1000.0
+    paths: tuple = None             # fixed (delay, gain) pairs in place of a drawn channel
 
 
 def packet_signals(rng, packet):
     length = max(packet.rx or 0, packet.ref or 0)
-    channel = Multipath(rng, packet.doppler)
+    channel = FixedPaths(packet.paths) if packet.paths else Multipath(rng, packet.doppler)
     transmitted = []
     for m in range(length):
         if packet.zeros and packet.zeros[0] <= m < packet.zeros[1]:
@@ -202,6 +221,11 @@ CASES = {
         channels=[[symbols(3), Packet(ref=160), symbols(3)],
                   [Packet(ref=160), symbols(4), symbols(2)]],
         configs=[(0x7D71, 0x4000)] * 3),
+    "cancel": dict(
+        seed=19, lag=400, gap=200,
+        channels=[[symbols(3, modulation="constant", paths=((0, 7.5), (2, -7.5)))],
+                  [symbols(3, modulation="constant", paths=((1, -7.5), (3, 7.5)))]],
+        configs=[(0x7D71, 0x4000)]),
     "longpacket": dict(
         seed=18, lag=600, gap=200,
         channels=[[symbols(30)],

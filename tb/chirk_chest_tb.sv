@@ -367,6 +367,8 @@ module chirk_chest_tb;
   int     tap_end  [2] = '{0, 0};
   logic   tap_seen [2][PACKETS];
   int     tap_mode = 0;                 // 0: always ready, 1: random stalls
+  logic   tap_stall [2] = '{1'b0, 1'b0}; // hold tapN_ready low
+  longint tap_moved [2][TAP_WORDS];
   logic   tap_valid_before [2] = '{1'b0, 1'b0};
   int     burst_cycle [2] = '{0, 0};
   logic   burst_pattern [2] = '{1'b0, 1'b0};
@@ -599,13 +601,14 @@ module chirk_chest_tb;
                      (tap_next[c] - packet_tap[c][packet]) / 16, (tap_next[c] - packet_tap[c][packet]) % 16, word, tap_word[c][tap_next[c]]));
     end
     if (tap_next[c] == packet_tap[c][packet]) tap_seen[c][packet] = 1'b1;
+    tap_moved[c][tap_next[c]] = core_cycle;
     tap_next[c]++;
   endfunction
 
   always begin
     core_step();
     for (int c = 0; c < 2; c++) begin
-      tap_ready[c] = next_tap_ready(c);
+      tap_ready[c] = tap_stall[c] ? 1'b0 : next_tap_ready(c);
       if (checks_on && tap_valid[c] && tap_ready[c]) take_tap(c, tap_data[c]);
     end
   end
@@ -626,6 +629,13 @@ module chirk_chest_tb;
         ref_low[c] = 0;
       end
     end
+  end
+
+  // Cycles that the offered reference word has waited for refN_ready
+  int ref_waiting [2] = '{0, 0};
+
+  always @(negedge core_clk) begin
+    for (int c = 0; c < 2; c++) ref_waiting[c] = ref_valid[c] && !ref_ready[c] ? ref_waiting[c] + 1 : 0;
   end
 
   always @(negedge core_clk) begin
@@ -1792,6 +1802,91 @@ module chirk_chest_tb;
     end
   endtask
 
+  // BOTH SNAPSHOT BANKS FULL
+  localparam int HELD_SYMBOL = 3;
+  logic [1:0] banks_checked = 2'b00;
+
+  // Tap ready stays low from the first word of symbol 1 of the channel's first packet, so that
+  // symbols 1 and 2 fill both banks and symbol 3 must wait. The samples stop at 80 * 3 + 198, two
+  // short of the LATE limit, and the reference may go on up to sample 80 * 3 + 197. That word
+  // is the one of sample 80 * 3 - 59, which the first update of the held symbol still reads.
+  task automatic hold_banks(input int c);
+    int     first_word;
+    int     overwrite;
+    int     stalled;
+    longint released;
+    longint earliest;
+    if (packet_rx[c][0] < 0 || packet_ref[c][0] < 0 || packet_taps[c][0] < 16 * (HELD_SYMBOL + 3)) begin
+      fail($sformatf("case %s: packet 0 of channel %0d is too short to fill both banks", case_name, c));
+    end
+    first_word = packet_tap[c][0] + 16;
+    overwrite  = packet_ref[c][0] + PREAMBLE + SYMBOL * HELD_SYMBOL + 197;
+    rx_hold[c] = packet_rx[c][0] + SYMBOL * HELD_SYMBOL + 198;
+    while (tap_next[c] < first_word) core_step();
+    tap_stall[c] = 1'b1;
+    $display("tap%0d_ready held low from core cycle %0d", c, core_cycle);
+
+    // REFERENCE STALL
+    stalled = 0;
+    while (rx_sent[c] < rx_hold[c] || ref_waiting[c] < 256) begin
+      if (ref_sent[c] > overwrite) begin
+        fail($sformatf("ref%0d took sample %0d while symbol %0d waited for a bank, over the word of sample %0d", c,
+                       SYMBOL * HELD_SYMBOL + 197, HELD_SYMBOL, SYMBOL * HELD_SYMBOL - 59));
+      end
+      if (rx_sent[c] == rx_hold[c]) stalled++;
+      if (stalled > 4000) fail($sformatf("ref%0d did not stall with both snapshot banks waiting", c));
+      core_step();
+    end
+    $display("ref%0d stalled at sample %0d, tap%0d_ready released at core cycle %0d", c,
+             ref_offset[c][ref_sent[c]] - PREAMBLE, c, core_cycle);
+
+    // BANKS, THEN THE HELD SYMBOL
+    // The updates of symbol 3 start only once a bank has been sent, so its first word follows
+    // the release by the 16 words of that bank and seven updates.
+    released     = core_cycle;
+    tap_stall[c] = 1'b0;
+    while (tap_next[c] < first_word + 32) begin
+      if (core_cycle - released > 100) fail($sformatf("tap%0d: symbols 1 and 2 were not both waiting in the banks", c));
+      core_step();
+    end
+    while (tap_next[c] == first_word + 32) core_step();
+    earliest = released + 16 + UPDATES * 64;
+    if (tap_moved[c][first_word + 32] < earliest) begin
+      fail($sformatf("tap%0d: symbol %0d came %0d cycles after the release, so its updates did not wait for a bank", c,
+                     HELD_SYMBOL, tap_moved[c][first_word + 32] - released));
+    end
+    rx_hold[c]       = -1;
+    banks_checked[c] = 1'b1;
+  endtask
+
+  task automatic test_longpacket();
+    power_on();
+    load_case("longpacket");
+    require_no_events();
+    set_irq_enable(11'h7FF);
+    rx_watch = 1'b1;
+    start_traffic(PACKETS);
+    fork
+      hold_banks(0);
+      hold_banks(1);
+    join_none
+    finish_traffic();
+    while (banks_checked != 2'b11) core_step();
+    rx_watch = 1'b0;
+    check_counts(count_line[0], count_line[1], count_line[2][10:0], 11'h7FF);
+  endtask
+
+  // ZERO AND CANCELLING REGRESSORS
+  // In the cancel case two taps of +7.5 and -7.5 meet equal reference samples, so H x is near
+  // zero while its partial sums are far beyond the error's range, and no update may be marked.
+  task automatic test_zeros();
+    power_on();
+    run_case("zeros");
+    ahb_write(STATUS_ADDRESS, 32'h0000_07FF);
+    core_reset_pulse(1'b0, -1, -1);
+    run_case("cancel");
+  endtask
+
   // PARTIAL AND UNPAIRED
   task automatic test_partial_unpaired();
     power_on();
@@ -1828,7 +1923,9 @@ module chirk_chest_tb;
     else if (test == "reset_fab") test_reset_fab();
     else if (test == "reset_cross") test_reset_cross();
     else if (test == "partial_unpaired") test_partial_unpaired();
-    else if (test == "lengths" || test == "lag" || test == "lambda" || test == "zeros" || test == "longpacket") begin
+    else if (test == "longpacket") test_longpacket();
+    else if (test == "zeros") test_zeros();
+    else if (test == "lengths" || test == "lag" || test == "lambda") begin
       power_on();
       run_case(test);
     end else begin
