@@ -56,12 +56,16 @@ preamble response.
 Power
 -----
 
-The block's grid has Metal1 rails, Metal5 straps running east and west and
-TopMetal1 straps running north and south. TopMetal2 belongs to the chip. We
-assume that the chip's TopMetal2 rails cross the block running east and
-west, 10 um wide, alternating VDD and VSS at a pitch of 100 um, and that
-each rail feeds every TopMetal1 strap of its net where they cross. Those
-crossings are the power sources of the block's IR analysis.
+The block's grid has Metal1 rails and TopMetal1 straps running north and
+south (3 um wide at a pitch of 100.8 um), with Metal5 straps east and west
+over the memories only. TopMetal2 belongs to the chip. We assume that the
+chip's TopMetal2 rails cross the block running east and west, 10 um wide,
+alternating VDD and VSS at a pitch of 100 um with the first VDD rail centred
+50 um above the block's south edge, and that each rail feeds every
+TopMetal1 strap of its net where they cross. Those crossings are the power
+sources of the block's IR analysis. ``make power-sources`` writes them from
+the routed layout into the file that the sign-off configuration includes,
+and must be run again whenever the grid or the outline moves.
 
 The drops of the chip's rails and of the block add, so the 3% a rail of the
 specification is shared out:

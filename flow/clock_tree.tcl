@@ -93,7 +93,7 @@ proc add_buffer {name master point input_net} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm X] connect $net
@@ -278,10 +278,10 @@ set reset_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf
 $reset_buffer setLocation [expr {round($reset_x * $dbu)}] [expr {round($reset_y * $dbu)}]
 $reset_buffer setPlacementStatus PLACED
 [$reset_buffer findITerm A] connect [[$block findBTerm $reset_port] getNet]
-set reset_net [odb::dbNet_create $block fabric_reset_input]
+set reset_net [odb::dbNet_create $block fabric_reset_input_net]
 [$reset_buffer findITerm X] connect $reset_net
 $reset_input connect $reset_net
-set_dont_touch [get_nets [list $reset_port fabric_reset_input]]
+set_dont_touch [get_nets [list $reset_port fabric_reset_input_net]]
 set_dont_touch [get_cells fabric_reset_input]
 
 # CORE TRUNK
@@ -474,8 +474,8 @@ estimate_parasitics -placement
 # moved up to the feed of their tap, ahead of the tap buffer and the
 # builder's tree, so that a few slow gates do not set the insertion of the
 # whole tree. fab_clk takes the same reach without the percentile, which
-# keeps its mean arrival low for the fab_rst_n budget and its registers in
-# one group around that mean.
+# keeps its registers in one group around their mean. A reach of 0.2 ns
+# split them in two and moved the mean later.
 set balance_reach {core 0.1 fabric 0.1}
 set balance_percentile {core 0.95 fabric 0.0}
 set first_step 0.11

@@ -10,6 +10,20 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# NAMES
+# A netlist reader refuses an instance and a net of the same name.
+set block [ord::get_db_block]
+set net_names [lsort [lmap net [$block getNets] {$net getName}]]
+set clashes {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact -sorted $net_names [$inst getName]] >= 0} {
+    lappend clashes [$inst getName]
+  }
+}
+if {[llength $clashes] > 0} {
+  error "[llength $clashes] instances share a net's name, such as [lindex $clashes 0]"
+}
+
 # OUTPUTS
 # Sign-off reads the DEF, and the GDS is streamed from it.
 save_stage final
