@@ -612,5 +612,34 @@ east. The tree must reach every sink within 3.0 ns with a skew of at most
 0.6 ns of H-tree with a tap for each lane and each front-end region, and
 1.2 ns of local tree and clock gates, 2.6 ns in all. The skew budget is
 0.2 ns of deliberate advance at the memories and 0.4 ns for the rest of the
-tree. ``fab_clk`` has its own small tree at the register file. The tree is
-not built yet.
+tree. ``fab_clk`` has its own small tree at the register file.
+
+The tree is built by hand down to the taps and by the tree builder below
+them:
+
+- A trunk of sg13g2_buf_16 repeaters, at most 650 um apart, runs from the
+  pin north past the reference memories and then to a root at the centre of
+  the lanes' sinks. From the root a hub serves each lane and each of three
+  front-end bands, and each hub feeds its taps: four across each lane and two
+  in each band, 22 in all, at the centres of their shares of the sinks.
+- Trunk, hub and tap feeds route on Metal4 and Metal5 at twice the width
+  and spacing.
+- Every register and clock gate hangs on its nearest tap, registers and
+  gates on a buffer each. Each memory has a buffer of its own at its clock
+  pins, fed from the nearest tap.
+- The tree builder builds below the tap buffers and behind every clock gate,
+  with leaves of at most eight sinks, the kit's fanout limit. It balances
+  neither its trees against each other nor gated against free registers, so
+  a measured balance then puts delay buffers ahead of each early target (a
+  tap's free registers, each gate, each memory) until it meets the level of
+  its clock, and holds the memories 0.175 ns ahead.
+- A tap buffer that would drive more than eight pins gets a split stage of
+  its own ahead of the balance.
+- ``fab_clk`` has one tap at the centre of the register file, with
+  repeaters every 450 um from its pin.
+
+``make clock-report`` measures insertion and skew at the slow corner with
+the memory clock pins included. The fabric reset's synchronizer in the core
+stands at the ``fab_rst_n`` pin, because the bus budget of 5.0 ns counts
+from the mean ``fab_clk`` arrival and leaves little of the 6.25 ns crossing
+bound.

@@ -463,6 +463,48 @@ set_wire_rc -clock -layer Metal4
 set build_names [concat [lmap net $build_nets {$net getName}] [lmap net $gated_nets {$net getName}]]
 clock_tree_synthesis -clk_nets $build_names -sink_clustering_size 8 -apply_ndr none \
   {*}[tool_options clock_tree_synthesis]
+
+# FANOUT
+# The builder hangs its top buffers straight on a tap buffer, which can then
+# drive more than the kit's eight pins. Such loads are split into groups of
+# at most eight, by position, each behind a buffer of its own, ahead of the
+# balance so that it levels the new stage too.
+proc split_fanout {net name} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend loads [list $iterm [inst_centre [$iterm getInst]]]
+    }
+  }
+  if {[llength $loads] <= $::fanout_limit} {
+    return 0
+  }
+  set groups [expr {int(ceil(double([llength $loads]) / $::fanout_limit))}]
+  if {$groups > $::fanout_limit} {
+    error "$name drives [llength $loads] pins, more than one level of split can take"
+  }
+  set sorted [lsort -real -index {1 0} $loads]
+  set size [expr {int(ceil(double([llength $sorted]) / $groups))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {[llength $members] == 0} {
+      continue
+    }
+    set split_net [add_buffer ${name}_split_$group $::tap_master [centre [lmap member $members {lindex $member 1}]] $net]
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+  }
+  return 1
+}
+
+set split 0
+foreach inst $clock_cells {
+  incr split [split_fanout [[$inst findITerm X] getNet] [$inst getName]]
+}
+puts "clock nets split for fanout: $split"
 estimate_parasitics -placement
 
 # BALANCE
