@@ -43,8 +43,21 @@ step place-timing make place-timing PNR_THREADS=8
 step early signoff_step build/signoff/ci_early --early build/flow/base/place.def
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-bad
+
+# LAYOUT THROUGH DETAILED ROUTING
+step route make final PNR_THREADS=8
+step route-check make route-check
+step route-check-bad make route-check-bad
+step clock-report make clock-report
+step clock-report-bad make clock-report-bad
+step routed-layout signoff_step build/signoff/ci_routed --only placement,macros,grid,routing,antenna
+step floorplan-final make check-floorplan-final
+step power-sources-bad make power-sources-bad
+
+# SIMULATION AND EQUIVALENCE OF THE NETLISTS
 step reset-sim make reset-sim
-step scan-sim make scan-sim PNR_THREADS=8
+step reset-sim-final make reset-sim-final
+step scan-sim make scan-sim-final
 step equivalence make equiv-layout PNR_THREADS=8
 
 if [ $failed -ne 0 ]; then
