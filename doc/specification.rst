@@ -571,7 +571,11 @@ the macros, at the base revision's 59%:
      - from x = 3,003.6 um
 
 The outline is set at RTL freeze from the cell area of the first routed
-layout. Utilization counts the final layout's cells, scan flops, clock tree
+layout. The RTL is frozen as it stands at commit ``b1a70e5``. The first
+routed layout (run ``base_whole3``) has 2.580 mm2 of cells and 1.154 mm2 of
+macros, so 59% at 1.6:1 gives a core of 3,192.5 x 1,984.5 um and a die of
+3,223.6 x 2,014.7 um. The base revision keeps the trial outline above, at
+58.7%, which is within 0.2% of it in each direction. Utilization counts the final layout's cells, scan flops, clock tree
 and repair buffers included, fill and decap not, and the macros, over the
 core area.
 

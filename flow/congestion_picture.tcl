@@ -22,7 +22,7 @@ proc draw_congestion {} {
   gui::set_heatmap Routing ShowLegend 1
   gui::set_display_controls "Instances/*" visible false
   gui::set_display_controls "Nets/*" visible false
-  save_image -width 2000 $::picture
+  save_image -width [setting_from_env FLOW_PICTURE_WIDTH 2000] $::picture
 }
 
 file mkdir [file dirname $picture]

@@ -9,4 +9,4 @@ foreach lef $lef_files {
 read_def $build_dir/$stage.def
 
 file mkdir [file dirname $picture]
-save_image -width 2000 $picture
+save_image -width [setting_from_env FLOW_PICTURE_WIDTH 2000] $picture

@@ -60,3 +60,46 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - -
      - -
      - -
+   * - ``route_trial``
+     - see record
+     - detailed routing, ECO, GDS, whole sign-off; stock clock tree
+     - -0.32 (fab_rst_n)
+     - -0.44
+     - +0.061
+     - none
+     - 0
+     - 148,328
+     - 2.511
+   * - ``base_whole1``
+     - ``303b6bf``
+     - whole sign-off stopped: clock cells and nets with the same name
+     - -
+     - -
+     - -
+     - none
+     - 0
+     - -
+     - -
+   * - ``base_whole2``
+     - ``32edbc5``
+     - planned clock tree, routed, whole sign-off
+     - -0.147 (fab_rst_n)
+     - -0.147
+     - +0.046
+     - none
+     - 0
+     - 149,666
+     - 2.573
+   * - ``base_whole3``
+     - ``173d962``
+     - routed base revision, whole sign-off in both modes, recorded
+     - -0.156 (fab_rst_n)
+     - -0.156
+     - +0.054
+     - none
+     - 0
+     - 149,621
+     - 2.580
+
+``runs/signoff.csv`` holds the figures of run ``base_whole3``. It is written
+by ``signoff run --record`` and held by the sign-off's ``record`` check.

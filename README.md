@@ -7,40 +7,62 @@ and gains of every stream to the equalizer after each symbol. It is one flat
 block, `chirk_chest`, in IHP SG13G2 at 160 MHz, with 14 SRAMs and about
 124,000 cells.
 
-![Placed base revision](doc/pictures/place.png)
+![Routed base revision](doc/pictures/final.png)
 
-The picture is the placed base revision of commit `558c017` (run
-`place_columns1` in [runs/](runs/README.rst)): the front-end memories in the
-west, the four lanes' covariance memories in two back-to-back rows, and the
-east 7% free of macros.
+The picture is the routed base revision of commit `173d962` (run
+`base_whole3` in [runs/](runs/README.rst)): the front-end memories in the
+west, the four lanes' covariance memories in two back-to-back rows, the
+TopMetal1 straps, and the east 7% free of macros.
 
-**Status: not signed off.** The block is built through placement, with a
-first trial of the clock tree (run `cts_trial`). Routing, GDS and the whole
-sign-off run are not done yet, and the two throughput goals of the
-specification stand open (see below).
+**Status: not signed off.** The whole sign-off of the routed base revision
+in both modes ends OPEN: DRC, LVS, routing, antennas, IR, hold, the clock
+tree, electrical rules, equivalence and the testbench pass, and every miss
+is listed in [signoff/pending](signoff/pending). One setup endpoint misses
+(the fabric reset input, -0.156 ns), and the two throughput goals stand open
+with one column a lane. The RTL is frozen (see below).
 
 ## Targets and results
 
+Figures are from the sign-off run `base_whole3` of commit `173d962` unless
+the row says otherwise.
+
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at the slow corner | 6.25 ns | setup WNS +0.18 ns, TNS 0 after placement, ideal clocks | `558c017`, `place_columns1` |
-| SRAM read paths | slack >= 0 | +0.18 to +0.31 ns after placement, before the clock advance | `558c017`, `place_columns1` |
+| Sign-off | SIGNOFF PASS | OPEN: 27 checks pass, slack and goals open | `173d962`, `base_whole3` |
+| Setup, slow corner, `func` | slack >= 0 | -0.156 ns at `fab_rst_n` alone (1 of 42,119 endpoints, listed); +0.358 ns typical, +0.657 ns fast | `173d962`, `base_whole3` |
+| Setup, `shift` | slack >= 0 | +4.65 ns | `173d962`, `base_whole3` |
+| Hold, every mode and corner | slack >= 0 | +0.054 ns (fast corner) | `173d962`, `base_whole3` |
+| Core clock insertion delay | at most 3.0 ns | 2.15 to 2.76 ns (own report, extracted) | `173d962`, `make clock-report` |
+| Core clock skew, memories included | at most 0.6 ns | 0.36 ns (own report); memories 0.15 ns ahead | `173d962`, `make clock-report` |
+| Port registers near the mean arrival | 0.5 ns | 0.18 ns | `173d962`, `base_whole3` |
+| Static IR drop | at most 2% of the block's 3% | 0.19% VDD, 0.13% VSS | `173d962`, `base_whole3` |
+| DRC, LVS, antennas | clean | 0 markers of 590 rules, 0 opens and shorts, 0 antenna nets | `173d962`, `base_whole3` |
+| Router DRC, overflow | none | 0 violations, no overflow | `173d962`, `make route-check` |
+| Routing layers | Metal1 to Metal5 | no net above Metal5 | `173d962`, `base_whole3` |
+| Utilization, base revision | 59% | 58.7% routed | `173d962`, `base_whole3` |
+| Region utilization | within 5 points of the block | 57.7 to 60.1% | `173d962`, `make check-floorplan-final` |
+| Outline | rectangle, 1.6:1 | 3,229.6 x 2,018.5 um; 59% would give 3,223.6 x 2,014.7 um | `173d962`, `base_whole3` |
 | Updates a symbol | 12 | 7 (open: one column) | `7a32aed`, bench `workload` |
 | Cycles an update | <= 104 | 176 (open: one column, bound 181) | `7a32aed`, bench `workload` |
-| Cells | about 105,000 planned | 124,163 (120,543 without buffers) | `b1a70e5`, `synth_columns1` |
-| Utilization, base revision | 59% | 55.9% after placement (before tree and repair) | `558c017`, `place_columns1` |
-| Region utilization | within 5 points of the block | 55.4 to 56.8% | `558c017`, `place_columns1` |
-| Outline | rectangle, 1.6:1 | 3,229.6 x 2,018.5 um (trial, set at RTL freeze) | `558c017`, `place_columns1` |
-| Equivalence of the placed netlist | proved | equivalent | `ea21bb4`, `make equiv-layout` |
-| Testbench, coverage, mutants | pass, 90% lines and branches | 12 of 12 runs; 98.4% lines, 95.9% branches; mutants pass | `7a32aed`, `make ci` |
-| Core clock insertion delay | at most 3.0 ns | 2.94 ns, stock tree trial | `aa3cb67`, `cts_trial` |
-| Core clock skew | at most 0.6 ns | 0.66 ns with memories, stock tree trial | `aa3cb67`, `cts_trial` |
-| Hold, IR, DRC, LVS, antennas | sign-off | not run yet | |
+| Cells | about 105,000 planned | 124,163 synthesized, 149,621 placed | `b1a70e5`, `synth_columns1`; `173d962`, `base_whole3` |
+| Equivalence of the routed netlist | proved | equivalent | `173d962`, `make equiv-layout` |
+| Scan shift, routed netlist | every chain | 16 of 16 chains; fails with chain 7 cut | `173d962`, `make scan-sim-final` |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 12 of 12 runs; 98.8% lines, 96.5% branches; mutants 28 of 30 and 19 of 20 | `173d962`, `base_whole3` |
 
 The throughput goals assume two columns a lane. Two columns synthesize to
 192,000 cells, above what the sign-off machine fits, so `COLUMNS` is 1, which
 the specification accepts, and the two goals are listed in
 [signoff/pending](signoff/pending).
+
+## RTL freeze
+
+The RTL is frozen as it stands in `rtl/` at commit `b1a70e5`, unchanged
+since. From here an RTL change needs a reason from a report, a review or a
+failing test. The routed cell area is 2.580 mm2 with 1.154 mm2 of memories.
+At 59% utilization and 1.6:1 that gives a core of 3,192.5 x 1,984.5 um and a
+die of 3,223.6 x 2,014.7 um. The base revision keeps its trial outline of
+3,229.6 x 2,018.5 um (58.7%), which differs from it by under 0.2% in each
+direction.
 
 ## Using the repository
 
@@ -49,15 +71,29 @@ The test command, which CI runs:
     make ci
 
 It runs the model checks, the testbench with coverage and mutants through
-the sign-off command, synthesis and the layout through placement, the
-placement slack check, the early sign-off on the placed DEF, the floorplan
-and scan checks, the four-state reset and scan shift simulations, and the
-equivalence of the placed netlist with the RTL. Other targets: `make synth`,
-`make place`, `make vectors`, `make model-check`, `make bench`, `make early`.
-`build/` holds every output and may be a link to a cache folder.
+the sign-off command, synthesis and the layout through placement with the
+early sign-off and the floorplan checks, then the clock tree, global and
+detailed routing and the ECO stage at full size, the routed-layout checks
+(router DRC, antennas and slack against signoff/pending, the clock tree
+report, the sign-off command's layout checks on the routed DEF, the
+floorplan targets), the reset and scan simulations of the routed netlist,
+its equivalence with the RTL, and the bad-input runners of the project's own
+checks. It takes about 45 minutes.
+
+`make signoff` rebuilds the level to GDS and runs the whole sign-off in both
+modes, then the project's own scripts on the routed layout (router DRC and
+slack, scan shift, four-state reset simulation, floorplan and utilization,
+clock insertion and skew). It runs outside CI. Flat timing across a
+hierarchy does not apply, since the block is one level. Other targets:
+`make synth`, `make place`, `make route`, `make final`, `make gds`,
+`make views` (LEF, a Liberty model and SPEF for each corner, netlist and
+SDC), `make power-sources`, `make pictures`, `make vectors`,
+`make model-check`, `make bench`, `make early`. `build/` holds every output
+and may be a link to a cache folder.
 
 The project needs the installed `signoff` command, which is its sign-off,
-the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, Verilator and Python 3. The
+the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD with its flow scripts in
+`$FLOW_HOME`, KLayout, Verilator and Python 3. The
 synthesis, layout, simulation and equivalence tools, their versions and the
 step each runs are in [tools/README.rst](tools/README.rst).
 
