@@ -63,7 +63,9 @@ Figures
 
 The flow's own checks on the same layout: ECO setup -0.086 ns at the same
 endpoint and hold +0.105 ns, 0 router violations, 0 antennas; routed clock
-tree 2.15 to 2.76 ns with 0.36 ns of skew with the memories; scan shift
+tree 2.138 to 2.756 ns with 0.374 ns of skew with the memories, which stand
+0.145 ns ahead of the registers' mean, a little short of the 0.15 to 0.2 ns
+planned; fab_clk 0.762 to 0.929 ns; scan shift
 through all 16 chains of the routed netlist; reset check 20 passed;
 floorplan 43 passed; layout equivalence proved.
 
@@ -82,3 +84,10 @@ Open
   commit, in 47 minutes while this sign-off ran beside it, above the 30
   minutes that CI aims at. Sign-off's layout checks on the routed DEF took
   19 of those minutes.
+
+``make signoff`` on the same layout, at commit ``e53f1d5``, ran the whole
+sign-off again (``build/signoff/base``, 50 minutes) and then the project's
+own scripts: SIGNOFF OPEN with 28 checks passing (the ``record`` check
+against ``runs/signoff.csv`` among them), route check with the listed miss,
+scan shift 16 of 16, reset check 20 of 20, floorplan 43 of 43 (regions 57.8
+to 60.1% against the block's 58.7%) and the clock report, all passing.

@@ -28,19 +28,19 @@ the row says otherwise.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | OPEN: 27 checks pass, slack and goals open | `173d962`, `base_whole3` |
+| Sign-off | SIGNOFF PASS | OPEN: 28 checks pass (record included), slack and goals open | `173d962`, `base_whole3` and `make signoff` |
 | Setup, slow corner, `func` | slack >= 0 | -0.156 ns at `fab_rst_n` alone (1 of 42,119 endpoints, listed); +0.358 ns typical, +0.657 ns fast | `173d962`, `base_whole3` |
 | Setup, `shift` | slack >= 0 | +4.65 ns | `173d962`, `base_whole3` |
 | Hold, every mode and corner | slack >= 0 | +0.054 ns (fast corner) | `173d962`, `base_whole3` |
-| Core clock insertion delay | at most 3.0 ns | 2.15 to 2.76 ns (own report, extracted) | `173d962`, `make clock-report` |
-| Core clock skew, memories included | at most 0.6 ns | 0.36 ns (own report); memories 0.15 ns ahead | `173d962`, `make clock-report` |
+| Core clock insertion delay | at most 3.0 ns | 2.14 to 2.76 ns (own report, extracted) | `173d962`, `make signoff` |
+| Core clock skew, memories included | at most 0.6 ns | 0.37 ns (own report); memories 0.145 ns ahead, against 0.15 to 0.2 planned | `173d962`, `make signoff` |
 | Port registers near the mean arrival | 0.5 ns | 0.18 ns | `173d962`, `base_whole3` |
 | Static IR drop | at most 2% of the block's 3% | 0.19% VDD, 0.13% VSS | `173d962`, `base_whole3` |
 | DRC, LVS, antennas | clean | 0 markers of 590 rules, 0 opens and shorts, 0 antenna nets | `173d962`, `base_whole3` |
 | Router DRC, overflow | none | 0 violations, no overflow | `173d962`, `make route-check` |
 | Routing layers | Metal1 to Metal5 | no net above Metal5 | `173d962`, `base_whole3` |
 | Utilization, base revision | 59% | 58.7% routed | `173d962`, `base_whole3` |
-| Region utilization | within 5 points of the block | 57.7 to 60.1% | `173d962`, `make check-floorplan-final` |
+| Region utilization | within 5 points of the block | 57.8 to 60.1% | `173d962`, `make signoff` |
 | Outline | rectangle, 1.6:1 | 3,229.6 x 2,018.5 um; 59% would give 3,223.6 x 2,014.7 um | `173d962`, `base_whole3` |
 | Updates a symbol | 12 | 7 (open: one column) | `7a32aed`, bench `workload` |
 | Cycles an update | <= 104 | 176 (open: one column, bound 181) | `7a32aed`, bench `workload` |
