@@ -85,7 +85,7 @@ Open
   minutes that CI aims at. Sign-off's layout checks on the routed DEF took
   19 of those minutes.
 
-``make signoff`` on the same layout, at commit ``e53f1d5``, ran the whole
+``make signoff`` on the same layout, at commit ``eb2bc56``, ran the whole
 sign-off again (``build/signoff/base``, 50 minutes) and then the project's
 own scripts: SIGNOFF OPEN with 28 checks passing (the ``record`` check
 against ``runs/signoff.csv`` among them), route check with the listed miss,
