@@ -366,8 +366,20 @@ module chest_regs (
   // CORE CLOCK
 
   // FABRIC RESET SEEN FROM THE CORE
+  // The core's copy of the fabric reset is taken from a fab_clk register,
+  // asserted with the reset and released on the first edge after it, so that
+  // this crossing starts at a register like every other one.
+  logic fabric_released;
   logic fabric_running;
   logic fabric_reset_seen;
+
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      fabric_released <= 1'b0;
+    end else begin
+      fabric_released <= 1'b1;
+    end
+  end
 
   chest_sync #(
     .STAGES      (2),
@@ -377,7 +389,7 @@ module chest_regs (
     .clock    (core_clk),
     .reset_n  (core_reset_n),
     .clear    (1'b0),
-    .data_in  (fab_rst_n),
+    .data_in  (fabric_released),
     .data_out (fabric_running)
   );
 
