@@ -12,3 +12,9 @@ set ::tool_options(repair_design_ports) {-case_ports}
 proc route_nets_on_layers {nets layers} {
   set_net_routing -layers $layers [get_nets $nets]
 }
+
+# Repair keeps the synthesized logic: no pin swaps, rebuilt cones or dropped
+# inverters, so that both revisions keep the same logic.
+proc keep_logic {} {
+  set_opt_config -keep_logic 1
+}

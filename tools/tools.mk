@@ -8,7 +8,9 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 # PLACE AND ROUTE
 # $(PNR_RUN) SCRIPT runs an OpenROAD script to its end.
 PNR := laypnr
-PNR_THREADS := 4
+# Results repeat exactly only at a fixed thread count. The revisions build side by side in CI, so the base
+# takes 8 threads and the strip 6, and make signoff builds them with the same counts.
+PNR_THREADS := $(if $(filter strip,$(REVISION)),6,8)
 PNR_RUN = $(PNR) -exit -no_init -threads $(PNR_THREADS)
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 # The flow scripts take laypnr's own options and commands from this file.
