@@ -500,6 +500,17 @@ synchronous clear to its own crossing registers (requests, acknowledges,
 synchronizer stages and the status copy). Configuration registers are not
 cleared by the other domain's reset.
 
+The core does not take ``fab_rst_n`` from the pin. A ``fab_clk`` register in
+the register file (``fabric_released``) is cleared by ``fab_rst_n`` at once
+and set on the first ``fab_clk`` edge after it, and the core's two-stage
+synchronizer samples that register. The crossing therefore starts at a
+register like every other one, and the 6.25 ns crossing bound is not shared
+with the bus budget of 5.0 ns and the fabric clock's insertion. This change
+was made after RTL freeze, because the routed layout missed setup by
+0.156 ns on the path from the pin (run ``base_whole3``). The core sees the
+end of a fabric reset one ``fab_clk`` edge later than before, which the
+100 ns minimum below covers.
+
 .. list-table::
    :header-rows: 1
 
@@ -548,36 +559,37 @@ chain's clock, 1.25 ns on ``core_clk`` (chains 0 to 14) and 2.0 ns on
 Floorplan
 ---------
 
-The outline is a rectangle at 1.6:1. The trial core is sized from the
-synthesized cell area times 1.3, for scan, the clock tree and repair, plus
-the macros, at the base revision's 59%:
+The outline is a rectangle at 1.6:1, set at RTL freeze from the first
+routed layout (run ``base_whole3``): its cells and the macros at the base
+revision's 59%. The floorplan script derives it from those figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - synthesized cells (one column)
-     - 1.995 mm2
-   * - times 1.3
-     - 2.594 mm2
+   * - routed cells (one column)
+     - 2.580 mm2 (2,579,705 um2)
    * - macros (14)
      - 1.154 mm2
    * - core at 59%
-     - 6.36 mm2, 3,198.7 x 1,988.3 um
+     - 6.335 mm2, 3,192.5 x 1,984.5 um (525 rows)
    * - die
-     - 3,229.6 x 2,018.5 um, with a margin of 15.4 um in x and 15.1 um in y
+     - 3,223.6 x 2,014.7 um (6,494,676 um2), with a margin of 15.4 um in x
+       and 15.1 um in y
    * - east strip (7% of the width)
-     - from x = 3,003.6 um
+     - from x = 2,997.9 um
 
-The outline is set at RTL freeze from the cell area of the first routed
-layout. The RTL is frozen as it stands at commit ``b1a70e5``. The first
-routed layout (run ``base_whole3``) has 2.580 mm2 of cells and 1.154 mm2 of
-macros, so 59% at 1.6:1 gives a core of 3,192.5 x 1,984.5 um and a die of
-3,223.6 x 2,014.7 um. The base revision keeps the trial outline above, at
-58.7%, which is within 0.2% of it in each direction. Utilization counts the final layout's cells, scan flops, clock tree
-and repair buffers included, fill and decap not, and the macros, over the
-core area.
+Utilization counts the final layout's cells, scan flops, clock tree and
+repair buffers included, fill and decap not, and the macros, over the core
+area. The row count is rounded up, so the base lands just under 59% with the
+freeze's cell area. The trial outline before freeze (3,229.6 x 2,018.5 um)
+was sized from the synthesized cells times 1.3.
+
+The regions are sized from the synthesized cells, each flop counted at the
+size of its scan twin, grown by one factor to the routed cell area (1.13).
+Counting scan per region matters for the register file, where flops are
+over a third of the area.
 
 - The front end is in the west, only as wide as its memories need. The two
   sample memories stand back to back across the middle of the height with
@@ -595,9 +607,14 @@ core area.
   and a 20 um band at 60% density along each pin edge for the capture flops
   and hold cells. Each capture flop is moved next to its ``DOUT`` pin after
   global placement, because the read leaves only about 0.2 ns.
-- Regions for the front end and for each lane guide global placement and are
-  sized by their own cell area, so that each stays within five points of the
-  block's utilization.
+- Regions for the front end, the register file and each lane guide global
+  placement and are sized by their own cell area, so that each stays within
+  five points of the block's utilization.
+- The register file has a region of its own, 300 um wide, on the south edge
+  just east of the reference memories, where its AHB-Lite pins, ``fab_clk``
+  and ``fab_rst_n`` stand. The region is cut from the front end and from
+  lane 0, whose band grows by what it loses. The fabric clock tree and the
+  bus paths therefore start at the pins.
 - Pins: ``core_clk`` and ``core_rst_n`` at the southwest corner, samples on
   the west edge, reference streams, AHB-Lite, ``fab_clk`` and ``fab_rst_n``
   on the south, tap streams on the north, scan ports and ``irq`` on the east.
@@ -643,7 +660,4 @@ them:
   repeaters every 450 um from its pin.
 
 ``make clock-report`` measures insertion and skew at the slow corner with
-the memory clock pins included. The fabric reset's synchronizer in the core
-stands at the ``fab_rst_n`` pin, because the bus budget of 5.0 ns counts
-from the mean ``fab_clk`` arrival and leaves little of the 6.25 ns crossing
-bound.
+the memory clock pins included.

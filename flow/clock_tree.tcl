@@ -227,8 +227,13 @@ foreach region $lane_regions {
     dict lappend taps $region [centre [lmap entry $piece {lindex $entry 1}]]
   }
 }
+# The register file's core registers join the front end's southern band.
+set front_entries [dict get $register_sinks front_end]
+if {[dict exists $register_sinks registers]} {
+  lappend front_entries {*}[dict get $register_sinks registers]
+}
 set band_index 0
-foreach band [split_by [dict get $register_sinks front_end] 1 3] {
+foreach band [split_by $front_entries 1 3] {
   set region front_end_$band_index
   dict set hubs $region [centre [lmap entry $band {lindex $entry 1}]]
   foreach piece [split_by $band 0 2] {
@@ -236,53 +241,6 @@ foreach band [split_by [dict get $register_sinks front_end] 1 3] {
   }
   incr band_index
 }
-
-# FABRIC RESET SYNCHRONIZER
-# fab_rst_n is timed from the mean fab_clk arrival and has little of the
-# core period left, so the synchronizer and the port's buffers are placed
-# at the pin, on the front end's side of the region border.
-set reset_port fab_rst_n
-set reset_stages {u_regs.u_fabric_reset_sync.stage\[0\]$_DFF_PP0_ u_regs.u_fabric_reset_sync.stage\[1\]$_DFF_PP0_}
-set reset_point [port_centre $reset_port]
-set front_end_box [lindex [[$block findRegion front_end] getBoundaries] 0]
-foreach box [[$block findRegion front_end] getBoundaries] {
-  if {[$box yMin] < [$front_end_box yMin]} {
-    set front_end_box $box
-  }
-}
-set reset_x [expr {min([lindex $reset_point 0], [microns [$front_end_box xMax]] - 20.0)}]
-set reset_y [expr {max([lindex $reset_point 1], [microns [$front_end_box yMin]]) + $row_height}]
-set reset_cells {}
-set net [[$block findBTerm $reset_port] getNet]
-while {1} {
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
-    break
-  }
-  lappend reset_cells [lindex $loads 0]
-  set net [[[lindex $loads 0] findITerm X] getNet]
-}
-foreach name $reset_stages {
-  lappend reset_cells [$block findInst $name]
-}
-foreach inst $reset_cells {
-  $inst setLocation [expr {round($reset_x * $dbu)}] [expr {round($reset_y * $dbu)}]
-  set reset_x [expr {$reset_x - [microns [[$inst getMaster] getWidth]] - $site_width}]
-}
-
-# The first stage gets a small buffer of its own at the port, and repair
-# must not put the port's other buffers back ahead of it.
-set reset_input [[$block findInst [lindex $reset_stages 0]] findITerm D]
-$reset_input disconnect
-set reset_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] fabric_reset_input]
-$reset_buffer setLocation [expr {round($reset_x * $dbu)}] [expr {round($reset_y * $dbu)}]
-$reset_buffer setPlacementStatus PLACED
-[$reset_buffer findITerm A] connect [[$block findBTerm $reset_port] getNet]
-set reset_net [odb::dbNet_create $block fabric_reset_input_net]
-[$reset_buffer findITerm X] connect $reset_net
-$reset_input connect $reset_net
-set_dont_touch [get_nets [list $reset_port fabric_reset_input_net]]
-set_dont_touch [get_cells fabric_reset_input]
 
 # CORE TRUNK
 # From the pin north past the reference memories, then straight to the root.
@@ -689,7 +647,7 @@ estimate_parasitics -placement
 report_clock_latency -digits 3 > $report_dir/cts_latency.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/cts_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/cts_hold_paths.txt
-report_checks -from [get_ports $reset_port] -path_delay max -fields {slew cap fanout} -digits 3 > $report_dir/cts_fabric_reset.txt
+report_checks -from [get_clocks fab_clk] -to [get_clocks core_clk] -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $report_dir/cts_crossings.txt
 set summary [open $report_dir/cts_summary.txt w]
 puts $summary [format "setup WNS %.3f ns, TNS %.3f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $summary [format "hold WNS %.3f ns, TNS %.3f ns" [sta::worst_slack -min] [sta::total_negative_slack -min]]

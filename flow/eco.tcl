@@ -25,8 +25,9 @@ puts [format "before the ECO: setup WNS %.3f ns, hold WNS %.3f ns" $setup_before
 # and resized cells find room, and the router reroutes the nets that changed.
 remove_fillers
 global_route -start_incremental
+set_max_transition $repair_slew_limit [current_design]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
@@ -48,6 +49,8 @@ close $summary
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 \
   > $report_dir/eco_setup_paths.txt
 report_checks -path_delay min -group_path_count 3 -digits 3 > $report_dir/eco_hold_paths.txt
+report_checks -from [get_clocks fab_clk] -to [get_clocks core_clk] -path_delay max -group_path_count 3 -digits 3 \
+  > $report_dir/eco_crossings.txt
 puts [exec cat $report_dir/eco_summary.txt]
 
 save_stage eco

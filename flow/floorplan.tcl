@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 read_kit
 read_verilog $netlist_file
 link_design $design
+keep_logic
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -88,6 +89,9 @@ foreach inst [$block getInsts] {
       break
     }
   }
+  if {$group eq "" && [string first $register_file_prefix $name] == 0} {
+    set group registers
+  }
   if {$group eq "" && [regexp {[.$]} $name]} {
     set group front_end
   }
@@ -124,7 +128,14 @@ while {[llength $queue] > 0} {
   set queue $next
 }
 
-set group_names {front_end lane_0 lane_1 lane_2 lane_3}
+# Scan swaps every flop for its twin after the floorplan, and registers are
+# spread unevenly, so each group counts its flops at their scan size.
+set scan_area {}
+foreach {plain scan} $scan_masters {
+  dict set scan_area $plain [master_area [$db findMaster $scan]]
+}
+
+set group_names {front_end registers lane_0 lane_1 lane_2 lane_3}
 foreach group $group_names {
   dict set cell_area $group 0.0
   dict set cell_count $group 0
@@ -139,7 +150,11 @@ foreach inst [$block getInsts] {
   if {![info exists group_of($inst)]} {
     set group_of($inst) front_end
   }
-  dict set cell_area $group_of($inst) [expr {[dict get $cell_area $group_of($inst)] + [master_area $master]}]
+  set area [master_area $master]
+  if {[dict exists $scan_area [$master getName]]} {
+    set area [dict get $scan_area [$master getName]]
+  }
+  dict set cell_area $group_of($inst) [expr {[dict get $cell_area $group_of($inst)] + $area}]
   dict incr cell_count $group_of($inst)
 }
 set cell_area_total [tcl::mathop::+ {*}[dict values $cell_area]]
@@ -148,7 +163,8 @@ set cell_area_total [tcl::mathop::+ {*}[dict values $cell_area]]
 # The margins are whole sites and rows, so that the core lies on the rows.
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_need [expr {($cell_area_total * $area_growth + $macro_area_total) / $target_utilization}]
+set area_growth [expr {$routed_cell_area / $cell_area_total}]
+set core_need [expr {($routed_cell_area + $macro_area_total) / $target_utilization}]
 set b [expr {2.0 * $aspect_ratio * $margin_y + 2.0 * $margin_x}]
 set c [expr {4.0 * $margin_x * $margin_y - $core_need}]
 set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect_ratio * $c)) / (2.0 * $aspect_ratio)}]
@@ -191,32 +207,49 @@ set covariance_height [microns [[$db findMaster $covariance_master] getHeight]]
 set front_macro_area [expr {2 * $sample_width * $sample_height + 4 * $single_width * $single_height}]
 set lane_macro_area [expr {2 * $covariance_width * $covariance_height}]
 dict set need front_end [expr {[dict get $cell_area front_end] * $area_growth + $front_macro_area}]
+dict set need registers [expr {[dict get $cell_area registers] * $area_growth}]
 foreach lane $lanes {
   dict set need lane_$lane [expr {[dict get $cell_area lane_$lane] * $area_growth + $lane_macro_area}]
 }
 set planned_utilization [expr {[tcl::mathop::+ {*}[dict values $need]] / ($core_width * $core_height)}]
 set width_step [expr {$sample_width - $single_width}]
 
+# The register file has a region of its own at its AHB-Lite pins on the south
+# edge, just east of the reference memories, so that the bus and the fabric
+# clock tree start at the pins. It takes its share from the front end and from
+# lane 0, whose band grows by what it loses.
+set register_file_height [round_to [expr {[dict get $need registers] / $planned_utilization / $register_file_width}] $row_height]
+
+proc register_file_box {narrow_width} {
+  set stack_x [round_to [expr {($narrow_width - $::single_width) / 2.0}] $::site_width]
+  set x_low [round_to [expr {$stack_x + $::single_width + $::register_file_gap}] $::site_width]
+  return [list $x_low 0.0 [expr {$x_low + $::register_file_width}] $::register_file_height]
+}
+
 proc lane_heights {middle_width narrow_width} {
+  lassign [register_file_box $narrow_width] x_low y_low x_high y_high
   set heights {}
   foreach lane $::lanes {
     set width [expr {$lane == 0 || $lane == 3 ? $narrow_width : $middle_width}]
     set area [expr {[dict get $::need lane_$lane] / $::planned_utilization}]
+    if {$lane == 0} {
+      set area [expr {$area + max(0.0, $x_high - $narrow_width) * $y_high}]
+    }
     lappend heights [expr {$area / ($::core_width - $width)}]
   }
-  return [tcl::mathop::+ {*}$heights]
+  return $heights
 }
 
 # The front end is narrowed in the middle first. Where that stops at the
 # sample memories, the stacks narrow alone, down to their own memories.
 set middle_min [expr {$sample_width + 2.0 * $sample_side_band}]
 set narrow_min [expr {$single_width + 2.0 * $macro_edge_clearance}]
-if {[lane_heights $middle_min [expr {$middle_min - $width_step}]] <= $core_height} {
+if {[tcl::mathop::+ {*}[lane_heights $middle_min [expr {$middle_min - $width_step}]]] <= $core_height} {
   set low $middle_min
   set high [expr {$core_width / 2.0}]
   for {set step 0} {$step < 60} {incr step} {
     set middle [expr {($low + $high) / 2.0}]
-    if {[lane_heights $middle [expr {$middle - $width_step}]] > $core_height} {
+    if {[tcl::mathop::+ {*}[lane_heights $middle [expr {$middle - $width_step}]]] > $core_height} {
       set high $middle
     } else {
       set low $middle
@@ -230,22 +263,18 @@ if {[lane_heights $middle_min [expr {$middle_min - $width_step}]] <= $core_heigh
   set high [expr {$middle_min - $width_step}]
   for {set step 0} {$step < 60} {incr step} {
     set narrow [expr {($low + $high) / 2.0}]
-    if {[lane_heights $middle_width $narrow] > $core_height} {
+    if {[tcl::mathop::+ {*}[lane_heights $middle_width $narrow]] > $core_height} {
       set high $narrow
     } else {
       set low $narrow
     }
   }
   set narrow_width [round_to $low $site_width]
-  if {[lane_heights $middle_width $narrow_width] > $core_height} {
+  if {[tcl::mathop::+ {*}[lane_heights $middle_width $narrow_width]] > $core_height} {
     puts "WARNING: the front end needs less than its memories take, so the lanes are denser than the block"
   }
 }
-set heights {}
-foreach lane $lanes {
-  set width [expr {$lane == 0 || $lane == 3 ? $narrow_width : $middle_width}]
-  lappend heights [expr {[dict get $need lane_$lane] / $planned_utilization / ($core_width - $width)}]
-}
+set heights [lane_heights $middle_width $narrow_width]
 set scale [expr {$core_height / [tcl::mathop::+ {*}$heights]}]
 
 # Lane band boundaries, on the rows, from the south edge of the core.
@@ -347,11 +376,40 @@ proc core_box {x_low y_low x_high y_high} {
             [expr {$::core_x0 + $x_high}] [expr {$::core_y0 + $y_high}]]
 }
 
-dict set region_boxes front_end [list \
+proc carve {boxes hole} {
+  lassign $hole hole_x0 hole_y0 hole_x1 hole_y1
+  set pieces {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$hole_x0 >= $x1 || $hole_x1 <= $x0 || $hole_y0 >= $y1 || $hole_y1 <= $y0} {
+      lappend pieces $box
+      continue
+    }
+    set inner_x0 [expr {max($x0, $hole_x0)}]
+    set inner_x1 [expr {min($x1, $hole_x1)}]
+    if {$x0 < $inner_x0} {
+      lappend pieces [list $x0 $y0 $inner_x0 $y1]
+    }
+    if {$inner_x1 < $x1} {
+      lappend pieces [list $inner_x1 $y0 $x1 $y1]
+    }
+    if {$y0 < $hole_y0} {
+      lappend pieces [list $inner_x0 $y0 $inner_x1 $hole_y0]
+    }
+    if {$hole_y1 < $y1} {
+      lappend pieces [list $inner_x0 $hole_y1 $inner_x1 $y1]
+    }
+  }
+  return $pieces
+}
+
+set register_box [core_box {*}[register_file_box $narrow_width]]
+dict set region_boxes registers [list $register_box]
+dict set region_boxes front_end [carve [list \
   [core_box 0 $y0 $narrow_width $y1] \
   [core_box 0 $y1 $middle_width $y3] \
-  [core_box 0 $y3 $narrow_width $y4]]
-dict set region_boxes lane_0 [list [core_box $narrow_width $y0 $core_width $y1]]
+  [core_box 0 $y3 $narrow_width $y4]] $register_box]
+dict set region_boxes lane_0 [carve [list [core_box $narrow_width $y0 $core_width $y1]] $register_box]
 dict set region_boxes lane_1 [list [core_box $middle_width $y1 $core_width $y2]]
 dict set region_boxes lane_2 [list [core_box $middle_width $y2 $core_width $y3]]
 dict set region_boxes lane_3 [list [core_box $narrow_width $y3 $core_width $y4]]
@@ -410,16 +468,18 @@ file mkdir $report_dir
 set report [open $report_dir/floorplan.txt w]
 puts $report [format "die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" \
   $die_width $die_height $core_width $core_height $core_x0 $core_y0]
-puts $report [format "synthesized cells %.0f um2, macros %.0f um2, core %.0f um2" \
+puts $report [format "synthesized cells at scan size %.0f um2, macros %.0f um2, core %.0f um2" \
   $cell_area_total $macro_area_total [expr {$core_width * $core_height}]]
 puts $report [format "planned utilization %.1f %% with cells times %.2f" \
   [expr {100.0 * $planned_utilization}] $area_growth]
 puts $report [format "front end %.2f um wide in the middle, %.2f um at the stacks" $middle_width $narrow_width]
 puts $report [format "lane bands at y = %s um" [join [lmap y $bounds {format %.2f $y}] ", "]]
+puts $report [format "register file %.2f x %.2f um at (%.2f, %.2f)" $register_file_width $register_file_height \
+  [lindex $register_box 0] [lindex $register_box 1]]
 puts $report ""
 puts $report [format "%-10s %8s %12s %12s %12s %8s %8s" region cells cell_um2 macro_um2 area_um2 now_pct plan_pct]
 foreach group $group_names {
-  set macros [expr {$group eq "front_end" ? $front_macro_area : $lane_macro_area}]
+  set macros [expr {$group eq "front_end" ? $front_macro_area : $group eq "registers" ? 0.0 : $lane_macro_area}]
   set area [region_area $group]
   set cells [dict get $cell_area $group]
   puts $report [format "%-10s %8d %12.0f %12.0f %12.0f %8.1f %8.1f" $group [dict get $cell_count $group] \

@@ -45,11 +45,12 @@ set tie_high_port sg13g2_tiehi/L_HI
 set tie_low_port sg13g2_tielo/L_LO
 
 # FLOORPLAN
-# The trial core takes the synthesized cell area times 1.3 for scan, the
-# clock tree and repair, and the macros, at the base utilization. The strip
-# revision keeps that outline less the east strip.
+# The outline holds the cell area of the first routed layout (RTL freeze) and
+# the macros at the base utilization. Each region grows its synthesized cell
+# area by the same factor. The strip revision keeps that outline less the
+# east strip.
 set aspect_ratio 1.6
-set area_growth 1.3
+set routed_cell_area 2579705.0
 set target_utilization 0.59
 set core_margin 15.0
 set macro_edge_clearance 20.0
@@ -61,10 +62,13 @@ set sample_side_band 60.0
 set macro_halo 4.0
 set pin_edge_depth 20.0
 set pin_edge_density 60
+set register_file_width 300.0
+set register_file_gap 10.0
 
 # Instances are found by master and by these patterns on their names.
 set lane_pattern {^(.*?lane[^.]*[0-9][^.]*)\.}
 set reference_pattern {ref}
+set register_file_prefix u_regs.
 
 # PINS
 set pin_hor_layer Metal3
@@ -98,14 +102,16 @@ set place_seed 1
 # uncertainty once parasitics are extracted.
 set hold_margin 0.1
 set eco_hold_margin 0.05
+# Sign-off's own extraction read from 0.0 to 0.06 ns away from the ECO's on
+# the same layout, so the ECO keeps 0.05 ns of setup in hand.
+set eco_setup_margin 0.05
+# Weak drivers on long nets reach slews of 1.5 ns, well inside the library's
+# 2.5 ns, and sign-off times such paths up to 0.04 ns later than the flow.
+# Routed repair therefore holds data slews to 1.0 ns.
+set repair_slew_limit 1.0
 set antenna_cell sg13g2_antennanp
 set rcx_rules $platform_dir/rcx_patterns.rules
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-
-# Synchronizers whose first stage must stand at the input port.
-set pin_synchronizers {
-  fab_rst_n u_regs.u_fabric_reset_sync.stage*
-}
 
 # SCAN
 # Chains 0 to 14 take core_clk registers and chain 15 those of fab_clk.
@@ -136,6 +142,13 @@ proc tool_options {command} {
 
 proc route_nets_on_layers {nets layers} {
   puts "WARNING: no layer rule for [llength $nets] nets without the tool layer"
+}
+
+# The second revision is held to the base revision's logic, so repair in
+# both only sizes, buffers and clones cells and never rebuilds logic. The
+# tool layer sets that on each loaded design.
+proc keep_logic {} {
+  puts "WARNING: repair may rebuild logic without the tool layer"
 }
 
 set hook_file [setting_from_env FLOW_HOOKS ""]
@@ -171,6 +184,7 @@ proc read_kit {{corners slow}} {
 proc load_stage {name {corners slow}} {
   read_kit $corners
   read_db [stage_odb $name]
+  keep_logic
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells

@@ -3,7 +3,9 @@ source [file join [file dirname [file normalize [info script]]] .. flow settings
 set def_file [setting_from_env CHECK_DEF $build_dir/place.def]
 
 # TARGETS
-set utilization_max [expr {$revision eq "strip" ? 65.0 : 59.0}]
+# The base holds 59% within half a point. The strip keeps the base's cells in
+# 93% of its area, about 63%, and must not pass 65%.
+set utilization_range [expr {$revision eq "strip" ? {58.5 65.0} : {58.5 59.5}}]
 set region_spread 5.0
 set strip_share 0.07
 set edge_clearance 20.0
@@ -87,8 +89,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $used / $core_area}]
-result utilization [expr {$utilization <= $utilization_max}] \
-  [format "%.1f %% of the core, at most %.1f %%" $utilization $utilization_max]
+lassign $utilization_range utilization_min utilization_max
+result utilization [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
+  [format "%.2f %% of the core, within %.1f to %.1f %%" $utilization $utilization_min $utilization_max]
 
 proc overlap {a b} {
   set width [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
@@ -99,7 +102,7 @@ proc overlap {a b} {
 # Cells count in the region that holds their centre, macros by overlap.
 set regions [$block getRegions]
 set region_names [lsort [lmap region $regions {$region getName}]]
-result regions [expr {$region_names eq {front_end lane_0 lane_1 lane_2 lane_3}}] "found {$region_names}"
+result regions [expr {$region_names eq {front_end lane_0 lane_1 lane_2 lane_3 registers}}] "found {$region_names}"
 foreach region $regions {
   set region_area($region) 0.0
   set region_used($region) 0.0
