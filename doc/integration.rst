@@ -64,8 +64,10 @@ alternating VDD and VSS at a pitch of 100 um with the first VDD rail centred
 50 um above the block's south edge, and that each rail feeds every
 TopMetal1 strap of its net where they cross. Those crossings are the power
 sources of the block's IR analysis. ``make power-sources`` writes them from
-the routed layout into the file that the sign-off configuration includes,
-and must be run again whenever the grid or the outline moves.
+the routed layout of a revision into that revision's file
+(``signoff/chirk_chest.base.power.toml``, and with ``REVISION=strip`` the
+strip's), which its sign-off configuration includes. It must be run again
+whenever the grid or the outline moves.
 
 The drops of the chip's rails and of the block add, so the 3% a rail of the
 specification is shared out:
@@ -84,3 +86,12 @@ The west, north and south pins keep their exact positions and the clock
 entry stays. East pins keep their order and spacing against the new edge.
 Macros and cells may be placed again and the clock tree is rebuilt. No macro
 lies in the strip in the base revision, so only cells move.
+
+The strip has a sign-off configuration of its own,
+``signoff/chirk_chest_strip.toml``, which keeps the logic, the pins and their
+order frozen against the routed base revision, the east pins excepted. The
+settings that both revisions share are in ``signoff/chirk_chest.common.toml``.
+``make pin-compare`` lists every pin of both layouts with its edge, layer,
+position and move into ``reports/pin_placement.txt`` of the strip's build
+folder, and fails on a moved west, north or south pin or clock entry, a north
+or south pin beyond the strip's width, and east pins out of order or spacing.

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 210000                 # ceiling: twice the planned 105,000 cells
+cells = 210000                 # ceiling: 105,000 cells planned, 124,000 counted at one column a lane
 
 [limits]
 ir_drop_pct = 2                # the block's share of 3% a rail; the chip's TopMetal2 takes 1%
@@ -88,11 +88,16 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# THROUGHPUT, from the workload run of the testbench
+# THROUGHPUT, from the workload run of the testbench, at one column a lane
 [[goal]]
 figure = "bench_lane_updates_per_symbol"
-min = 12
+min = 7
 
 [[goal]]
 figure = "bench_update_cycles"
-max = 104
+max = 181
+
+# OUTLINE, base revision: 59% utilization at 1.6:1 of the routed cell area (2.580 mm2) and the memories (1.154 mm2)
+[[goal]]
+figure = "die_area_um2"
+max = 6495000
