@@ -3,7 +3,7 @@ REVISION ?= base
 BUILD := build
 BASE_DIR := $(BUILD)/flow/base
 FLOW_DIR := $(BUILD)/flow/$(REVISION)
-SIGNOFF_CONFIG := signoff/chirk_chest.toml
+SIGNOFF_CONFIG := signoff/$(if $(filter strip,$(REVISION)),chirk_chest_strip,chirk_chest).toml
 
 include tools/tools.mk
 
@@ -13,20 +13,22 @@ NETLIST := $(BASE_DIR)/chirk_chest.synth.v
 
 export FLOW_REVISION := $(REVISION)
 export FLOW_BUILD_DIR := $(abspath $(FLOW_DIR))
+export FLOW_BASE_BUILD_DIR := $(abspath $(BASE_DIR))
 export FLOW_NETLIST := $(abspath $(NETLIST))
 export FLOW_SDC := $(abspath $(FUNC_SDC))
 export FLOW_THREADS := $(PNR_THREADS)
 
-.PHONY: all synth equiv floorplan place route final gds vectors model-check bench early reset-sim scan-sim check-floorplan check-floorplan-bad equiv-layout place-timing ci cts route-check route-check-bad pictures scan-sim-final reset-sim-final check-floorplan-final signoff clock-report clock-report-bad FORCE
+.PHONY: all synth equiv floorplan place route final gds vectors model-check bench early reset-sim scan-sim check-floorplan check-floorplan-bad equiv-layout place-timing ci cts route-check route-check-bad pictures scan-sim-final reset-sim-final check-floorplan-final signoff signoff-revision clock-report clock-report-bad FORCE
 all: place
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its inputs, which is rewritten only when their content or the tool changes,
 # so touching a file or checking it out again reruns nothing.
+# Each make writes its own temporary file, so that two revisions built side by side can share a stamp.
 define stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(filter-out FORCE,$^); echo "tool $(1)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { md5sum $(filter-out FORCE,$^); echo "tool $(1)"; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # SYNTHESIS
@@ -86,11 +88,14 @@ $(FLOW_DIR)/$(1).def: $(FLOW_DIR)/$(1).md5
 endef
 
 $(eval $(call layout_stage,floorplan,floorplan,$(NETLIST)))
-$(eval $(call layout_stage,pins,pins,$(FLOW_DIR)/floorplan.def))
+# The second revision takes its kept pins from the base revision's pin stage, which must have run.
+STRIP_PIN_SOURCE := $(if $(filter strip,$(REVISION)),$(BASE_DIR)/pin_positions.tcl)
+$(eval $(call layout_stage,pins,pins,$(FLOW_DIR)/floorplan.def $(STRIP_PIN_SOURCE)))
 $(eval $(call layout_stage,scan_swap,scan_swap,$(FLOW_DIR)/pins.def))
 $(eval $(call layout_stage,grid,grid,$(FLOW_DIR)/scan_swap.def))
 $(eval $(call layout_stage,global_place,global_place,$(FLOW_DIR)/grid.def))
-$(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/global_place.def))
+STRIP_CHAIN_SOURCE := $(if $(filter strip,$(REVISION)),$(BASE_DIR)/reports/scan_chains.txt)
+$(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/global_place.def $(STRIP_CHAIN_SOURCE)))
 $(eval $(call layout_stage,place,detail_place,$(FLOW_DIR)/scan_stitch.def))
 $(eval $(call layout_stage,cts,clock_tree,$(FLOW_DIR)/place.def))
 $(eval $(call layout_stage,global_route,global_route,$(FLOW_DIR)/cts.def))
@@ -198,10 +203,21 @@ clock-report-bad: $(FLOW_DIR)/place.def $(FLOW_DIR)/cts.def
 	CLOCK_TIMER="$(PNR_RUN)" bash tests/cases/clock_bad/run.sh
 
 # WHOLE SIGN-OFF
-# Rebuilds the level to GDS, runs every check of the sign-off command in both modes, then the project's own
-# scripts on the routed layout. Each part runs even when one before it fails.
-signoff: $(FLOW_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) --out $(BUILD)/signoff/$(REVISION) 2>&1 | tee $(BUILD)/signoff/$(REVISION).log; \
+# Rebuilds both revisions to GDS, runs every check of the sign-off command on each in both modes, then the
+# project's own scripts on each routed layout and the pin comparison. Each part runs even when one before it
+# fails. SIGNOFF_FLAGS adds --release for a release.
+SIGNOFF_FLAGS ?= --record
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=base || status=1; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=strip || status=1; \
+	$(MAKE) --no-print-directory pin-compare || status=1; \
+	exit $$status
+
+signoff-revision: $(FLOW_DIR)/final.gds
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(REVISION) 2>&1 | tee $(BUILD)/signoff/$(REVISION).log; \
 	status=$${PIPESTATUS[0]}; \
 	for check in route-check scan-sim-final reset-sim-final check-floorplan-final; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
@@ -258,9 +274,41 @@ views-corner: views-spef views-liberty
 
 # POWER FEED POINTS
 # Sign-off's IR check is fed where the chip's TopMetal2 rails cross the TopMetal1 straps. The points are
-# written from the layout into a committed file, which must be made again whenever the grid or the outline moves.
+# written from the layout into a committed file of each revision, which must be made again whenever the grid or
+# the outline moves.
 power-sources: $(POWER_DEF)
-	python3 scripts/power_sources.py $< signoff/chirk_chest.power.toml
+	python3 scripts/power_sources.py $< signoff/chirk_chest.$(REVISION).power.toml
 
 power-sources-bad:
 	bash tests/cases/power_bad/run.sh
+
+# PIN PLACEMENT
+# The strip's pins against the base's, on the final layouts unless STAGE names another (place).
+STAGE ?= final
+STRIP_DIR := $(BUILD)/flow/strip
+
+.PHONY: pin-compare pin-compare-bad
+
+pin-compare: $(STRIP_DIR)/$(STAGE).def
+	@mkdir -p $(STRIP_DIR)/reports
+	python3 scripts/compare_pins.py $(BASE_DIR)/$(STAGE).def $< --report $(STRIP_DIR)/reports/pin_placement.txt
+
+pin-compare-bad: $(STRIP_DIR)/$(STAGE).def
+	PIN_BASE_DEF=$(BASE_DIR)/$(STAGE).def PIN_STRIP_DEF=$< bash tests/cases/pins_bad/run.sh
+
+# MUTANT SURVIVORS
+# Each survivor of the mutant draw against the RTL, sequential, at the block's ports with scan_en held at 0.
+# A lost reset leaves the register's start value to the inputs (a core reset that ends before a clock edge).
+SURVIVOR_DIR := $(BUILD)/mutants
+SURVIVOR_PROOF := scripts/mutants/survivor_proof.sh
+
+.PHONY: survivor-proofs survivor-proof-bad
+
+survivor-proofs:
+	$(SURVIVOR_PROOF) $(SURVIVOR_DIR) delay_gate_test 'connect -port g_lane[3].u_lane.u_gate_delay.u_cell \SCE 1'"'"'1'
+	$(SURVIVOR_PROOF) $(SURVIVOR_DIR) multiplied_tap_reset 'connect -port $$driver$$g_lane[1].u_lane.g_column[0].u_column.multiplied_tap \ALOAD 1'"'"'1'
+	$(SURVIVOR_PROOF) $(SURVIVOR_DIR) read_valid_reset 'connect -port $$driver$$g_lane[0].u_lane.u_sequencer.read_valid \ALOAD 1'"'"'1'
+
+# An irq register that loads 1 must be found different.
+survivor-proof-bad:
+	! $(SURVIVOR_PROOF) $(SURVIVOR_DIR) irq_bad 'connect -port $$driver$$u_regs.irq \D 1'"'"'1'

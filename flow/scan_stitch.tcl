@@ -148,8 +148,44 @@ proc serpentine {flops} {
   return [lmap item $keyed {lindex $item 2}]
 }
 
+proc base_chains {} {
+  set chains {}
+  set source [open $::base_build_dir/reports/scan_chains.txt r]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^chain [0-9]+ (\S+) [0-9]+$} $line -> clock]} {
+      lappend chains [list $clock {}]
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL" || ![info exists ::clock_of($inst)]} {
+        error "base chain flop $name is no scan flop here"
+      }
+      lassign [lindex $chains end] clock chain
+      if {$::clock_of($inst) ne $clock} {
+        error "base chain flop $name is on $::clock_of($inst), not $clock"
+      }
+      lset chains end [list $clock [lappend chain $inst]]
+    } else {
+      error "unread line in the base chain report: $line"
+    }
+  }
+  close $source
+  set total 0
+  foreach item $chains {
+    incr total [llength [lindex $item 1]]
+  }
+  if {$total != [array size ::clock_of]} {
+    error "the base chains hold $total flops, the netlist [array size ::clock_of]"
+  }
+  return $chains
+}
+
+# The second revision keeps the base revision's chains flop for flop, so that
+# its logic stays exactly the base's.
 set chains {}
-foreach {clock count} $scan_clocks {
+if {$revision eq "strip"} {
+  set chains [base_chains]
+}
+foreach {clock count} [expr {$revision eq "strip" ? {} : $scan_clocks}] {
   set ordered [serpentine [dict get $domain_flops $clock]]
   set total [llength $ordered]
   if {$total < $count} {

@@ -1,67 +1,108 @@
 #!/usr/bin/env bash
-# Runs every check of a landing in order and counts them; any failure fails the whole run.
+# Runs every check of a landing and counts them; any failure fails the whole run.
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
+LOGS=build/ci
+mkdir -p build/signoff $LOGS
+RESULTS=$LOGS/results
+: > $RESULTS
 
+# Each step writes its own log, and a failing one prints the end of it.
 step() {
   local name=$1
   shift
-  echo "=== $name"
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
+  if "$@" > $LOGS/$name.log 2>&1; then
+    echo "pass $name $((SECONDS - start))" >> $RESULTS
     echo "=== $name: pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
+    echo "FAIL $name $((SECONDS - start))" >> $RESULTS
     echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    tail -20 $LOGS/$name.log | sed "s/^/$name: /"
   fi
 }
 
 # A sign-off run passes when its verdict is PARTIAL or OPEN with nothing failing outside the pending lists.
 signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/chirk_chest.toml "$@" --out "$out" 2>&1 | tee "$out.log"
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run $config "$@" --out "$out" 2>&1 | tee "$out.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' "$out.log"
 }
 
-mkdir -p build/signoff
+BASE=signoff/chirk_chest.toml
+STRIP=signoff/chirk_chest_strip.toml
 
 # MODEL AND TESTBENCH
-step model-check make model-check
-step bench signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
+# The bench with coverage and mutants runs beside the layouts on its own cores.
+function_checks() {
+  step model-check make model-check
+  step bench signoff_step $BASE build/signoff/ci_function --only lock,design,bench,coverage,mutants
+}
 
-# LAYOUT THROUGH PLACEMENT
-step place make place PNR_THREADS=8
-step place-timing make place-timing PNR_THREADS=8
-step early signoff_step build/signoff/ci_early --early build/flow/base/place.def
-step floorplan make check-floorplan
-step floorplan-bad make check-floorplan-bad
+# BASE REVISION
+# Layout checks on the routed DEF run beside the simulations and the equivalence.
+base_routed_checks() {
+  step routed-layout signoff_step $BASE build/signoff/ci_routed --only placement,macros,grid,routing,antenna
+}
 
-# LAYOUT THROUGH DETAILED ROUTING
-step route make final PNR_THREADS=8
-step route-check make route-check
-step route-check-bad make route-check-bad
-step clock-report make clock-report
-step clock-report-bad make clock-report-bad
-step routed-layout signoff_step build/signoff/ci_routed --only placement,macros,grid,routing,antenna
-step floorplan-final make check-floorplan-final
-step power-sources-bad make power-sources-bad
+base_netlist_checks() {
+  step floorplan-final make check-floorplan-final
+  step power-sources-bad make power-sources-bad
+  step reset-sim make reset-sim
+  step reset-sim-final make reset-sim-final
+  step scan-sim make scan-sim-final
+  step equivalence make equiv-layout
+}
 
-# SIMULATION AND EQUIVALENCE OF THE NETLISTS
-step reset-sim make reset-sim
-step reset-sim-final make reset-sim-final
-step scan-sim make scan-sim-final
-step equivalence make equiv-layout PNR_THREADS=8
+base_revision() {
+  step place-timing make place-timing
+  step early signoff_step $BASE build/signoff/ci_early --early build/flow/base/place.def &
+  step floorplan make check-floorplan
+  step floorplan-bad make check-floorplan-bad
+  step route make final
+  step route-check make route-check
+  step route-check-bad make route-check-bad
+  step clock-report make clock-report
+  step clock-report-bad make clock-report-bad
+  base_routed_checks &
+  base_netlist_checks
+  wait
+}
 
-if [ $failed -ne 0 ]; then
-  echo "failed:$failures"
+# SECOND REVISION
+# It starts from the base revision's netlist and pins, so it follows the base placement.
+strip_revision() {
+  step strip-place make place REVISION=strip
+  step strip-early signoff_step $STRIP build/signoff/ci_strip_early --early build/flow/strip/place.def &
+  step strip-floorplan make check-floorplan REVISION=strip
+  step pin-compare-placed make pin-compare STAGE=place
+  step pin-compare-bad make pin-compare-bad STAGE=place
+  step strip-route make final REVISION=strip
+  step strip-route-check make route-check REVISION=strip
+  step strip-clock-report make clock-report REVISION=strip
+  step strip-floorplan-final make check-floorplan-final REVISION=strip
+  step pin-compare make pin-compare
+  wait
+}
+
+# ORDER
+# Synthesis and the base placement come first, since both revisions read them.
+START=$SECONDS
+step synth make synth
+function_checks &
+step place make place
+strip_revision &
+base_revision
+wait
+
+passed=$(grep -c '^pass' $RESULTS)
+failed=$(grep -c '^FAIL' $RESULTS)
+if [ "$failed" -ne 0 ]; then
+  echo "failed: $(grep '^FAIL' $RESULTS | cut -d' ' -f2 | tr '\n' ' ')"
 fi
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+echo "$passed passed, $failed failed in $((SECONDS - START)) s"
+[ "$failed" -eq 0 ]

@@ -87,7 +87,7 @@ clock insertion and skew). It runs outside CI. Flat timing across a
 hierarchy does not apply, since the block is one level. Other targets:
 `make synth`, `make place`, `make route`, `make final`, `make gds`,
 `make views` (LEF, a Liberty model and SPEF for each corner, netlist and
-SDC), `make power-sources`, `make pictures`, `make vectors`,
+SDC), `make power-sources`, `make pin-compare`, `make pictures`, `make vectors`,
 `make model-check`, `make bench`, `make early`. `build/` holds every output
 and may be a link to a cache folder.
 
