@@ -255,12 +255,15 @@ views: views-lef views-netlist views-sdc gds
 $(VIEW_DIR)/views.md5: $(FLOW_DIR)/$(VIEW_STAGE).def flow/settings.tcl flow/views.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 
-$(VIEW_DIR)/chirk_chest.lef $(VIEW_DIR)/chirk_chest.v $(VIEW_DIR)/chirk_chest.sdc &: $(VIEW_DIR)/views.md5
+$(VIEW_DIR)/chirk_chest.lef $(VIEW_DIR)/chirk_chest.v $(VIEW_DIR)/chirk_chest_func.sdc &: $(VIEW_DIR)/views.md5
 	$(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views.log 2>&1 || { tail -20 $(VIEW_DIR)/views.log; exit 1; }
+
+$(VIEW_DIR)/chirk_chest_shift.sdc: $(VIEW_DIR)/views.md5 constraints/shift.sdc
+	FLOW_SDC=$(abspath constraints/shift.sdc) FLOW_VIEW_MODE=shift $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_shift.log 2>&1 || { tail -20 $(VIEW_DIR)/views_shift.log; exit 1; }
 
 views-lef: $(VIEW_DIR)/chirk_chest.lef
 views-netlist: $(VIEW_DIR)/chirk_chest.v
-views-sdc: $(VIEW_DIR)/chirk_chest.sdc
+views-sdc: $(VIEW_DIR)/chirk_chest_func.sdc $(VIEW_DIR)/chirk_chest_shift.sdc
 
 $(VIEW_DIR)/views_$(VIEW_CORNER).md5: $(FLOW_DIR)/$(VIEW_STAGE).def $(FUNC_SDC) flow/settings.tcl flow/views_corner.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
