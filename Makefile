@@ -309,8 +309,10 @@ SURVIVOR_PROOF := scripts/mutants/survivor_proof.sh
 
 survivor-proofs:
 	$(SURVIVOR_PROOF) $(SURVIVOR_DIR) delay_gate_test 'connect -port g_lane[3].u_lane.u_gate_delay.u_cell \SCE 1'"'"'1'
-	$(SURVIVOR_PROOF) $(SURVIVOR_DIR) multiplied_tap_reset 'connect -port $$driver$$g_lane[1].u_lane.g_column[0].u_column.multiplied_tap \ALOAD 1'"'"'1'
-	$(SURVIVOR_PROOF) $(SURVIVOR_DIR) read_valid_reset 'connect -port $$driver$$g_lane[0].u_lane.u_sequencer.read_valid \ALOAD 1'"'"'1'
+	$(SURVIVOR_PROOF) $(SURVIVOR_DIR) multiplied_tap_reset 'connect -port $$driver$$g_lane[1].u_lane.g_column[0].u_column.multiplied_tap \ALOAD 1'"'"'1' \
+	  'g_lane[1].u_lane.g_column[0].u_column.multiplied_tap'
+	$(SURVIVOR_PROOF) $(SURVIVOR_DIR) read_valid_reset 'connect -port $$driver$$g_lane[0].u_lane.u_sequencer.read_valid \ALOAD 1'"'"'1' \
+	  'g_lane[0].u_lane.u_sequencer.read_valid'
 
 # An irq register that loads 1 must be found different.
 survivor-proof-bad:
