@@ -85,7 +85,6 @@ strip_revision() {
   step strip-route-check make route-check REVISION=strip
   step strip-clock-report make clock-report REVISION=strip
   step strip-floorplan-final make check-floorplan-final REVISION=strip
-  step pin-compare make pin-compare
   wait
 }
 
@@ -98,6 +97,9 @@ step place make place
 strip_revision &
 base_revision
 wait
+
+# Both routed layouts exist only once both strands have ended.
+step pin-compare make pin-compare
 
 passed=$(grep -c '^pass' $RESULTS)
 failed=$(grep -c '^FAIL' $RESULTS)
