@@ -89,7 +89,11 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $used / $core_area}]
+# Before the clock tree and routed repair only the ceiling applies.
 lassign $utilization_range utilization_min utilization_max
+if {![string match *final.def $def_file]} {
+  set utilization_min 0.0
+}
 result utilization [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
   [format "%.2f %% of the core, within %.1f to %.1f %%" $utilization $utilization_min $utilization_max]
 
