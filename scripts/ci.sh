@@ -44,12 +44,19 @@ function_checks() {
 }
 
 # BASE REVISION
-# Layout checks on the routed DEF run beside the simulations and the equivalence.
+# The sign-off command's layout checks on the routed DEF take longest, so they start as soon as the
+# route ends, and the other checks of the base run beside them.
 base_routed_checks() {
   step routed-layout signoff_step $BASE build/signoff/ci_routed --only placement,macros,grid,routing,antenna
 }
 
 base_netlist_checks() {
+  step route-check make route-check
+  step route-check-bad make route-check-bad
+  step clock-report make clock-report
+  step clock-report-bad make clock-report-bad
+  step floorplan make check-floorplan
+  step floorplan-bad make check-floorplan-bad
   step floorplan-final make check-floorplan-final
   step power-sources-bad make power-sources-bad
   step reset-sim make reset-sim
@@ -61,13 +68,7 @@ base_netlist_checks() {
 base_revision() {
   step place-timing make place-timing
   step early signoff_step $BASE build/signoff/ci_early --early build/flow/base/place.def &
-  step floorplan make check-floorplan
-  step floorplan-bad make check-floorplan-bad
   step route make final
-  step route-check make route-check
-  step route-check-bad make route-check-bad
-  step clock-report make clock-report
-  step clock-report-bad make clock-report-bad
   base_routed_checks &
   base_netlist_checks
   wait
