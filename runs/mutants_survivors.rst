@@ -108,3 +108,8 @@ Open
   assertion on ``chest_sched`` could state for an induction.
 - All runs read the working tree, with the register file as it stood at
   the time. The register file is the same in both copies of each miter.
+- The release runs (``release_base``, commit ``2ef62a7``) drew the survivor
+  at ``chest_clock_gate.sv:9`` in another instance, the test enable of lane
+  0's gain gate (``g_gains[0].u_gate_gain``), not lane 3's delay gate that
+  the argument and the proof run above cover. That instance was neither
+  traced nor proved.
