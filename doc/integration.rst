@@ -3,18 +3,48 @@ Chirk-CHEST integration notes
 
 Chirk-CHEST is one hard block, ``chirk_chest``, between the front end on its
 west, the equalizer across the spine to its north and the signature
-verification accelerator on its east. These notes give what the chip must
-provide and what it may assume.
+verification accelerator on its east. It comes in two revisions with the same
+netlist and the same west, north and south pins: the base, and the strip
+revision, which gives the east 7% of the base width to the east neighbour.
+These notes give what the chip must provide and what it may assume.
+
+Outlines
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Die
+     - Core
+     - Utilization
+   * - base
+     - 3,223.58 x 2,014.74 um (6,494,676 um2)
+     - 3,192.48 x 1,984.50 um at (15.36, 15.12)
+     - 59.1%
+   * - strip
+     - 2,997.93 x 2,014.74 um (6,040,050 um2), 93.0% of the base
+     - 2,966.88 x 1,984.50 um at (15.36, 15.12)
+     - 63.6%
+
+Both revisions have the origin at the southwest corner and the same height.
+The strip revision ends at x = 2,997.93 um, where the base has its east edge
+at 3,223.58 um.
 
 Clocks and resets
 -----------------
 
-- ``core_clk`` enters at the southwest corner from the chip's clock
-  generator. The block's own tree reaches every sink within 3.0 ns of the
-  pin, with a skew of at most 0.6 ns, and the chip balances against the
-  insertion delay given in the timing views.
-- ``fab_clk`` enters on the south edge beside the AHB-Lite pins and has its
-  own small tree at the register file.
+- ``core_clk`` enters at the southwest corner (west edge, y = 44.94 um) from
+  the chip's clock generator. The block's own tree reaches every sink within
+  3.0 ns of the pin, with a skew of at most 0.6 ns. The chip balances against
+  the mean insertion delay at the slow corner, 2.56 ns (2.20 to 2.84 ns) in the base and
+  2.55 ns (2.23 to 2.80 ns) in the strip revision. The timing views carry each corner's
+  figure. These are the project's clock report on the extracted layouts of
+  release 1.0 (runs ``release_base`` and ``release_strip``), memory clock
+  pins included.
+- ``fab_clk`` enters on the south edge (x = 701.28 um) beside the AHB-Lite
+  pins and has its own small tree in the register file, 0.61 ns on average in the base and 0.59 ns in the strip revision at the
+  slow corner.
 - ``core_rst_n`` may be asserted and released at any time. ``fab_rst_n``
   must be released on a ``fab_clk`` edge, as the AHB-Lite bus reset is. Each
   reset must stay low for at least 100 ns with both clocks running.
@@ -24,24 +54,50 @@ Clocks and resets
 Pins
 ----
 
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+south and north edges. The west, south and north pins stand at the same
+places in both revisions, and the east pins move west with the edge by
+225.65 um, keeping their heights. ``make pin-compare`` writes the full table
+of every pin in both revisions.
+
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - west
-     - ``rx0_*``, ``rx1_*``, with ``core_clk`` and ``core_rst_n`` at the
-       southwest corner
-   * - south
-     - ``ref0_*``, ``ref1_*``, AHB-Lite, ``fab_clk``, ``fab_rst_n``
-   * - north
-     - ``tap0_*``, ``tap1_*``
-   * - east
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``irq``
+   * - Pins
+     - Edge
+     - Span in both revisions
+   * - ``core_clk``, ``core_rst_n``
+     - west
+     - y = 44.94 and 49.98 um
+   * - ``rx0_*`` (67)
+     - west
+     - y = 698.46 to 1,005.90 um
+   * - ``rx1_*`` (67)
+     - west
+     - y = 1,116.78 to 1,246.14 um
+   * - ``ref0_*`` (35)
+     - south
+     - x = 134.88 to 339.36 um
+   * - ``ref1_*`` (35)
+     - south
+     - x = 483.36 to 547.68 um
+   * - AHB-Lite (86), ``fab_clk``, ``fab_rst_n``
+     - south
+     - x = 553.44 to 782.88 um
+   * - ``tap0_*`` (42)
+     - north
+     - x = 300.00 to 339.36 um
+   * - ``tap1_*`` (42)
+     - north
+     - x = 465.12 to 547.68 um
+   * - ``irq``, ``test_mode``, ``scan_en``, ``scan_out`` (16), ``scan_in``
+       (16)
+     - east
+     - y = 887.46 to 1,126.86 um, at x = 3,223.22 um (base) and 2,997.57 um
+       (strip)
 
-The base revision places no north or south pin in the east 7% of the
-outline, so that the second revision can give that strip to the east
-neighbour with no move of a pin on the west, north and south edges.
+No north or south pin lies east of x = 2,997.93 um in the base, so the strip
+cuts no pin away.
 
 Stream timing
 -------------
@@ -63,35 +119,39 @@ chip's TopMetal2 rails cross the block running east and west, 10 um wide,
 alternating VDD and VSS at a pitch of 100 um with the first VDD rail centred
 50 um above the block's south edge, and that each rail feeds every
 TopMetal1 strap of its net where they cross. Those crossings are the power
-sources of the block's IR analysis. ``make power-sources`` writes them from
-the routed layout of a revision into that revision's file
-(``signoff/chirk_chest.base.power.toml``, and with ``REVISION=strip`` the
-strip's), which its sign-off configuration includes. It must be run again
-whenever the grid or the outline moves.
+sources of the block's IR analysis: 314 VDD and 323 VSS points on 34 straps
+in the base, 294 and 303 on 32 straps in the strip revision. ``make
+power-sources`` writes them from the routed layout of a revision into that
+revision's file (``signoff/chirk_chest.base.power.toml`` and
+``signoff/chirk_chest.strip.power.toml``), which its sign-off configuration
+includes. It must be run again whenever the grid or the outline moves.
 
 The drops of the chip's rails and of the block add, so the 3% a rail of the
 specification is shared out:
 
 - the block keeps 2% from its TopMetal1 feed points, which is the limit that
-  sign-off checks;
-- the chip's TopMetal2 gets 1%. A 10 um TopMetal2 rail across the 2.9 mm
-  outline is about 4.2 ohm, and at 5 mA it drops about 0.9%.
+  sign-off checks. It measured 0.15% (VDD) and 0.10% (VSS) in the base and 0.12% (VDD) and 0.14% (VSS) in the
+  strip revision;
+- the chip's TopMetal2 gets 1%. A 10 um TopMetal2 rail across the 3.2 mm
+  outline is about 4.6 ohm, and at 5 mA it drops about 1.0%.
 
-The strip
----------
+Between the revisions
+---------------------
 
-The second revision starts from the frozen netlist of the base revision and
-removes a full-height strip of 7% of the outline's width from its east edge.
-The west, north and south pins keep their exact positions and the clock
-entry stays. East pins keep their order and spacing against the new edge.
-Macros and cells may be placed again and the clock tree is rebuilt. No macro
-lies in the strip in the base revision, so only cells move.
+The strip revision starts from the base revision's synthesized netlist,
+unchanged, and is laid out again by the same scripts on the narrower
+outline:
 
-The strip has a sign-off configuration of its own,
-``signoff/chirk_chest_strip.toml``, which keeps the logic, the pins and their
-order frozen against the routed base revision, the east pins excepted. The
-settings that both revisions share are in ``signoff/chirk_chest.common.toml``.
-``make pin-compare`` lists every pin of both layouts with its edge, layer,
-position and move into ``reports/pin_placement.txt`` of the strip's build
-folder, and fails on a moved west, north or south pin or clock entry, a north
-or south pin beyond the strip's width, and east pins out of order or spacing.
+- The floorplan derives the regions, the memory places and the clock taps
+  from the new outline. The front end narrows by the same share as the
+  lanes, so its memories stand about 31 um further west than in the base,
+  while their pins stay in place.
+- The scan chains are the base revision's, flop for flop, and repair keeps
+  the synthesized logic in both revisions, so the strip's logic equals the
+  base's up to sizes and buffers. Its sign-off configuration,
+  ``signoff/chirk_chest_strip.toml``, holds logic, pins and pin order frozen
+  against the routed base, the east pins excepted.
+- The clock tree is rebuilt. Its insertion delay differs from the base's by
+  0.013 ns on average, so the chip must balance against the figure of the revision it
+  uses.
+- Utilization rises from 59% to about 63%.

@@ -100,6 +100,88 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - 149,621
      - 2.580
+   * - ``r1``
+     - ahead of ``2d43442``
+     - reset register and register region, routed, slack only
+     - +0.062 (sign-off), +0.002 (ECO)
+     - 0
+     - +0.057
+     - none
+     - 0
+     - -
+     - -
+   * - ``r3``
+     - ahead of ``2d43442``
+     - flops at scan size in region sizing, routed, slack only
+     - +0.0001 (sign-off)
+     - 0
+     - +0.033
+     - none
+     - 0
+     - -
+     - -
+   * - ``r5``
+     - ahead of ``2d43442``
+     - repair keeps the logic, routed, slack only
+     - -0.022 (regressor to lane 3)
+     - -0.022
+     - +0.033
+     - none
+     - 0
+     - -
+     - -
+   * - ``r6``
+     - ``2d43442``
+     - data slews at most 1.0 ns, ECO margin, routed, slack only
+     - +0.101 (sign-off), +0.050 (ECO)
+     - 0
+     - +0.028
+     - none
+     - 0
+     - -
+     - -
+   * - ``strip_r1``
+     - ahead of ``2d43442``
+     - second revision, chains by location, routed
+     - +0.005 (ECO)
+     - 0
+     - +0.093 (ECO)
+     - none
+     - 0
+     - -
+     - -
+   * - ``strip_r4``
+     - ``2d43442``
+     - second revision, base chains, routed, slack only
+     - +0.114 (sign-off), +0.067 (ECO)
+     - 0
+     - +0.062
+     - none
+     - 0
+     - -
+     - -
+   * - ``release_base``
+     - ``2ef62a7``
+     - base revision, clean checkout, whole sign-off in both modes, recorded: PASS
+     - +0.101
+     - 0
+     - +0.028
+     - none
+     - 0
+     - 385,195 instances (LVS)
+     - 2.589
+   * - ``release_strip``
+     - ``2ef62a7``
+     - strip revision, clean checkout, whole sign-off in both modes, frozen against the base, recorded: PASS
+     - +0.114
+     - 0
+     - +0.062
+     - none
+     - 0
+     - 350,082 instances (LVS)
+     - 2.591
 
-``runs/signoff.csv`` holds the figures of run ``base_whole3``. It is written
-by ``signoff run --record`` and held by the sign-off's ``record`` check.
+``runs/signoff.csv`` holds the figures of runs ``release_base`` and
+``release_strip``. It is written by ``signoff run --record`` and held by the
+sign-off's ``record`` check. The records of this release are
+``base_closure.rst``, ``mutants_survivors.rst`` and ``release_1.0.rst``.
