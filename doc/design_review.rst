@@ -163,3 +163,31 @@ Second reading
      - The readies stay low until the core has received the configuration
        after its reset.
      - run ``reset_core``
+
+Change after RTL freeze
+-----------------------
+
+The one RTL change after the freeze is listed here with its case. It was
+not given to reviewers; the runs named below cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The core's fabric-reset synchronizer sampled ``fab_rst_n`` at the
+       pin, so the 5.0 ns bus budget and the fabric clock's insertion
+       counted inside the 6.25 ns crossing bound, and the routed base missed
+       setup by 0.156 ns.
+     - medium
+     - The synchronizer samples ``fabric_released``, a ``fab_clk`` register
+       that ``fab_rst_n`` clears at once. The core sees a fabric reset end
+       one ``fab_clk`` edge later, inside the 100 ns minimum, and the
+       register file keeps ``fab_rst_n`` (L3).
+     - runs ``reset_fab`` and ``reset_core``, sign-off's crossings check
+       (``u_regs.fabric_released``) and slack, ``runs/base_closure.rst``
