@@ -21,7 +21,9 @@ the TopMetal1 straps. The strip revision is 225.65 um narrower.
 **Status: signed off.** `make signoff` on a clean checkout of commit
 `2ef62a7` gave SIGNOFF PASS for both revisions (29 checks for the base, 30
 for the strip revision with its frozen logic and pins), and the project's
-own scripts and the pin comparison passed. signoff/pending lists nothing for
+own scripts and the pin comparison passed (the strip's sign-off ran a
+second time alone after the machine's memory stopped the first, see
+[runs/release_1.0.rst](runs/release_1.0.rst)). signoff/pending lists nothing for
 the sign-off command. It holds one row of the project's own: the three
 mutant survivors, which are not proved.
 
@@ -41,7 +43,7 @@ the chip's floorplan decides between them. Open items of the release:
   notes, which the chip has yet to confirm.
 - CI signs off the strip's routed DEF with the project's own checks and the
   pin comparison, not with the sign-off command's layout checks.
-- Release verdicts: not run to its end yet (base) and not run to its end yet (strip).
+- Release verdicts: SIGNOFF PASS (base, 30 checks) and not run to its end yet (strip).
 
 ## Targets and results
 
@@ -51,7 +53,7 @@ checkout (runs `release_base` and `release_strip`), unless the row says otherwis
 | Target | Specification | Base revision | Strip revision |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 29 checks (run `release_base`) | PASS, 30 checks (run `release_strip`) |
-| Release bars (`--release`) | PASS | not run to its end yet | not run to its end yet |
+| Release bars (`--release`) | PASS | PASS, 30 checks (record included) | not run to its end yet |
 | Setup, slow corner, `func` | slack >= 0 | +0.101 ns | +0.114 ns |
 | Setup, `shift` | slack >= 0 | +4.82 ns | +5.01 ns |
 | Hold, every mode and corner | slack >= 0 | +0.028 ns (fast corner) | +0.062 ns (fast corner) |
