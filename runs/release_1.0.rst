@@ -147,4 +147,12 @@ place, layer and shape; the 35 east pins moved by (-225.650, 0.000) um.
 Release runs
 ------------
 
-The release runs (``signoff run --release`` on both configurations, same checkout) had not ended at this commit.
+``signoff run signoff/chirk_chest.toml --release`` on the same checkout
+(run ``release_base_bars``):
+
+.. code-block:: text
+
+   SIGNOFF PASS chirk_chest-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The strip's release run (``signoff run signoff/chirk_chest_strip.toml
+--release``) had not ended at this commit.
