@@ -154,5 +154,11 @@ Release runs
 
    SIGNOFF PASS chirk_chest-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The strip's release run (``signoff run signoff/chirk_chest_strip.toml
---release``) had not ended at this commit.
+``signoff run signoff/chirk_chest_strip.toml --release`` on the same checkout
+(run ``release_strip_bars``):
+
+.. code-block:: text
+
+   SIGNOFF PASS chirk_chest-strip: 31 passed; not applicable: rebuilt, levels, faults
+
+The two release runs ran side by side, each on five cores.

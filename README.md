@@ -43,7 +43,8 @@ the chip's floorplan decides between them. Open items of the release:
   notes, which the chip has yet to confirm.
 - CI signs off the strip's routed DEF with the project's own checks and the
   pin comparison, not with the sign-off command's layout checks.
-- Release verdicts: SIGNOFF PASS (base, 30 checks) and not run to its end yet (strip).
+- Release verdicts (`signoff run --release`): SIGNOFF PASS for the base
+  (30 checks) and for the strip revision (31 checks).
 
 ## Targets and results
 
@@ -53,7 +54,7 @@ checkout (runs `release_base` and `release_strip`), unless the row says otherwis
 | Target | Specification | Base revision | Strip revision |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 29 checks (run `release_base`) | PASS, 30 checks (run `release_strip`) |
-| Release bars (`--release`) | PASS | PASS, 30 checks (record included) | not run to its end yet |
+| Release bars (`--release`) | PASS | PASS, 30 checks (record included) | PASS, 31 checks (record included) |
 | Setup, slow corner, `func` | slack >= 0 | +0.101 ns | +0.114 ns |
 | Setup, `shift` | slack >= 0 | +4.82 ns | +5.01 ns |
 | Hold, every mode and corner | slack >= 0 | +0.028 ns (fast corner) | +0.062 ns (fast corner) |
