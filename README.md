@@ -42,7 +42,8 @@ the chip's floorplan decides between them. Open items of the release:
 - The IR analysis assumes the chip's TopMetal2 rail plan of the integration
   notes, which the chip has yet to confirm.
 - CI signs off the strip's routed DEF with the project's own checks and the
-  pin comparison, not with the sign-off command's layout checks.
+  pin comparison, not with the sign-off command's layout checks, and took
+  33 minutes against an aim of 30 (measured beside a sign-off run).
 - Release verdicts (`signoff run --release`): SIGNOFF PASS for the base
   (30 checks) and for the strip revision (31 checks).
 
@@ -145,11 +146,11 @@ the routed netlist and its equivalence with the RTL; and the strip revision
 through placement (early sign-off, floorplan targets, the pin comparison on
 the placed layouts) and detailed routing, with its route, clock and
 floorplan checks and the pin comparison of the routed layouts. The
-bad-input runners of the project's own checks run too. On a clean clone with an empty `HOME` it took 2,045 s (34 minutes) at
-commit `49dd9f4`, with a whole sign-off run beside it on the same machine;
-its longest strand is routing followed by the sign-off command's layout
-checks. That run failed one check, the placed design against the routed
-utilization floor, which commit `f5cb357` fixed.
+bad-input runners of the project's own checks run too. On a clean clone with an empty `HOME` at commit `03ce5e0` it passed 30
+checks of 30 in 1,959 s (33 minutes), with a whole sign-off run beside it on
+the same machine. Its longest strand is routing followed by the sign-off
+command's layout checks on the routed DEF (1,442 s there). It has not been
+timed on an idle machine.
 
 `make signoff` rebuilds both revisions to GDS, runs the whole sign-off of
 each in both modes with `--record`, then the project's own scripts on each
