@@ -251,3 +251,69 @@ follows.
      - completes normally
    * - A stream word in the first cycle after the core is ready again
      - accepted, and dropped unless it carries its first flag
+
+Lane hold (ECO revision)
+------------------------
+
+The lane hold ECO of release 1.1 adds one register. In the 1.0 layouts
+address 0x030 reads as zero and ignores writes. The function is in the
+specification (*Lane hold*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x030
+     - ``HOLD``
+     - RW
+     - 0
+     - [3:0] one bit for each lane ``l``. Set holds the lane's updates from
+       its next symbol on, clear resumes them. [31:4] read 0 and ignore
+       writes.
+
+A write of ``HOLD`` starts a configuration transfer, and ``fab_rst_n``
+returns it to 0. It reaches the core about 40 ns after the write, with the
+configuration handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A read directly after a write of ``HOLD``
+     - returns the value just written, bits [3:0] only
+   * - A write of ``HOLD`` together with writes of ``LAMBDA``, ``DIAG`` or
+       ``CLEAR`` while a transfer is under way
+     - all are merged into the next transfer
+   * - The core captures a new ``HOLD`` in the cycle in which a symbol's
+       updates start
+     - that symbol uses the value held before the capture. The new value
+       applies from the next symbol of the channel.
+   * - ``HOLD`` changes during a symbol
+     - the symbol goes on as it started, held or updated. The next symbol
+       takes the new value.
+   * - A held lane's symbol
+     - the channel's slots, sample reads, snapshot and the other lane are as
+       without ``HOLD``. The held lane sends its 16 words with its held gains
+       and delays, and the symbol counts in no lane statistic.
+   * - ``HOLD`` set while the lane seeds, or a preamble arriving for a held
+       lane
+     - seeding runs as usual. The lane then keeps the seeded state until its
+       bit clears.
+   * - ``HOLD`` set or cleared while both snapshot banks wait to be sent
+     - the lanes wait for a bank as usual. The symbol that then starts takes
+       the value the core holds at its start.
+   * - ``fab_rst_n`` during a ``HOLD`` transfer
+     - the core may still capture the transfer. Its copy holds the old or
+       the written value until the reset configuration arrives, which sets
+       ``HOLD`` to 0 in the core.
+   * - ``core_rst_n`` during a ``HOLD`` transfer, or at any time
+     - the transfer is abandoned, and the register file sends the whole
+       configuration with its present ``HOLD`` before the core is ready, so
+       the hold comes back.
+   * - A read or write in the first cycle after either reset ends
+     - completes normally. A ``HOLD`` read after ``fab_rst_n`` returns 0.

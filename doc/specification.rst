@@ -365,6 +365,77 @@ when the next packet has been seeded. When both banks wait to be sent, the
 lanes hold the next symbol's updates until one bank has been sent. The
 reference stream then stalls, since its memory fills.
 
+Lane hold (ECO revision)
+------------------------
+
+This section holds for the lane hold ECO of release 1.1, made on the routed
+layouts of release 1.0. The 1.0 layouts have no ``HOLD`` register, and its
+address reads as zero there.
+
+Firmware can pause the tracking of one stream, for example while the front
+end steps its gain, and resume it later from the same state. ``HOLD``
+(0x030) holds one bit for each lane in [3:0]. Bit ``l`` set holds lane ``l``.
+
+``HOLD`` reaches the core with the configuration transfer, like ``LAMBDA``
+and ``DIAG``. The bundle is then 44 bits wide, ``HOLD`` in its top four
+bits. A write of ``HOLD`` starts a transfer, merged with any other writes of
+the time as before, and the core keeps its copy (``config_hold``) with the
+rest of the configuration. After a core reset the register file sends the
+whole configuration again, ``HOLD`` included, before ``CORE_READY`` rises.
+
+Each lane takes its bit from the core's copy in the cycle in which the
+scheduler starts the updates of a symbol of its channel, into the
+scheduler's ``lane_held`` register, and keeps it for the whole symbol. A
+lane's symbol is therefore either held or updated as a whole. When the core
+captures a new configuration in the same ``core_clk`` cycle as a symbol's
+start, that symbol uses the value held before the capture, and the new value
+applies from the next symbol.
+
+A held lane keeps its slots and their timing. The channel's schedule, its
+shared sample read, the snapshot and the other lane of the channel are
+exactly as without ``HOLD``. The held lane's updates run, but write nothing
+that an update carries to the next:
+
+- the taps ``H[j]`` and the covariance words ``M`` in both covariance
+  memories keep their values, and ``EXP`` and ``MAXM`` keep theirs
+- the lane's ``SATURATION`` count, and so its status bit, do not move,
+  whatever the update saturates
+- the working registers of an update, which every update loads again before
+  it reads them (the regressor ring, the error, the gain vector and the
+  reciprocal among them), may change
+
+The channel still sends its 16 tap words for the symbol, in the usual order,
+with the held lane's gains and delays, which are those of the lane's last
+update or seeding. The lane statistics leave a held symbol out: it counts in
+neither the fewest updates nor the longest update of ``LANEl``, so the
+throughput figures of a workload are the same with and without a hold in
+the run.
+
+Seeding is never held. ``lane_held`` is cleared when the seeding of a packet
+starts, so a new preamble seeds a held lane as usual. The lane then keeps the
+seeded state, and its symbols send the seeded gains, for as long as its bit
+stays set. Clearing the bit resumes the updates from the held state at the
+lane's first symbol that starts after the cleared value has reached the
+core.
+
+Resets:
+
+- ``fab_rst_n`` returns ``HOLD`` to 0, and the register file sends the reset
+  configuration, ``HOLD`` = 0 with it, after the reset. The core takes 0
+  when that transfer arrives.
+- A ``HOLD`` transfer in flight when ``fab_rst_n`` comes is either lost or
+  still captured by the core, the latter when its request toggle passed the
+  core's synchronizer before the core cleared it. Until the reset
+  configuration arrives the core's copy therefore holds either the value
+  before the write or the value written, and symbols that start in that time
+  use it. The reset configuration then sets 0.
+- ``core_rst_n`` clears ``lane_held`` with the rest of the core. It leaves
+  the core's copy as it is, abandons a transfer in flight, and the register
+  file sends the whole configuration again with its present ``HOLD`` before
+  the core is ready, so the hold comes back after a core reset.
+- The ECO adds no synchronizer stage and no handshake, so the minimum reset
+  lengths of *Resets* hold unchanged.
+
 Update schedule
 ---------------
 
