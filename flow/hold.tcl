@@ -104,28 +104,35 @@ proc port_signal {name} {
   return [pin_net $buffer X]
 }
 
-# A net that carries the same signal as the given flop output, reached
-# backwards from a pin through no more than depth cells: a buffered copy
-# close to the logic that reads it.
+# Whether a net carries the source net's signal through buffers alone.
+proc buffered_from {net source} {
+  while {$net ne $source} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 1
+}
+
+# A net that carries the same signal as the given flop output, found in the
+# cone of a pin within depth cells: a buffered copy close to the logic that
+# reads it.
 proc copy_near {iterm source depth} {
   set net [$iterm getNet]
-  if {$net eq $source} {
+  if {[buffered_from $net $source]} {
     return $net
   }
   set driver [driver_of $net]
   if {$driver eq "" || $depth == 0} {
     return ""
   }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
-    set upstream [copy_near [$inst findITerm A] $source [expr {$depth - 1}]]
-    if {$upstream ne ""} {
-      return $net
-    }
-    return ""
-  }
-  foreach input [$inst getITerms] {
+  foreach input [[$driver getInst] getITerms] {
     if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
       set found [copy_near $input $source [expr {$depth - 1}]]
       if {$found ne ""} {
@@ -142,6 +149,7 @@ proc copy_near {iterm source depth} {
 set added {}
 set anchor_of [dict create]
 set touched [dict create]
+set new_nets [dict create]
 
 proc new_net {name} {
   set net [odb::dbNet_create $::block $name]
@@ -149,6 +157,7 @@ proc new_net {name} {
     error "net $name exists"
   }
   dict set ::touched $net 1
+  dict set ::new_nets $net 1
   return $net
 }
 
@@ -201,6 +210,12 @@ proc new_flop {master name signal anchor pins} {
   return $inst
 }
 
+# The kit's flops reset to 0 only, so synthesis keeps a register that resets
+# to 1 as its complement.
+proc stores_complement {inst} {
+  return [regexp {\$_DFFE?_[NP][NP]1} [$inst getName]]
+}
+
 proc copy_suffix {copy} {
   return [expr {$copy == 0 ? "" : "_copy$copy"}]
 }
@@ -223,15 +238,15 @@ foreach bit {0 1 2 3} {
 }
 
 # Word address 12 is haddr[5:4] = 11 with every other bit of haddr[11:2] low.
-set upper [add_cell sg13g2_nor4_1 u_regs.hold_address_upper $write_clear \
+set upper [add_cell sg13g2_nor4_1 u_regs.hold_address_upper_cell $write_clear \
   [list A $address(8) B $address(9) C $address(10) D $address(11) Y [new_net u_regs.hold_address_upper]]]
-set lower [add_cell sg13g2_nor4_1 u_regs.hold_address_lower $write_clear \
+set lower [add_cell sg13g2_nor4_1 u_regs.hold_address_lower_cell $write_clear \
   [list A $address(2) B $address(3) C $address(6) D $address(7) Y [new_net u_regs.hold_address_lower]]]
 set hold_address [new_net u_regs.hold_address]
 add_cell sg13g2_and4_1 u_regs.hold_address_decode $write_clear \
   [list A [pin_net $upper Y] B [pin_net $lower Y] C $address(4) D $address(5) X $hold_address]
 set write_transfer [new_net u_regs.hold_write_transfer]
-add_cell sg13g2_and4_1 u_regs.hold_write_transfer $write_clear \
+add_cell sg13g2_and4_1 u_regs.hold_write_transfer_cell $write_clear \
   [list A $hsel B $hready C $htrans D $hwrite X $write_transfer]
 set write_hold_next [new_net u_regs.write_hold_next]
 add_cell sg13g2_and2_1 u_regs.write_hold_decode $write_clear \
@@ -254,7 +269,7 @@ foreach bit {0 1 2 3} {
 # read data in an AND-OR.
 foreach bit {0 1 2 3} {
   set hold_next($bit) [new_net "u_regs.hold_next\\\[$bit\\\]"]
-  add_cell sg13g2_mux2_1 "u_regs.hold_next\\\[$bit\\\]" $hold($bit) \
+  add_cell sg13g2_mux2_1 "u_regs.hold_next\\\[$bit\\\]_cell" $hold($bit) \
     [list A0 [pin_net $hold($bit) Q] A1 $hwdata($bit) S [pin_net $write_hold Q] X $hold_next($bit)]
   set copy 0
   foreach read_flop [insts_matching "u_regs.hrdata\[$bit\]\$*"] {
@@ -264,10 +279,16 @@ foreach bit {0 1 2 3} {
   }
 }
 
-# A write of HOLD starts a configuration transfer.
+# A write of HOLD starts a configuration transfer. The register resets to 1,
+# so the flop holds its complement, and its input is ANDed with the
+# complement of write_hold.
 set copy 0
 foreach pending [insts_matching {u_regs.config_pending$*}] {
-  gate_pin $pending D sg13g2_or2_1 u_regs.hold_pending[copy_suffix $copy] A X [list B [pin_net $write_hold Q]]
+  if {[stores_complement $pending]} {
+    gate_pin $pending D sg13g2_nor2b_1 u_regs.hold_pending[copy_suffix $copy] B_N Y [list A [pin_net $write_hold Q]]
+  } else {
+    gate_pin $pending D sg13g2_or2_1 u_regs.hold_pending[copy_suffix $copy] A X [list B [pin_net $write_hold Q]]
+  }
   incr copy
 }
 
@@ -299,12 +320,22 @@ foreach channel {0 1} {
   set prefix "g_channel\\\[$channel\\\].u_sched"
   set state0 [inst_matching "g_channel\[$channel\].u_sched.state\[0\]\$*"]
   set state1 [inst_matching "g_channel\[$channel\].u_sched.state\[1\]\$*"]
+  # The statistics' clear comes from a buffer of its own, fed from the copy
+  # of stats_clear nearest the scheduler.
+  set fewest [inst_named "g_channel\[$channel\].u_sched.g_stats\[0\].u_fewest_gate.u_cell"]
+  set source [copy_near [$fewest findITerm GATE] $stats_clear 5]
+  if {$source eq ""} {
+    set source $stats_clear
+  }
+  set clear [new_net "$prefix.hold_stats_clear"]
+  add_cell sg13g2_buf_2 "$prefix.hold_stats_clear_cell" $fewest [list A $source X $clear]
+
   set check [new_net "$prefix.hold_check"]
-  add_cell sg13g2_nor2_1 "$prefix.hold_check" $state0 [list A [pin_net $state0 Q] B [pin_net $state1 Q] Y $check]
+  add_cell sg13g2_nor2_1 "$prefix.hold_check_cell" $state0 [list A [pin_net $state0 Q] B [pin_net $state1 Q] Y $check]
   set start [new_net "$prefix.hold_symbol_start"]
-  add_cell sg13g2_and2_1 "$prefix.hold_symbol_start" $state0 [list A $check B [pin_net $state1 D] X $start]
+  add_cell sg13g2_and2_1 "$prefix.hold_symbol_start_cell" $state0 [list A $check B [pin_net $state1 D] X $start]
   set seed [new_net "$prefix.hold_seed_go"]
-  add_cell sg13g2_and2_1 "$prefix.hold_seed_go" $state0 [list A $check B [pin_net $state0 D] X $seed]
+  add_cell sg13g2_and2_1 "$prefix.hold_seed_go_cell" $state0 [list A $check B [pin_net $state0 D] X $seed]
   foreach lane {0 1} {
     set stream [expr {2 * $channel + $lane}]
     set name "$prefix.lane_held\\\[$lane\\\]"
@@ -312,8 +343,9 @@ foreach channel {0 1} {
     set next [new_net "${name}_next"]
     set flop [new_flop sg13g2_sdfrbp_1 "${name}\$_DFFE_PP0P_" $name $state0 \
       [list D $next CLK [pin_net $state0 CLK] RESET_B [pin_net $state0 RESET_B] SCE [pin_net $state0 SCE]]]
-    add_cell sg13g2_nor2b_1 "${name}_kept" $flop [list A $seed B_N [pin_net $flop Q] Y $kept]
-    add_cell sg13g2_mux2_1 "${name}_next" $flop [list A0 $kept A1 [pin_net $config_hold($stream) Q] S $start X $next]
+    add_cell sg13g2_nor2b_1 "${name}_kept_cell" $flop [list A $seed B_N [pin_net $flop Q] Y $kept]
+    add_cell sg13g2_mux2_1 "${name}_next_cell" $flop [list A0 $kept A1 [pin_net $config_hold($stream) Q] S $start X $next]
+    set held($stream) [pin_net $flop Q]
     set held_n($stream) [pin_net $flop Q_N]
     lappend held_flops($channel) $flop
 
@@ -321,10 +353,6 @@ foreach channel {0 1} {
     set stats "g_channel\[$channel\].u_sched.g_stats\[$lane\]"
     foreach gate {fewest longest} {
       set cell [inst_named "$stats.u_${gate}_gate.u_cell"]
-      set clear [copy_near [$cell findITerm GATE] $stats_clear 5]
-      if {$clear eq ""} {
-        set clear $stats_clear
-      }
       gate_pin $cell GATE sg13g2_a21o_1 "$prefix.g_stats\\\[$lane\\\].hold_${gate}" A1 X \
         [list A2 $held_n($stream) B1 $clear]
     }
@@ -350,7 +378,11 @@ foreach stream {0 1 2 3} {
   foreach {pattern pin name} $targets {
     set copy 0
     foreach cell [insts_matching $pattern] {
-      gate_pin $cell $pin sg13g2_and2_1 $name[copy_suffix $copy] A X [list B $held_n($stream)]
+      if {[stores_complement $cell]} {
+        gate_pin $cell $pin sg13g2_or2_1 $name[copy_suffix $copy] A X [list B $held($stream)]
+      } else {
+        gate_pin $cell $pin sg13g2_and2_1 $name[copy_suffix $copy] A X [list B $held_n($stream)]
+      }
       incr copy
     }
   }
@@ -539,16 +571,15 @@ proc place_added {cells} {
 place_added $added
 
 # REPAIR
-# Repair sees every other net and cell as untouchable, so it buffers and
-# sizes only the change's own nets and cells.
+# Repair sees every 1.0 net and cell as untouchable, so it buffers and sizes
+# only the change's own nets and cells. The few loads that the change adds to
+# 1.0 nets (resets, scan enables, clocks and port inputs) stay unbuffered.
 set_max_transition $repair_slew_limit [current_design]
 estimate_parasitics -placement
 set_dont_touch [get_nets *]
 set_dont_touch [get_cells *]
-foreach net [dict keys $touched] {
-  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 0} {
-    unset_dont_touch [sta::db_net_to_sta $net]
-  }
+foreach net [dict keys $new_nets] {
+  unset_dont_touch [sta::db_net_to_sta $net]
 }
 foreach inst $added {
   unset_dont_touch [sta::db_inst_to_sta $inst]
@@ -626,6 +657,15 @@ set fill_list [open $report_dir/hold_fill_removed.txt w]
 puts $fill_list [join $removed_fill \n]
 close $fill_list
 puts [exec cat $report_dir/hold_summary.txt]
+
+# NAMES
+# A netlist reader refuses an instance and a net of the same name.
+set net_names [lsort [lmap net [$block getNets] {$net getName}]]
+foreach inst [concat $added $repaired] {
+  if {[lsearch -exact -sorted $net_names [$inst getName]] >= 0} {
+    error "instance [$inst getName] shares a net's name"
+  }
+}
 
 # OUTPUTS
 save_stage hold
