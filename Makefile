@@ -18,7 +18,7 @@ export FLOW_NETLIST := $(abspath $(NETLIST))
 export FLOW_SDC := $(abspath $(FUNC_SDC))
 export FLOW_THREADS := $(PNR_THREADS)
 
-.PHONY: all synth equiv floorplan place route final gds vectors model-check bench early reset-sim scan-sim check-floorplan check-floorplan-bad equiv-layout place-timing ci cts route-check route-check-bad pictures scan-sim-final reset-sim-final check-floorplan-final signoff signoff-revision clock-report clock-report-bad FORCE
+.PHONY: all synth equiv floorplan place route final gds vectors model-check bench early reset-sim scan-sim check-floorplan check-floorplan-bad equiv-layout place-timing ci cts route-check route-check-bad pictures readme-pictures scan-sim-final reset-sim-final check-floorplan-final signoff signoff-revision clock-report clock-report-bad FORCE
 all: place
 
 # CONTENT STAMPS
@@ -175,9 +175,21 @@ route-check: $(FLOW_DIR)/final.def
 route-check-bad:
 	bash tests/cases/route_bad/run.sh
 
-pictures: $(FLOW_DIR)/final.def
-	FLOW_PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1 || { tail -5 $(FLOW_DIR)/picture_final.log; exit 1; }
+# Full-size pictures of a stage (final unless PICTURE_STAGE names another) go to the revision's reports.
+# readme-pictures writes the small copies that the README shows, 1,000 pixels wide in 64 colours.
+PICTURE_STAGE ?= final
+
+pictures: $(FLOW_DIR)/$(PICTURE_STAGE).def
+	FLOW_PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_$(PICTURE_STAGE).log 2>&1 || { tail -5 $(FLOW_DIR)/picture_$(PICTURE_STAGE).log; exit 1; }
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/congestion_picture.tcl > $(FLOW_DIR)/picture_congestion.log 2>&1 || { tail -5 $(FLOW_DIR)/picture_congestion.log; exit 1; }
+
+readme-pictures:
+	for revision in base strip; do \
+	  FLOW_REVISION=$$revision FLOW_BUILD_DIR=$(abspath $(BUILD))/flow/$$revision FLOW_PICTURE_STAGE=$(PICTURE_STAGE) \
+	    FLOW_PICTURE=$(abspath $(BUILD))/pictures/$(PICTURE_STAGE)_$$revision.png FLOW_PICTURE_WIDTH=1000 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/pictures_$$revision.log 2>&1 || { tail -5 $(BUILD)/pictures_$$revision.log; exit 1; }; \
+	  convert $(BUILD)/pictures/$(PICTURE_STAGE)_$$revision.png -colors 64 PNG8:doc/pictures/$(PICTURE_STAGE)_$$revision.png || exit 1; \
+	done
 
 scan-sim-final: $(FLOW_DIR)/final.def
 	$(SCAN_SIM) $(CHECK_DIR)/scan_final_$(REVISION) $(FLOW_DIR)/final.v $(FLOW_DIR)/reports/scan_chains.txt
@@ -203,9 +215,10 @@ clock-report-bad: $(FLOW_DIR)/place.def $(FLOW_DIR)/cts.def
 	CLOCK_TIMER="$(PNR_RUN)" bash tests/cases/clock_bad/run.sh
 
 # WHOLE SIGN-OFF
-# Rebuilds both revisions to GDS, runs every check of the sign-off command on each in both modes, then the
-# project's own scripts on each routed layout and the pin comparison. Each part runs even when one before it
-# fails. SIGNOFF_FLAGS adds --release for a release.
+# Rebuilds both 1.0 revisions to GDS and the lane hold ECO on each, runs every check of the sign-off command
+# on all four in both modes, then the project's own scripts on each routed layout, the equivalence of the ECO
+# netlists and the pin comparison of each pair. Each part runs even when one before it fails. SIGNOFF_FLAGS
+# sets --release for a release.
 SIGNOFF_FLAGS ?= --record
 
 signoff:
@@ -213,6 +226,9 @@ signoff:
 	$(MAKE) --no-print-directory signoff-revision REVISION=base || status=1; \
 	$(MAKE) --no-print-directory signoff-revision REVISION=strip || status=1; \
 	$(MAKE) --no-print-directory pin-compare || status=1; \
+	$(MAKE) --no-print-directory signoff-hold REVISION=base || status=1; \
+	$(MAKE) --no-print-directory signoff-hold REVISION=strip || status=1; \
+	$(MAKE) --no-print-directory pin-compare STAGE=hold || status=1; \
 	exit $$status
 
 signoff-revision: $(FLOW_DIR)/final.gds
@@ -241,7 +257,7 @@ FORCE:
 VIEW_STAGE ?= final
 VIEW_CORNER ?= slow
 VIEW_CORNERS := slow typ fast
-VIEW_DIR = $(FLOW_DIR)/views
+VIEW_DIR = $(FLOW_DIR)/views$(if $(filter final,$(VIEW_STAGE)),,_$(VIEW_STAGE))
 POWER_DEF ?= $(FLOW_DIR)/final.def
 
 export FLOW_VIEW_STAGE := $(VIEW_STAGE)
@@ -249,7 +265,7 @@ export FLOW_VIEW_DIR = $(abspath $(VIEW_DIR))
 
 .PHONY: views views-lef views-netlist views-sdc views-corner views-spef views-liberty power-sources power-sources-bad
 
-views: views-lef views-netlist views-sdc gds
+views: views-lef views-netlist views-sdc $(FLOW_DIR)/$(VIEW_STAGE).gds
 	for corner in $(VIEW_CORNERS); do $(MAKE) views-corner VIEW_CORNER=$$corner || exit 1; done
 
 $(VIEW_DIR)/views.md5: $(FLOW_DIR)/$(VIEW_STAGE).def flow/settings.tcl flow/views.tcl FORCE
@@ -294,7 +310,7 @@ STRIP_DIR := $(BUILD)/flow/strip
 
 pin-compare: $(STRIP_DIR)/$(STAGE).def
 	@mkdir -p $(STRIP_DIR)/reports
-	python3 scripts/compare_pins.py $(BASE_DIR)/$(STAGE).def $< --report $(STRIP_DIR)/reports/pin_placement.txt
+	python3 scripts/compare_pins.py $(BASE_DIR)/$(STAGE).def $< --report $(STRIP_DIR)/reports/pin_placement$(if $(filter final,$(STAGE)),,_$(STAGE)).txt
 
 pin-compare-bad: $(STRIP_DIR)/$(STAGE).def
 	PIN_BASE_DEF=$(BASE_DIR)/$(STAGE).def PIN_STRIP_DEF=$< bash tests/cases/pins_bad/run.sh
@@ -380,3 +396,33 @@ hold-equiv: $(FLOW_DIR)/hold.v $(HOLD_NETLIST)
 	printf '%s\n' "$$EQUIV_LAYOUT_JOB" > $(HOLD_EQUIV_DIR)/job.yaml
 	cd $(HOLD_EQUIV_DIR) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	@tail -1 $(HOLD_EQUIV_DIR)/run.log
+
+# Our own checks of an ECO layout, as for the 1.0 layouts: router DRC, antennas and slack of the ECO stage,
+# the scan shift through the new chains, the four-state reset, floorplan and utilization.
+.PHONY: route-check-hold scan-sim-hold reset-sim-hold check-floorplan-hold
+
+route-check-hold: $(FLOW_DIR)/hold.def
+	python3 scripts/check_route.py $(FLOW_DIR)/reports/hold_summary.txt signoff/pending
+
+scan-sim-hold: $(FLOW_DIR)/hold.def
+	$(SCAN_SIM) $(CHECK_DIR)/scan_hold_$(REVISION) $(FLOW_DIR)/hold.v $(FLOW_DIR)/reports/hold_scan_chains.txt
+
+reset-sim-hold: $(FLOW_DIR)/hold.def
+	$(RESET_SIM) $(CHECK_DIR)/reset_hold_$(REVISION) $(FLOW_DIR)/hold.v
+
+check-floorplan-hold: $(FLOW_DIR)/hold.def
+	CHECK_DEF=$(FLOW_DIR)/hold.def openroad -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_hold.log 2>&1 || { grep -E '^FAIL' $(FLOW_DIR)/check_floorplan_hold.log; tail -3 $(FLOW_DIR)/check_floorplan_hold.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/check_floorplan_hold.log
+
+# Sign-off of one revision's ECO layout, then our own checks of it.
+.PHONY: signoff-hold
+
+signoff-hold: $(FLOW_DIR)/hold.gds $(HOLD_DESIGN) $(HOLD_NETLIST)
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(HOLD_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/hold_$(REVISION) 2>&1 | tee $(BUILD)/signoff/hold_$(REVISION).log; \
+	status=$${PIPESTATUS[0]}; \
+	for check in route-check-hold scan-sim-hold reset-sim-hold check-floorplan-hold hold-equiv; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=hold CLOCK_SPEF=$(abspath $(FLOW_DIR))/hold_after_slow.spef || status=1; \
+	exit $$status

@@ -637,11 +637,13 @@ if {[file exists $report_dir/hold_drc.rpt]} {
 }
 set summary [open $report_dir/hold_summary.txt w]
 puts $summary [format "before the ECO: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $setup_before $tns_before $hold_before]
-puts $summary [format "after the ECO: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $setup_after $tns_after $hold_after]
+puts $summary [format "setup WNS %.3f ns, TNS %.3f ns" $setup_after $tns_after]
+puts $summary [format "hold WNS %.3f ns, TNS %.3f ns" $hold_after [sta::total_negative_slack -min]]
 puts $summary "cells added [llength $added], by repair [llength $repaired]"
 puts $summary "fill cells taken out [llength $removed_fill]"
 puts $summary "nets touched [dict size $touched], 1.0 wires taken up $rerouted"
 puts $summary "router DRC violations $violations"
+puts $summary "router DRC report hold_drc.rpt"
 puts $summary "antenna violations $antenna_nets"
 close $summary
 report_checks -path_delay max -group_path_count 3 -digits 3 > $report_dir/hold_setup_paths.txt

@@ -69,7 +69,7 @@ planned; fab_clk 0.762 to 0.929 ns; scan shift
 through all 16 chains of the routed netlist; reset check 20 passed;
 floorplan 43 passed; layout equivalence proved.
 
-Pictures of this layout: doc/pictures/final.png and doc/pictures/congestion.png.
+Pictures of this layout: ``make pictures`` writes them (final.png and congestion.png in the revision's reports folder).
 The congestion map is OpenROAD's own global route of the routed placement
 with the flow's layer adjustments, coloured by use of the adjusted capacity;
 the memories show as full.

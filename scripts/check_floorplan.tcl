@@ -91,7 +91,7 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $used / $core_area}]
 # Before the clock tree and routed repair only the ceiling applies.
 lassign $utilization_range utilization_min utilization_max
-if {![string match *final.def $def_file]} {
+if {![string match *final.def $def_file] && ![string match *hold.def $def_file]} {
   set utilization_min 0.0
 }
 result utilization [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
