@@ -191,3 +191,71 @@ not given to reviewers; the runs named below cover it.
        register file keeps ``fab_rst_n`` (L3).
      - runs ``reset_fab`` and ``reset_core``, sign-off's crossings check
        (``u_regs.fabric_released``) and slack, ``runs/base_closure.rst``
+
+Change review: lane hold
+------------------------
+
+The lane hold change of release 1.1 was reviewed against the specification,
+the interface notes and the RTL before its ECO was written. Each finding's fix
+is in the specification (*Lane hold*) and the ECO, and the test or run that
+covers it is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Signed off with the 1.0 design file, the bench's bus sequences write
+       0x030 and expect 0 on the read-back, and the rtl check compares the
+       ECO netlist with RTL that has no ``HOLD``.
+     - high
+     - Each ECO configuration names the patched copy's design file
+       (``build/eco/hold/design.json``), whose RTL, testbench and model are
+       the patched ones, and ``files.synth`` is the synthesized patched copy.
+     - bench, rtl and equiv checks of ``chirk_chest_hold`` and
+       ``chirk_chest_strip_hold``
+   * - H2
+     - A held lane whose slot is skipped gives lane ``2c + 1`` a stale sample
+       or stops the slots, and one whose start is masked stays busy, so the
+       channel sends nothing and its reference stream stalls.
+     - high
+     - A held lane keeps its slots and timing. Only the writes that carry
+       state to the next update are held: covariance memories, taps, ``EXP``,
+       ``MAXM`` and the statistics.
+     - the patched bench's hold run (``2c`` held with ``2c + 1`` running,
+       the reverse and both, on both channels), equivalence of the ECO
+       netlists with the patched RTL
+   * - H3
+     - A bus write reaches the core about 40 ns after it is made, so the
+       meeting of a write and a symbol start is not the case that counts.
+     - medium
+     - The outcome of the core's capture in the cycle of a symbol's start is
+       stated (the symbol uses the value held before it) and tested one cycle
+       before, in and after.
+     - the patched bench's capture sweep around a symbol start
+   * - H4
+     - A request toggle that crossed before the core clears its crossing
+       registers is still captured after a fabric reset, so the core can act
+       on the new ``HOLD`` until the reset configuration arrives.
+     - medium
+     - The specification states that outcome, and that the reset
+       configuration then sets ``HOLD`` to 0 in the core.
+     - the patched bench's fabric reset in each cycle of a ``HOLD``
+       transfer
+   * - H5
+     - The 1.0 flow swaps and stitches scan at placement, so the ECO's 17
+       registers would stay out of scan while the scan shift still passes
+       on chain lengths taken from the netlist.
+     - high
+     - The ECO adds scan flops only and links them into chains of their own
+       clocks (9 into chain 15 on ``fab_clk``, 8 into chains 0, 4 and 11),
+       and writes the new chain report.
+     - ``make scan-sim-hold`` on both ECO netlists (every scan flop on a
+       chain, lengths against the report), chain table of the integration
+       notes
+

@@ -135,6 +135,59 @@ specification is shared out:
 - the chip's TopMetal2 gets 1%. A 10 um TopMetal2 rail across the 3.2 mm
   outline is about 4.6 ohm, and at 5 mA it drops about 1.0%.
 
+Scan
+----
+
+Each ``scan_in[i]`` feeds chain ``i`` to ``scan_out[i]``. Chains 0 to 14
+take ``core_clk`` flops and chain 15 those of ``fab_clk``, so a chain never
+crosses a clock. In ``shift`` both clocks run at 25 MHz with ``scan_en`` and
+``test_mode`` high. The lengths are those of the chain reports of the
+routed layouts (``reports/scan_chains.txt`` for release 1.0,
+``reports/hold_scan_chains.txt`` for the lane hold ECO), the same in both
+revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Release 1.0
+     - Lane hold ECO
+   * - 0
+     - ``core_clk``
+     - 1,349
+     - 1,353
+   * - 1 to 3
+     - ``core_clk``
+     - 1,350
+     - 1,350
+   * - 4
+     - ``core_clk``
+     - 1,350
+     - 1,352
+   * - 5 to 10
+     - ``core_clk``
+     - 1,350
+     - 1,350
+   * - 11
+     - ``core_clk``
+     - 1,350
+     - 1,352
+   * - 12 to 14
+     - ``core_clk``
+     - 1,350
+     - 1,350
+   * - 15
+     - ``fab_clk``
+     - 325
+     - 334
+
+The ECO links its 17 new flops into chains of their own clocks: the nine
+``fab_clk`` flops of ``HOLD`` (the write flag, the register and the
+configuration bundle's four new bits) into chain 15, the core's copy of
+``HOLD`` into chain 0, and each scheduler's two ``lane_held`` flops into
+chain 4 (channel 0) and chain 11 (channel 1).
+
 Between the revisions
 ---------------------
 

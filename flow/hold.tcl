@@ -143,6 +143,95 @@ proc copy_near {iterm source depth} {
   return ""
 }
 
+proc distance {inst x y} {
+  lassign [$inst getLocation] ix iy
+  return [expr {abs($ix - $x) + abs($iy - $y)}]
+}
+
+# The net that a chain of buffers starts from: a clock or reset tree's root.
+proc buffer_root {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Flops by place, to find a clock or reset net with room for one more load.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"} {
+    lappend flops $inst
+  }
+}
+
+# The net of the same tree as the anchor's pin that is nearest the anchor
+# and drives fewer loads than the library's fanout limit of 8. A new flop
+# joins it, so that no leaf of a 1.0 tree goes over the limit.
+proc net_with_room {anchor pin} {
+  set root [buffer_root [pin_net $anchor $pin]]
+  lassign [$anchor getLocation] x y
+  set keyed {}
+  foreach inst $::flops {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      lappend keyed [list [distance $inst $x $y] $net]
+    }
+  }
+  foreach item [lsort -integer -index 0 $keyed] {
+    set net [lindex $item 1]
+    if {[load_count $net] < 8 && [buffer_root $net] eq $root} {
+      return $net
+    }
+  }
+  return [new_leaf $anchor $pin]
+}
+
+# Where every leaf is full, a copy of the anchor's leaf buffer on the same
+# parent net drives a new leaf.
+set new_leaves [dict create]
+
+proc new_leaf {anchor pin} {
+  set leaf [pin_net $anchor $pin]
+  if {[dict exists $::new_leaves $leaf]} {
+    set net [dict get $::new_leaves $leaf]
+    if {[load_count $net] < 8} {
+      return $net
+    }
+  }
+  set driver [driver_of $leaf]
+  if {$driver eq ""} {
+    error "[$anchor getName]/$pin has no driver"
+  }
+  set buffer [$driver getInst]
+  set parent [[$buffer findITerm A] getNet]
+  if {$parent eq "NULL" || [load_count $parent] >= 8} {
+    error "no room for a new leaf beside [$buffer getName]"
+  }
+  set net [new_net "[$buffer getName]_hold"]
+  $net setSigType [$leaf getSigType]
+  add_cell [[$buffer getMaster] getName] "[$buffer getName]_hold_cell" $anchor \
+    [list A $parent [[$driver getMTerm] getName] $net]
+  dict set ::new_leaves $leaf $net
+  return $net
+}
+
 # NEW CELLS
 # Each new cell is placed near its anchor, an existing instance that it
 # connects to, in a run of fill cells that it replaces.
@@ -204,6 +293,7 @@ proc gate_pin {inst pin master name input_pin output_pin pins} {
 proc new_flop {master name signal anchor pins} {
   set q [new_net $signal]
   set inst [add_cell $master $name $anchor [concat [list Q $q] $pins]]
+  lappend ::flops $inst
   if {$master eq "sg13g2_sdfrbp_1"} {
     connect $inst Q_N [new_net "${signal}_n"]
   }
@@ -222,8 +312,6 @@ proc copy_suffix {copy} {
 
 # REGISTER FILE, FABRIC CLOCK
 set write_clear [inst_matching {u_regs.write_clear$*}]
-set fab_clock [pin_net $write_clear CLK]
-set fab_reset [pin_net $write_clear RESET_B]
 set scan_enable [pin_net $write_clear SCE]
 
 foreach bit {2 3 4 5 6 7 8 9 10 11} {
@@ -252,7 +340,8 @@ set write_hold_next [new_net u_regs.write_hold_next]
 add_cell sg13g2_and2_1 u_regs.write_hold_decode $write_clear \
   [list A $hold_address B $write_transfer X $write_hold_next]
 set write_hold [new_flop sg13g2_sdfrbpq_1 {u_regs.write_hold$_DFF_PN0_} u_regs.write_hold $write_clear \
-  [list D $write_hold_next CLK $fab_clock RESET_B $fab_reset SCE $scan_enable]]
+  [list D $write_hold_next CLK [net_with_room $write_clear CLK] RESET_B [net_with_room $write_clear RESET_B] \
+    SCE $scan_enable]]
 
 # HOLD and its clock gate, on the clock of the LAMBDA gate
 set lambda_gate [inst_named u_regs.u_lambda_gate.u_cell]
@@ -262,7 +351,7 @@ add_cell sg13g2_slgcp_1 u_regs.u_hold_gate.u_cell $lambda_gate \
 set lambda_flop [inst_matching {u_regs.lambda[0]$*}]
 foreach bit {0 1 2 3} {
   set hold($bit) [new_flop sg13g2_sdfrbpq_1 "u_regs.hold\\\[$bit\\\]\$_DFF_PN0_" "u_regs.hold\\\[$bit\\\]" $lambda_flop \
-    [list D $hwdata($bit) CLK $hold_clock RESET_B [pin_net $lambda_flop RESET_B] SCE $scan_enable]]
+    [list D $hwdata($bit) CLK $hold_clock RESET_B [net_with_room $write_clear RESET_B] SCE $scan_enable]]
 }
 
 # Read-back: address 12 read zero before, so its data joins each bit's old
@@ -298,7 +387,8 @@ foreach bit {0 1 2 3} {
   set index [expr {40 + $bit}]
   set bundle($bit) [new_flop sg13g2_sdfrbpq_1 "u_regs.u_config_sender.data_out\\\[$index\\\]\$_DFF_P_" \
     "u_regs.u_config_sender.data_out\\\[$index\\\]" $sender_flop \
-    [list D [pin_net $hold($bit) Q] CLK [pin_net $sender_flop CLK] RESET_B [pin_net $sender_flop RESET_B] SCE $scan_enable]]
+    [list D [pin_net $hold($bit) Q] CLK [net_with_room $sender_flop CLK] RESET_B [pin_net $sender_flop RESET_B] \
+      SCE $scan_enable]]
 }
 
 # REGISTER FILE, CORE CLOCK
@@ -307,7 +397,7 @@ set config_flop [inst_matching {u_regs.config_diag_exponent[7]$*}]
 foreach bit {0 1 2 3} {
   set config_hold($bit) [new_flop sg13g2_sdfrbpq_1 "u_regs.config_hold\\\[$bit\\\]\$_DFF_P_" \
     "u_regs.config_hold\\\[$bit\\\]" $config_flop \
-    [list D [pin_net $bundle($bit) Q] CLK [pin_net $config_flop CLK] RESET_B [pin_net $config_flop RESET_B] \
+    [list D [pin_net $bundle($bit) Q] CLK [net_with_room $config_flop CLK] RESET_B [pin_net $config_flop RESET_B] \
       SCE [pin_net $config_flop SCE]]]
 }
 
@@ -342,7 +432,7 @@ foreach channel {0 1} {
     set kept [new_net "${name}_kept"]
     set next [new_net "${name}_next"]
     set flop [new_flop sg13g2_sdfrbp_1 "${name}\$_DFFE_PP0P_" $name $state0 \
-      [list D $next CLK [pin_net $state0 CLK] RESET_B [pin_net $state0 RESET_B] SCE [pin_net $state0 SCE]]]
+      [list D $next CLK [net_with_room $state0 CLK] RESET_B [net_with_room $state0 RESET_B] SCE [pin_net $state0 SCE]]]
     add_cell sg13g2_nor2b_1 "${name}_kept_cell" $flop [list A $seed B_N [pin_net $flop Q] Y $kept]
     add_cell sg13g2_mux2_1 "${name}_next_cell" $flop [list A0 $kept A1 [pin_net $config_hold($stream) Q] S $start X $next]
     set held($stream) [pin_net $flop Q]
@@ -408,11 +498,6 @@ proc read_chains {path} {
   }
   close $source
   return $chains
-}
-
-proc distance {inst x y} {
-  lassign [$inst getLocation] ix iy
-  return [expr {abs($ix - $x) + abs($iy - $y)}]
 }
 
 # Links the group after the chain flop nearest the anchor, never the chain's
@@ -648,6 +733,12 @@ puts $summary "antenna violations $antenna_nets"
 close $summary
 report_checks -path_delay max -group_path_count 3 -digits 3 > $report_dir/hold_setup_paths.txt
 report_checks -path_delay min -group_path_count 3 -digits 3 > $report_dir/hold_hold_paths.txt
+
+# The worst paths through the change's own nets
+set change_nets [lmap net [dict keys $new_nets] {sta::db_net_to_sta $net}]
+report_checks -path_delay max -through $change_nets -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+  > $report_dir/hold_change_setup.txt
+report_checks -path_delay min -through $change_nets -group_path_count 3 -digits 3 > $report_dir/hold_change_hold.txt
 set changed [open $report_dir/hold_cells.txt w]
 foreach inst [concat $added $repaired] {
   lassign [$inst getLocation] x y
