@@ -312,7 +312,6 @@ proc copy_suffix {copy} {
 
 # REGISTER FILE, FABRIC CLOCK
 set write_clear [inst_matching {u_regs.write_clear$*}]
-set scan_enable [pin_net $write_clear SCE]
 
 foreach bit {2 3 4 5 6 7 8 9 10 11} {
   set address($bit) [port_signal "haddr\[$bit\]"]
@@ -341,17 +340,17 @@ add_cell sg13g2_and2_1 u_regs.write_hold_decode $write_clear \
   [list A $hold_address B $write_transfer X $write_hold_next]
 set write_hold [new_flop sg13g2_sdfrbpq_1 {u_regs.write_hold$_DFF_PN0_} u_regs.write_hold $write_clear \
   [list D $write_hold_next CLK [net_with_room $write_clear CLK] RESET_B [net_with_room $write_clear RESET_B] \
-    SCE $scan_enable]]
+    SCE [net_with_room $write_clear SCE]]]
 
 # HOLD and its clock gate, on the clock of the LAMBDA gate
 set lambda_gate [inst_named u_regs.u_lambda_gate.u_cell]
 set hold_clock [new_net u_regs.hold_clock]
 add_cell sg13g2_slgcp_1 u_regs.u_hold_gate.u_cell $lambda_gate \
-  [list CLK [pin_net $lambda_gate CLK] GATE [pin_net $write_hold Q] SCE [pin_net $lambda_gate SCE] GCLK $hold_clock]
+  [list CLK [pin_net $lambda_gate CLK] GATE [pin_net $write_hold Q] SCE [net_with_room $lambda_gate SCE] GCLK $hold_clock]
 set lambda_flop [inst_matching {u_regs.lambda[0]$*}]
 foreach bit {0 1 2 3} {
   set hold($bit) [new_flop sg13g2_sdfrbpq_1 "u_regs.hold\\\[$bit\\\]\$_DFF_PN0_" "u_regs.hold\\\[$bit\\\]" $lambda_flop \
-    [list D $hwdata($bit) CLK $hold_clock RESET_B [net_with_room $write_clear RESET_B] SCE $scan_enable]]
+    [list D $hwdata($bit) CLK $hold_clock RESET_B [net_with_room $write_clear RESET_B] SCE [net_with_room $write_clear SCE]]]
 }
 
 # Read-back: address 12 read zero before, so its data joins each bit's old
@@ -388,7 +387,7 @@ foreach bit {0 1 2 3} {
   set bundle($bit) [new_flop sg13g2_sdfrbpq_1 "u_regs.u_config_sender.data_out\\\[$index\\\]\$_DFF_P_" \
     "u_regs.u_config_sender.data_out\\\[$index\\\]" $sender_flop \
     [list D [pin_net $hold($bit) Q] CLK [net_with_room $sender_flop CLK] RESET_B [pin_net $sender_flop RESET_B] \
-      SCE $scan_enable]]
+      SCE [net_with_room $sender_flop SCE]]]
 }
 
 # REGISTER FILE, CORE CLOCK
@@ -398,7 +397,7 @@ foreach bit {0 1 2 3} {
   set config_hold($bit) [new_flop sg13g2_sdfrbpq_1 "u_regs.config_hold\\\[$bit\\\]\$_DFF_P_" \
     "u_regs.config_hold\\\[$bit\\\]" $config_flop \
     [list D [pin_net $bundle($bit) Q] CLK [net_with_room $config_flop CLK] RESET_B [pin_net $config_flop RESET_B] \
-      SCE [pin_net $config_flop SCE]]]
+      SCE [net_with_room $config_flop SCE]]]
 }
 
 # SCHEDULERS
@@ -432,7 +431,7 @@ foreach channel {0 1} {
     set kept [new_net "${name}_kept"]
     set next [new_net "${name}_next"]
     set flop [new_flop sg13g2_sdfrbp_1 "${name}\$_DFFE_PP0P_" $name $state0 \
-      [list D $next CLK [net_with_room $state0 CLK] RESET_B [net_with_room $state0 RESET_B] SCE [pin_net $state0 SCE]]]
+      [list D $next CLK [net_with_room $state0 CLK] RESET_B [net_with_room $state0 RESET_B] SCE [net_with_room $state0 SCE]]]
     add_cell sg13g2_nor2b_1 "${name}_kept_cell" $flop [list A $seed B_N [pin_net $flop Q] Y $kept]
     add_cell sg13g2_mux2_1 "${name}_next_cell" $flop [list A0 $kept A1 [pin_net $config_hold($stream) Q] S $start X $next]
     set held($stream) [pin_net $flop Q]
