@@ -19,6 +19,10 @@ bench["files"] = [inside(path) for path in bench["files"]]
 bench["inc"] = [inside(path) for path in bench["inc"]]
 bench["data"] = [inside(path) for path in bench["data"]]
 
+# Sign-off runs the bench from the project's root, so each run is told where
+# the copy's test cases are.
+bench["plusargs"] = [f"{run} +cases={copy_dir}/tests/cases" for run in bench["plusargs"]]
+
 with open(target, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
