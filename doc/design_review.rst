@@ -198,7 +198,10 @@ Change review: lane hold
 The lane hold change of release 1.1 was reviewed against the specification,
 the interface notes and the RTL before its ECO was written. Each finding's fix
 is in the specification (*Lane hold*) and the ECO, and the test or run that
-covers it is named.
+covers it is named. The patched copy's bench has the runs ``hold`` and
+``hold_cross``, and holds the 1.0 runs ``lengths``, ``lag`` and ``lambda``
+as one run (``+test=lengths,lag,lambda``), since a bench has at most twelve
+runs. The rows above that name those three runs hold for both benches.
 
 .. list-table::
    :header-rows: 1
@@ -227,9 +230,9 @@ covers it is named.
      - A held lane keeps its slots and timing. Only the writes that carry
        state to the next update are held: covariance memories, taps, ``EXP``,
        ``MAXM`` and the statistics.
-     - the patched bench's hold run (``2c`` held with ``2c + 1`` running,
-       the reverse and both, on both channels), equivalence of the ECO
-       netlists with the patched RTL
+     - run ``hold`` of the patched bench (``2c`` held with ``2c + 1``
+       running, the reverse and both, on both channels, against the model),
+       equivalence of the ECO netlists with the patched RTL
    * - H3
      - A bus write reaches the core about 40 ns after it is made, so the
        meeting of a write and a symbol start is not the case that counts.
@@ -237,7 +240,9 @@ covers it is named.
      - The outcome of the core's capture in the cycle of a symbol's start is
        stated (the symbol uses the value held before it) and tested one cycle
        before, in and after.
-     - the patched bench's capture sweep around a symbol start
+     - run ``hold_cross`` of the patched bench: the write swept across a
+       symbol start in steps of about 1.25 ns, each trial one of the two
+       outcomes and one switch a channel
    * - H4
      - A request toggle that crossed before the core clears its crossing
        registers is still captured after a fabric reset, so the core can act
@@ -245,8 +250,8 @@ covers it is named.
      - medium
      - The specification states that outcome, and that the reset
        configuration then sets ``HOLD`` to 0 in the core.
-     - the patched bench's fabric reset in each cycle of a ``HOLD``
-       transfer
+     - run ``hold_cross`` of the patched bench: fabric, core and both
+       resets of 100 ns across a ``HOLD`` transfer, then the hold in use
    * - H5
      - The 1.0 flow swaps and stitches scan at placement, so the ECO's 17
        registers would stay out of scan while the scan shift still passes
