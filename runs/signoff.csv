@@ -14,6 +14,21 @@ chirk_chest-base,setup_slack_ns,0.101367
 chirk_chest-base,synth_cells,123445
 chirk_chest-base,timed_endpoints,85672
 chirk_chest-base,wire_length_um,9.79676e+06
+chirk_chest-hold-base,bench_lane_updates_per_symbol,7
+chirk_chest-hold-base,bench_update_cycles,176
+chirk_chest-hold-base,cell_area_um2,2.59136e+06
+chirk_chest-hold-base,core_area_um2,6.33548e+06
+chirk_chest-hold-base,die_area_um2,6.49468e+06
+chirk_chest-hold-base,excepted_endpoints,888
+chirk_chest-hold-base,exceptions,16
+chirk_chest-hold-base,hold_slack_ns,0.028016
+chirk_chest-hold-base,max_delays_ns,6.25
+chirk_chest-hold-base,period_ns,6.25
+chirk_chest-hold-base,power_mw,133.539
+chirk_chest-hold-base,setup_slack_ns,0.101159
+chirk_chest-hold-base,synth_cells,124204
+chirk_chest-hold-base,timed_endpoints,85751
+chirk_chest-hold-base,wire_length_um,9.81899e+06
 chirk_chest-strip,bench_lane_updates_per_symbol,7
 chirk_chest-strip,bench_update_cycles,176
 chirk_chest-strip,cell_area_um2,2.59058e+06
