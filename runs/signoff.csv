@@ -29,6 +29,21 @@ chirk_chest-hold-base,setup_slack_ns,0.101159
 chirk_chest-hold-base,synth_cells,124204
 chirk_chest-hold-base,timed_endpoints,85751
 chirk_chest-hold-base,wire_length_um,9.81899e+06
+chirk_chest-hold-strip,bench_lane_updates_per_symbol,7
+chirk_chest-hold-strip,bench_update_cycles,176
+chirk_chest-hold-strip,cell_area_um2,2.5926e+06
+chirk_chest-hold-strip,core_area_um2,5.88777e+06
+chirk_chest-hold-strip,die_area_um2,6.04005e+06
+chirk_chest-hold-strip,excepted_endpoints,888
+chirk_chest-hold-strip,exceptions,16
+chirk_chest-hold-strip,hold_slack_ns,0.062117
+chirk_chest-hold-strip,max_delays_ns,6.25
+chirk_chest-hold-strip,period_ns,6.25
+chirk_chest-hold-strip,power_mw,136.713
+chirk_chest-hold-strip,setup_slack_ns,0.113307
+chirk_chest-hold-strip,synth_cells,124204
+chirk_chest-hold-strip,timed_endpoints,85751
+chirk_chest-hold-strip,wire_length_um,1.09373e+07
 chirk_chest-strip,bench_lane_updates_per_symbol,7
 chirk_chest-strip,bench_update_cycles,176
 chirk_chest-strip,cell_area_um2,2.59058e+06
