@@ -208,3 +208,25 @@ outline:
   0.013 ns on average, so the chip must balance against the figure of the revision it
   uses.
 - Utilization rises from 59% to about 63%.
+
+Lane hold ECO
+-------------
+
+Release 1.1 adds the register ``HOLD`` (0x030) to both revisions by a
+functional ECO on their routed 1.0 layouts. For the chip:
+
+- No port, pin, outline or supply changes. The abstract LEF that ``make views
+  VIEW_STAGE=hold`` writes equals the 1.0 one of the same revision, and the
+  pin comparison of the two ECO layouts passes as that of 1.0 does.
+- Firmware sees one new register, specified in the interface notes (*Lane
+  hold*). Bus timing and the reset rules are unchanged.
+- The scan chains grow by 17 flops (see *Scan*), so the test program takes
+  the ECO's chain lengths.
+- The netlist, SPEF and timing models of each ECO layout come from ``make
+  views VIEW_STAGE=hold``, into ``build/flow/REVISION/views_hold``. Core
+  clock insertion is unchanged in the base (2.56 ns mean, 2.20 to 2.84 ns)
+  and in the strip revision (2.55 ns mean, 2.23 to 2.80 ns), since the ECO only adds leaves. The fabric clock's
+  earliest sinks are now the four ``HOLD`` flops behind their own clock gate,
+  0.40 ns in the base and 0.39 ns in the strip revision, against means of
+  0.61 and 0.60 ns.
+
