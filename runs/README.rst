@@ -180,8 +180,69 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - 350,082 instances (LVS)
      - 2.591
+   * - ``rebuild_base``
+     - ``0882bca``
+     - base 1.0 rebuilt from an empty build folder, whole sign-off and own scripts: PASS, record within 2% of ``release_base``
+     - +0.101
+     - 0
+     - +0.028
+     - none
+     - 0
+     - 385,195 instances (LVS)
+     - 2.589
+   * - ``rebuild_strip``
+     - ``0882bca``
+     - strip 1.0 rebuilt, whole sign-off and own scripts: PASS, record within 2% of ``release_strip``
+     - +0.114
+     - 0
+     - +0.062
+     - none
+     - 0
+     - 350,082 instances (LVS)
+     - 2.591
+   * - ``hold_base``
+     - ``f5b20ab``
+     - lane hold ECO on the routed base, whole sign-off in both modes, recorded, and own scripts: PASS
+     - +0.101
+     - 0
+     - +0.028
+     - none
+     - 0
+     - 385,288 instances (LVS), 95 added
+     - 2.591
+   * - ``hold_strip``
+     - ``40efceb``
+     - lane hold ECO on the routed strip revision, whole sign-off in both modes, recorded, and own scripts: PASS
+     - +0.113
+     - 0
+     - +0.062
+     - none
+     - 0
+     - 350,167 instances (LVS), 94 added
+     - 2.593
+   * - ``release_hold_base``
+     - ``3ac4405``
+     - base ECO, whole sign-off with ``--release``: PASS, 31 checks
+     - +0.101
+     - 0
+     - +0.028
+     - none
+     - 0
+     - 385,288 instances (LVS)
+     - 2.591
+   * - ``release_hold_strip``
+     - ``3ac4405``
+     - strip ECO, whole sign-off with ``--release``: PASS, 31 checks
+     - +0.113
+     - 0
+     - +0.062
+     - none
+     - 0
+     - 350,167 instances (LVS)
+     - 2.593
 
-``runs/signoff.csv`` holds the figures of runs ``release_base`` and
-``release_strip``. It is written by ``signoff run --record`` and held by the
-sign-off's ``record`` check. The records of this release are
-``base_closure.rst``, ``mutants_survivors.rst`` and ``release_1.0.rst``.
+``runs/signoff.csv`` holds the figures of runs ``release_base``,
+``release_strip``, ``hold_base`` and ``hold_strip``. It is written by
+``signoff run --record`` and held by the sign-off's ``record`` check. The
+records of release 1.0 are ``base_closure.rst``, ``mutants_survivors.rst``
+and ``release_1.0.rst``, and that of release 1.1 is ``hold_eco.rst``.
