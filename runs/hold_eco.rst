@@ -193,6 +193,14 @@ Not checked
   lane was not analysed.
 - The unit testbenches of the patched copy (lane and register file) ran by
   hand during the change, not in sign-off or CI.
+- The bench's ``HOLD`` writes during seeding are placed from the
+  specification's 176-cycle update, since the ports cannot show that seeding
+  is under way.
+- Saturation counts of held lanes are checked through the ``STATUS`` bits
+  (a count that moves sets its bit), not value by value.
+- The exclusion of a held symbol from the lane statistics shows at the
+  ports only where every symbol since a ``CLEAR`` is held, and is tested
+  once; equivalence with the patched RTL covers it in the layouts.
 
 Sign-off
 --------
