@@ -240,6 +240,16 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - 350,167 instances (LVS)
      - 2.593
+   * - ``ci_idle``
+     - ``e9358ba``
+     - CI on a clean clone, empty ``HOME``, idle machine: 36 of 36 checks in 1,075 s, the lane hold strands included
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 ``runs/signoff.csv`` holds the figures of runs ``release_base``,
 ``release_strip``, ``hold_base`` and ``hold_strip``. It is written by

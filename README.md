@@ -207,7 +207,11 @@ patched RTL; and the strip revision through placement (early sign-off,
 floorplan targets, the pin comparison on the placed layouts) and detailed
 routing, with its route, clock and floorplan checks and the pin comparison
 of the routed layouts. The bad-input runners of the project's own checks run
-too. CI_TIMING
+too. On a clean clone of commit `e9358ba` with an empty `HOME`, on an
+otherwise idle machine, it passed 36 checks of 36 in 1,075 s (18 minutes,
+run `ci_idle`), inside its aim of 30 minutes, so no part moved to `make
+signoff`. Its longest strand is the base's routing followed by the sign-off
+command's layout checks on the routed DEF (863 s for those checks).
 
 `make signoff` rebuilds both 1.0 revisions and both lane hold ECOs from a
 clean checkout, runs the whole sign-off of all four in both modes with
