@@ -263,10 +263,19 @@ POWER_DEF ?= $(FLOW_DIR)/final.def
 export FLOW_VIEW_STAGE := $(VIEW_STAGE)
 export FLOW_VIEW_DIR = $(abspath $(VIEW_DIR))
 
-.PHONY: views views-lef views-netlist views-sdc views-corner views-spef views-liberty power-sources power-sources-bad
+.PHONY: views views-lef views-netlist views-sdc views-corner views-spef views-liberty views-check views-check-bad power-sources power-sources-bad
 
-views: views-lef views-netlist views-sdc $(FLOW_DIR)/$(VIEW_STAGE).gds
+views: views-lef views-netlist views-sdc $(FLOW_DIR)/$(VIEW_STAGE).gds views-check
+
+# Each corner's timing model must be that corner's own: a model written with several corners loaded
+# takes the slow clock-to-output into the fast one. The check compares every clock-to-output arc and
+# clock tree path of the three models; views-check-bad shows it failing on bad copies.
+views-check:
 	for corner in $(VIEW_CORNERS); do $(MAKE) views-corner VIEW_CORNER=$$corner || exit 1; done
+	python3 scripts/check_views.py $(VIEW_DIR) --report $(VIEW_DIR)/check_views.txt
+
+views-check-bad: views-check
+	VIEWS_DIR=$(abspath $(VIEW_DIR)) bash tests/cases/views_bad/run.sh
 
 $(VIEW_DIR)/views.md5: $(FLOW_DIR)/$(VIEW_STAGE).def flow/settings.tcl flow/views.tcl FORCE
 	$(call stamp,$(PNR_VERSION))

@@ -67,6 +67,8 @@ base_netlist_checks() {
   step reset-sim-final make reset-sim-final
   step scan-sim make scan-sim-final
   step equivalence make equiv-layout
+  step views-check make views-check
+  step views-check-bad make views-check-bad
 }
 
 # LANE HOLD ECO
