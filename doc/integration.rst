@@ -109,6 +109,24 @@ earlier than received sample ``m`` and at most 1,500 core cycles after it.
 Between packets the reference source needs at least 128 free cycles for the
 preamble response.
 
+Timing views
+------------
+
+``make views`` writes, for each layout, the abstract LEF, the netlist, the
+SDC of each mode, and for each corner (slow, typical, fast) a SPEF and a
+Liberty timing model. Each corner's model is written in a session of its
+own, with only that corner's libraries loaded and from constraints without
+the ports' driving cells, which the model would otherwise add to every arc:
+with several corners loaded, a fast model takes the slow corner's clock to
+output, which hides hold misses at the chip. ``make views`` then checks
+that the three models are each their own corner's (``make views-check``):
+every one of the 270 clock-to-output arcs and 4 clock tree paths must be
+faster in the fast model than in the typical one, and faster there than in
+the slow one. On the four layouts of release 1.1 (both 1.0 revisions and
+both ECO layouts; run ``views_check``, commit ``1328061``) the check passes, with fast-to-slow
+ratios of 0.375 to 0.434. ``make views-check-bad`` shows it failing on bad
+copies, a fast model written with the slow corner's delays among them.
+
 Power
 -----
 

@@ -250,6 +250,16 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - -
      - -
+   * - ``views_check``
+     - ``1328061``
+     - ``make views`` and its corner check on the routed 1.0 base and strip and both ECO layouts: each corner's timing model its own, 270 clock-to-output arcs and 4 clock tree paths in corner order, fast-to-slow ratios 0.375 to 0.434
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 ``runs/signoff.csv`` holds the figures of runs ``release_base``,
 ``release_strip``, ``hold_base`` and ``hold_strip``. It is written by

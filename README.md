@@ -224,7 +224,9 @@ level. `make signoff SIGNOFF_FLAGS=--release` applies the release bars.
 Other targets: `make synth`, `make place`, `make route`, `make final`, `make
 gds`, `make hold-source`, `make hold-synth`, `make hold`, `make hold-gds`,
 `make hold-equiv`, `make views` (LEF, netlist, the SDC of each mode, and a
-Liberty model and SPEF for each corner; `VIEW_STAGE=hold` for an ECO),
+Liberty model and SPEF for each corner, each written in a session of its
+own and checked to be its own corner's by `make views-check`; `VIEW_STAGE=hold`
+for an ECO),
 `make power-sources`, `make pin-compare` (`STAGE=hold` for the ECO pair),
 `make pictures`, `make readme-pictures`, `make survivor-proofs`, `make
 vectors`, `make model-check`, `make bench`, `make early`. Each layout target
