@@ -260,6 +260,26 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - -
      - -
      - -
+   * - ``full_signoff``
+     - ``a94e72b``
+     - ``make signoff`` on a clean clone: both 1.0 revisions and both ECOs rebuilt and signed off with ``--record``, SIGNOFF PASS 29, 30, 30 and 30 checks, own scripts and both pin comparisons pass, record file unchanged; 8,241 s
+     - +0.101
+     - 0
+     - +0.028
+     - none
+     - 0
+     - -
+     - -
+   * - ``ci_head``
+     - ``70268a8``
+     - CI on a clean clone, empty ``HOME``, beside the ECO sign-offs of ``full_signoff``: 38 of 38 checks in 1,024 s, the views check included
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 ``runs/signoff.csv`` holds the figures of runs ``release_base``,
 ``release_strip``, ``hold_base`` and ``hold_strip``. It is written by

@@ -238,3 +238,30 @@ and ``release_hold_strip``):
    SIGNOFF PASS chirk_chest-hold-base: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS chirk_chest-hold-strip: 31 passed; not applicable: rebuilt, levels, faults
    record   17 of 17 items passed
+
+Whole ``make signoff`` on a clean checkout
+------------------------------------------
+
+``make signoff`` ran once on a clean clone of commit ``a94e72b`` with an
+empty build folder (run ``full_signoff``, 8,241 s). It synthesized and laid
+out both 1.0 revisions, applied the patch, synthesized the patched copy,
+ran the ECO stage on both routed databases and signed off all four with
+``--record``; ``runs/signoff.csv`` came out byte for byte as committed, so
+every recorded figure repeated. Verdicts, in the order of the run:
+
+.. code-block:: text
+
+   SIGNOFF PASS chirk_chest-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS chirk_chest-strip: 30 passed; not applicable: rebuilt, levels, faults, record
+   pin placement: PASS, 413 pins
+   SIGNOFF PASS chirk_chest-hold-base: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS chirk_chest-hold-strip: 30 passed; not applicable: rebuilt, levels, faults, record
+   pin placement: PASS, 413 pins
+
+Setup at the slow corner was +0.101 / +0.114 / +0.101 / +0.113 ns, hold at
+the fast corner +0.028 / +0.062 / +0.028 / +0.062 ns, power 133.5 / 136.6
+/ 133.5 / 136.7 mW. Each part's own scripts passed (route check, scan shift,
+four-state reset, floorplan and utilization, clock report, and for the ECOs
+the equivalence with the patched RTL, both EQUIVALENT), and the command
+ended with status 0.
+

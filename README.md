@@ -120,10 +120,13 @@ Closed in release 1.1:
 - The release 1.0 review's points: small README pictures, the statement on
   the `rtl` check below, and CI timed on an idle machine.
 
-The four sign-offs of this release ran as their parts (`make
-signoff-revision` for each 1.0 revision and `make signoff-hold` for each
-ECO, in a working tree whose build folder started empty), not as one `make
-signoff` from a clean checkout.
+One `make signoff` on a clean checkout of commit `a94e72b` (run
+`full_signoff`, 137 minutes) rebuilt both 1.0 revisions and both ECOs and
+gave SIGNOFF PASS for all four (29, 30, 30 and 30 checks, `--record`), with
+every recorded figure equal to those in the table below (the record file came
+out unchanged), the project's own scripts passing on each layout, both ECO
+netlists EQUIVALENT to the patched RTL, and the pin comparison of both pairs
+passing for 413 pins.
 
 Open:
 
@@ -210,7 +213,8 @@ of the routed layouts. The bad-input runners of the project's own checks run
 too. On a clean clone of commit `e9358ba` with an empty `HOME`, on an
 otherwise idle machine, it passed 36 checks of 36 in 1,075 s (18 minutes,
 run `ci_idle`), inside its aim of 30 minutes, so no part moved to `make
-signoff`. Its longest strand is the base's routing followed by the sign-off
+signoff`. With the timing views' check added, a clean clone of commit
+`70268a8` passed 38 of 38 in 1,024 s beside a sign-off run (run `ci_head`). Its longest strand is the base's routing followed by the sign-off
 command's layout checks on the routed DEF (863 s for those checks).
 
 `make signoff` rebuilds both 1.0 revisions and both lane hold ECOs from a
