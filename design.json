@@ -67,12 +67,12 @@
       "+test=reset_core",
       "+test=reset_fab",
       "+test=reset_cross",
-      "+test=lengths",
-      "+test=lag",
-      "+test=lambda",
+      "+test=lengths,lag,lambda",
       "+test=zeros",
       "+test=partial_unpaired",
-      "+test=longpacket"
+      "+test=longpacket",
+      "+test=hold",
+      "+test=hold_cross"
     ]
   },
   "spec": "doc/specification.rst",

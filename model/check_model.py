@@ -15,6 +15,7 @@ from chest_model import (  # noqa: E402
     TAPS,
     BlockModel,
     Config,
+    HoldSchedule,
     capply,
     clamp_lambda,
     cmul,
@@ -80,6 +81,12 @@ def recip_whole_step(dm):
     r0 = round((1 << 20) / ((dm >> 15)))
     t = (1 << 36) - dm * r0
     return (r0 * (t >> 15)) >> 9
+
+
+class HoldNextSymbol(HoldSchedule):
+    # Takes each lane's bit one symbol late, as a capture at the end of a symbol would.
+    def value(self, channel, packet, symbol, start):
+        return super().value(channel, packet, symbol - 1, start - 1280) if symbol > 0 else 0
 
 
 # LONG PACKET ON ONE LANE
@@ -210,6 +217,49 @@ def check_reciprocal(function):
     return worst < 2.0 ** -17, "largest relative error %.2e (bound 2^-17)" % worst
 
 
+def check_hold(schedule):
+    # The hold case, with the lanes held at each symbol taken from its HOLD writes here and not from the model.
+    case = gen_vectors.CASES["hold"]
+    configs, _, events, lines, _ = gen_vectors.case_events(case)
+    plan = gen_vectors.hold_plan(case, configs, events, lines, 1)
+    writes = plan.schedule().writes
+    held = BlockModel(configs, columns=1, hold=schedule(writes=writes, margin=gen_vectors.HOLD_MARGIN)).run(events)
+    free = BlockModel(configs, columns=1).run(events)
+    symbols = 0
+    for c in range(2):
+        words, free_words = held.channels[c].taps, free.channels[c].taps
+        for number, (packet, symbol, start, _) in enumerate(free.channels[c].symbol_log):
+            value = max(((t, v) for t, v in writes if t < start), default=(0, 0))[1]
+            for antenna in range(2):
+                lane = 2 * c + antenna
+                now = words[16 * number + 8 * antenna:16 * number + 8 * antenna + 8]
+                before = None
+                if symbol > 0:
+                    before = words[16 * (number - 1) + 8 * antenna:16 * (number - 1) + 8 * antenna + 8]
+                if value >> lane & 1:
+                    symbols += 1
+                    if before is not None and now != before:
+                        return False, "lane %d sends new gains in held symbol %d of packet %d" % (lane, symbol, packet)
+                elif before is not None and now == before:
+                    return False, "lane %d sends the gains of symbol %d again in packet %d" % (lane, symbol - 1, packet)
+        # Lanes that no HOLD touches in a packet send what they send without holds.
+        for packet, (first, count) in free.channels[c].packet_taps.items():
+            for antenna in range(2):
+                lane = 2 * c + antenna
+                touched = any(p == packet and max(((t, v) for t, v in writes if t < s), default=(0, 0))[1] >> lane & 1
+                              for p, _, s, _ in free.channels[c].symbol_log)
+                span = [first + 16 * k + 8 * antenna + j for k in range(count // 16) for j in range(8)]
+                if not touched and [words[i] for i in span] != [free_words[i] for i in span]:
+                    return False, "lane %d of packet %d changed with no hold on it" % (lane, packet)
+    saturated = [held.channels[l // 2].saturation[l % 2] for l in range(4)]
+    unheld = [free.channels[l // 2].saturation[l % 2] for l in range(4)]
+    if saturated[0] or saturated[3] or not unheld[0] or not unheld[3]:
+        return False, "lanes 0 and 3 count %d and %d saturated updates held, %d and %d free" % (
+            saturated[0], saturated[3], unheld[0], unheld[3])
+    return True, "%d held lane symbols send their previous gains, held lanes 0 and 3 count no saturation (%d and %d free)" % (
+        symbols, unheld[0], unheld[3])
+
+
 def fresh_vectors():
     fresh = os.path.join(SCRATCH, "fresh")
     if "fresh" not in RUNS:
@@ -268,6 +318,7 @@ CHECKS = [
     ("seed tie", check_seed_tie, seed_lane, seed_larger_delay, "ties to the larger delay"),
     ("lambda clamp", check_clamp, clamp_lambda, clamp_none, "no clamp"),
     ("reciprocal", check_reciprocal, recip, recip_whole_step, "seed table without the half step"),
+    ("lane hold", check_hold, HoldSchedule, HoldNextSymbol, "the bit taken one symbol late"),
     ("vectors", generated_matches, committed_vectors, altered_copy, "one tap word altered"),
 ]
 

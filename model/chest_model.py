@@ -330,6 +330,31 @@ class UnsupportedOrder(Exception):
     pass
 
 
+# LANE HOLD
+
+@dataclass
+class HoldSchedule:
+    writes: list = field(default_factory=list)    # (time, HOLD) as the core takes it, a fabric reset as a write of 0
+    symbols: dict = field(default_factory=dict)   # (channel, packet, symbol): HOLD, for symbols whose start no time decides
+    margin: int = 0                               # the least distance of a write from a symbol start
+
+    def value(self, channel, packet, symbol, start):
+        if (channel, packet, symbol) in self.symbols:
+            return self.symbols[channel, packet, symbol]
+        value = 0
+        for time, written in sorted(self.writes):
+            if abs(time - start) < self.margin:
+                raise TimingError("a HOLD write at cycle %d is within %d cycles of the start of symbol %d of packet %d"
+                                  " on channel %d" % (time, self.margin, symbol, packet, channel))
+            if time < start:
+                value = written
+        return value
+
+    def lanes(self, channel, packet, symbol, start):
+        value = self.value(channel, packet, symbol, start)
+        return [bool(value >> (2 * channel + antenna) & 1) for antenna in range(2)]
+
+
 def update_samples(columns):
     if columns == 2:
         return [4 + 6 * u for u in range(12)]
@@ -383,8 +408,9 @@ class RefPacket:
 
 
 class ChannelModel:
-    def __init__(self, channel, columns=2, loading=True):
+    def __init__(self, channel, columns=2, loading=True, hold=None):
         self.channel = channel
+        self.hold = hold
         self.columns = columns
         self.loading = loading
         self.offsets = update_samples(columns)
@@ -403,6 +429,7 @@ class ChannelModel:
         self.saturation = [0, 0]
         self.records = []
         self.keep_records = False
+        self.symbol_log = []
 
     # rx stream
 
@@ -521,7 +548,12 @@ class ChannelModel:
             return
         self.lanes_free = start + len(self.offsets) * UPDATE_CYCLES[self.columns] + LANE_OFFSET
 
+        # A held lane runs its slots but keeps its taps, covariance, EXP, MAXM and saturation count.
+        held = self.hold.lanes(self.channel, ref.index, k, start) if self.hold else [False, False]
+        self.symbol_log.append((ref.index, k, start, held))
         for antenna in range(2):
+            if held[antenna]:
+                continue
             state = self.lanes[antenna]
             for offset in self.offsets:
                 n = SYMBOL_SAMPLES * k + offset
@@ -550,9 +582,9 @@ class ChannelModel:
 
 
 class BlockModel:
-    def __init__(self, configs, columns=2, loading=True):
+    def __init__(self, configs, columns=2, loading=True, hold=None):
         self.configs = configs
-        self.channels = [ChannelModel(c, columns, loading) for c in range(2)]
+        self.channels = [ChannelModel(c, columns, loading, hold) for c in range(2)]
 
     def run(self, events):
         order = {"rx": 0, "ref": 1}

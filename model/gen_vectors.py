@@ -9,11 +9,15 @@ from dataclasses import dataclass
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from chest_model import (  # noqa: E402
+    LANE_OFFSET,
     PREAMBLE_TAPS,
     SYMBOL_SAMPLES,
+    UPDATE_CYCLES,
     BlockModel,
     Config,
+    HoldSchedule,
     sat,
+    update_samples,
 )
 
 SAMPLE_RATE = 10e6
@@ -233,6 +237,112 @@ CASES = {
         configs=[(0x7D71, 0x4000)] * 3),
 }
 
+# LANE HOLD
+# Actions of hold.hex, which the testbench carries out at their times on the case's schedule
+HOLD_WRITE = 0         # write HOLD and read it back
+HOLD_MERGED = 1        # LAMBDA, HOLD, DIAG and CLEAR back to back, the configuration line of the next packet
+HOLD_STATISTICS = 2    # read LANE0 to LANE3: the lanes in the value have a counted symbol since the last CLEAR
+HOLD_FABRIC_RESET = 3
+HOLD_CORE_RESET = 4    # in mid-packet, the tap streams go on at the packet in line
+
+# A write reaches the core about 40 ns after its bus transfer, and a symbol starts a few cycles after the word
+# that completes it, so a write this far from every symbol start of the model falls on a known side of it.
+HOLD_MARGIN = 60
+
+# The RTL's update takes 176 cycles with one column, so the lanes leave a symbol 7 * 176 + 9 cycles after its
+# start, and seeding starts then. The model's lanes_free rests on the bound of 181 cycles instead.
+RTL_UPDATE = 176
+SEEDING_WRITES = (0, 30, 60, 90)
+STATISTICS_AFTER = 1350
+
+
+class HoldPlan:
+    """Symbol starts of a first model run, and the hold actions placed by them."""
+
+    def __init__(self, model, lines, columns):
+        self.starts = {}
+        for c, channel in enumerate(model.channels):
+            for packet, symbol, start, _ in channel.symbol_log:
+                self.starts[c, packet, symbol] = start
+        self.lines = lines
+        self.busy = len(update_samples(columns)) * RTL_UPDATE + LANE_OFFSET
+        self.actions = []
+
+    def start(self, packet, symbol, channel=0):
+        return self.starts[channel, packet, symbol]
+
+    def middle(self, packet, symbol, channel=0):
+        return (self.start(packet, symbol - 1, channel) + self.start(packet, symbol, channel)) // 2
+
+    def seeding(self, packet, channel=0):
+        pairing = self.lines[channel][packet][3] + 2 * PREAMBLE_TAPS
+        if packet == 0:
+            return pairing
+        last = max(symbol for c, p, symbol in self.starts if c == channel and p == packet - 1)
+        return max(pairing, self.start(packet - 1, last, channel) + self.busy + 5)
+
+    def add(self, time, action, value=0, line=0):
+        self.actions.append((time, action, value, line))
+
+    def schedule(self):
+        writes = [(t, v) for t, a, v, _ in self.actions if a in (HOLD_WRITE, HOLD_MERGED)]
+        writes += [(t, 0) for t, a, _, _ in self.actions if a == HOLD_FABRIC_RESET]
+        return HoldSchedule(writes=writes, margin=HOLD_MARGIN)
+
+
+def plan_hold(plan):
+    # Packet 0 seeds with HOLD written four times meanwhile, so that its symbol 0 holds lane 2 in its seeded state.
+    for offset, value in zip(SEEDING_WRITES, (0xF, 0x0, 0x3, 0x4)):
+        plan.add(plan.seeding(0) + offset, HOLD_WRITE, value)
+
+    # Lane 2c held with 2c + 1 running, the reverse and both, then lane 1 held across the next seeding.
+    for symbol, value in ((1, 0x5), (2, 0xA), (3, 0xF), (4, 0x2)):
+        plan.add(plan.middle(0, symbol), HOLD_WRITE, value)
+
+    # A fabric reset clears HOLD. Then the configuration of packet 2 goes with HOLD and CLEAR, so that lanes 0 and 2
+    # have no counted symbol when the statistics are read.
+    plan.add(plan.middle(1, 2), HOLD_FABRIC_RESET)
+    plan.add(plan.middle(1, 3), HOLD_MERGED, 0x5, 2)
+    plan.add(plan.start(1, 3) + 600, HOLD_WRITE, 0x9)
+    plan.add(plan.start(1, 3) + STATISTICS_AFTER, HOLD_STATISTICS, 0xA)
+
+    # Packet 2 saturates every running lane, and lanes 0 and 3 are held for all of it.
+    for offset, value in zip(SEEDING_WRITES, (0x8, 0x6, 0xF, 0x1)):
+        plan.add(plan.seeding(3) + offset, HOLD_WRITE, value)
+    plan.add(plan.middle(3, 1), HOLD_WRITE, 0x6)
+
+    # A core reset in symbol 2 of packet 3 keeps HOLD, so packet 4 starts with lanes 1 and 2 held.
+    plan.add(plan.middle(3, 3), HOLD_CORE_RESET, 0, 4)
+    plan.add(plan.middle(4, 2), HOLD_WRITE, 0x0)
+
+
+def plan_banks(plan):
+    plan.add(plan.middle(0, 2), HOLD_WRITE, 0x1)
+
+
+# Lanes held in whole symbols, for the cases whose holds the testbench sets by events.
+ALL_HELD = 0xF
+BANK_HOLDS = {(0, 0, 2): 0x1, (0, 0, 3): 0x8, (1, 0, 2): 0x1, (1, 0, 3): 0x8}
+ALIGN_EARLY = {(c, p, k): ALL_HELD for c in range(2) for p, k in ((0, 0), (0, 1), (1, 0))}
+ALIGN_LATE = {(c, p, k): ALL_HELD for c in range(2) for p, k in ((0, 1), (1, 0), (1, 1))}
+
+HOLD_CASES = {
+    "hold": dict(
+        seed=20, lag=400, gap=200,
+        channels=[[symbols(5), symbols(4, modulation="qam16"), symbols(3), symbols(4), symbols(3, modulation="qam16")],
+                  [symbols(5, modulation="qam16"), symbols(4), symbols(3, modulation="qam16"), symbols(4), symbols(3)]],
+        configs=[(0x7D71, 0x4000), (0x7D71, 0x4000), (0x4000, 0x00FE7FFF), (0x7D71, 0x4000), (0x7D71, 0x4000)],
+        plan=plan_hold),
+    "hold_align": dict(
+        seed=21, lag=400, gap=200,
+        channels=[[symbols(2), symbols(2, modulation="qam16")],
+                  [symbols(2, modulation="qam16"), symbols(2)]],
+        configs=[(0x7D71, 0x4000)] * 2,
+        symbols=ALIGN_EARLY, alternate=ALIGN_LATE),
+    "hold_banks": dict(CASES["longpacket"], plan=plan_banks, symbols=BANK_HOLDS),
+}
+CASES.update(HOLD_CASES)
+
 CONFIG_MARGIN = 200
 
 
@@ -254,7 +364,41 @@ def hexfile(path, width, values):
             handle.write("%0*x\n" % (width, value))
 
 
-def generate(name, case, directory, columns):
+def counted_lanes(model, clear, read):
+    """The lanes with a symbol counted in the statistics between a CLEAR and a read of them."""
+    mask = 0
+    for c, channel in enumerate(model.channels):
+        for _, _, start, held in channel.symbol_log:
+            end = start + len(channel.offsets) * UPDATE_CYCLES[channel.columns] + LANE_OFFSET
+            if start < read < end + 40:
+                raise ValueError("the statistics are read at cycle %d while a symbol of channel %d runs" % (read, c))
+            if clear + HOLD_MARGIN < start and end < read:
+                mask |= sum(1 << (2 * c + a) for a in range(2) if not held[a])
+    return mask
+
+
+def check_hold_plan(name, plan, model, lines, configs):
+    actions = sorted(plan.actions)
+    clears = [t for t, a, _, _ in actions if a == HOLD_MERGED]
+    for time, action, value, line in actions:
+        if action == HOLD_STATISTICS:
+            expected = counted_lanes(model, max(t for t in clears if t < time), time)
+            if expected != value:
+                raise ValueError("%s: lanes %x have counted symbols at cycle %d, the plan says %x" % (name, expected, time, value))
+        if action == HOLD_MERGED:
+            tapped = max(model.channels[c].first_tap_time[line - 1] for c in range(2))
+            seeded = min(lines[c][line][3] for c in range(2))
+            if not tapped + CONFIG_MARGIN < time < seeded - CONFIG_MARGIN:
+                raise ValueError("%s: the merged write of line %d at cycle %d is outside its window" % (name, line, time))
+        if action == HOLD_CORE_RESET and configs[line] != configs[line - 1]:
+            raise ValueError("%s: the packet after the core reset needs a configuration line of its own" % name)
+
+
+def build_model(case, configs, events, columns, hold):
+    return BlockModel(configs, columns=columns, hold=hold).run(events)
+
+
+def case_events(case):
     rng = random.Random(case["seed"])
     configs = [Config(l, d) for l, d in case["configs"]]
     streams, events, lines, last = [], [], [], 0
@@ -265,9 +409,35 @@ def generate(name, case, directory, columns):
         events += channel_events
         lines.append(channel_lines)
         last = max(last, last_ref, max(e[0] for e in channel_events))
+    return configs, streams, events, lines, last
 
-    model = BlockModel(configs, columns=columns).run(events)
+
+def hold_plan(case, configs, events, lines, columns):
+    # Symbol starts do not depend on the holds, so a first run without them places the actions.
+    plan = HoldPlan(build_model(case, configs, events, columns, None), lines, columns)
+    if "plan" in case:
+        case["plan"](plan)
+    return plan
+
+
+def generate(name, case, directory, columns):
+    configs, streams, events, lines, last = case_events(case)
+
+    # HOLD PLAN
+    plan = None
+    alternate = None
+    hold = None
+    if "plan" in case or "symbols" in case:
+        plan = hold_plan(case, configs, events, lines, columns)
+        hold = plan.schedule()
+        if "symbols" in case:
+            hold = HoldSchedule(symbols=case["symbols"])
+    model = build_model(case, configs, events, columns, hold)
     check_config_window(name, case["configs"], lines, model.channels)
+    if "plan" in case and "symbols" not in case:
+        check_hold_plan(name, plan, model, lines, configs)
+    if "alternate" in case:
+        alternate = build_model(case, configs, events, columns, HoldSchedule(symbols=case["alternate"]))
 
     os.makedirs(directory, exist_ok=True)
     flags = 0
@@ -277,6 +447,10 @@ def generate(name, case, directory, columns):
         hexfile(os.path.join(directory, "rx%d.hex" % c), 17, [(f << 64) | w for f, w in rx_words])
         hexfile(os.path.join(directory, "ref%d.hex" % c), 9, [(f << 32) | w for f, w in ref_words])
         hexfile(os.path.join(directory, "tap%d.hex" % c), 10, channel.taps)
+        if alternate:
+            if alternate.channels[c].packet_taps != channel.packet_taps:
+                raise ValueError("%s: the alternative holds change the tap words of a packet" % name)
+            hexfile(os.path.join(directory, "alt%d.hex" % c), 10, alternate.channels[c].taps)
         rows = []
         next_tap = 0
         for index, (rx_index, ref_index, _, _) in enumerate(lines[c]):
@@ -289,6 +463,12 @@ def generate(name, case, directory, columns):
                 flags |= 2
         hexfile(os.path.join(directory, "packets%d.hex" % c), 16, rows)
 
+    if plan and plan.actions:
+        flags |= 4
+        hexfile(os.path.join(directory, "hold.hex"), 16,
+                [time << 32 | action << 28 | line << 16 | value for time, action, value, line in sorted(plan.actions)])
+    if alternate:
+        flags |= 8
     hexfile(os.path.join(directory, "config.hex"), 16,
             [(config.lambda_write << 32) | config.diag_write for config in configs])
     hexfile(os.path.join(directory, "counts.hex"), 8,

@@ -40,6 +40,7 @@ module chest_column #(
 
   // SEEDING AND STATUS
   input  logic                       clear,
+  input  logic                       held,           // updates write nothing
   input  logic                       seed_write,
   input  logic [5:0]                 seed_address,
   input  logic [14:0]                seed_mantissa,
@@ -105,7 +106,7 @@ module chest_column #(
       .read          (read_valid & read_odd),
       .read_address  (memory_read_address),
       .read_data     (odd_data),
-      .write         (write & write_odd),
+      .write         (write & write_odd & !held),
       .write_address (memory_write_address),
       .write_data    (write_data)
     );
@@ -122,7 +123,7 @@ module chest_column #(
     .read          (read_valid & ~read_odd),
     .read_address  (memory_read_address),
     .read_data     (read_data),
-    .write         (write & ~write_odd),
+    .write         (write & ~write_odd & !held),
     .write_address (memory_write_address),
     .write_data    (write_data)
   );
@@ -597,7 +598,7 @@ module chest_column #(
     if (!reset_n) begin
       tap_valid <= '0;
     end else begin
-      tap_valid <= {tap_valid[2], multiplied_tap};
+      tap_valid <= {tap_valid[2], multiplied_tap & !held};
     end
   end
 
@@ -878,7 +879,7 @@ module chest_column #(
 
   chest_clock_gate u_gate_maxm (
     .clock       (clock),
-    .enable      (clear | result_valid),
+    .enable      ((clear | result_valid) & !held),
     .scan_en     (scan_en),
     .gated_clock (maxm_clock)
   );

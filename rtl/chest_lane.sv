@@ -20,6 +20,7 @@ module chest_lane #(
 
   // UPDATE
   input  logic         update_begin,
+  input  logic         held,
   input  logic         regressor_valid,
   input  logic [2:0]   regressor_index,
   input  logic [31:0]  regressor_data,
@@ -135,7 +136,7 @@ module chest_lane #(
 
   // NORMALIZATION
   // s is set in the first two steps of an update from the largest mantissa that the last one wrote, first
-  // its length, then the shift and EXPN.
+  // its length, then the shift and EXPN. A held update keeps EXPN.
   logic [14:0]       maxm;
   logic [3:0]        maxm_bits;
   logic              bits_clock;
@@ -180,7 +181,7 @@ module chest_lane #(
     if (!reset_n) begin
       normalize_second <= 1'b0;
     end else begin
-      normalize_second <= normalize_start;
+      normalize_second <= normalize_start & !held;
     end
   end
 
@@ -528,6 +529,7 @@ module chest_lane #(
       .tap_big           (tap_big),
       .tap_shift         (tap_shift),
       .clear             (clear),
+      .held              (held),
       .seed_write        (seed_write),
       .seed_address      (seed_address),
       .seed_mantissa     (diag_mantissa),

@@ -25,6 +25,7 @@ module chest_regs (
   output logic [15:0] config_lambda,
   output logic [14:0] config_diag_mantissa,
   output logic [7:0]  config_diag_exponent,
+  output logic [3:0]  config_hold,
   output logic        config_ready,
   output logic        stats_clear,
   input  logic [31:0] count0,
@@ -44,6 +45,7 @@ module chest_regs (
   localparam logic [9:0]  ADDRESS_LANE1      = 10'd9;
   localparam logic [9:0]  ADDRESS_LANE2      = 10'd10;
   localparam logic [9:0]  ADDRESS_LANE3      = 10'd11;
+  localparam logic [9:0]  ADDRESS_HOLD       = 10'd12;
 
   localparam logic [31:0] IDENTIFIER          = 32'h43485354;
   localparam logic [15:0] LAMBDA_RESET        = 16'h7D71;
@@ -52,8 +54,8 @@ module chest_regs (
   localparam logic [14:0] DIAG_MANTISSA_RESET = 15'h4000;
   localparam logic [7:0]  DIAG_EXPONENT_RESET = 8'h00;
 
-  // Configuration bundle: {clear sequence, exponent, mantissa, lambda}
-  localparam int CONFIG_WIDTH = 40;
+  // Configuration bundle: {hold, clear sequence, exponent, mantissa, lambda}
+  localparam int CONFIG_WIDTH = 44;
 
   // Status bundle: {changes, config_ready, lane_status, count1, count0}
   localparam int STATUS_WIDTH = 171;
@@ -98,6 +100,7 @@ module chest_regs (
   logic       write_status;
   logic       write_irq_enable;
   logic       write_clear;
+  logic       write_hold;
 
   assign transfer = hsel & hready & htrans[1];
   assign read_transfer = transfer & !hwrite;
@@ -110,12 +113,14 @@ module chest_regs (
       write_status <= 1'b0;
       write_irq_enable <= 1'b0;
       write_clear <= 1'b0;
+      write_hold <= 1'b0;
     end else begin
       write_lambda <= transfer & hwrite & (word_address == ADDRESS_LAMBDA);
       write_diag <= transfer & hwrite & (word_address == ADDRESS_DIAG);
       write_status <= transfer & hwrite & (word_address == ADDRESS_STATUS);
       write_irq_enable <= transfer & hwrite & (word_address == ADDRESS_IRQ_ENABLE);
       write_clear <= transfer & hwrite & (word_address == ADDRESS_CLEAR);
+      write_hold <= transfer & hwrite & (word_address == ADDRESS_HOLD);
     end
   end
 
@@ -206,9 +211,31 @@ module chest_regs (
 
   assign irq_enable_next = write_irq_enable ? hwdata[10:0] : irq_enable;
 
+  // HOLD
+  logic       hold_clock;
+  logic [3:0] hold;
+  logic [3:0] hold_next;
+
+  chest_clock_gate u_hold_gate (
+    .clock       (fab_clk),
+    .enable      (write_hold),
+    .scan_en     (scan_en),
+    .gated_clock (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      hold <= 4'b0;
+    end else begin
+      hold <= hwdata[3:0];
+    end
+  end
+
+  assign hold_next = write_hold ? hwdata[3:0] : hold;
+
   // CONFIGURATION SENDER
   // The whole bundle is sent after the fabric reset, after the core reset and
-  // after every write to LAMBDA, DIAG or CLEAR. Writes made while a transfer
+  // after every write to LAMBDA, DIAG, HOLD or CLEAR. Writes made while a transfer
   // is under way are merged into the next one, so several CLEAR writes in that
   // time give a single clear in the core.
   logic                    clear_write;
@@ -221,7 +248,7 @@ module chest_regs (
 
   assign clear_write = write_clear & hwdata[0];
   assign clear_sequence_next = clear_sequence ^ clear_requested;
-  assign config_word = {clear_sequence_next, diag_exponent, diag_mantissa, lambda};
+  assign config_word = {hold, clear_sequence_next, diag_exponent, diag_mantissa, lambda};
 
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
@@ -229,7 +256,7 @@ module chest_regs (
       clear_requested <= 1'b0;
       clear_sequence <= 1'b0;
     end else begin
-      config_pending <= write_lambda | write_diag | clear_write | core_reset_seen | (config_pending & !config_start);
+      config_pending <= write_lambda | write_diag | write_hold | clear_write | core_reset_seen | (config_pending & !config_start);
       clear_requested <= clear_write | (clear_requested & !config_start);
       if (config_start) begin
         clear_sequence <= clear_sequence_next;
@@ -348,6 +375,7 @@ module chest_regs (
       ADDRESS_LANE1:      read_data = {8'b0, status_copy[111:88]};
       ADDRESS_LANE2:      read_data = {8'b0, status_copy[135:112]};
       ADDRESS_LANE3:      read_data = {8'b0, status_copy[159:136]};
+      ADDRESS_HOLD:       read_data = {28'b0, hold_next};
       default:            read_data = 32'b0;
     endcase
   end
@@ -423,6 +451,7 @@ module chest_regs (
     config_lambda <= config_bundle[15:0];
     config_diag_mantissa <= config_bundle[30:16];
     config_diag_exponent <= config_bundle[38:31];
+    config_hold <= config_bundle[43:40];
   end
 
   // CLEAR SEQUENCE

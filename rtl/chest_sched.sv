@@ -34,6 +34,8 @@ module chest_sched #(
   input  logic [1:0][7:0]  update_cycles,
   input  logic [1:0]       update_saturated,
   output logic             snapshot_take,
+  input  logic [1:0]       config_hold,
+  output logic [1:0]       lane_held,
 
   // REGRESSOR
   output logic [1:0]       launch,
@@ -475,6 +477,19 @@ module chest_sched #(
     protect_address <= first_symbol[head] ? symbol_reference[head] : symbol_reference[head] - HISTORY;
   end
 
+  // LANE HOLD
+  // Each lane takes its HOLD bit when the updates of a symbol start and keeps it
+  // until the next symbol or seeding, which always runs unheld.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      lane_held <= 2'b0;
+    end else if (symbol_start) begin
+      lane_held <= config_hold;
+    end else if (seed_go) begin
+      lane_held <= 2'b0;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // COUNTS
   // ---------------------------------------------------------------------------
@@ -617,9 +632,10 @@ module chest_sched #(
       end
     end
 
-    assign fewest_load      = stats_clear | (snapshot_take & counting & ({4'd0, updates_total} < fewest));
-    assign longest_load     = stats_clear | (done[lane] & counting & (cycles[lane] > longest));
-    assign saturations_load = done[lane] & saturated[lane];
+    // A held symbol is left out of the statistics.
+    assign fewest_load      = stats_clear | (snapshot_take & counting & !lane_held[lane] & ({4'd0, updates_total} < fewest));
+    assign longest_load     = stats_clear | (done[lane] & counting & !lane_held[lane] & (cycles[lane] > longest));
+    assign saturations_load = done[lane] & saturated[lane] & !lane_held[lane];
 
     chest_clock_gate u_fewest_gate (
       .clock       (clock),

@@ -72,6 +72,7 @@ module chirk_chest #(
   logic [15:0]       config_lambda;
   logic [14:0]       config_diag_mantissa;
   logic [7:0]        config_diag_exponent;
+  logic [3:0]        config_hold;
   logic              config_ready;
   logic              stats_clear;
   logic [1:0][31:0]  count;
@@ -99,6 +100,7 @@ module chirk_chest #(
     .config_lambda        (config_lambda),
     .config_diag_mantissa (config_diag_mantissa),
     .config_diag_exponent (config_diag_exponent),
+    .config_hold          (config_hold),
     .config_ready         (config_ready),
     .stats_clear          (stats_clear),
     .count0               (count[0]),
@@ -156,6 +158,7 @@ module chirk_chest #(
   logic [3:0][7:0]   update_cycles;
   logic [3:0]        update_saturated;
   logic [3:0]        snapshot_take;
+  logic [3:0]        lane_held;
   logic [3:0][303:0] snapshot;
 
   // ---------------------------------------------------------------------------
@@ -357,6 +360,8 @@ module chirk_chest #(
       .update_cycles          (update_cycles[2 * channel +: 2]),
       .update_saturated       (update_saturated[2 * channel +: 2]),
       .snapshot_take          (channel_snapshot_take),
+      .config_hold            (config_hold[2 * channel +: 2]),
+      .lane_held              (lane_held[2 * channel +: 2]),
       .launch                 (launch),
       .slot_reference_address (slot_reference_address),
       .slot_sample_address    (slot_sample_address),
@@ -471,6 +476,7 @@ module chirk_chest #(
       .idle               (lane_idle[lane]),
       .tap_delays         (tap_delays[lane]),
       .update_begin       (update_begin[lane]),
+      .held               (lane_held[lane]),
       .regressor_valid    (regressor_valid[lane]),
       .regressor_index    (regressor_index[lane]),
       .regressor_data     (regressor_data[lane]),

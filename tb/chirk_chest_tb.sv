@@ -26,6 +26,7 @@ module chirk_chest_tb;
   localparam logic [11:0] CLEAR_ADDRESS      = 12'h014;
   localparam logic [11:0] COUNT_ADDRESS      = 12'h018;   // channel c at + 4c
   localparam logic [11:0] LANE_ADDRESS       = 12'h020;   // lane l at + 4l
+  localparam logic [11:0] HOLD_ADDRESS       = 12'h030;
   localparam logic [31:0] ID_VALUE           = 32'h4348_5354;
   localparam logic [31:0] LAMBDA_RESET       = 32'h0000_7D71;
   localparam logic [31:0] DIAG_RESET         = 32'h0000_4000;
@@ -215,8 +216,28 @@ module chirk_chest_tb;
   logic [39:0] tap_file [TAP_WORDS];
   logic [63:0] packet_file [PACKETS];
 
+  // HOLD ACTIONS AND ALTERNATIVE TAPS
+  localparam int HOLD_ACTIONS      = 64;
+  localparam int HOLD_WRITE        = 0;
+  localparam int HOLD_MERGED       = 1;     // LAMBDA, HOLD, DIAG and CLEAR, the configuration line of the next packet
+  localparam int HOLD_STATISTICS   = 2;     // the value gives the lanes with a counted symbol
+  localparam int HOLD_FABRIC_RESET = 3;
+  localparam int HOLD_CORE_RESET   = 4;     // the tap streams go on at the packet in line
+  localparam int CASE_START        = 200;   // case cycle of the first received sample of packet 0
+
+  logic [63:0] hold_file [HOLD_ACTIONS];
+  longint      hold_time [HOLD_ACTIONS];
+  int          hold_action [HOLD_ACTIONS];
+  int          hold_line [HOLD_ACTIONS];
+  logic [3:0]  hold_value [HOLD_ACTIONS];
+  int          hold_total = 0;
+  logic        alt_loaded = 1'b0;
+  logic [39:0] alt_word [2][TAP_WORDS];      // expected words under the case's other holds
+
+  string cases_folder = "tests/cases";
+
   function automatic string case_path(input string file);
-    return $sformatf("tests/cases/%s/%s", case_name, file);
+    return $sformatf("%s/%s/%s", cases_folder, case_name, file);
   endfunction
 
   task automatic require_file(input string path);
@@ -335,6 +356,31 @@ module chirk_chest_tb;
     for (int p = 0; p < PACKETS; p++) config_line[p] = packet_file[p];
     lines = packet_total[0] > packet_total[1] ? packet_total[0] : packet_total[1];
     if (config_total < lines) fail($sformatf("config.hex has %0d lines for %0d packets", config_total, lines));
+
+    // HOLD ACTIONS AND ALTERNATIVE TAPS
+    hold_total = 0;
+    if (meta[11][2]) begin
+      foreach (hold_file[i]) hold_file[i] = '1;
+      require_file(case_path("hold.hex"));
+      $readmemh(case_path("hold.hex"), hold_file);
+      while (hold_total < HOLD_ACTIONS && hold_file[hold_total] !== '1) begin
+        hold_time[hold_total]   = longint'(hold_file[hold_total][63:32]);
+        hold_action[hold_total] = int'(hold_file[hold_total][31:28]);
+        hold_line[hold_total]   = int'(hold_file[hold_total][23:16]);
+        hold_value[hold_total]  = hold_file[hold_total][3:0];
+        if (hold_action[hold_total] > HOLD_CORE_RESET) fail($sformatf("hold.hex: line %0d has action %0d", hold_total, hold_action[hold_total]));
+        hold_total++;
+      end
+      if (hold_total == 0 || hold_total == HOLD_ACTIONS) fail($sformatf("hold.hex holds %0d actions", hold_total));
+    end
+    alt_loaded = meta[11][3];
+    for (int c = 0; c < 2 && alt_loaded; c++) begin
+      foreach (tap_file[i]) tap_file[i] = '1;
+      require_file(case_path($sformatf("alt%0d.hex", c)));
+      $readmemh(case_path($sformatf("alt%0d.hex", c)), tap_file);
+      if ((tap_total[c] > 0 && tap_file[tap_total[c] - 1] === '1) || tap_file[tap_total[c]] !== '1) fail($sformatf("alt%0d.hex does not hold %0d words", c, tap_total[c]));
+      for (int i = 0; i < TAP_WORDS; i++) alt_word[c][i] = tap_file[i];
+    end
     $display("case %s: %0d and %0d packets, %0d and %0d tap words, lag %0d", name, packet_total[0], packet_total[1], tap_total[0], tap_total[1], case_lag);
   endtask
 
@@ -342,6 +388,8 @@ module chirk_chest_tb;
   longint rx_plan  [2][RX_WORDS];
   longint ref_plan [2][REF_WORDS];
   longint rx_moved [2][RX_WORDS];
+  longint ref_moved [2][REF_WORDS];
+  longint plan_start = 0;               // core cycle of case cycle CASE_START
   longint rx_slip  [2];
   int     rx_sent  [2];
   int     rx_last  [2];
@@ -453,6 +501,7 @@ module chirk_chest_tb;
       ref_first[c] = ref_word[c][index][32];
       ref_data[c]  = ref_word[c][index][31:0];
       while (!ref_ready[c]) core_step();
+      ref_moved[c][index] = core_cycle;
       ref_eager[c]  = 1'b0;
       ref_sent[c]   = index + 1;
       last_progress = core_cycle;
@@ -468,6 +517,7 @@ module chirk_chest_tb;
     int length;
     int used;
     int sample;
+    plan_start = start;
     for (int c = 0; c < 2; c++) begin
       used = packets < packet_total[c] ? packets : packet_total[c];
       packet_time = start;
@@ -589,16 +639,38 @@ module chirk_chest_tb;
     return $urandom_range(0, 99) < 60;
   endfunction
 
+  // A case with alternative taps is compared lane by lane: the lanes set in lanes_held take tap<c>.hex and the
+  // others alt<c>.hex, or each lane may match either file as a whole, which either_tap and either_alt record.
+  localparam int CHOICE_TAPS   = 0;
+  localparam int CHOICE_LANES  = 1;
+  localparam int CHOICE_EITHER = 2;
+
+  int         tap_choice = CHOICE_TAPS;
+  logic [3:0] lanes_held = 4'h0;
+  logic       either_tap [2][2];
+  logic       either_alt [2][2];
+
   function automatic void take_tap(input int c, input logic [39:0] word);
     int packet;
+    int antenna;
+    logic [39:0] expected;
     last_progress = core_cycle;
     if (tap_next[c] >= tap_end[c]) begin
       fail($sformatf("tap%0d: unexpected word %h after the %0d expected", c, word, tap_end[c]));
     end
-    packet = tap_packet[c][tap_next[c]];
-    if (word !== tap_word[c][tap_next[c]]) begin
+    packet   = tap_packet[c][tap_next[c]];
+    antenna  = ((tap_next[c] - packet_tap[c][packet]) % 16) / 8;
+    expected = tap_word[c][tap_next[c]];
+    if (tap_choice != CHOICE_TAPS && !alt_loaded) fail($sformatf("case %s has no alternative taps", case_name));
+    if (tap_choice == CHOICE_LANES && !lanes_held[2 * c + antenna]) expected = alt_word[c][tap_next[c]];
+    if (tap_choice == CHOICE_EITHER) begin
+      either_tap[c][antenna] &= word === tap_word[c][tap_next[c]];
+      either_alt[c][antenna] &= word === alt_word[c][tap_next[c]];
+      if (word === alt_word[c][tap_next[c]]) expected = word;
+    end
+    if (word !== expected) begin
       fail($sformatf("tap%0d: word %0d (packet %0d, symbol %0d, word %0d) is %h, expected %h", c, tap_next[c], packet,
-                     (tap_next[c] - packet_tap[c][packet]) / 16, (tap_next[c] - packet_tap[c][packet]) % 16, word, tap_word[c][tap_next[c]]));
+                     (tap_next[c] - packet_tap[c][packet]) / 16, (tap_next[c] - packet_tap[c][packet]) % 16, word, expected));
     end
     if (tap_next[c] == packet_tap[c][packet]) tap_seen[c][packet] = 1'b1;
     tap_moved[c][tap_next[c]] = core_cycle;
@@ -1056,6 +1128,7 @@ module chirk_chest_tb;
   logic [31:0] model_diag;
   logic [10:0] model_irq_enable;
   logic        model_clamped;
+  logic [3:0]  model_hold;
 
   function automatic logic [31:0] model_mask(input logic [11:0] address);
     case (address[11:2])
@@ -1081,6 +1154,7 @@ module chirk_chest_tb;
       10'd9:   return LANE_RESET;
       10'd10:  return LANE_RESET;
       10'd11:  return LANE_RESET;
+      10'd12:  return {28'h0, model_hold};
       default: return 32'h0;
     endcase
   endfunction
@@ -1094,6 +1168,7 @@ module chirk_chest_tb;
       10'd2: model_diag = data & 32'h00FF_7FFF;
       10'd3: if (data[0]) model_clamped = 1'b0;
       10'd4: model_irq_enable = data[10:0];
+      10'd12: model_hold = data[3:0];
       default: ;
     endcase
   endfunction
@@ -1251,6 +1326,7 @@ module chirk_chest_tb;
     model_diag       = DIAG_RESET;
     model_irq_enable = 11'h0;
     model_clamped    = 1'b0;
+    model_hold       = 4'h0;
 
     // RESET VALUES, BACK TO BACK
     ahb_acquire();
@@ -1279,6 +1355,12 @@ module chirk_chest_tb;
     step_add(1'b0, COUNT_ADDRESS, 32'h0);
     step_add(1'b1, CLEAR_ADDRESS, 32'h0000_0001);
     step_add(1'b0, CLEAR_ADDRESS, 32'h0);
+    step_add(1'b1, HOLD_ADDRESS, 32'hFFFF_FFF5);
+    step_add(1'b0, HOLD_ADDRESS, 32'h0);
+    step_add(1'b1, HOLD_ADDRESS, 32'h5A5A_5A5A);
+    step_add(1'b0, HOLD_ADDRESS, 32'h0);
+    step_add(1'b1, HOLD_ADDRESS, 32'h0000_0000);
+    step_add(1'b0, HOLD_ADDRESS, 32'h0);
     ahb_run_checked("read after write");
     ahb_release();
 
@@ -1605,18 +1687,18 @@ module chirk_chest_tb;
     end
   endtask
 
-  // The first symbol of a case packet on both channels, the reference 136 cycles behind, which
-  // the specification allows and the model does not depend on.
-  task automatic send_first_symbol(input int packet);
-    longint start;
-    start = core_cycle + 20;
+  // The first symbols of a case packet on both channels from core cycle start, the reference 136 cycles
+  // behind, which the specification allows and the model does not depend on.
+  localparam int SEND_LAG = 136;
+
+  task automatic send_symbols(input int packet, input int symbols, input longint start);
     for (int c = 0; c < 2; c++) begin
       rx_sent[c]  = packet_rx[c][packet];
-      rx_last[c]  = packet_rx[c][packet] + SYMBOL;
+      rx_last[c]  = packet_rx[c][packet] + SYMBOL * symbols;
       ref_sent[c] = packet_ref[c][packet];
-      ref_last[c] = packet_ref[c][packet] + PREAMBLE + SYMBOL;
+      ref_last[c] = packet_ref[c][packet] + PREAMBLE + SYMBOL * symbols;
       tap_next[c] = packet_tap[c][packet];
-      tap_end[c]  = packet_tap[c][packet] + 16;
+      tap_end[c]  = packet_tap[c][packet] + 16 * symbols;
       rx_slip[c]  = 0;
       for (int i = rx_sent[c]; i < rx_last[c]; i++) begin
         rx_plan[c][i]  = start + SPACING * (i - rx_sent[c]);
@@ -1624,7 +1706,8 @@ module chirk_chest_tb;
       end
       for (int k = ref_sent[c]; k < ref_last[c]; k++) begin
         if (ref_offset[c][k] < PREAMBLE) ref_plan[c][k] = start + 8 + ref_offset[c][k];
-        else ref_plan[c][k] = start + SPACING * (ref_offset[c][k] - PREAMBLE) + 136;
+        else ref_plan[c][k] = start + SPACING * (ref_offset[c][k] - PREAMBLE) + SEND_LAG;
+        ref_moved[c][k] = -1;
       end
     end
     fork
@@ -1638,6 +1721,10 @@ module chirk_chest_tb;
       core_step();
     end
     repeat (100) core_step();
+  endtask
+
+  task automatic send_first_symbol(input int packet);
+    send_symbols(packet, 1, core_cycle + 20);
   endtask
 
   task automatic random_bus_state();
@@ -1805,6 +1892,8 @@ module chirk_chest_tb;
   // BOTH SNAPSHOT BANKS FULL
   localparam int HELD_SYMBOL = 3;
   logic [1:0] banks_checked = 2'b00;
+  logic [1:0] banks_stalled = 2'b00;   // both banks wait and the reference has stalled
+  logic       banks_gate    = 1'b1;    // tap ready may return
 
   // Tap ready stays low from the first word of symbol 1 of the channel's first packet, so that
   // symbols 1 and 2 fill both banks and symbol 3 must wait. The samples stop at 80 * 3 + 198, two
@@ -1843,6 +1932,8 @@ module chirk_chest_tb;
     // BANKS, THEN THE HELD SYMBOL
     // The updates of symbol 3 start only once a bank has been sent, so its first word follows
     // the release by the 16 words of that bank and seven updates.
+    banks_stalled[c] = 1'b1;
+    while (!banks_gate) core_step();
     released     = core_cycle;
     tap_stall[c] = 1'b0;
     while (tap_next[c] < first_word + 32) begin
@@ -1896,12 +1987,667 @@ module chirk_chest_tb;
     run_case("unpaired");
   endtask
 
+
+  // LANE HOLD
+  logic [3:0] hold_expected  = 4'h0;   // HOLD as the register file holds it
+  logic       holds_finished = 1'b0;
+
+  task automatic hold_write(input logic [3:0] value, input string what);
+    logic [31:0] read;
+    ahb_acquire();
+    step_add(1'b1, HOLD_ADDRESS, {28'($urandom), value});
+    step_add(1'b0, HOLD_ADDRESS, 32'h0);
+    ahb_run();
+    read = step_data[1];
+    ahb_release();
+    hold_expected = value;
+    if (read !== {28'h0, value}) fail($sformatf("%s: HOLD reads %h directly after a write of %h", what, read, value));
+  endtask
+
+  // Lanes in counted have had a counted symbol since the last CLEAR, the others none.
+  task automatic check_lane_statistics(input logic [3:0] counted, input string what);
+    logic [31:0] lane [4];
+    ahb_acquire();
+    for (int l = 0; l < 4; l++) step_add(1'b0, LANE_ADDRESS + 12'(4 * l), 32'h0);
+    ahb_run();
+    for (int l = 0; l < 4; l++) lane[l] = step_data[l];
+    ahb_release();
+    for (int l = 0; l < 4; l++) begin
+      if (counted[l] && (lane[l][7:0] != UPDATES || lane[l][15:8] < 64 || lane[l][15:8] > LONGEST)) begin
+        fail($sformatf("%s: LANE%0d reads %h, with a counted symbol since the CLEAR", what, l, lane[l]));
+      end
+      if (!counted[l] && lane[l][15:0] != LANE_RESET[15:0]) begin
+        fail($sformatf("%s: LANE%0d reads %h, with only held symbols since the CLEAR", what, l, lane[l]));
+      end
+    end
+  endtask
+
+  // The configuration line of the next packet, HOLD and CLEAR back to back, so that the later writes meet the
+  // transfer of the first.
+  task automatic hold_merged(input int line, input logic [3:0] value);
+    logic [31:0] read [3];
+    for (int c = 0; c < 2; c++) begin
+      if (packet_taps[c][line - 1] > 0 && !tap_seen[c][line - 1]) fail($sformatf("the merged write of line %0d came before the taps of packet %0d", line, line - 1));
+    end
+    ahb_acquire();
+    step_add(1'b1, LAMBDA_ADDRESS, config_line[line][63:32]);
+    step_add(1'b1, HOLD_ADDRESS, {28'($urandom), value});
+    step_add(1'b1, DIAG_ADDRESS, config_line[line][31:0]);
+    step_add(1'b1, CLEAR_ADDRESS, 32'h1);
+    step_add(1'b0, HOLD_ADDRESS, 32'h0);
+    step_add(1'b0, LAMBDA_ADDRESS, 32'h0);
+    step_add(1'b0, DIAG_ADDRESS, 32'h0);
+    ahb_run();
+    for (int i = 0; i < 3; i++) read[i] = step_data[4 + i];
+    ahb_release();
+    note_config(config_line[line][63:32], config_line[line][31:0]);
+    hold_expected      = value;
+    config_done[line]  = 1'b1;
+    if (read[0] !== {28'h0, value} || read[1] !== lambda_expected || read[2] !== diag_expected) begin
+      fail($sformatf("merged writes read back HOLD %h LAMBDA %h DIAG %h", read[0], read[1], read[2]));
+    end
+  endtask
+
+  // A fabric reset of the shortest length, then HOLD is read in the first cycle after it.
+  task automatic hold_fabric_reset();
+    realtime fell;
+    logic [31:0] read [4];
+    ahb_acquire();
+    #($urandom_range(0, 9000) / 1000.0);
+    assert_fab_reset();
+    fell = $realtime;
+    release_fab_reset(fell);
+    step_count = 0;
+    step_add(1'b0, HOLD_ADDRESS, 32'h0);
+    step_add(1'b0, ID_ADDRESS, 32'h0);
+    step_add(1'b1, IRQ_ENABLE_ADDRESS, {21'h0, irq_enable_value});
+    step_add(1'b0, HOLD_ADDRESS, 32'h0);
+    ahb_run();
+    for (int i = 0; i < 4; i++) read[i] = step_data[i];
+    ahb_release();
+    hold_expected = 4'h0;
+    if (read[0] !== 32'h0 || read[3] !== 32'h0) fail($sformatf("HOLD reads %h and %h after the fabric reset", read[0], read[3]));
+    if (read[1] !== ID_VALUE) fail($sformatf("ID reads %h in the second cycle after the fabric reset", read[1]));
+  endtask
+
+  // A core reset of the shortest length, released just after a fab_clk edge so that the bus reads HOLD in the
+  // first cycle after it. The tap streams go on at packet resync.
+  task automatic hold_core_reset(input int resync);
+    realtime fell;
+    logic [31:0] during [3];
+    logic [31:0] after [2];
+    rx_watch  = 1'b0;
+    ref_watch = 1'b0;
+    ahb_acquire();
+    core_rst_n = 1'b0;
+    fell       = $realtime;
+    if (resync >= 0) begin
+      for (int c = 0; c < 2; c++) tap_next[c] = packet_tap[c][resync];
+    end
+    #(45.0);
+    fab_step();
+    step_count = 0;
+    step_add(1'b0, STATUS_ADDRESS, 32'h0);
+    step_add(1'b0, COUNT_ADDRESS, 32'h0);
+    step_add(1'b0, HOLD_ADDRESS, 32'h0);
+    ahb_run();
+    for (int i = 0; i < 3; i++) during[i] = step_data[i];
+    if ((during[0] & CORE_READY) != 0 || during[1] != 0) fail($sformatf("during the core reset STATUS reads %h and COUNT0 %h", during[0], during[1]));
+    if (during[2] !== {28'h0, hold_expected}) fail($sformatf("HOLD reads %h during the core reset, written %h", during[2], hold_expected));
+    while ($realtime < fell + RESET_NS) fab_step();
+    core_rst_n = 1'b1;
+    fork
+      check_ready_return(1'b0);
+      begin
+        step_count = 0;
+        step_add(1'b0, HOLD_ADDRESS, 32'h0);
+        step_add(1'b0, ID_ADDRESS, 32'h0);
+        ahb_run();
+        for (int i = 0; i < 2; i++) after[i] = step_data[i];
+        ahb_release();
+      end
+    join
+    if (after[0] !== {28'h0, hold_expected} || after[1] !== ID_VALUE) begin
+      fail($sformatf("HOLD reads %h and ID %h in the first cycles after the core reset", after[0], after[1]));
+    end
+  endtask
+
+  // The actions of hold.hex at their cycles on the case's schedule, moved on by the slip of the streams.
+  task automatic drive_holds();
+    longint due;
+    longint slip;
+    int     words;
+    holds_finished = 1'b0;
+    for (int i = 0; i < hold_total; i++) begin
+      do begin
+        slip = rx_slip[0] > rx_slip[1] ? rx_slip[0] : rx_slip[1];
+        due  = plan_start + hold_time[i] - CASE_START + slip;
+        if (core_cycle < due) core_step();
+      end while (core_cycle < due);
+      case (hold_action[i])
+        HOLD_WRITE: hold_write(hold_value[i], $sformatf("hold action %0d", i));
+        HOLD_MERGED: hold_merged(hold_line[i], hold_value[i]);
+        HOLD_STATISTICS: check_lane_statistics(hold_value[i], $sformatf("hold action %0d", i));
+        HOLD_FABRIC_RESET: begin
+          $display("fabric reset with HOLD %h at core cycle %0d", hold_expected, core_cycle);
+          hold_fabric_reset();
+          rx_watch = 1'b1;
+        end
+        HOLD_CORE_RESET: begin
+          for (int c = 0; c < 2; c++) begin
+            words = tap_next[c] - packet_tap[c][hold_line[i] - 1];
+            if (words < 16 || words % 16 != 0) fail($sformatf("tap%0d has %0d words of packet %0d at the core reset", c, words, hold_line[i] - 1));
+          end
+          $display("core reset with HOLD %h at core cycle %0d, after %0d symbols of packet %0d", hold_expected, core_cycle, words / 16, hold_line[i] - 1);
+          hold_core_reset(hold_line[i]);
+          rx_watch  = 1'b1;
+          ref_watch = 1'b1;
+        end
+        default: fail($sformatf("hold action %0d of kind %0d", i, hold_action[i]));
+      endcase
+    end
+    holds_finished = 1'b1;
+  endtask
+
+  // Lane 2c held with 2c + 1 running, the reverse and both, HOLD written while lanes seed, held lanes that
+  // would saturate, the statistics, and both resets with HOLD set, on the schedule of the case.
+  task automatic hold_traffic();
+    int reset_packet;
+    load_case("hold");
+    if (hold_total == 0) fail("case hold has no hold actions");
+    reset_packet = -1;
+    for (int i = 0; i < hold_total; i++) begin
+      if (hold_action[i] == HOLD_CORE_RESET) reset_packet = hold_line[i];
+    end
+    set_irq_enable(EVENTS);
+    rx_watch  = 1'b1;
+    ref_watch = 1'b1;
+    start_traffic(PACKETS);
+    for (int i = 0; i < hold_total; i++) begin
+      if (hold_action[i] == HOLD_MERGED) config_own[hold_line[i]] = 1'b1;
+    end
+    fork
+      drive_holds();
+    join_none
+    while (!holds_finished) core_step();
+    finish_traffic();
+    rx_watch  = 1'b0;
+    ref_watch = 1'b0;
+    if (reset_packet < 0) begin
+      check_counts(count_line[0], count_line[1], count_line[2][10:0], EVENTS);
+    end else begin
+      check_counts(symbols_sent(0, reset_packet, PACKETS), symbols_sent(1, reset_packet, PACKETS), count_line[2][10:0], EVENTS);
+    end
+    if (hold_expected != 0) fail("case hold ends with HOLD set");
+  endtask
+
+  // HOLD set and cleared while both snapshot banks wait, with tap ready held low as in the long packet run.
+  task automatic hold_with_banks();
+    load_case("hold_banks");
+    require_no_events();
+    set_irq_enable(11'h7FF);
+    rx_watch      = 1'b1;
+    banks_checked = 2'b00;
+    banks_stalled = 2'b00;
+    banks_gate    = 1'b0;
+    start_traffic(PACKETS);
+    fork
+      hold_banks(0);
+      hold_banks(1);
+      drive_holds();
+    join_none
+    while (banks_stalled != 2'b11) core_step();
+    if (!holds_finished || hold_expected != 4'h1) fail("HOLD was not 1 when both channels waited for a bank");
+    hold_write(4'h8, "both snapshot banks waiting");
+    banks_gate = 1'b1;
+    while (tap_next[0] < packet_tap[0][0] + 48 || tap_next[1] < packet_tap[1][0] + 48) core_step();
+    repeat (300) core_step();
+    hold_write(4'h0, "a symbol after the banks were sent");
+    finish_traffic();
+    while (banks_checked != 2'b11) core_step();
+    rx_watch = 1'b0;
+    check_counts(count_line[0], count_line[1], count_line[2][10:0], 11'h7FF);
+  endtask
+
+  task automatic test_hold();
+    power_on();
+    hold_traffic();
+    ahb_write(STATUS_ADDRESS, 32'h0000_07FF);
+    core_reset_pulse(1'b0, -1, -1);
+    hold_with_banks();
+  endtask
+
+  // CAPTURE OF HOLD AT A SYMBOL START
+  // Each trial sends packet 0 or 1 of case hold_align alone and writes HOLD so that its data phase ends a chosen
+  // time after the edge that takes the reference word completing symbol 0 or 1. Bus and core edges meet on a
+  // grid of 1.25 ns at the specified periods, so a sweep in steps of about 1.25 ns puts the core's capture in
+  // every cycle around the symbol start. Every trial must give one of the two outcomes of the case, tap<c>.hex
+  // for a capture ahead of the start and alt<c>.hex for one at or after it, and each channel must switch between
+  // them exactly once.
+  localparam int     SWEEP_TRIALS   = 128;
+  localparam longint SWEEP_SPAN_PS  = 300000;   // each side of the reference word
+  localparam longint SWEEP_STEP_PS  = 1250;
+  localparam int     SWEEP_BEFORE   = 5;        // steps ahead of the switch, one core cycle
+  localparam int     SWEEP_AFTER    = 10;       // and two after it
+
+  // The periods are taken from the edges, since a simulator rounds a half period to its own precision.
+  realtime core_first_edge = -1.0;
+  realtime core_last_edge  = -1.0;
+  longint  core_edges      = 0;
+  realtime fab_first_edge  = -1.0;
+  realtime fab_last_edge   = -1.0;
+  longint  fab_edges       = 0;
+
+  always @(posedge core_clk) begin
+    if (core_first_edge < 0.0) core_first_edge = $realtime;
+    core_last_edge = $realtime;
+    core_edges++;
+  end
+
+  always @(posedge fab_clk) begin
+    if (fab_first_edge < 0.0) fab_first_edge = $realtime;
+    fab_last_edge = $realtime;
+    fab_edges++;
+  end
+
+  int sweep_step [SWEEP_TRIALS];
+  int sweep_late [SWEEP_TRIALS][2];    // 1 where a channel gave the outcome of a late capture
+  int sweep_count;
+
+  function automatic longint picoseconds(input realtime value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  function automatic longint core_period_ps();
+    longint span;
+    span = picoseconds(core_last_edge - core_first_edge);
+    if (core_edges < 16 || span % (core_edges - 1) != 0) fail("core_clk edges are too few or not evenly spaced");
+    return span / (core_edges - 1);
+  endfunction
+
+  function automatic longint fab_period_ps();
+    longint span;
+    span = picoseconds(fab_last_edge - fab_first_edge);
+    if (fab_edges < 16 || span % (fab_edges - 1) != 0) fail("fab_clk edges are too few or not evenly spaced");
+    return span / (fab_edges - 1);
+  endfunction
+
+  function automatic longint grid_ps();
+    longint a;
+    longint b;
+    longint r;
+    a = core_period_ps();
+    b = fab_period_ps();
+    while (b != 0) begin
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
+
+  // The edge that ends core cycle n, and fab_clk edge number m.
+  function automatic longint core_edge_ps(input longint n);
+    return picoseconds(core_first_edge) + n * core_period_ps();
+  endfunction
+
+  function automatic longint fab_edge_ps(input longint m);
+    return picoseconds(fab_first_edge) + m * fab_period_ps();
+  endfunction
+
+  // Grid steps of one sweep step
+  function automatic int sweep_stride();
+    return SWEEP_STEP_PS / grid_ps() > 0 ? int'(SWEEP_STEP_PS / grid_ps()) : 1;
+  endfunction
+
+  function automatic string outcome_name(input int late);
+    if (late != 0) return "late";
+    return "early";
+  endfunction
+
+  task automatic capture_trial(input int kind, input int step, output int late [2]);
+    int     swept;
+    int     word;
+    longint offset_ps;
+    longint completing;
+    longint data_edge;
+    longint start;
+    longint phase;
+    swept = kind;
+    hold_write(kind == 0 ? 4'h0 : 4'hF, "ahead of a capture trial");
+
+    // PLAN
+    phase      = picoseconds(fab_first_edge - core_first_edge) % grid_ps();
+    if (phase < 0) phase += grid_ps();
+    offset_ps  = phase + step * grid_ps();
+    completing = core_cycle + 60 + SPACING * (SYMBOL * swept + SYMBOL - 1) + SEND_LAG;
+    data_edge  = -1;
+    for (int n = 0; n <= fab_period_ps() / grid_ps() && data_edge < 0; n++) begin
+      if ((core_edge_ps(completing + n) + offset_ps - picoseconds(fab_first_edge)) % fab_period_ps() == 0) begin
+        completing = completing + n;
+        data_edge  = (core_edge_ps(completing) + offset_ps - picoseconds(fab_first_edge)) / fab_period_ps();
+      end
+    end
+    if (data_edge < 0) fail($sformatf("no fab_clk edge %0d ps after a core edge", offset_ps));
+    start = completing - SPACING * (SYMBOL * swept + SYMBOL - 1) - SEND_LAG;
+    for (int c = 0; c < 2; c++) begin
+      for (int a = 0; a < 2; a++) begin
+        either_tap[c][a] = 1'b1;
+        either_alt[c][a] = 1'b1;
+      end
+    end
+    tap_choice = CHOICE_EITHER;
+
+    // WRITE AT ITS EDGE
+    fork
+      send_symbols(kind, 2, start);
+      begin
+        #((fab_edge_ps(data_edge - 4) - picoseconds($realtime)) / 1000.0);
+        ahb_acquire();
+        #((fab_edge_ps(data_edge - 2) + picoseconds(DRIVE_NS) - picoseconds($realtime)) / 1000.0);
+        step_add(1'b1, HOLD_ADDRESS, kind == 0 ? 32'h0000_000F : 32'h0);
+        ahb_run();
+        ahb_release();
+        hold_expected = kind == 0 ? 4'hF : 4'h0;
+        if (picoseconds($realtime) != fab_edge_ps(data_edge) + picoseconds(DRIVE_NS)) fail("the swept write missed its edge");
+      end
+    join
+    tap_choice = CHOICE_TAPS;
+    word = packet_ref[0][kind] + PREAMBLE + SYMBOL * swept + SYMBOL - 1;
+    if (ref_moved[0][word] != completing || ref_moved[1][word] != completing) fail("the reference word that completes the swept symbol moved late");
+
+    // OUTCOME
+    for (int c = 0; c < 2; c++) begin
+      for (int a = 0; a < 2; a++) begin
+        if (either_tap[c][a] && either_alt[c][a]) fail($sformatf("lane %0d matches both outcomes of capture trial %0d", 2 * c + a, step));
+        if (!either_tap[c][a] && !either_alt[c][a]) fail($sformatf("lane %0d matches neither outcome of capture trial %0d", 2 * c + a, step));
+      end
+      if (either_tap[c][0] != either_tap[c][1]) fail($sformatf("the lanes of channel %0d took HOLD in different symbols at step %0d", c, step));
+      late[c] = either_alt[c][0];
+    end
+    $display("capture trial kind %0d step %0d, write %.2f ns after the completing reference word: channel 0 %s, channel 1 %s, first words %0d and %0d cycles after it",
+             kind, step, offset_ps / 1000.0, outcome_name(late[0]), outcome_name(late[1]),
+             tap_moved[0][packet_tap[0][kind] + 16 * swept] - completing, tap_moved[1][packet_tap[1][kind] + 16 * swept] - completing);
+  endtask
+
+  task automatic capture_sweep(input int kind);
+    int  low [2];
+    int  high [2];
+    int  late [2];
+    int  step;
+    int  first;
+    int  last;
+    int  span;
+    int  stride;
+    logic tried;
+    longint phase;
+    longint early_ps;
+    longint late_ps;
+    sweep_count = 0;
+    span        = int'(SWEEP_SPAN_PS / grid_ps());
+    stride      = sweep_stride();
+
+    // ENDS, THEN BISECTION FOR EACH CHANNEL
+    for (int c = 0; c < 2; c++) begin
+      low[c]  = -span;
+      high[c] = span;
+    end
+    for (int end_step = -span; end_step <= span; end_step += 2 * span) begin
+      capture_trial(kind, end_step, late);
+      sweep_step[sweep_count] = end_step;
+      for (int c = 0; c < 2; c++) sweep_late[sweep_count][c] = late[c];
+      sweep_count++;
+      for (int c = 0; c < 2; c++) begin
+        if (late[c] != (end_step > 0)) fail($sformatf("capture kind %0d: channel %0d gives the outcome of a %s capture %0d grid steps from the reference word", kind, c, outcome_name(late[c]), end_step));
+      end
+    end
+    while (high[0] - low[0] > 1 || high[1] - low[1] > 1) begin
+      step = high[0] - low[0] > 1 ? (low[0] + high[0]) >>> 1 : (low[1] + high[1]) >>> 1;
+      capture_trial(kind, step, late);
+      sweep_step[sweep_count] = step;
+      for (int c = 0; c < 2; c++) sweep_late[sweep_count][c] = late[c];
+      sweep_count++;
+      for (int c = 0; c < 2; c++) begin
+        if (late[c] && step < high[c]) high[c] = step;
+        if (!late[c] && step > low[c]) low[c] = step;
+      end
+      if (high[0] <= low[0] || high[1] <= low[1]) fail($sformatf("capture kind %0d: the outcomes are not ordered by the write's time", kind));
+    end
+
+    // EVERY STEP AROUND THE SWITCH
+    first = (high[0] < high[1] ? high[0] : high[1]) - SWEEP_BEFORE * stride;
+    last  = (high[0] > high[1] ? high[0] : high[1]) + (SWEEP_AFTER - 1) * stride;
+    for (step = first; step <= last; step += stride) begin
+      tried = 1'b0;
+      for (int i = 0; i < sweep_count; i++) tried |= sweep_step[i] == step;
+      if (tried) continue;
+      if (sweep_count >= SWEEP_TRIALS) fail("too many capture trials");
+      capture_trial(kind, step, late);
+      sweep_step[sweep_count] = step;
+      for (int c = 0; c < 2; c++) sweep_late[sweep_count][c] = late[c];
+      sweep_count++;
+    end
+
+    // ONE SWITCH FOR EACH CHANNEL
+    for (int i = 0; i < sweep_count; i++) begin
+      for (int c = 0; c < 2; c++) begin
+        if (sweep_late[i][c] != (sweep_step[i] >= high[c])) begin
+          fail($sformatf("capture kind %0d: channel %0d switches at step %0d but gives the outcome of a %s capture at step %0d", kind, c, high[c], outcome_name(sweep_late[i][c]), sweep_step[i]));
+        end
+      end
+    end
+    phase = picoseconds(fab_first_edge - core_first_edge) % grid_ps();
+    if (phase < 0) phase += grid_ps();
+    for (int c = 0; c < 2; c++) begin
+      early_ps = phase + longint'(low[c]) * grid_ps();
+      late_ps  = phase + longint'(high[c]) * grid_ps();
+      if (kind == 0) begin
+        $display("capture kind 0: channel %0d holds symbol 0 for a write up to %.2f ns after the edge of the completing reference word, updates it from %.2f ns (%0d trials)",
+                 c, early_ps / 1000.0, late_ps / 1000.0, sweep_count);
+      end else begin
+        $display("capture kind 1: channel %0d updates symbol 1 for a write up to %.2f ns after the edge of the completing reference word, holds it from %.2f ns (%0d trials)",
+                 c, early_ps / 1000.0, late_ps / 1000.0, sweep_count);
+      end
+    end
+  endtask
+
+  // RESETS IN EACH CYCLE OF A HOLD TRANSFER
+  // One reset of the core (kind 0), the fabric (1) or both (2), falling offset_ns after the edge that ends the
+  // data phase of a HOLD write, then an access in the first cycle after the reset. Symbol 0 of packet 0 of case
+  // hold_align then shows the HOLD in use, lane by lane: tap<c>.hex holds it, alt<c>.hex does not.
+  task automatic hold_reset_trial(input int kind, input real offset_ns, input int number);
+    logic [3:0]  earlier;
+    logic [3:0]  written;
+    logic [3:0]  second;
+    logic [3:0]  in_use;
+    logic [31:0] counts_before [2];
+    logic [31:0] value [6];
+    realtime     edge_time;
+    realtime     core_fell;
+    realtime     fab_fell;
+
+    // RANDOM START STATE
+    irq_quiet = 1'b0;
+    random_traffic($urandom_range(40, 200));
+    ahb_acquire();
+    repeat ($urandom_range(1, 6)) begin
+      case ($urandom_range(0, 3))
+        0: step_add(1'b1, IRQ_ENABLE_ADDRESS, $urandom);
+        1: step_add(1'b1, CLEAR_ADDRESS, $urandom);
+        2: step_add(1'b1, HOLD_ADDRESS, $urandom);
+        default: step_add(1'b0, random_address(), 32'h0);
+      endcase
+    end
+    ahb_run();
+    ahb_release();
+    earlier = 4'($urandom);
+    written = 4'($urandom);
+    while (written == earlier) written = 4'($urandom);
+    second  = 4'($urandom);
+    hold_write(earlier, "ahead of the reset trial");
+    set_irq_enable(11'h7FF);
+    repeat (30) fab_step();
+    ahb_acquire();
+    step_add(1'b1, STATUS_ADDRESS, 32'h0000_07FF);
+    step_add(1'b0, COUNT_ADDRESS, 32'h0);
+    step_add(1'b0, COUNT_ADDRESS + 12'h4, 32'h0);
+    step_add(1'b0, STATUS_ADDRESS, 32'h0);
+    ahb_run();
+    counts_before[0] = step_data[1];
+    counts_before[1] = step_data[2];
+    value[0]         = step_data[3];
+    ahb_release();
+    if (value[0][10:0] != 0) fail($sformatf("STATUS reads %h after its clear with the streams idle", value[0]));
+    irq_quiet = 1'b1;
+
+    // THE TRANSFER AND THE RESET
+    ahb_acquire();
+    step_add(1'b1, HOLD_ADDRESS, {28'($urandom), written});
+    edge_time = $realtime - DRIVE_NS + 2 * fab_period;
+    fork
+      ahb_run();
+      begin
+        #(edge_time + offset_ns - $realtime);
+        if (kind != 1) begin
+          core_rst_n = 1'b0;
+          core_fell  = $realtime;
+        end
+        if (kind == 2) #($urandom_range(0, 30000) / 1000.0);
+        if (kind != 0) begin
+          assert_fab_reset();
+          fab_fell = $realtime;
+        end
+      end
+    join
+    if (kind == 0) begin
+      while ($realtime < core_fell + RESET_NS) fab_step();
+    end else begin
+      if (kind == 2) begin
+        #(core_fell + RESET_NS - $realtime);
+        core_rst_n = 1'b1;
+        while ($realtime < fab_fell + RESET_NS - DRIVE_NS) begin
+          core_step();
+          if (rx_ready != 2'b00 || ref_ready != 2'b00) fail("the core became ready while the fabric was in reset");
+        end
+      end
+      release_fab_reset(fab_fell);
+    end
+    hold_expected = kind == 0 ? written : 4'h0;
+
+    // FIRST CYCLE AFTER THE RESET
+    step_count = 0;
+    if (number % 2 == 0) begin
+      step_add(1'b0, HOLD_ADDRESS, 32'h0);
+      step_add(1'b0, ID_ADDRESS, 32'h0);
+    end else begin
+      step_add(1'b1, HOLD_ADDRESS, {28'($urandom), second});
+      step_add(1'b0, HOLD_ADDRESS, 32'h0);
+    end
+    if (kind == 0) core_rst_n = 1'b1;
+    fork
+      if (kind != 1) check_ready_return(1'b0);
+      ahb_run();
+    join
+    value[0] = step_data[0];
+    value[1] = step_data[1];
+    ahb_release();
+    if (number % 2 == 0) begin
+      if (value[0] !== {28'h0, hold_expected} || value[1] !== ID_VALUE) fail($sformatf("reset kind %0d at %.1f ns: HOLD reads %h and ID %h in the first cycles after it, expected HOLD %h", kind, offset_ns, value[0], value[1], hold_expected));
+    end else begin
+      hold_expected = second;
+      if (value[1] !== {28'h0, second}) fail($sformatf("reset kind %0d at %.1f ns: a write of HOLD %h in the first cycle after it reads back %h", kind, offset_ns, second, value[1]));
+    end
+    in_use = hold_expected;
+
+    // CONFIGURATION IN USE EQUALS THE ONE READ BACK
+    if (kind != 0) set_irq_enable(11'h7FF);
+    repeat (30) fab_step();
+    ahb_acquire();
+    step_add(1'b0, HOLD_ADDRESS, 32'h0);
+    step_add(1'b0, LAMBDA_ADDRESS, 32'h0);
+    step_add(1'b0, DIAG_ADDRESS, 32'h0);
+    step_add(1'b0, STATUS_ADDRESS, 32'h0);
+    step_add(1'b0, COUNT_ADDRESS, 32'h0);
+    step_add(1'b0, COUNT_ADDRESS + 12'h4, 32'h0);
+    ahb_run();
+    for (int i = 0; i < 6; i++) value[i] = step_data[i];
+    ahb_release();
+    if (value[0] !== {28'h0, in_use} || value[1] !== LAMBDA_RESET || value[2] !== DIAG_RESET) begin
+      fail($sformatf("after reset kind %0d at %.1f ns HOLD %h LAMBDA %h DIAG %h read back, expected %h %h %h", kind, offset_ns, value[0], value[1], value[2], in_use, LAMBDA_RESET, DIAG_RESET));
+    end
+    if ((value[3] & CORE_READY) == 0) fail("STATUS.CORE_READY is low after the reset");
+    if (value[3][10:0] != 0) fail($sformatf("STATUS reads %h after reset kind %0d at %.1f ns", value[3], kind, offset_ns));
+    for (int c = 0; c < 2; c++) begin
+      if (value[4 + c] !== (kind == 1 ? counts_before[c] : 32'h0)) fail($sformatf("COUNT%0d reads %h after reset kind %0d", c, value[4 + c], kind));
+    end
+
+    if (kind == 1) irq_quiet = 1'b0;
+    lanes_held = in_use;
+    tap_choice = CHOICE_LANES;
+    send_first_symbol(0);
+    tap_choice = CHOICE_TAPS;
+    if (kind != 1) begin
+      expect_read(STATUS_ADDRESS, 32'h0000_07FF, 32'h0, "STATUS after the check packet");
+      expect_read(COUNT_ADDRESS, 32'hFFFF_FFFF, 32'h0100_0000, "COUNT0 after the check packet");
+    end
+    irq_quiet = 1'b0;
+  endtask
+
+  task automatic test_hold_cross();
+    real offset;
+    int  number;
+    power_on();
+    load_case("hold_align");
+    if (!alt_loaded || packet_taps[0][0] != 32 || packet_taps[0][1] != 32) fail("case hold_align needs two packets of two symbols with alternative taps");
+    tap_next = '{0, 0};
+    tap_end  = '{0, 0};
+    capture_sweep(0);
+    capture_sweep(1);
+    hold_write(4'h0, "after the capture trials");
+
+    // The sweep covers the request, its three core stages, the acknowledge and its three fabric stages, about
+    // 80 ns, with a step shorter than a core cycle.
+    number = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      offset = -10.3;
+      while (offset < 100.0) begin
+        hold_reset_trial(kind, offset, number);
+        number++;
+        offset += kind == 2 ? 22.1 : 6.1;
+      end
+      $display("HOLD resets of kind %0d done at core cycle %0d", kind, core_cycle);
+    end
+  endtask
+
   // RUN SELECTION
   string  test;
   int     seed;
 
+  // A run may name several tests, separated by commas, which run one after another.
+  task automatic run_test(input string name);
+    if (name == "workload") test_workload();
+    else if (name == "backpressure") test_backpressure();
+    else if (name == "ahb") test_ahb();
+    else if (name == "reset_core") test_reset_core();
+    else if (name == "reset_fab") test_reset_fab();
+    else if (name == "reset_cross") test_reset_cross();
+    else if (name == "partial_unpaired") test_partial_unpaired();
+    else if (name == "longpacket") test_longpacket();
+    else if (name == "zeros") test_zeros();
+    else if (name == "hold") test_hold();
+    else if (name == "hold_cross") test_hold_cross();
+    else if (name == "lengths" || name == "lag" || name == "lambda") begin
+      power_on();
+      run_case(name);
+    end else begin
+      fail($sformatf("unknown test %s", name));
+    end
+  endtask
+
   initial begin
+    string name;
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    void'($value$plusargs("cases=%s", cases_folder));
     void'($value$plusargs("period_ns=%f", core_period));
     seed = 1;
     for (int i = 0; i < test.len(); i++) seed = seed * 31 + test[i];
@@ -1916,20 +2662,14 @@ module chirk_chest_tb;
       end
     join_none
 
-    if (test == "workload") test_workload();
-    else if (test == "backpressure") test_backpressure();
-    else if (test == "ahb") test_ahb();
-    else if (test == "reset_core") test_reset_core();
-    else if (test == "reset_fab") test_reset_fab();
-    else if (test == "reset_cross") test_reset_cross();
-    else if (test == "partial_unpaired") test_partial_unpaired();
-    else if (test == "longpacket") test_longpacket();
-    else if (test == "zeros") test_zeros();
-    else if (test == "lengths" || test == "lag" || test == "lambda") begin
-      power_on();
-      run_case(test);
-    end else begin
-      fail($sformatf("unknown test %s", test));
+    name = "";
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        run_test(name);
+        name = "";
+      end else begin
+        name = {name, test.substr(i, i)};
+      end
     end
 
     $display("BENCH PASS");

@@ -23,6 +23,7 @@ module chest_lane_tb #(
   logic         idle;
   logic [47:0]  tap_delays;
   logic         update_begin = 1'b0;
+  logic         held = 1'b0;
   logic         regressor_valid = 1'b0;
   logic [2:0]   regressor_index = '0;
   logic [31:0]  regressor_data = '0;
@@ -51,6 +52,7 @@ module chest_lane_tb #(
     .idle               (idle),
     .tap_delays         (tap_delays),
     .update_begin       (update_begin),
+    .held               (held),
     .regressor_valid    (regressor_valid),
     .regressor_index    (regressor_index),
     .regressor_data     (regressor_data),
@@ -166,6 +168,7 @@ module chest_lane_tb #(
   int          errors;
   int          worst_cycles;
   int          saturated_updates;
+  int          held_updates;
 
   function automatic logic [31:0] field(input int index);
     return vectors[base + index];
@@ -236,12 +239,15 @@ module chest_lane_tb #(
   endtask
 
   // UPDATE
+  // A held update runs with its usual timing, but the taps, covariance words, exponent and largest mantissa
+  // must keep their values. Its working registers and write pattern are free.
   task automatic run_update();
     int cycle;
     int done_cycle;
     logic saturation;
 
     wait_idle(field(1));
+    held = field(115) != 0;
     clear_writes();
     done_cycle = -1;
     saturation = 1'b0;
@@ -274,6 +280,7 @@ module chest_lane_tb #(
     update_begin    = 1'b0;
     regressor_valid = 1'b0;
     sample_valid    = 1'b0;
+    held            = 1'b0;
 
     if (done_cycle < 0) begin
       $display("MISMATCH record %0d: no update_done", base / RECORD_WORDS);
@@ -287,20 +294,25 @@ module chest_lane_tb #(
       $display("MISMATCH record %0d: update took %0d cycles", base / RECORD_WORDS, done_cycle + 1);
       errors++;
     end
-    saturated_updates += int'(field(11) != 0);
-    check_writes("update");
-    check("last write", 64'(last_write), 64'(done_cycle));
-
-    check("saturated", 64'(saturation), 64'(field(11)));
-    check("ERR re", {46'd0, dut.error_re}, 64'(field(12) & 32'h3FFFF));
-    check("ERR im", {46'd0, dut.error_im}, 64'(field(13) & 32'h3FFFF));
-    check("RM", 64'(dut.rm), 64'(field(14)));
-    check("DE", {55'd0, dut.de}, 64'(field(15) & 32'h1FF));
+    if (field(115) != 0) begin
+      held_updates++;
+    end else begin
+      saturated_updates += int'(field(11) != 0);
+      check_writes("update");
+      check("last write", 64'(last_write), 64'(done_cycle));
+      check("saturated", 64'(saturation), 64'(field(11)));
+      check("ERR re", {46'd0, dut.error_re}, 64'(field(12) & 32'h3FFFF));
+      check("ERR im", {46'd0, dut.error_im}, 64'(field(13) & 32'h3FFFF));
+      check("RM", 64'(dut.rm), 64'(field(14)));
+      check("DE", {55'd0, dut.de}, 64'(field(15) & 32'h1FF));
+      for (int j = 0; j < 8; j++) begin
+        check($sformatf("KF %0d", j), 64'(gain[j]), {16'd0, vectors[base + 35 + 2*j][23:0], vectors[base + 34 + 2*j][23:0]});
+      end
+    end
     check("EXPN", {56'd0, dut.exponent}, 64'(field(16) & 32'hFF));
     check("MAXM", 64'(dut.maxm), 64'(field(17)));
     for (int j = 0; j < 8; j++) begin
       check($sformatf("H %0d", j), {16'd0, tap[j]}, {16'd0, vectors[base + 19 + 2*j][23:0], vectors[base + 18 + 2*j][23:0]});
-      check($sformatf("KF %0d", j), 64'(gain[j]), {16'd0, vectors[base + 35 + 2*j][23:0], vectors[base + 34 + 2*j][23:0]});
     end
     for (int i = 0; i < 8; i++) begin
       for (int j = 0; j < 8; j++) begin
@@ -329,6 +341,7 @@ module chest_lane_tb #(
     errors = 0;
     worst_cycles = 0;
     saturated_updates = 0;
+    held_updates = 0;
     for (int index = 0; index < MAXIMUM_WORDS; index++) begin
       vectors[index] = 32'd0;
     end
@@ -365,7 +378,7 @@ module chest_lane_tb #(
     if (passed == 0) begin
       $fatal(1, "no records in %s", path);
     end
-    $display("%s: COLUMNS %0d, longest update %0d cycles, %0d saturated updates", path, COLUMNS, worst_cycles, saturated_updates);
+    $display("%s: COLUMNS %0d, longest update %0d cycles, %0d saturated updates, %0d held updates", path, COLUMNS, worst_cycles, saturated_updates, held_updates);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "lane vectors failed");

@@ -11,6 +11,7 @@ module chest_regs_tb;
   localparam logic [11:0] ADDRESS_COUNT0     = 12'h018;
   localparam logic [11:0] ADDRESS_COUNT1     = 12'h01C;
   localparam logic [11:0] ADDRESS_LANE0      = 12'h020;
+  localparam logic [11:0] ADDRESS_HOLD       = 12'h030;
 
   localparam logic [160:0] SNAPSHOT_RESET = {1'b0, {4{24'h0000FF}}, 64'h0};
 
@@ -73,6 +74,7 @@ module chest_regs_tb;
   logic [15:0] config_lambda;
   logic [14:0] config_diag_mantissa;
   logic [7:0]  config_diag_exponent;
+  logic [3:0]  config_hold;
   logic        config_ready;
   logic        stats_clear;
   logic [31:0] count0;
@@ -101,6 +103,7 @@ module chest_regs_tb;
     .config_lambda        (config_lambda),
     .config_diag_mantissa (config_diag_mantissa),
     .config_diag_exponent (config_diag_exponent),
+    .config_hold          (config_hold),
     .config_ready         (config_ready),
     .stats_clear          (stats_clear),
     .count0               (count0),
@@ -318,6 +321,7 @@ module chest_regs_tb;
   logic [14:0] model_mantissa;
   logic [7:0]  model_exponent;
   logic [10:0] model_irq_enable;
+  logic [3:0]  model_hold;
   logic [10:0] model_status;
   logic        model_irq;
   bit          phase_valid = 1'b0;
@@ -334,6 +338,7 @@ module chest_regs_tb;
     model_mantissa = 15'h4000;
     model_exponent = 8'h00;
     model_irq_enable = 11'h0;
+    model_hold = 4'h0;
     model_status = 11'h0;
     model_irq = 1'b0;
     phase_valid = 1'b0;
@@ -352,6 +357,7 @@ module chest_regs_tb;
       10'd9:   return {8'h0, dut.status_copy[111:88]};
       10'd10:  return {8'h0, dut.status_copy[135:112]};
       10'd11:  return {8'h0, dut.status_copy[159:136]};
+      10'd12:  return {28'h0, model_hold};
       default: return 32'h0;
     endcase
   endfunction
@@ -396,6 +402,9 @@ module chest_regs_tb;
           end
           10'd4: begin
             model_irq_enable = hwdata[10:0];
+          end
+          10'd12: begin
+            model_hold = hwdata[3:0];
           end
           10'd5: begin
             if (hwdata[0]) begin
@@ -584,11 +593,11 @@ module chest_regs_tb;
   end
 
   // Configuration history of the register file
-  logic [38:0] model_config;
-  logic [38:0] config_value[$];
+  logic [42:0] model_config;
+  logic [42:0] config_value[$];
   real         config_time[$];
 
-  assign model_config = {model_exponent, model_mantissa, model_lambda};
+  assign model_config = {model_hold, model_exponent, model_mantissa, model_lambda};
 
   always @(model_config) begin
     config_value.push_back(model_config);
@@ -599,7 +608,7 @@ module chest_regs_tb;
     end
   end
 
-  function automatic bit config_seen(input logic [38:0] value, input real window);
+  function automatic bit config_seen(input logic [42:0] value, input real window);
     real finish;
     for (int index = 0; index < config_value.size(); index++) begin
       finish = (index + 1 < config_value.size()) ? config_time[index+1] : $realtime;
@@ -612,15 +621,15 @@ module chest_regs_tb;
 
   // Configuration in the core: every value it takes was held by the register
   // file shortly before, and it becomes ready only after the fabric reset.
-  logic [38:0] core_config_before;
+  logic [42:0] core_config_before;
   logic        config_ready_before = 1'b0;
   logic        stats_clear_before = 1'b0;
 
   always @(posedge core_clk) begin
-    logic [38:0] core_config;
+    logic [42:0] core_config;
     int          owed;
     #0.2;
-    core_config = {config_diag_exponent, config_diag_mantissa, config_lambda};
+    core_config = {config_hold, config_diag_exponent, config_diag_mantissa, config_lambda};
     if (config_ready && (!config_ready_before || (core_config != core_config_before))) begin
       config_values_checked++;
       check(config_seen(core_config, CONFIG_WINDOW), $sformatf("core configuration %h was never in the register file", core_config));
@@ -804,6 +813,8 @@ module chest_regs_tb;
     check(config_lambda == value[15:0], $sformatf("%s: core LAMBDA %h, read back %h", name, config_lambda, value[15:0]));
     bus_read(ADDRESS_DIAG, value);
     check({config_diag_exponent, 1'b0, config_diag_mantissa} == value[23:0], $sformatf("%s: core DIAG %h, read back %h", name, {config_diag_exponent, 1'b0, config_diag_mantissa}, value[23:0]));
+    bus_read(ADDRESS_HOLD, value);
+    check({28'h0, config_hold} == value, $sformatf("%s: core HOLD %h, read back %h", name, config_hold, value));
     bus_read(ADDRESS_STATUS, value);
     check(value[16] == 1'b1, {name, ": CORE_READY"});
     bus_read(ADDRESS_COUNT0, value);
@@ -835,9 +846,11 @@ module chest_regs_tb;
       bus_read(ADDRESS_LANE0 + 12'(4 * lane), value);
       check(value == 32'h000000FF, "LANE reset value");
     end
-    bus_read(12'h030, value);
+    bus_read(ADDRESS_HOLD, value);
+    check(value == 32'h0, "HOLD reset value");
+    bus_read(12'h034, value);
     check(value == 32'h0, "unused address reads 0");
-    check({config_diag_exponent, config_diag_mantissa, config_lambda} == {8'h00, 15'h4000, 16'h7D71}, "core takes the reset configuration");
+    check({config_hold, config_diag_exponent, config_diag_mantissa, config_lambda} == {4'h0, 8'h00, 15'h4000, 16'h7D71}, "core takes the reset configuration");
   endtask
 
   // IDLE, BUSY, back-to-back and wait states around every kind of transfer
@@ -904,6 +917,9 @@ module chest_regs_tb;
       bus_push(make_op(OP_READ, ADDRESS_STATUS, 32'h0));
       bus_write(ADDRESS_CLEAR, 32'h0);
       bus_push(make_op(OP_READ, ADDRESS_CLEAR, 32'h0));
+      data = $urandom();
+      bus_write(ADDRESS_HOLD, data);
+      bus_push(make_op(OP_READ, ADDRESS_HOLD, 32'h0));
     end
     bus_write(ADDRESS_IRQ_ENABLE, 32'h0);
     bus_wait_idle();
@@ -1071,7 +1087,8 @@ module chest_regs_tb;
       end
       1: begin
         bus_push(make_op(OP_READ, ADDRESS_LAMBDA, 32'h0));
-        bus_push(make_op(OP_READ, ADDRESS_STATUS, 32'h0));
+        bus_push(make_op(OP_READ, ADDRESS_HOLD, 32'h0));
+        bus_write(ADDRESS_HOLD, $urandom());
       end
       2: begin
         bus_write(ADDRESS_DIAG, $urandom());

@@ -60,6 +60,12 @@ def update_record(X, Y, result, gap):
     return record
 
 
+def held_record(X, Y, state, result, gap):
+    # A held update writes nothing: the taps, covariance, exponent and largest mantissa stay as they were.
+    kept = dict(result, H=state.H, M=state.M, EXPN=state.EXP, MAXM=state.MAXM, saturated=False)
+    return update_record(X, Y, kept, gap) + [1]
+
+
 def snapshot_record(state, gap):
     record = [SNAPSHOT_RECORD, gap]
     record += [pack_complex(tap_gain(h)) for h in state.H]
@@ -124,17 +130,24 @@ class Case:
         self.saturated = 0
         self.halvings = 0
         self.skipped = 0
+        self.held = 0
+        self.held_saturating = 0
 
     def seed(self, preamble, lam, mantissa, exponent):
         self.state = seed_lane(preamble, lam, mantissa, exponent)
         self.records.append(seed_record(self.state, lam, mantissa, exponent, self.rng.randint(0, 3)))
 
-    def update(self, X, Y):
+    def update(self, X, Y, held=False):
         try:
             state, result = lane_update(self.state, X, Y)
         except ModelRangeError:
             self.skipped += 1
             return False
+        if held:
+            self.held += 1
+            self.held_saturating += 1 if result["saturated"] else 0
+            self.records.append(held_record(X, Y, self.state, result, self.rng.randint(0, 3)))
+            return True
         self.state = state
         self.updates += 1
         self.saturated += 1 if result["saturated"] else 0
@@ -200,6 +213,29 @@ def zero_stretch(case, packets, updates, lam):
         case.snapshot()
 
 
+def holding(case, packets, updates, lam, mantissa, exponent):
+    # Tracking with runs of held updates, and updates that would saturate held among them.
+    rng = case.rng
+    for _ in range(packets):
+        channel = Channel(rng)
+        case.seed(channel.preamble(rng), lam, mantissa, exponent)
+        history = []
+        for n in range(updates):
+            for _ in range(6):
+                history.append(symbol(rng))
+            m = len(history) - 1
+            X = [quantize(history[m - d], 15) if m - d >= 0 else (0, 0) for d in case.state.D]
+            Y = quantize(sum(channel.gain(tap, m) * history[m - d]
+                             for tap, d in enumerate(channel.delays) if m - d >= 0), 15)
+            held = n % 7 in (2, 3, 5)
+            if held and rng.random() < 0.3:
+                X = [(-32768, -32768)] * TAPS
+                Y = (32767, -32768)
+            case.update(X, Y, held)
+            if n % 12 == 11:
+                case.snapshot()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
@@ -214,13 +250,18 @@ def main():
         "zero_half": lambda case: zero_stretch(case, 2, 60 * arguments.scale, 0x4000),
         "extremes": lambda case: extremes(case, 12, 8 * arguments.scale),
     }
+    # Later plans take seeds after the first ones, so that those keep their vectors.
+    later = {
+        "held": lambda case: holding(case, 3, 28 * arguments.scale, 0x4000, 0x7FFF, -2),
+    }
 
-    for offset, (name, plan) in enumerate(sorted(plans.items())):
+    for offset, (name, plan) in enumerate(sorted(plans.items()) + list(later.items())):
         case = Case(random.Random(arguments.seed * 1000 + offset))
         plan(case)
         path = write_case(name, case.records)
-        print("%-16s %4d updates, %3d saturated, %3d with s = -1, %2d rejected by the model  %s"
-              % (name, case.updates, case.saturated, case.halvings, case.skipped, os.path.relpath(path, ROOT)))
+        print("%-16s %4d updates, %3d held (%d would saturate), %3d saturated, %3d with s = -1, %2d rejected by the model  %s"
+              % (name, case.updates, case.held, case.held_saturating, case.saturated, case.halvings, case.skipped,
+                 os.path.relpath(path, ROOT)))
 
 
 if __name__ == "__main__":
