@@ -120,7 +120,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MEMORY_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
 KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
-$(FLOW_DIR)/final.gds $(FLOW_DIR)/hold.gds: $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
 	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_DIR) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map > $(FLOW_DIR)/gds.log 2>&1
@@ -215,10 +215,9 @@ clock-report-bad: $(FLOW_DIR)/place.def $(FLOW_DIR)/cts.def
 	CLOCK_TIMER="$(PNR_RUN)" bash tests/cases/clock_bad/run.sh
 
 # WHOLE SIGN-OFF
-# Rebuilds both 1.0 revisions to GDS and the lane hold ECO on each, runs every check of the sign-off command
-# on all four in both modes, then the project's own scripts on each routed layout, the equivalence of the ECO
-# netlists and the pin comparison of each pair. Each part runs even when one before it fails. SIGNOFF_FLAGS
-# sets --release for a release.
+# Rebuilds both revisions to GDS, runs every check of the sign-off command on each in both modes, then the
+# project's own scripts on each routed layout and the pin comparison of the pair. Each part runs even when one
+# before it fails. SIGNOFF_FLAGS sets --release for a release.
 SIGNOFF_FLAGS ?= --record
 
 signoff:
@@ -226,9 +225,6 @@ signoff:
 	$(MAKE) --no-print-directory signoff-revision REVISION=base || status=1; \
 	$(MAKE) --no-print-directory signoff-revision REVISION=strip || status=1; \
 	$(MAKE) --no-print-directory pin-compare || status=1; \
-	$(MAKE) --no-print-directory signoff-hold REVISION=base || status=1; \
-	$(MAKE) --no-print-directory signoff-hold REVISION=strip || status=1; \
-	$(MAKE) --no-print-directory pin-compare STAGE=hold || status=1; \
 	exit $$status
 
 signoff-revision: $(FLOW_DIR)/final.gds
@@ -342,96 +338,3 @@ survivor-proofs:
 # An irq register that loads 1 must be found different.
 survivor-proof-bad:
 	! $(SURVIVOR_PROOF) $(SURVIVOR_DIR) irq_bad 'connect -port $$driver$$u_regs.irq \D 1'"'"'1'
-
-# LANE HOLD ECO
-# The change is one patch to a copy of the RTL, testbench, model and test cases in build/. The copy is
-# synthesized only as the reference of the equivalence checks. The ECO itself is a stage on each revision's
-# routed 1.0 database (flow/hold.tcl), which adds the change's cells and writes hold.odb, its DEF, netlist
-# and GDS beside the 1.0 files.
-HOLD_PATCH := eco/hold.patch
-HOLD_DIR := $(BUILD)/eco/hold
-HOLD_SOURCE := $(HOLD_DIR)/src
-HOLD_DESIGN := $(HOLD_DIR)/design.json
-HOLD_NETLIST := $(HOLD_DIR)/chirk_chest.synth.v
-HOLD_COPIED = design.json $(RTL_FILES) $(sort $(shell find tb model tests/cases -type f -not -path '*/__pycache__/*'))
-HOLD_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(HOLD_DESIGN)"))["files"]))')
-HOLD_SIGNOFF_CONFIG := signoff/$(if $(filter strip,$(REVISION)),chirk_chest_strip_hold,chirk_chest_hold).toml
-
-.PHONY: hold-source hold-synth hold hold-gds hold-equiv hold-signoff
-
-hold-source: $(HOLD_DESIGN)
-hold-synth: $(HOLD_NETLIST)
-hold: $(FLOW_DIR)/hold.def
-hold-gds: $(FLOW_DIR)/hold.gds
-
-$(HOLD_DIR)/source.md5: $(HOLD_PATCH) scripts/eco_design.py $(HOLD_COPIED) FORCE
-	$(call stamp,patch)
-
-$(HOLD_DESIGN): $(HOLD_DIR)/source.md5
-	rm -rf $(HOLD_SOURCE)
-	mkdir -p $(HOLD_SOURCE)
-	cp -r --parents $(filter-out scripts/eco_design.py $(HOLD_PATCH),$(HOLD_COPIED)) $(HOLD_SOURCE)
-	patch -s -p1 -d $(HOLD_SOURCE) < $(HOLD_PATCH)
-	python3 scripts/eco_design.py $(HOLD_SOURCE)/design.json $(HOLD_SOURCE) $@
-
-$(HOLD_DIR)/synth.md5: $(HOLD_DIR)/source.md5 $(SYNTH_SCRIPT) $(FUNC_SDC) /opt/signoff/sdc.tcl FORCE
-	$(call stamp,$(SYNTH_VERSION))
-
-$(HOLD_NETLIST): $(HOLD_DIR)/synth.md5 $(HOLD_DESIGN)
-	rm -rf $(HOLD_DIR)/stages
-	$(SYNTH_RUN) $(HOLD_DIR) $(FUNC_SDC) $(HOLD_RTL_FILES) > $(HOLD_DIR)/synth.log 2>&1 || { tail -20 $(HOLD_DIR)/synth.log; rm -f $@; exit 1; }
-	@grep -h FLOW-040 $(HOLD_DIR)/synth.log
-	@cat $(HOLD_DIR)/synth_counts.txt
-
-$(FLOW_DIR)/hold.md5: $(FLOW_DIR)/final.def $(FUNC_SDC) flow/settings.tcl $(PNR_HOOKS) flow/hold.tcl FORCE
-	$(call stamp,$(PNR_VERSION))
-
-$(FLOW_DIR)/hold.def: $(FLOW_DIR)/hold.md5
-	$(PNR_RUN) flow/hold.tcl > $(FLOW_DIR)/hold.log 2>&1 || { tail -20 $(FLOW_DIR)/hold.log; rm -f $@; exit 1; }
-	@cat $(FLOW_DIR)/reports/hold_summary.txt
-
-$(FLOW_DIR)/hold.v: $(FLOW_DIR)/hold.def
-
-# The ECO netlist against the patched RTL, in functional mode with the scan outputs taken off, as for the
-# 1.0 layouts. The synthesis stages of the patched copy serve as hints.
-HOLD_EQUIV_DIR = $(shell mkdir -p $(FLOW_DIR) && cd $(FLOW_DIR) && pwd -P)/equiv_hold
-
-hold-equiv: $(FLOW_DIR)/hold.v $(HOLD_NETLIST)
-	rm -rf $(HOLD_EQUIV_DIR)
-	mkdir -p $(HOLD_EQUIV_DIR)/in
-	$(EQUIV_LAYOUT_REFERENCE) -o $(HOLD_EQUIV_DIR)/in/ref.v --findings $(HOLD_EQUIV_DIR)/in/ref.findings $(HOLD_RTL_FILES) > $(HOLD_EQUIV_DIR)/reference.log 2>&1
-	python3 scripts/equiv/drop_outputs.py $(FLOW_DIR)/hold.v $(HOLD_EQUIV_DIR)/in/net.v scan_out
-	cp -r $(HOLD_DIR)/stages $(HOLD_EQUIV_DIR)/in/stages
-	printf '%s\n' "$$EQUIV_LAYOUT_JOB" > $(HOLD_EQUIV_DIR)/job.yaml
-	cd $(HOLD_EQUIV_DIR) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
-	@tail -1 $(HOLD_EQUIV_DIR)/run.log
-
-# Our own checks of an ECO layout, as for the 1.0 layouts: router DRC, antennas and slack of the ECO stage,
-# the scan shift through the new chains, the four-state reset, floorplan and utilization.
-.PHONY: route-check-hold scan-sim-hold reset-sim-hold check-floorplan-hold
-
-route-check-hold: $(FLOW_DIR)/hold.def
-	python3 scripts/check_route.py $(FLOW_DIR)/reports/hold_summary.txt signoff/pending
-
-scan-sim-hold: $(FLOW_DIR)/hold.def
-	$(SCAN_SIM) $(CHECK_DIR)/scan_hold_$(REVISION) $(FLOW_DIR)/hold.v $(FLOW_DIR)/reports/hold_scan_chains.txt
-
-reset-sim-hold: $(FLOW_DIR)/hold.def
-	$(RESET_SIM) $(CHECK_DIR)/reset_hold_$(REVISION) $(FLOW_DIR)/hold.v
-
-check-floorplan-hold: $(FLOW_DIR)/hold.def
-	CHECK_DEF=$(FLOW_DIR)/hold.def openroad -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_hold.log 2>&1 || { grep -E '^FAIL' $(FLOW_DIR)/check_floorplan_hold.log; tail -3 $(FLOW_DIR)/check_floorplan_hold.log; exit 1; }
-	@tail -1 $(FLOW_DIR)/check_floorplan_hold.log
-
-# Sign-off of one revision's ECO layout, then our own checks of it.
-.PHONY: signoff-hold
-
-signoff-hold: $(FLOW_DIR)/hold.gds $(HOLD_DESIGN) $(HOLD_NETLIST)
-	@mkdir -p $(BUILD)/signoff
-	signoff run $(HOLD_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/hold_$(REVISION) 2>&1 | tee $(BUILD)/signoff/hold_$(REVISION).log; \
-	status=$${PIPESTATUS[0]}; \
-	for check in route-check-hold scan-sim-hold reset-sim-hold check-floorplan-hold hold-equiv; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=hold CLOCK_SPEF=$(abspath $(FLOW_DIR))/hold_after_slow.spef || status=1; \
-	exit $$status

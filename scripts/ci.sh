@@ -35,16 +35,12 @@ signoff_step() {
 
 BASE=signoff/chirk_chest.toml
 STRIP=signoff/chirk_chest_strip.toml
-HOLD=signoff/chirk_chest_hold.toml
 
 # MODEL AND TESTBENCH
 # The bench with coverage and mutants runs beside the layouts on its own cores.
-# The patched copy is made first, since the ECO strand reads it too.
 function_checks() {
-  step hold-source make hold-source
   step model-check make model-check
   step bench signoff_step $BASE build/signoff/ci_function --only lock,design,bench,coverage,mutants
-  step hold-bench signoff_step $HOLD build/signoff/ci_hold_bench --only lock,design,bench
 }
 
 # BASE REVISION
@@ -71,21 +67,11 @@ base_netlist_checks() {
   step views-check-bad make views-check-bad
 }
 
-# LANE HOLD ECO
-# The ECO stage on the routed base, its route check, scan shift and equivalence with the patched RTL.
-hold_eco() {
-  step hold make hold
-  step hold-route-check make route-check-hold
-  step hold-scan-sim make scan-sim-hold
-  step hold-equivalence make hold-equiv
-}
-
 base_revision() {
   step place-timing make place-timing
   step early signoff_step $BASE build/signoff/ci_early --early build/flow/base/place.def &
   step route make final
   base_routed_checks &
-  hold_eco &
   base_netlist_checks
   wait
 }

@@ -7,8 +7,15 @@ and gains of every stream to the equalizer after each symbol. It is one flat
 block, `chirk_chest`, in IHP SG13G2 at 160 MHz, with 14 SRAMs and about
 124,000 cells. It comes in two revisions with the same netlist: the base,
 and the strip revision, which gives the east 7% of the width to the east
-neighbour with every west, north and south pin in place. Release 1.1 adds a
+neighbour with every west, north and south pin in place. Release 1.1 added a
 lane hold register to both routed revisions by a functional ECO.
+
+**Delivered: release 1.1, commit `3ac4405`.** The main line now builds
+the lane hold from source: its RTL, testbench, model and test cases are in
+the tree, and the unchanged flow lays out both revisions from them. This is
+the starting point of release 1.2, which recovers power on the same function,
+clock, outline and pins. Until 1.2 is declared, release 1.1 stays the
+delivered one.
 
 | Base revision, lane hold ECO | Strip revision, lane hold ECO |
 |---|---|
@@ -21,12 +28,31 @@ south edge, the four lanes' covariance memories in two back-to-back rows and
 the TopMetal1 straps. The strip revision is 225.65 um narrower. The ECO's 95
 cells do not show at this scale.
 
-**Status: release 1.1, signed off.** Both 1.0 revisions and both lane hold
-ECO layouts give SIGNOFF PASS, with the release bars too on the ECO layouts,
+**Status of release 1.1: signed off.** Both 1.0 revisions and both lane hold
+ECO layouts gave SIGNOFF PASS, with the release bars too on the ECO layouts,
 and the project's own scripts, the equivalence of each ECO netlist with the
-patched RTL and the pin comparison of both pairs pass. signoff/pending lists
-nothing for the sign-off command. It holds one row of the project's own: the
-three mutant survivors of release 1.0, which are not proved.
+patched RTL and the pin comparison of both pairs passed.
+
+## Releases and how to rebuild them
+
+| Release | Commit | What it is | Rebuild |
+|---|---|---|---|
+| 1.0 | `2ef62a7` | both revisions from the 1.0 RTL | `git checkout 2ef62a7`, then `make signoff` |
+| 1.1 | `3ac4405` | the 1.0 databases with the lane hold ECO of `eco/hold.patch` | `git checkout 3ac4405`, then `make signoff` (both 1.0 revisions, both ECOs, their equivalence and pin comparisons) |
+| main line | this commit | the lane hold folded into the source, laid out by the unchanged flow | `make signoff` |
+
+A checkout of `2ef62a7` or `3ac4405` rebuilds its databases and GDS as they
+were released: one `make signoff` on a clean checkout of `a94e72b`, whose
+layout inputs and patch equal those of `3ac4405`, rebuilt all four layouts
+with every recorded figure unchanged (run `full_signoff`). Its sign-off passes every check but `lock`: the lock now holds
+the testbench and test cases of release 1.2, which differ from those
+releases' own, so `signoff lock` reports 38 changed files on a checkout of
+`3ac4405`.
+
+The ECO stage (`flow/hold.tcl`), its patch, its two sign-off configurations,
+its make targets and its CI steps left the main line with the fold, since the
+function is now in the RTL and the patch no longer applies. They stay in the
+history and in both release commits.
 
 ## Release 1.1: lane hold
 
@@ -36,7 +62,8 @@ the same state, for example while the front end steps its gain. `HOLD`
 taps, but its updates write no state, and its symbols count in no lane
 statistic (specification, *Lane hold*; interface notes, *Lane hold*).
 
-The change is a functional ECO on each revision's routed 1.0 database:
+The change was a functional ECO on each revision's routed 1.0 database. At
+commit `3ac4405`:
 
 - The RTL, testbench, model and test cases of the change are one patch,
   `eco/hold.patch`, which `make hold-source` applies to a copy in
@@ -62,9 +89,8 @@ The change is a functional ECO on each revision's routed 1.0 database:
 Release verdicts (`signoff run --release`, runs `release_hold_base` and
 `release_hold_strip` on commit `3ac4405`): SIGNOFF PASS for the base ECO and
 for the strip ECO, 31 checks each, the `record` check included. **Release
-1.1 is declared on commit `3ac4405`**, whose layout inputs and patch every
-later commit keeps; both revisions stay delivered until the chip's floorplan
-decides between them.
+1.1 is declared on commit `3ac4405`**; both revisions stay delivered until
+the chip's floorplan decides between them.
 
 ## Targets and results
 
@@ -175,9 +201,8 @@ Open:
 - Hand-off SPEFs scale only capacitance per corner (1.12 and 0.88), as
   sign-off does; the Liberty models keep the 5% derates of the constraints.
 - CI signs off the strip's routed DEF only through the project's own checks
-  and the pin comparison, and runs the ECO stage on the base alone; the
-  sign-off command's layout checks run in CI on the base's routed DEF, and
-  those of the ECO layouts only in `make signoff`.
+  and the pin comparison; the sign-off command's layout checks run in CI on
+  the base's routed DEF, and on the strip's only in `make signoff`.
 - The unit testbenches of the lane and the register file (`tb/unit`) are not
   part of sign-off's bench and are run by hand.
 
@@ -186,9 +211,10 @@ Open:
 The RTL was frozen at commit `b1a70e5`. One change followed, at commit
 `bde0a91`, for a reason from the slack report: the core's copy of the fabric
 reset is taken from a `fab_clk` register instead of the `fab_rst_n` pin
-(`runs/base_closure.rst`). The lane hold of release 1.1 changes no 1.0 RTL
-file; it stands in `eco/hold.patch`. The outline holds the routed cell area
-of the freeze (2.580 mm2) and the 1.154 mm2 of memories at 59% and 1.6:1.
+(`runs/base_closure.rst`). The lane hold of release 1.1 changed no 1.0 RTL
+file and stood in `eco/hold.patch`; commit `cf26b40` applied that patch to
+the tree and changed nothing else. The outline holds the routed cell area of
+the freeze (2.580 mm2) and the 1.154 mm2 of memories at 59% and 1.6:1.
 
 ## Using the repository
 
@@ -196,42 +222,32 @@ The test command, which CI runs:
 
     make ci
 
-It runs synthesis, then three strands side by side: the patched copy of the
-lane hold, the model checks, the testbench with coverage and mutants through
-the sign-off command, and the patched copy's testbench; the base revision
-through placement (early sign-off, floorplan and scan targets), the clock
-tree, global and detailed routing and the timing ECO, with the routed-layout
-checks (router DRC, antennas and slack against signoff/pending, the clock
-tree report, the sign-off command's layout checks on the routed DEF, the
-floorplan targets), the reset and scan simulations of the routed netlist and
-its equivalence with the RTL, and beside them the lane hold ECO on the
-routed base with its route check, scan shift and equivalence with the
-patched RTL; and the strip revision through placement (early sign-off,
-floorplan targets, the pin comparison on the placed layouts) and detailed
-routing, with its route, clock and floorplan checks and the pin comparison
-of the routed layouts. The bad-input runners of the project's own checks run
-too. On a clean clone of commit `e9358ba` with an empty `HOME`, on an
-otherwise idle machine, it passed 36 checks of 36 in 1,075 s (18 minutes,
-run `ci_idle`), inside its aim of 30 minutes, so no part moved to `make
-signoff`. With the timing views' check added, a clean clone of commit
-`70268a8` passed 38 of 38 in 1,024 s beside a sign-off run (run `ci_head`). Its longest strand is the base's routing followed by the sign-off
-command's layout checks on the routed DEF (863 s for those checks).
+It runs synthesis, then three strands side by side: the model checks and the
+testbench with coverage and mutants through the sign-off command; the base
+revision through placement (early sign-off, floorplan and scan targets), the
+clock tree, global and detailed routing and the timing ECO, with the
+routed-layout checks (router DRC, antennas and slack against signoff/pending,
+the clock tree report, the sign-off command's layout checks on the routed
+DEF, the floorplan targets, the timing views' check), the reset and scan
+simulations of the routed netlist and its equivalence with the RTL; and the
+strip revision through placement (early sign-off, floorplan targets, the pin
+comparison on the placed layouts) and detailed routing, with its route, clock
+and floorplan checks and the pin comparison of the routed layouts. The
+bad-input runners of the project's own checks run too. With the lane hold ECO
+strand still in it, a clean clone of commit `70268a8` passed 38 of 38 in
+1,024 s beside a sign-off run (run `ci_head`), inside its aim of 30 minutes.
 
-`make signoff` rebuilds both 1.0 revisions and both lane hold ECOs from a
-clean checkout, runs the whole sign-off of all four in both modes with
-`--record`, then the project's own scripts on each routed layout (router DRC
-and slack, scan shift, four-state reset simulation, floorplan and
-utilization, clock insertion and skew, and for the ECOs their equivalence
-with the patched RTL) and the pin comparison of each pair. It runs outside
-CI. Flat timing across a hierarchy does not apply, since the block is one
-level. `make signoff SIGNOFF_FLAGS=--release` applies the release bars.
-Other targets: `make synth`, `make place`, `make route`, `make final`, `make
-gds`, `make hold-source`, `make hold-synth`, `make hold`, `make hold-gds`,
-`make hold-equiv`, `make views` (LEF, netlist, the SDC of each mode, and a
-Liberty model and SPEF for each corner, each written in a session of its
-own and checked to be its own corner's by `make views-check`; `VIEW_STAGE=hold`
-for an ECO),
-`make power-sources`, `make pin-compare` (`STAGE=hold` for the ECO pair),
+`make signoff` rebuilds both revisions from a clean checkout, runs the whole
+sign-off of both in both modes with `--record`, then the project's own
+scripts on each routed layout (router DRC and slack, scan shift, four-state
+reset simulation, floorplan and utilization, clock insertion and skew) and
+the pin comparison of the pair. It runs outside CI. Flat timing across a
+hierarchy does not apply, since the block is one level. `make signoff
+SIGNOFF_FLAGS=--release` applies the release bars. Other targets: `make
+synth`, `make place`, `make route`, `make final`, `make gds`, `make views`
+(LEF, netlist, the SDC of each mode, and a Liberty model and SPEF for each
+corner, each written in a session of its own and checked to be its own
+corner's by `make views-check`), `make power-sources`, `make pin-compare`,
 `make pictures`, `make readme-pictures`, `make survivor-proofs`, `make
 vectors`, `make model-check`, `make bench`, `make early`. Each layout target
 takes `REVISION=strip` for the second revision. `build/` holds every output
@@ -239,7 +255,7 @@ and may be a link to a cache folder.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD with its flow scripts in
-`$FLOW_HOME`, KLayout, Yosys with ABC, Verilator, Python 3, `patch`, and
+`$FLOW_HOME`, KLayout, Yosys with ABC, Verilator, Python 3, and
 ImageMagick for the README pictures. The synthesis, layout, simulation and
 equivalence tools, their versions and the step each runs are in
 [tools/README.rst](tools/README.rst).
