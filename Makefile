@@ -137,6 +137,23 @@ vectors:
 model-check:
 	python3 model/check_model.py
 
+# UNIT TESTBENCHES
+# Each bench builds and runs in its own folder under build/unit, and every one runs even after a failure.
+.PHONY: unit-benches unit-benches-bad
+UNIT_DIR := $(BUILD)/unit
+
+unit-benches:
+	@status=0; \
+	tb/unit/run.sh lane rtl $(UNIT_DIR)/lane_columns2 2 || status=1; \
+	tb/unit/run.sh lane rtl $(UNIT_DIR)/lane_columns1 1 || status=1; \
+	tb/unit/run.sh regs rtl $(UNIT_DIR)/regs || status=1; \
+	tb/unit/run.sh regressor rtl $(UNIT_DIR)/regressor || status=1; \
+	tb/unit/run.sh sched rtl $(UNIT_DIR)/sched || status=1; \
+	exit $$status
+
+unit-benches-bad:
+	bash tests/cases/unit_bad/run.sh
+
 # SIGN-OFF
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench

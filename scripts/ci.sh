@@ -40,6 +40,8 @@ STRIP=signoff/chirk_chest_strip.toml
 # The bench with coverage and mutants runs beside the layouts on its own cores.
 function_checks() {
   step model-check make model-check
+  step unit-benches make unit-benches
+  step unit-benches-bad make unit-benches-bad
   step bench signoff_step $BASE build/signoff/ci_function --only lock,design,bench,coverage,mutants
 }
 
