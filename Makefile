@@ -323,6 +323,22 @@ power-sources: $(POWER_DEF)
 power-sources-bad:
 	bash tests/cases/power_bad/run.sh
 
+# POWER BREAKDOWN
+# The workload power of one sign-off run by unit, register clock rate and clock tree cell. The run's routed
+# netlist, where it has one, gives the clock of every register and the registers of every clock gate.
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(REVISION)
+POWER_NETLIST ?= $(wildcard $(SIGNOFF_RUN)/layout/final.v)
+
+.PHONY: power-breakdown power-breakdown-bad
+
+power-breakdown:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/power_breakdown.py $(SIGNOFF_RUN) $(if $(POWER_NETLIST),--netlist $(POWER_NETLIST)) \
+	  --report $(BUILD)/reports/power_breakdown_$(notdir $(SIGNOFF_RUN)).txt
+
+power-breakdown-bad:
+	POWER_RUN=$(abspath $(SIGNOFF_RUN)) POWER_BAD_DIR=$(abspath $(BUILD))/power_breakdown_bad bash tests/cases/power_breakdown_bad/run.sh
+
 # PIN PLACEMENT
 # The strip's pins against the base's, on the final layouts unless STAGE names another (place).
 STAGE ?= final
