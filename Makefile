@@ -88,9 +88,8 @@ $(FLOW_DIR)/$(1).def: $(FLOW_DIR)/$(1).md5
 endef
 
 $(eval $(call layout_stage,floorplan,floorplan,$(NETLIST)))
-# The second revision takes its kept pins from the base revision's pin stage, which must have run.
-STRIP_PIN_SOURCE := $(if $(filter strip,$(REVISION)),$(BASE_DIR)/pin_positions.tcl)
-$(eval $(call layout_stage,pins,pins,$(FLOW_DIR)/floorplan.def $(STRIP_PIN_SOURCE)))
+# Each revision takes its pins from its table of the release 1.1 layout.
+$(eval $(call layout_stage,pins,pins,$(FLOW_DIR)/floorplan.def constraints/pins_release_1.1_$(REVISION).tsv))
 $(eval $(call layout_stage,scan_swap,scan_swap,$(FLOW_DIR)/pins.def))
 $(eval $(call layout_stage,grid,grid,$(FLOW_DIR)/scan_swap.def))
 $(eval $(call layout_stage,global_place,global_place,$(FLOW_DIR)/grid.def))
@@ -248,7 +247,7 @@ signoff-revision: $(FLOW_DIR)/final.gds
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(REVISION) 2>&1 | tee $(BUILD)/signoff/$(REVISION).log; \
 	status=$${PIPESTATUS[0]}; \
-	for check in route-check scan-sim-final reset-sim-final check-floorplan-final; do \
+	for check in route-check scan-sim-final reset-sim-final check-floorplan-final pin-table-check power-breakdown power-breakdown-bad; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final CLOCK_SPEF=$(abspath $(FLOW_DIR))/eco_slow.spef || status=1; \
@@ -352,6 +351,29 @@ pin-compare: $(STRIP_DIR)/$(STAGE).def
 
 pin-compare-bad: $(STRIP_DIR)/$(STAGE).def
 	PIN_BASE_DEF=$(BASE_DIR)/$(STAGE).def PIN_STRIP_DEF=$< bash tests/cases/pins_bad/run.sh
+
+# PIN TABLE
+# Every pin of a revision stays where its release 1.1 ECO layout put it. The committed table of each revision
+# is written from that layout (PIN_TABLE_DEF), and pin-table-check holds the final layout against it.
+# pin-table-bad mutates a layout that passes (the final layout unless PIN_TABLE_DEF names another) and sees
+# each bad copy fail.
+PIN_TABLE = constraints/pins_release_1.1_$(REVISION).tsv
+PIN_OTHER_REVISION = $(if $(filter strip,$(REVISION)),base,strip)
+
+.PHONY: pin-table pin-table-check pin-table-bad
+
+pin-table:
+	@test -n "$(PIN_TABLE_DEF)" || { echo "PIN_TABLE_DEF must name the release 1.1 ECO layout of the $(REVISION) revision"; exit 1; }
+	python3 scripts/pin_table.py $(PIN_TABLE_DEF) $(PIN_TABLE) --command "make pin-table REVISION=$(REVISION)" \
+	  --source "the release 1.1 $(REVISION) ECO layout"
+
+pin-table-check: $(FLOW_DIR)/final.def
+	@mkdir -p $(FLOW_DIR)/reports
+	python3 scripts/pin_table.py --check $(PIN_TABLE) $< --report $(FLOW_DIR)/reports/pin_table.txt
+
+pin-table-bad: $(if $(PIN_TABLE_DEF),,$(FLOW_DIR)/final.def)
+	PIN_TABLE=$(PIN_TABLE) PIN_TABLE_DEF=$(or $(PIN_TABLE_DEF),$(FLOW_DIR)/final.def) PIN_OTHER_TABLE=constraints/pins_release_1.1_$(PIN_OTHER_REVISION).tsv \
+	  PIN_BAD_DIR=$(abspath $(BUILD))/pin_table_bad bash tests/cases/pin_table_bad/run.sh
 
 # MUTANT SURVIVORS
 # Each survivor of the mutant draw against the RTL, sequential, at the block's ports with scan_en held at 0.

@@ -5,107 +5,61 @@ load_stage floorplan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set die_width [expr {double([$die xMax]) / $dbu}]
-set die_height [expr {double([$die yMax]) / $dbu}]
 
-proc ports {patterns} {
-  return [lmap port [get_ports $patterns] {get_full_name $port}]
-}
+# PIN TABLE
+# Every signal pin stands exactly where the release 1.1 layout of this
+# revision put it. The pin placer follows the netlist, so a new netlist would
+# move pins that the chip has already wired. The table gives each shape
+# relative to its pin's location, and place_pin takes the centre. Supply pins
+# come from the grid stage.
+set table [open $pin_table]
+set rows [split [string trimright [read $table] \n] \n]
+close $table
 
-proc memory_box {master index} {
-  set names {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] eq $master} {
-      lappend names [$inst getName]
-    }
-  }
-  set name [lindex [lsort -dictionary $names] $index]
-  set box [[$::block findInst $name] getBBox]
-  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $::dbu}}]
-}
-
-proc reference_stack {} {
-  set x_low 1e9
-  set x_high 0
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] eq $::single_port_master && [regexp $::reference_pattern [$inst getName]]} {
-      set box [$inst getBBox]
-      set x_low [expr {min($x_low, double([$box xMin]) / $::dbu)}]
-      set x_high [expr {max($x_high, double([$box xMax]) / $::dbu)}]
-    }
-  }
-  return [list $x_low $x_high]
-}
-
-if {$revision eq "strip"} {
-  # KEPT PINS
-  # West, north and south pins and the clock entry stand exactly where the
-  # base revision put them. East pins keep their heights on the new edge.
-  source $base_build_dir/pin_positions.tcl
-  foreach position $pin_positions {
-    lassign $position name layer x y
-    if {$x > $die_width} {
-      set x $die_width
-    }
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
-  }
-} else {
-  # CLOCK ENTRY
-  set clock_y [expr {[[$block getCoreArea] yMin] / double($dbu) + $clock_pin_offset}]
-  place_pin -pin_name core_clk -layer $pin_hor_layer -location [list 0 $clock_y] -force_to_die_boundary
-  place_pin -pin_name core_rst_n -layer $pin_hor_layer -location [list 0 [expr {$clock_y + 5.0}]] -force_to_die_boundary
-
-  # WEST: SAMPLES
-  lassign [memory_box $sample_master 0] x_low sample_0_bottom x_high sample_0_top
-  lassign [memory_box $sample_master 1] x_low sample_1_bottom x_high sample_1_top
-  set_io_pin_constraint -pin_names [ports {rx0_*}] -region left:[expr {$sample_0_bottom - 200.0}]-$sample_0_top
-  set_io_pin_constraint -pin_names [ports {rx1_*}] -region left:$sample_1_bottom-[expr {$sample_1_top + 200.0}]
-
-  # SOUTH: REFERENCE STREAMS AND AHB-LITE
-  lassign [reference_stack] stack_low stack_high
-  set stack_middle [expr {($stack_low + $stack_high) / 2.0}]
-  set_io_pin_constraint -pin_names [ports {ref0_*}] -region bottom:$stack_low-$stack_middle
-  set_io_pin_constraint -pin_names [ports {ref1_*}] -region bottom:$stack_middle-$stack_high
-  set_io_pin_constraint -pin_names [ports {fab_clk fab_rst_n h*}] \
-    -region bottom:[expr {$stack_high + 5.0}]-[expr {$stack_high + 260.0}]
-
-  # NORTH: TAP STREAMS
-  set_io_pin_constraint -pin_names [ports {tap0_*}] -region top:$stack_low-$stack_middle
-  set_io_pin_constraint -pin_names [ports {tap1_*}] -region top:$stack_middle-$stack_high
-
-  # EAST: SCAN AND INTERRUPT
-  set east_middle [expr {$die_height / 2.0}]
-  set_io_pin_constraint -pin_names [ports {scan_* test_mode irq}] \
-    -region right:[expr {$east_middle - 120.0}]-[expr {$east_middle + 120.0}]
-
-  # The second revision cuts the east strip away, so no north or south pin
-  # may stand there.
-  set strip_x [expr {(1.0 - $strip_fraction) * $die_width}]
-  exclude_io_pin_region -region top:$strip_x-$die_width
-  exclude_io_pin_region -region bottom:$strip_x-$die_width
-
-  place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 20
-
-  # PIN POSITIONS
-  set positions {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
+set placed {}
+foreach line $rows {
+  set fields [split $line \t]
+  switch -- [lindex $fields 0] {
+    name {
       continue
     }
-    set pin [lindex [$bterm getBPins] 0]
-    set box [$pin getBBox]
-    set layer [[[lindex [$pin getBoxes] 0] getTechLayer] getName]
-    lappend positions [list [$bterm getName] $layer \
-      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    units {
+      set units [lindex $fields 1]
+      continue
+    }
+    diearea {
+      set die_box [lmap value [lrange $fields 1 4] {expr {round($value * $dbu / double($units))}}]
+      if {$die_box ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
+        error "the die [$die xMin] [$die yMin] [$die xMax] [$die yMax] is not the pin table's $die_box"
+      }
+      continue
+    }
   }
-  set file [open $build_dir/pin_positions.tcl w]
-  puts $file "# Generated by flow/pins.tcl: port, layer and centre of each pin of the base revision."
-  puts $file "set pin_positions {"
-  foreach position [lsort -index 0 -dictionary $positions] {
-    puts $file "  [list $position]"
+  if {[string match #* $line]} {
+    continue
   }
-  puts $file "}"
-  close $file
+  if {[llength $fields] != 13} {
+    error "pin table line not read: $line"
+  }
+  lassign $fields name direction use port layer x_low y_low x_high y_high status x y orientation
+  if {$use in {POWER GROUND}} {
+    continue
+  }
+  set centre_x [expr {($x + ($x_low + $x_high) / 2.0) / $units}]
+  set centre_y [expr {($y + ($y_low + $y_high) / 2.0) / $units}]
+  place_pin -pin_name $name -layer $layer -location [list $centre_x $centre_y] -force_to_die_boundary
+  lappend placed $name
 }
+
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [lsearch -exact $placed [$bterm getName]] < 0} {
+    lappend missing [$bterm getName]
+  }
+}
+if {[llength $missing] > 0} {
+  error "[llength $missing] ports are not in the pin table, among them [lrange $missing 0 4]"
+}
+puts "pins placed from the table: [llength $placed]"
 
 save_stage pins

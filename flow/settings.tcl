@@ -71,9 +71,10 @@ set reference_pattern {ref}
 set register_file_prefix u_regs.
 
 # PINS
+# Each revision's pins are read from its table of the release 1.1 layout.
+set pin_table $project_dir/constraints/pins_release_1.1_$revision.tsv
 set pin_hor_layer Metal3
 set pin_ver_layer Metal2
-set clock_pin_offset 30.0
 
 # GRID
 set rail_layer Metal1

@@ -67,6 +67,8 @@ base_netlist_checks() {
   step equivalence make equiv-layout
   step views-check make views-check
   step views-check-bad make views-check-bad
+  step pin-table make pin-table-check
+  step pin-table-bad make pin-table-bad
 }
 
 base_revision() {
@@ -90,6 +92,7 @@ strip_revision() {
   step strip-route-check make route-check REVISION=strip
   step strip-clock-report make clock-report REVISION=strip
   step strip-floorplan-final make check-floorplan-final REVISION=strip
+  step strip-pin-table make pin-table-check REVISION=strip
   wait
 }
 

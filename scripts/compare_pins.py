@@ -110,7 +110,7 @@ def parse_pin(words, path):
     if len(words) < 2 or words[0] != "-":
         raise ParseError("%s: a pin statement starts with '%s'" % (path, " ".join(words[:3])))
     name = words[1]
-    pin = {"name": name, "use": "SIGNAL", "special": False, "ports": []}
+    pin = {"name": name, "direction": "", "use": "SIGNAL", "special": False, "ports": []}
     groups = []
     for word in words[2:]:
         if word == "+":
@@ -128,6 +128,8 @@ def parse_pin(words, path):
         where = "pin %s" % name
         if keyword == "USE":
             pin["use"] = arguments[0] if arguments else ""
+        elif keyword == "DIRECTION":
+            pin["direction"] = arguments[0] if arguments else ""
         elif keyword == "SPECIAL":
             pin["special"] = True
         elif keyword == "PORT":
@@ -146,6 +148,7 @@ def parse_pin(words, path):
             if len(points) != 1 or len(arguments) != 5:
                 raise ParseError("%s: %s: bad %s" % (path, where, keyword))
             port["placement"] = (points[0], arguments[4])
+            port["status"] = keyword
     return pin
 
 
