@@ -103,6 +103,7 @@ module chest_column #(
 
     chest_sram_2p_256x32 u_memory (
       .clock         (clock),
+      .scan_en       (scan_en),
       .read          (read_valid & read_odd),
       .read_address  (memory_read_address),
       .read_data     (odd_data),
@@ -120,6 +121,7 @@ module chest_column #(
 
   chest_sram_2p_256x32 u_memory (
     .clock         (clock),
+    .scan_en       (scan_en),
     .read          (read_valid & ~read_odd),
     .read_address  (memory_read_address),
     .read_data     (read_data),
@@ -143,14 +145,35 @@ module chest_column #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    tag_update <= {tag_update[3:1], read_update};
-    tag_moved  <= {tag_moved[3:1], read_moved};
-    tag_row[1] <= read_row;
-    tag_j[1]   <= read_j;
-    for (int stage = 2; stage <= 4; stage++) begin
-      tag_row[stage] <= tag_row[stage-1];
-      tag_j[stage]   <= tag_j[stage-1];
+  // Each stage loads with the valid of the stage before it.
+  logic [4:1] tag_load;
+
+  assign tag_load = {tag_valid[3:1], read_valid};
+
+  for (genvar stage = 1; stage <= 4; stage++) begin : g_tags
+    logic tag_clock;
+
+    chest_clock_gate u_gate_tag (
+      .clock       (clock),
+      .enable      (tag_load[stage]),
+      .scan_en     (scan_en),
+      .gated_clock (tag_clock)
+    );
+
+    if (stage == 1) begin : g_first
+      always_ff @(posedge tag_clock) begin
+        tag_update[1] <= read_update;
+        tag_moved[1]  <= read_moved;
+        tag_row[1]    <= read_row;
+        tag_j[1]      <= read_j;
+      end
+    end else begin : g_next
+      always_ff @(posedge tag_clock) begin
+        tag_update[stage] <= tag_update[stage-1];
+        tag_moved[stage]  <= tag_moved[stage-1];
+        tag_row[stage]    <= tag_row[stage-1];
+        tag_j[stage]      <= tag_j[stage-1];
+      end
     end
   end
 
@@ -229,10 +252,10 @@ module chest_column #(
   // ENTRY TAGS
   // An entry's products enter the bank at stage 0 and its scaled difference at stage 5; stage 8 holds its result.
   logic [8:0] entry_valid;
-  logic [2:0] entry_row [9];
-  logic [2:0] entry_j [9];
-  logic       entry_moved [9];
-  logic       entry_diagonal [9];
+  logic [2:0] entry_row [8];
+  logic [2:0] entry_j [8];
+  logic       entry_moved [8];
+  logic       entry_diagonal [8];
   logic       entry_load;
 
   assign entry_load = read_valid & read_update;
@@ -245,16 +268,36 @@ module chest_column #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    entry_row[0]      <= read_row;
-    entry_j[0]        <= read_j;
-    entry_moved[0]    <= read_moved;
-    entry_diagonal[0] <= (3'(COLUMN + COLUMNS * read_row) == read_j);
-    for (int stage = 1; stage < 9; stage++) begin
-      entry_row[stage]      <= entry_row[stage-1];
-      entry_j[stage]        <= entry_j[stage-1];
-      entry_moved[stage]    <= entry_moved[stage-1];
-      entry_diagonal[stage] <= entry_diagonal[stage-1];
+  // As for the read tags, each stage loads with the valid of the stage before it. Nothing reads the tags
+  // of stage 8, so they are not kept.
+  logic [7:0] entry_advance;
+
+  assign entry_advance = {entry_valid[6:0], entry_load};
+
+  for (genvar stage = 0; stage < 8; stage++) begin : g_entries
+    logic entry_clock;
+
+    chest_clock_gate u_gate_entry (
+      .clock       (clock),
+      .enable      (entry_advance[stage]),
+      .scan_en     (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    if (stage == 0) begin : g_first
+      always_ff @(posedge entry_clock) begin
+        entry_row[0]      <= read_row;
+        entry_j[0]        <= read_j;
+        entry_moved[0]    <= read_moved;
+        entry_diagonal[0] <= (3'(COLUMN + COLUMNS * read_row) == read_j);
+      end
+    end else begin : g_next
+      always_ff @(posedge entry_clock) begin
+        entry_row[stage]      <= entry_row[stage-1];
+        entry_j[stage]        <= entry_j[stage-1];
+        entry_moved[stage]    <= entry_moved[stage-1];
+        entry_diagonal[stage] <= entry_diagonal[stage-1];
+      end
     end
   end
 
@@ -364,12 +407,6 @@ module chest_column #(
     .gated_clock (operand_clock)
   );
 
-  always_ff @(posedge operand_clock) begin
-    for (int k = 0; k < 4; k++) begin
-      wide[k]   <= wide_next[k];
-      narrow[k] <= narrow_next[k];
-    end
-  end
 
   // BANK TAGS
   logic       operand_word;
@@ -427,13 +464,16 @@ module chest_column #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    operand_first        <= command_first;
-    operand_row_start    <= (tag_j[4] == 3'd0);
-    operand_row          <= command_row;
-    multiplied_first     <= operand_first;
-    multiplied_row_start <= operand_row_start;
-    multiplied_row       <= operand_row;
+
+  // The operand and product stages carry their tags on their own gates.
+  always_ff @(posedge operand_clock) begin
+    for (int k = 0; k < 4; k++) begin
+      wide[k]   <= wide_next[k];
+      narrow[k] <= narrow_next[k];
+    end
+    operand_first     <= command_first;
+    operand_row_start <= (tag_j[4] == 3'd0);
+    operand_row       <= command_row;
   end
 
   // PRODUCTS
@@ -451,6 +491,9 @@ module chest_column #(
     for (int k = 0; k < 4; k++) begin
       product[k] <= wide[k] * narrow[k];
     end
+    multiplied_first     <= operand_first;
+    multiplied_row_start <= operand_row_start;
+    multiplied_row       <= operand_row;
   end
 
   // COMBINATION
@@ -553,7 +596,16 @@ module chest_column #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  logic word_clock;
+
+  chest_clock_gate u_gate_word (
+    .clock       (clock),
+    .enable      (word_load | word_valid[1] | word_valid[2]),
+    .scan_en     (scan_en),
+    .gated_clock (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
     word_row[5] <= tag_row[4];
     word_j[5]   <= tag_j[4];
     word_row[6] <= word_row[5];
@@ -602,11 +654,6 @@ module chest_column #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    tap_row[2] <= multiplied_row;
-    tap_row[3] <= tap_row[2];
-  end
-
   chest_clock_gate u_gate_total (
     .clock       (clock),
     .enable      (multiplied_product | multiplied_tap | multiplied_scale),
@@ -614,9 +661,11 @@ module chest_column #(
     .gated_clock (total_clock)
   );
 
+  // The tap rows ride on the total and shift gates, whose enables cover every tap update.
   always_ff @(posedge total_clock) begin
-    total_re <= combined_re;
-    total_im <= combined_im;
+    total_re   <= combined_re;
+    total_im   <= combined_im;
+    tap_row[2] <= multiplied_row;
   end
 
   // SHIFT BY KE + 7 OR KE + 5
@@ -650,6 +699,7 @@ module chest_column #(
   );
 
   always_ff @(posedge shift_clock) begin
+    tap_row[3] <= tap_row[2];
     for (int part = 0; part < 2; part++) begin
       guard[part]        <= shifted[part][33:0];
       over_product[part] <= shift_big ? (t_raw[part] != 44'sd0) : (shifted[part][75:33] != {43{shifted[part][75]}});

@@ -68,6 +68,7 @@ module chest_lane #(
   ) u_sequencer (
     .clock           (clock),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .update_begin    (update_begin),
     .seed_start      (seed_start),
     .idle            (idle),

@@ -4,6 +4,7 @@ module chest_lane_sequencer #(
 ) (
   input  logic                 clock,
   input  logic                 reset_n,
+  input  logic                 scan_en,
   input  logic                 update_begin,
   input  logic                 seed_start,
 
@@ -223,7 +224,17 @@ module chest_lane_sequencer #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  // Commands, PI loads and entry slots come only while an update runs, after its first step.
+  logic schedule_clock;
+
+  chest_clock_gate u_gate_schedule (
+    .clock       (clock),
+    .enable      (updating),
+    .scan_en     (scan_en),
+    .gated_clock (schedule_clock)
+  );
+
+  always_ff @(posedge schedule_clock) begin
     command_kind  <= command_next[6:5];
     command_row   <= command_next[4:2];
     command_first <= command_next[1];
@@ -305,15 +316,28 @@ module chest_lane_sequencer #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge schedule_clock) begin
     schedule_row   <= slot_row;
     schedule_j     <= slot_j;
     schedule_moved <= slot_moved;
     schedule_pi    <= slot_pi;
-    read_update    <= a_read ? '0 : {COLUMNS{1'b1}};
-    read_moved     <= a_read ? '0 : schedule_moved;
-    read_row       <= a_read ? {COLUMNS{a_word[5:3]}} : schedule_row;
-    read_j         <= a_read ? {COLUMNS{a_word[2:0]}} : schedule_j;
+  end
+
+  // The first phase A read is made in the cycle in which the update begins.
+  logic read_clock;
+
+  chest_clock_gate u_gate_read (
+    .clock       (clock),
+    .enable      (updating | update_begin),
+    .scan_en     (scan_en),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_update <= a_read ? '0 : {COLUMNS{1'b1}};
+    read_moved  <= a_read ? '0 : schedule_moved;
+    read_row    <= a_read ? {COLUMNS{a_word[5:3]}} : schedule_row;
+    read_j      <= a_read ? {COLUMNS{a_word[2:0]}} : schedule_j;
   end
 
   // LANE CONTROLS

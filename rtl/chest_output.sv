@@ -173,7 +173,17 @@ module chest_output (
     end
   end
 
-  always_ff @(posedge clock) begin
+  // read_active covers every cycle of read_issue, so the tags are gated on it.
+  logic token_clock;
+
+  chest_clock_gate u_token_gate (
+    .clock       (clock),
+    .enable      (read_active | token_valid[0] | token_valid[1]),
+    .scan_en     (scan_en),
+    .gated_clock (token_clock)
+  );
+
+  always_ff @(posedge token_clock) begin
     token_gain    <= {token_gain[1:0], read_gain};
     token_word[0] <= read_word;
     token_word[1] <= token_word[0];
@@ -181,11 +191,22 @@ module chest_output (
   end
 
   // DELAYS OF THE BANK IN READING
+  logic       delay_load;
+  logic       delay_clock;
   logic [5:0] delay [16];
 
+  assign delay_load = token_valid[2] & !token_gain[2];
+
+  chest_clock_gate u_delay_gate (
+    .clock       (clock),
+    .enable      (delay_load),
+    .scan_en     (scan_en),
+    .gated_clock (delay_clock)
+  );
+
   for (genvar word = 0; word < 16; word++) begin : g_delay
-    always_ff @(posedge clock) begin
-      if (token_valid[2] & !token_gain[2] & (token_word[2] == 4'(word))) begin
+    always_ff @(posedge delay_clock) begin
+      if (token_word[2] == 4'(word)) begin
         delay[word] <= memory_read_data[5:0];
       end
     end

@@ -12,6 +12,7 @@ module chest_regressor (
   input  logic [6:0]       slot_offset,               // n within the symbol
 
   // LANE DELAYS
+  input  logic [1:0]       seed_tap_valid,            // a lane's delay is written in this cycle
   input  logic [1:0][47:0] tap_delays,
 
   // MEMORIES
@@ -32,10 +33,33 @@ module chest_regressor (
 );
 
   // DELAYS
+  // Each copy loads one cycle after its lane's seed write, in the cycle in which the new delay
+  // is first seen here. The first read address is formed from the copy before any launch, so
+  // neither the slot nor a launch may gate it.
+  logic [1:0]       delay_written;
   logic [1:0][47:0] delays;
 
-  always_ff @(posedge clock) begin
-    delays <= tap_delays;
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      delay_written <= 2'd0;
+    end else begin
+      delay_written <= seed_tap_valid;
+    end
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_delays
+    logic delay_clock;
+
+    chest_clock_gate u_delay_gate (
+      .clock       (clock),
+      .enable      (delay_written[lane]),
+      .scan_en     (scan_en),
+      .gated_clock (delay_clock)
+    );
+
+    always_ff @(posedge delay_clock) begin
+      delays[lane] <= tap_delays[lane];
+    end
   end
 
   // FIRST READ
@@ -139,7 +163,16 @@ module chest_regressor (
     end
   end
 
-  always_ff @(posedge clock) begin
+  logic token_clock;
+
+  chest_clock_gate u_token_gate (
+    .clock       (clock),
+    .enable      (request_valid | (|token_valid[2:0])),
+    .scan_en     (scan_en),
+    .gated_clock (token_clock)
+  );
+
+  always_ff @(posedge token_clock) begin
     token_zero     <= {token_zero[2:0], request_zero};
     token_lane     <= {token_lane[2:0], request_lane};
     token_index[0] <= request_index;

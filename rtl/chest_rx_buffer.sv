@@ -44,7 +44,17 @@ module chest_rx_buffer (
     end
   end
 
-  always_ff @(posedge clock) begin
+  // A word is taken only when it is accepted, since nothing reads port_data in other cycles.
+  logic port_clock;
+
+  chest_clock_gate u_port_gate (
+    .clock       (clock),
+    .enable      (rx_valid & rx_ready),
+    .scan_en     (scan_en),
+    .gated_clock (port_clock)
+  );
+
+  always_ff @(posedge port_clock) begin
     port_data <= rx_data;
   end
 

@@ -169,7 +169,16 @@ module chest_seed (
     end
   end
 
-  always_ff @(posedge clock) begin
+  logic stage2_clock;
+
+  chest_clock_gate u_stage2_gate (
+    .clock       (clock),
+    .enable      (stage1_valid),
+    .scan_en     (scan_en),
+    .gated_clock (stage2_clock)
+  );
+
+  always_ff @(posedge stage2_clock) begin
     stage2_start     <= stage1_start;
     stage2_last      <= stage1_last;
     stage2_antenna   <= stage1_antenna;
@@ -204,7 +213,16 @@ module chest_seed (
     end
   end
 
-  always_ff @(posedge clock) begin
+  logic stage3_clock;
+
+  chest_clock_gate u_stage3_gate (
+    .clock       (clock),
+    .enable      (stage2_valid),
+    .scan_en     (scan_en),
+    .gated_clock (stage3_clock)
+  );
+
+  always_ff @(posedge stage3_clock) begin
     stage3_start   <= stage2_start;
     stage3_last    <= stage2_last;
     stage3_antenna <= stage2_antenna;
@@ -401,7 +419,16 @@ module chest_seed (
     end
   end
 
-  always_ff @(posedge clock) begin
+  logic token_clock;
+
+  chest_clock_gate u_token_gate (
+    .clock       (clock),
+    .enable      (issuing | token_valid[0] | token_valid[1]),
+    .scan_en     (scan_en),
+    .gated_clock (token_clock)
+  );
+
+  always_ff @(posedge token_clock) begin
     token_antenna  <= {token_antenna[1:0], load_count[3]};
     token_index[0] <= load_count[2:0];
     token_index[1] <= token_index[0];

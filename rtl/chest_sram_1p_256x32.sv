@@ -1,6 +1,7 @@
 // Single-port 256x32 memory with request and capture registers at its pins.
 module chest_sram_1p_256x32 (
   input  logic        clock,
+  input  logic        scan_en,
   input  logic        select,        // access in this cycle
   input  logic        write,
   input  logic [7:0]  address,
@@ -13,15 +14,39 @@ module chest_sram_1p_256x32 (
   logic [7:0]  request_address;
   logic [31:0] request_data;
   logic [31:0] macro_data;
+  logic        read_return;
   logic [31:0] capture;
 
   // REQUEST REGISTERS
   // These drive the macro pins directly, so that hold repair has a flop to pad from.
+  logic address_clock;
+  logic data_clock;
+
   always_ff @(posedge clock) begin
-    request_select  <= select;
-    request_write   <= write;
+    request_select <= select;
+    request_write  <= write;
+  end
+
+  chest_clock_gate u_gate_address (
+    .clock       (clock),
+    .enable      (select),
+    .scan_en     (scan_en),
+    .gated_clock (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
     request_address <= address;
-    request_data    <= write_data;
+  end
+
+  chest_clock_gate u_gate_data (
+    .clock       (clock),
+    .enable      (select & write),
+    .scan_en     (scan_en),
+    .gated_clock (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    request_data <= write_data;
   end
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
@@ -46,7 +71,21 @@ module chest_sram_1p_256x32 (
 
   // CAPTURE REGISTER
   // Nothing may stand between DOUT and this flop: the macro's clock to output leaves about 0.25 ns.
+  // Its load condition therefore goes to the clock gate, from a register of the read in the macro.
+  logic capture_clock;
+
   always_ff @(posedge clock) begin
+    read_return <= request_select & ~request_write;
+  end
+
+  chest_clock_gate u_gate_capture (
+    .clock       (clock),
+    .enable      (read_return),
+    .scan_en     (scan_en),
+    .gated_clock (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
     capture <= macro_data;
   end
 

@@ -1,6 +1,7 @@
 // Two-port 256x32 memory, read on port A and written on port B, with registers at its pins.
 module chest_sram_2p_256x32 (
   input  logic        clock,
+  input  logic        scan_en,
   input  logic        read,
   input  logic [7:0]  read_address,
   output logic [31:0] read_data,      // three cycles after a read request
@@ -15,13 +16,37 @@ module chest_sram_2p_256x32 (
   logic [7:0]  request_write_address;
   logic [31:0] request_data;
   logic [31:0] macro_data;
+  logic        read_return;
   logic [31:0] capture;
 
   // REQUEST REGISTERS
+  logic read_clock;
+  logic write_clock;
+
   always_ff @(posedge clock) begin
-    request_read          <= read;
-    request_read_address  <= read_address;
-    request_write         <= write;
+    request_read  <= read;
+    request_write <= write;
+  end
+
+  chest_clock_gate u_gate_read (
+    .clock       (clock),
+    .enable      (read),
+    .scan_en     (scan_en),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    request_read_address <= read_address;
+  end
+
+  chest_clock_gate u_gate_write (
+    .clock       (clock),
+    .enable      (write),
+    .scan_en     (scan_en),
+    .gated_clock (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     request_write_address <= write_address;
     request_data          <= write_data;
   end
@@ -66,7 +91,21 @@ module chest_sram_2p_256x32 (
 
   // CAPTURE REGISTER
   // Nothing may stand between DOUT and this flop: the macro's clock to output leaves about 0.25 ns.
+  // Its load condition therefore goes to the clock gate, from a register of the read in the macro.
+  logic capture_clock;
+
   always_ff @(posedge clock) begin
+    read_return <= request_read;
+  end
+
+  chest_clock_gate u_gate_capture (
+    .clock       (clock),
+    .enable      (read_return),
+    .scan_en     (scan_en),
+    .gated_clock (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
     capture <= macro_data;
   end
 

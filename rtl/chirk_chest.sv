@@ -201,6 +201,7 @@ module chirk_chest #(
 
     chest_sram_1p_256x64 u_sample_memory (
       .clock      (core_clk),
+      .scan_en    (scan_en),
       .select     (sample_select),
       .write      (sample_write),
       .address    (sample_memory_address),
@@ -264,6 +265,7 @@ module chirk_chest #(
 
     chest_sram_1p_256x32 u_reference_memory (
       .clock      (core_clk),
+      .scan_en    (scan_en),
       .select     (reference_select),
       .write      (reference_write),
       .address    (reference_memory_address),
@@ -387,6 +389,7 @@ module chirk_chest #(
       .slot_sample_address    (slot_sample_address),
       .slot_first_symbol      (slot_first_symbol),
       .slot_offset            (slot_offset),
+      .seed_tap_valid         (channel_seed_tap_valid),
       .tap_delays             (tap_delays[2 * channel +: 2]),
       .reference_read_request (reference_read_request),
       .reference_read_address (reference_read_address),
@@ -433,6 +436,7 @@ module chirk_chest #(
 
     chest_sram_1p_256x32 u_tap_memory (
       .clock      (core_clk),
+      .scan_en    (scan_en),
       .select     (tap_select),
       .write      (tap_write),
       .address    (tap_memory_address),

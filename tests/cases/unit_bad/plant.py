@@ -8,9 +8,10 @@ def fail(text):
 
 
 def regressor_on_slot(text):
-    # The delay copy loads only in a launch cycle. Today's copy loads on the free clock, the
-    # gated one through a clock gate, and either form is found by the load of tap_delays.
-    load = re.search(r"always_ff @\(posedge (\w+)\) begin\n(\s*)delays <= tap_delays;", text)
+    # The delay copy loads only in a launch cycle. An ungated copy loads on the free clock, a
+    # gated one (whole or lane by lane) through a clock gate, and either form is found by the
+    # load of tap_delays.
+    load = re.search(r"always_ff @\(posedge (\w+)\) begin\n(\s*)delays(\[lane\])? <= tap_delays(\[lane\])?;", text)
     if not load:
         fail("no load of delays from tap_delays")
     clock, indent = load.group(1), load.group(2)
