@@ -75,3 +75,17 @@ $(EQUIV_JOB)
 constants: {scan_en: 0, test_mode: 0}
 endef
 export EQUIV_LAYOUT_JOB
+
+# EQUIVALENCE WITH THE LAST RELEASE
+# The release's netlist against the RTL of the release before it, at the ports. A register that loaded in every
+# cycle before may now sit behind a clock gate of the library, which stands for its enable. The scan enable opens
+# every gate, so the proof holds it at 0. Both designs start from both resets, held for four ticks to cover the
+# reset synchronizers, because a gated register can power up in a state that the golden never reaches.
+define EQUIV_RELEASE_JOB
+$(EQUIV_JOB)
+clock_gates: as_enables
+constants: {scan_en: 0}
+reset: {core_rst_n: 0, fab_rst_n: 0}
+reset_cycles: 4
+endef
+export EQUIV_RELEASE_JOB
