@@ -56,6 +56,54 @@ equiv: $(NETLIST)
 	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	@tail -1 $(EQUIV_DIR)/run.log
 
+# EQUIVALENCE WITH RELEASE 1.1
+# The synthesized netlist against the RTL of release 1.1 at the ports. The 1.1 RTL is taken from git at its
+# release commit, where the lane hold was folded into the source. The checker compares the memories at their
+# pins in every cycle, while a memory reads its address only when it is enabled and its data only when it
+# writes. Before the reference is written, the request registers of the 1.1 memory wrappers therefore load only
+# on their request, as in 1.2, and each of those edits must match exactly once.
+RELEASE_1_1_COMMIT ?= cf26b40
+RELEASE_1_1_DIR = $(shell mkdir -p $(BASE_DIR) && cd $(BASE_DIR) && pwd -P)/release_1_1
+EQUIV_RELEASE_DIR = $(shell mkdir -p $(BASE_DIR) && cd $(BASE_DIR) && pwd -P)/equiv_release
+EQUIV_RELEASE_NETLIST ?= $(NETLIST)
+EQUIV_RELEASE_STAGES ?= $(BASE_DIR)/stages
+
+# $(call release_request_edit,FILE,REGISTER,SOURCE,CONDITION) loads REGISTER only under CONDITION.
+define release_request_edit
+	sed -i -E 's/^( *)$(2) *<= $(3);$$/\1if ($(subst &,\&,$(4))) $(2) <= $(3);/' $(RELEASE_1_1_DIR)/rtl/$(1)
+	test "$$(grep -c -F 'if ($(4)) $(2) <= $(3);' $(RELEASE_1_1_DIR)/rtl/$(1))" = 1
+endef
+
+equiv-release: $(EQUIV_RELEASE_NETLIST)
+	rm -rf $(RELEASE_1_1_DIR) $(EQUIV_RELEASE_DIR)
+	mkdir -p $(RELEASE_1_1_DIR) $(EQUIV_RELEASE_DIR)/in
+	git archive $(RELEASE_1_1_COMMIT) design.json rtl | tar -x -C $(RELEASE_1_1_DIR)
+	$(call release_request_edit,chest_sram_1p_256x32.sv,request_address,address,select)
+	$(call release_request_edit,chest_sram_1p_256x32.sv,request_data,write_data,select && write)
+	$(call release_request_edit,chest_sram_1p_256x64.sv,request_address,address,select)
+	$(call release_request_edit,chest_sram_1p_256x64.sv,request_data,write_data,select && write)
+	$(call release_request_edit,chest_sram_2p_256x32.sv,request_read_address,read_address,read)
+	$(call release_request_edit,chest_sram_2p_256x32.sv,request_write_address,write_address,write)
+	$(call release_request_edit,chest_sram_2p_256x32.sv,request_data,write_data,write)
+	cd $(RELEASE_1_1_DIR) && $(EQUIV_REFERENCE) -o $(EQUIV_RELEASE_DIR)/in/ref.v --findings $(EQUIV_RELEASE_DIR)/in/ref.findings \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') > $(EQUIV_RELEASE_DIR)/reference.log 2>&1 \
+	  || { tail -5 $(EQUIV_RELEASE_DIR)/reference.log; exit 1; }
+	cp $(EQUIV_RELEASE_NETLIST) $(EQUIV_RELEASE_DIR)/in/net.v
+	cp -r $(EQUIV_RELEASE_STAGES) $(EQUIV_RELEASE_DIR)/in/stages
+	printf '%s\n' "$$EQUIV_RELEASE_JOB" > $(EQUIV_RELEASE_DIR)/job.yaml
+	cd $(EQUIV_RELEASE_DIR) && { $(EQUIV_RUN) job.yaml > run.log 2>&1; echo $$? > exit_status; }
+	@test "$$(cat $(EQUIV_RELEASE_DIR)/exit_status)" = 0 || { tail -5 $(EQUIV_RELEASE_DIR)/run.log; exit 1; }
+	@tail -1 $(EQUIV_RELEASE_DIR)/run.log
+
+# The same proof must find a difference in a copy of the RTL with one gate's enable a cycle early. The copy is
+# synthesized by synth-copy into SYNTH_COPY_DIR from RTL_COPY_FILES.
+synth-copy:
+	rm -rf $(SYNTH_COPY_DIR)/stages
+	$(SYNTH_RUN) $(SYNTH_COPY_DIR) $(FUNC_SDC) $(RTL_COPY_FILES) > $(SYNTH_COPY_DIR)/synth_run.log 2>&1 || { tail -20 $(SYNTH_COPY_DIR)/synth_run.log; exit 1; }
+
+equiv-release-bad:
+	bash tests/cases/equiv_release_bad/run.sh
+
 # EQUIVALENCE OF THE LAYOUT
 # LAYOUT_STAGE=place proves the placed netlist, the default the last netlist of the flow.
 LAYOUT_STAGE ?= final
