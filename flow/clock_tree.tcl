@@ -87,11 +87,8 @@ set repeater_spacing 650.0
 set clock_cells {}
 
 proc add_buffer {name master point input_net} {
-  lassign [clear_of_macros $point] x y
-  set x [expr {[microns [$::core xMin]] + round(($x - [microns [$::core xMin]]) / $::site_width) * $::site_width}]
-  set y [expr {[microns [$::core yMin]] + round(($y - [microns [$::core yMin]]) / $::row_height) * $::row_height}]
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setLocation {*}[snap_to_rows $point]
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
@@ -131,17 +128,40 @@ proc buffer_chain {name points input_net {spacing ""}} {
   return $net
 }
 
-# SINKS
-# Sinks are the clock pins on each clock's port net: registers, clock gates
-# and macros. The registers behind a gate count for the gate's place.
+proc snap_to_rows {point} {
+  lassign [clear_of_macros $point] x y
+  set x [expr {[microns [$::core xMin]] + round(($x - [microns [$::core xMin]]) / $::site_width) * $::site_width}]
+  set y [expr {[microns [$::core yMin]] + round(($y - [microns [$::core yMin]]) / $::row_height) * $::row_height}]
+  return [list [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]]
+}
+
+# CLOCK GATES
+# Each gate moves to the centre of its loads, so that the tree below it starts
+# where its registers are.
 set gate_master sg13g2_slgcp_1
 set gated_nets {}
+set gate_insts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $gate_master} {
     lappend gated_nets [[$inst findITerm GCLK] getNet]
+    lappend gate_insts $inst
+  }
+}
+foreach inst $gate_insts {
+  set points {}
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend points [inst_centre [$load getInst]]
+    }
+  }
+  if {[llength $points] > 0} {
+    $inst setLocation {*}[snap_to_rows [centre $points]]
   }
 }
 
+# SINKS
+# Sinks are the clock pins on each clock's port net: registers, clock gates
+# and macros. The registers behind a gate count for the gate's place.
 proc registers_behind {iterm} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] ne $::gate_master} {
@@ -184,13 +204,62 @@ proc region_of {point} {
 
 set core_sinks [clock_sinks core_clk]
 set fabric_sinks [clock_sinks fab_clk]
-set register_sinks {}
 set macro_sinks {}
 foreach iterm $core_sinks {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
     dict lappend macro_sinks $inst $iterm
-  } else {
+  }
+}
+
+# MEMORY REGISTERS
+# Capture registers take a memory's outputs with nothing in between. Where
+# they are gated, their gate is the memory's capture gate, and every other
+# gate in the memory's wrapper (the instance that holds the macro) is a
+# request gate. Free capture registers leave the taps for a buffer of their
+# own beside the memory, so that they too can be balanced against it.
+set core_net [[$block findBTerm core_clk] getNet]
+set capture_registers {}
+set memory_gates {}
+dict for {macro iterms} $macro_sinks {
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set clock [[$load getInst] findITerm CLK]
+      if {![$load isInputSignal] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$clock getNet] getFirstOutput]
+      if {[$clock getNet] eq $core_net} {
+        dict lappend capture_registers $macro $clock
+      } elseif {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $gate_master} {
+        dict set memory_gates [[$driver getInst] getName] [list capture [$macro getName]]
+      }
+    }
+  }
+  regsub {[^.]+$} [$macro getName] {} wrapper
+  foreach gate $gate_insts {
+    set name [$gate getName]
+    if {[string first $wrapper $name] == 0 && ![dict exists $memory_gates $name]} {
+      dict set memory_gates $name [list request [$macro getName]]
+    }
+  }
+}
+set captured {}
+dict for {macro clocks} $capture_registers {
+  dict set capture_registers $macro [lsort -unique $clocks]
+  foreach clock [dict get $capture_registers $macro] {
+    dict set captured $clock 1
+  }
+}
+puts "memory capture registers on the free clock: [dict size $captured], memory gates: [dict size $memory_gates]"
+
+set register_sinks {}
+foreach iterm $core_sinks {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock] && ![dict exists $captured $iterm]} {
     set point [inst_centre $inst]
     dict lappend register_sinks [region_of $point] [list $iterm $point]
   }
@@ -246,7 +315,6 @@ foreach band [split_by $front_entries 1 3] {
 # From the pin north past the reference memories, then straight to the root.
 set core_entry [port_centre core_clk]
 set trunk_turn [list [expr {[lindex $core_entry 0] + 45.0}] 400.0]
-set core_net [[$block findBTerm core_clk] getNet]
 set fabric_net [[$block findBTerm fab_clk] getNet]
 foreach iterm [concat $core_sinks $fabric_sinks] {
   $iterm disconnect
@@ -290,7 +358,8 @@ dict for {region entries} $register_sinks {
 
 # H-TREE
 # Targets are what the tree is balanced on below: the free registers of a
-# tap, the registers behind each clock gate, and each macro.
+# tap, the registers behind each clock gate, each macro and each memory's
+# free capture registers. A memory's own registers are tied to the memory.
 set build_nets {}
 set targets {}
 dict for {region hub} $hubs {
@@ -303,8 +372,9 @@ proc sink_names {iterms} {
 }
 
 # Gates hang on the tap's feed where it has room for them, else on a tap
-# buffer of their own, which drives up to eight of them without a tree from
-# the builder.
+# buffer of their own, which drives up to eight of them. More gates are
+# split into groups of eight behind tap buffers below (FANOUT): one stage,
+# where the builder's tree took up to three of its smaller cells.
 set fanout_limit 8
 
 proc add_tap {name point feed registers gates domain} {
@@ -314,7 +384,7 @@ proc add_tap {name point feed registers gates domain} {
       $iterm connect $net
     }
     lappend ::build_nets $net
-    lappend ::targets [list [$::block findInst clock_tap_$name] A [sink_names $registers] 0.0 $domain ""]
+    lappend ::targets [list [$::block findInst clock_tap_$name] A [sink_names $registers] 0.0 $domain "" ""]
   }
   if {[llength $gates] == 0} {
     return
@@ -326,15 +396,16 @@ proc add_tap {name point feed registers gates domain} {
   } else {
     set net [add_buffer clock_gates_$name $::tap_master $point $feed]
     set lift $feed
-    if {[llength $gates] > $::fanout_limit} {
+    if {[llength $gates] > $::fanout_limit * $::fanout_limit} {
       lappend ::build_nets $net
     }
   }
   foreach iterm $gates {
     $iterm connect $net
     set behind [registers_behind $iterm]
+    set tie [expr {[dict exists $::memory_gates [[$iterm getInst] getName]] ? [dict get $::memory_gates [[$iterm getInst] getName]] : ""}]
     if {[llength $behind] > 0} {
-      lappend ::targets [list [$iterm getInst] [[$iterm getMTerm] getName] [sink_names $behind] 0.0 $domain $lift]
+      lappend ::targets [list [$iterm getInst] [[$iterm getMTerm] getName] [sink_names $behind] 0.0 $domain $lift $tie]
     }
   }
 }
@@ -350,7 +421,9 @@ foreach name $tap_names point $tap_points {
 
 # MACRO CLOCKS
 # Each macro has a buffer at its clock pins, fed from the nearest tap, and
-# is balanced to arrive ahead of the registers for its read paths.
+# is balanced to arrive ahead of the registers for its read paths. Where its
+# capture registers are free, a memory buffer feeds both the macro and them,
+# so that the delay both need goes ahead of it once.
 set macro_advance 0.175
 set index 0
 dict for {inst iterms} $macro_sinks {
@@ -367,11 +440,24 @@ dict for {inst iterms} $macro_sinks {
   }
   set tap [lindex $tap_points [lsearch -exact $tap_names $best]]
   set feed [buffer_chain clock_macro_$index [list $tap $pin_point] [dict get $tap_feeds $best]]
+  if {[dict exists $capture_registers $inst]} {
+    set feed [add_buffer clock_memory_$index $tap_master $pin_point $feed]
+  }
   set net [add_buffer clock_macro_$index $macro_master $pin_point $feed]
   foreach iterm $iterms {
     $iterm connect $net
   }
-  lappend targets [list [$block findInst clock_macro_$index] A [sink_names $iterms] $macro_advance core ""]
+  dict set memory_targets [$inst getName] [llength $targets]
+  lappend targets [list [$block findInst clock_macro_$index] A [sink_names $iterms] $macro_advance core "" ""]
+  if {[dict exists $capture_registers $inst]} {
+    set registers [dict get $capture_registers $inst]
+    set net [add_buffer clock_capture_$index $tap_master [centre [lmap iterm $registers {inst_centre [$iterm getInst]}]] $feed]
+    foreach iterm $registers {
+      $iterm connect $net
+    }
+    lappend build_nets $net
+    lappend targets [list [$block findInst clock_capture_$index] A [sink_names $registers] 0.0 core "" [list capture [$inst getName]]]
+  }
   incr index
 }
 
@@ -416,17 +502,21 @@ check_placement
 # TREES BELOW THE TAPS
 # The builder works on the tap nets and every gated net alone. Leaves take
 # at most eight sinks because of the kit's fanout limit of 8. Gates are not
-# copied, so that each stays one target of the balance below.
+# copied, so that each stays one target of the balance below. Its cells stop
+# at 8x: a leaf of eight sinks needs no more, and 16x cells stay on the trunk,
+# hubs and taps.
+set tree_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 set_wire_rc -clock -layer Metal4
 set build_names [concat [lmap net $build_nets {$net getName}] [lmap net $gated_nets {$net getName}]]
 clock_tree_synthesis -clk_nets $build_names -sink_clustering_size 8 -apply_ndr none \
-  {*}[tool_options clock_tree_synthesis]
+  -buf_list $tree_masters -root_buf sg13g2_buf_8 {*}[tool_options clock_tree_synthesis]
 
 # FANOUT
 # The builder hangs its top buffers straight on a tap buffer, which can then
-# drive more than the kit's eight pins. Such loads are split into groups of
-# at most eight, by position, each behind a buffer of its own, ahead of the
-# balance so that it levels the new stage too.
+# drive more than the kit's eight pins, and a gate buffer can hold more than
+# eight gates. Such loads are split into groups of at most eight, by
+# position, each behind a buffer of its own, ahead of the balance so that it
+# levels the new stage too.
 proc split_fanout {net name} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -463,6 +553,92 @@ foreach inst $clock_cells {
   incr split [split_fanout [[$inst findITerm X] getNet] [$inst getName]]
 }
 puts "clock nets split for fanout: $split"
+
+# LEAF SIZING
+# The builder sizes its leaves for a slew of about 84 ps, which takes 8x
+# cells at nearly every leaf of eight registers. Each leaf is taken to the
+# smallest cell that keeps the slew at its registers within the limit, so
+# that leaves of equal load get equal cells and delays.
+set leaf_slew_limit 0.15
+set leaf_sizes {buf {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} inv {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}}
+
+proc output_pin {inst} {
+  return [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $tree_masters [[$inst getMaster] getName]] < 0 || [[[output_pin $inst] getNet] getSigType] ne "CLOCK"
+      || [lsearch -exact $clock_cells $inst] >= 0} {
+    continue
+  }
+  set loads {}
+  set leaf 1
+  foreach iterm [[[output_pin $inst] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[lsearch -exact $tree_masters [[[$iterm getInst] getMaster] getName]] >= 0} {
+        set leaf 0
+        break
+      }
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {$leaf && [llength $loads] > 0} {
+    lappend leaves [list $inst [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "inv" : "buf"}] $loads]
+  }
+}
+
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach name $pins {
+    set slew [get_property [get_pins $name] slew_max_rise]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+set sizes [lrepeat [llength $leaves] 0]
+foreach leaf $leaves {
+  lassign $leaf inst kind
+  $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $leaf_sizes $kind] 0]]
+}
+for {set pass 1} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set raised 0
+  set index 0
+  foreach leaf $leaves {
+    lassign $leaf inst kind loads
+    if {[lindex $sizes $index] == $pass - 1 && [worst_slew $loads] > $leaf_slew_limit} {
+      lset sizes $index $pass
+      $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $leaf_sizes $kind] $pass]]
+      incr raised
+    }
+    incr index
+  }
+  puts "leaf sizing pass $pass: $raised leaves raised"
+}
+puts "leaves sized by load: [llength $leaves]"
+
+# UTILIZATION
+# Cells and macros over the core, fill and decap not counted, as the
+# floorplan check measures it. The outline is fixed, so the smaller tree
+# cells alone can take the base under its window.
+set utilization_range [expr {$revision eq "strip" ? {58.5 65.0} : {58.5 59.5}}]
+set utilization_margin 0.05
+
+proc utilization {} {
+  set used 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_SPACER" && ![regexp {fill|decap} [$master getName]]} {
+      set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return [expr {100.0 * $used / ([$::core dx] * double([$::core dy]))}]
+}
+
 estimate_parasitics -placement
 
 # BALANCE
@@ -516,7 +692,7 @@ proc balance_levels {targets arrivals} {
   set levels {}
   foreach domain {core fabric} {
     set times [lsort -real [lmap target $targets arrival $arrivals {
-      expr {[lindex $target 3] == 0.0 && [lindex $target 4] eq $domain ? $arrival : [continue]}
+      expr {[lindex $target 3] == 0.0 && [lindex $target 4] eq $domain && [lindex $target 6] eq "" ? $arrival : [continue]}
     }]]
     set percentile [lindex $times [expr {int([dict get $::balance_percentile $domain] * ([llength $times] - 1))}]]
     dict set levels $domain [expr {max([lindex $times end] - [dict get $::balance_reach $domain], $percentile)}]
@@ -524,7 +700,39 @@ proc balance_levels {targets arrivals} {
   return $levels
 }
 
-# Takes the delay buffer next to a pin out again; returns 0 if there is none.
+# A memory's capture registers aim 0.175 ns after the memory as it stands,
+# its request registers at the level but never before the memory. Before the
+# memory has its own delay, its aim stands in for it. The capture registers
+# aim 0.03 ns later still, because the trim below can move them about twice
+# as far earlier as later.
+set trim_lead 0.03
+
+proc aim {target levels arrivals {settled 1}} {
+  lassign $target inst pin names advance domain feed tie
+  set level [dict get $levels $domain]
+  if {$tie eq ""} {
+    return [expr {$level - $advance}]
+  }
+  lassign $tie kind memory
+  set memory_arrival [expr {$settled ? [lindex $arrivals [dict get $::memory_targets $memory]] : $level - $::macro_advance}]
+  if {$kind eq "capture"} {
+    return [expr {$memory_arrival + $::macro_advance + ($settled ? $::trim_lead : 0.0)}]
+  }
+  return [expr {max($level, $memory_arrival)}]
+}
+
+proc add_delays {input count} {
+  set inst [$input getInst]
+  for {set index 0} {$index < $count} {incr index} {
+    set feed [$input getNet]
+    $input disconnect
+    $input connect [add_buffer clock_delay_$::delay_index $::delay_master [inst_centre $inst] $feed]
+    incr ::delay_index
+  }
+}
+
+# Takes the delay buffer next to a pin out again, or moves the pin one step
+# up a shared delay line; returns 0 if there is no delay buffer.
 proc remove_delay {input} {
   set net [$input getNet]
   set driver [$net getFirstOutput]
@@ -535,9 +743,11 @@ proc remove_delay {input} {
   set feed [[$inst findITerm A] getNet]
   $input disconnect
   $input connect $feed
-  set ::clock_cells [lsearch -all -inline -not -exact $::clock_cells $inst]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
+  if {[llength [$net getITerms]] == 1} {
+    set ::clock_cells [lsearch -all -inline -not -exact $::clock_cells $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
   return 1
 }
 
@@ -564,49 +774,329 @@ if {$lifted > 0} {
 }
 puts "balance levels after moving up $lifted gates: $levels"
 
+# SHARED DELAY
+# Delay that every target behind one of the hand-placed buffers needs goes
+# ahead of that buffer once, from the root down, and not ahead of each
+# target. The targets then start closer together, and each keeps its own
+# reach to the level below. The way up from a target passes over any cells
+# of the builder.
 set delay_index 0
+set paths {}
+foreach target $targets {
+  set input [[lindex $target 0] findITerm [lindex $target 1]]
+  set path {}
+  while {1} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      break
+    }
+    if {[lsearch -exact $clock_cells [$driver getInst]] >= 0} {
+      set path [linsert $path 0 [$driver getInst]]
+    }
+    set input [[$driver getInst] findITerm A]
+  }
+  lappend paths $path
+}
+set shared 0
+set depth_count [tcl::mathfunc::max {*}[lmap path $paths {llength $path}]]
+for {set depth 0} {$depth < $depth_count} {incr depth} {
+  set shortest {}
+  foreach target $targets arrival $arrivals path $paths {
+    set cell [lindex $path $depth]
+    if {$cell eq ""} {
+      continue
+    }
+    set short [expr {[aim $target $levels $arrivals 0] - $arrival}]
+    if {![dict exists $shortest $cell] || $short < [dict get $shortest $cell]} {
+      dict set shortest $cell $short
+    }
+  }
+  set added_here 0
+  dict for {cell short} $shortest {
+    set count [expr {int(floor($short / $first_step))}]
+    if {$count > 0} {
+      add_delays [$cell findITerm A] $count
+      incr added_here $count
+    }
+  }
+  if {$added_here > 0} {
+    estimate_parasitics -placement
+    set arrivals [lmap target $targets {mean_arrival [lindex $target 2]}]
+    incr shared $added_here
+  }
+}
+puts "shared delay buffers: $shared"
+
+# DELAY LINES
+# Targets on one net share a line of delay buffers, each taking the stage
+# that its own shortfall asks for, so that one buffer serves every target
+# behind it.
+set on_net {}
+foreach target $targets arrival $arrivals {
+  set count [expr {int(floor(([aim $target $levels $arrivals 0] - $arrival) / $first_step))}]
+  if {$count > 0} {
+    set input [[lindex $target 0] findITerm [lindex $target 1]]
+    dict lappend on_net [$input getNet] [list $input $count]
+  }
+}
+set lined 0
+dict for {net entries} $on_net {
+  if {[llength $entries] < 2} {
+    continue
+  }
+  set place [centre [lmap entry $entries {inst_centre [[lindex $entry 0] getInst]}]]
+  set stage_net $net
+  set stage 0
+  foreach entry [lsort -integer -index 1 $entries] {
+    lassign $entry input count
+    while {$stage < $count} {
+      set stage_net [add_buffer clock_delay_$delay_index $delay_master $place $stage_net]
+      incr delay_index
+      incr stage
+      incr lined
+    }
+    $input disconnect
+    $input connect $stage_net
+  }
+}
+if {$lined > 0} {
+  estimate_parasitics -placement
+  set arrivals [lmap target $targets {mean_arrival [lindex $target 2]}]
+}
+puts "delay buffers in shared lines: $lined"
+
 set added [lrepeat [llength $targets] 0]
 set steps [lrepeat [llength $targets] $first_step]
-for {set round 0} {$round < $balance_rounds} {incr round} {
-  set counts {}
-  foreach target $targets arrival $arrivals step $steps {
-    lassign $target inst pin names advance domain
-    set short [expr {[dict get $levels $domain] - $advance - $arrival}]
-    set count [expr {$round == 0 ? int(floor($short / $step)) : int(round($short / $step))}]
-    set input [$inst findITerm $pin]
-    for {set index 0} {$index < $count} {incr index} {
-      set feed [$input getNet]
-      $input disconnect
-      $input connect [add_buffer clock_delay_$delay_index $delay_master [inst_centre $inst] $feed]
-      incr delay_index
-    }
-    for {set index 0} {$index < -$count} {incr index} {
-      if {![remove_delay $input]} {
-        set count [expr {-$index}]
-        break
+
+proc balance_rounds {} {
+  global targets arrivals levels added steps balance_rounds
+  for {set round 0} {$round < $balance_rounds} {incr round} {
+    set counts {}
+    foreach target $targets arrival $arrivals step $steps {
+      set short [expr {[aim $target $levels $arrivals] - $arrival}]
+      set count [expr {$round == 0 ? int(floor($short / $step)) : int(round($short / $step))}]
+      set input [[lindex $target 0] findITerm [lindex $target 1]]
+      add_delays $input [expr {max(0, $count)}]
+      for {set index 0} {$index < -$count} {incr index} {
+        if {![remove_delay $input]} {
+          set count [expr {-$index}]
+          break
+        }
       }
+      lappend counts $count
     }
-    lappend counts $count
+    if {[llength [lsearch -all -exact -not $counts 0]] == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    set previous $arrivals
+    set arrivals [lmap target $targets {mean_arrival [lindex $target 2]}]
+    set index 0
+    foreach count $counts before $previous after $arrivals {
+      if {$count != 0} {
+        lset added $index [expr {[lindex $added $index] + $count}]
+        if {($after - $before) / $count > 0.02} {
+          lset steps $index [expr {($after - $before) / $count}]
+        }
+      }
+      incr index
+    }
+    puts [format "balance round %d: %d buffers net, targets from %.3f to %.3f ns" $round \
+      [tcl::mathop::+ {*}$counts] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   }
-  if {[llength [lsearch -all -exact -not $counts 0]] == 0} {
+}
+
+balance_rounds
+
+# IDLE LEAVES
+# Where the window needs area once the tree is balanced, the trees behind
+# the idlest gates go back to 16x cells, a whole gate's tree at a time so
+# that it stays even, and the balance runs again. A leaf whose clock seldom
+# runs carries almost no power. The toggle rates come from the workload's
+# activity file where one is given (FLOW_CLOCK_ACTIVITY, in the form of
+# sign-off's activity file).
+set activity_file [setting_from_env FLOW_CLOCK_ACTIVITY ""]
+set gate_toggles {}
+if {$activity_file ne ""} {
+  set source [open $activity_file r]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^set "::so::activity\((.*)\.GCLK\)" \{(\S+) \S+\}} $line -> name toggles]} {
+      dict set gate_toggles [string map {\\ {}} $name] $toggles
+    }
+  }
+  close $source
+  puts "toggle rates of [dict size $gate_toggles] gates read from $activity_file"
+} else {
+  puts "no activity file: every gated clock counts as idle"
+}
+
+proc tree_below {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [lsearch -exact $::tree_masters [[$inst getMaster] getName]] >= 0} {
+      lappend cells $inst
+      lappend cells {*}[tree_below [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]]
+    }
+  }
+  return $cells
+}
+
+# A gate that the activity file does not name counts as running at the full
+# rate, so that the gates known to be idle go first.
+set full_rate 3.2e8
+set idle_gates [lsort -real -index 1 [lmap inst $gate_insts {
+  set name [string map {\\ {}} [$inst getName]]
+  list $inst [expr {[dict exists $gate_toggles $name] ? [dict get $gate_toggles $name] : [dict size $gate_toggles] > 0 ? $full_rate : 0.0}]
+}]]
+set utilization_before [utilization]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set wanted [expr {([lindex $utilization_range 0] + $utilization_margin - $utilization_before) * $core_area / 100.0}]
+set restored 0
+foreach entry $idle_gates {
+  if {$wanted <= 0.0} {
     break
   }
+  foreach inst [tree_below [[[lindex $entry 0] findITerm GCLK] getNet]] {
+    set master [$inst getMaster]
+    set wide [[ord::get_db] findMaster [expr {[string match sg13g2_inv_* [$master getName]] ? "sg13g2_inv_16" : "sg13g2_buf_16"}]]
+    set wanted [expr {$wanted - [microns [$wide getWidth]] * [microns [$wide getHeight]] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    $inst swapMaster $wide
+    incr restored
+  }
+}
+puts [format "utilization %.2f %% after the tree, %.2f %% with %d idle tree cells at 16x" $utilization_before [utilization] $restored]
+if {$restored > 0} {
   estimate_parasitics -placement
-  set previous $arrivals
   set arrivals [lmap target $targets {mean_arrival [lindex $target 2]}]
-  set index 0
-  foreach count $counts before $previous after $arrivals {
-    if {$count != 0} {
-      lset added $index [expr {[lindex $added $index] + $count}]
-      if {($after - $before) / $count > 0.02} {
-        lset steps $index [expr {($after - $before) / $count}]
+  balance_rounds
+}
+
+# MEMORY TRIM
+# A delay buffer moves a target by about 0.11 ns, twice the width of the
+# window that a memory's capture registers must keep to it (0.15 to 0.2 ns).
+# Last, three cells are sized to bring the capture registers nearest
+# 0.175 ns after the memory: the memory's own clock buffer, the first cell
+# ahead of its capture registers (their buffer, or the delay buffer at their
+# gate) and the leaves behind that. Each is tried alone against the others'
+# present size, on the legal placement, and the sizes whose sum of changes
+# comes nearest are kept.
+detailed_placement
+estimate_parasitics -placement
+
+proc capture_knobs {target} {
+  set inst [lindex $target 0]
+  set knobs {}
+  if {[string match clock_capture_* [$inst getName]]} {
+    lappend knobs [list [list $inst] {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
+    set below [[$inst findITerm X] getNet]
+  } else {
+    set net [[$inst findITerm [lindex $target 1]] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match clock_delay_* [[$driver getInst] getName]] && [llength [$net getITerms]] == 2} {
+      lappend knobs [list [list [$driver getInst]] {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}]
+    }
+    set below [[$inst findITerm GCLK] getNet]
+  }
+  set leaves [lmap cell [tree_below $below] {
+    expr {[string match sg13g2_buf_* [[$cell getMaster] getName]] && [lsearch -exact [lmap leaf $::leaves {lindex $leaf 0}] $cell] >= 0 ? $cell : [continue]}
+  }]
+  if {[llength $leaves] > 0} {
+    lappend knobs [list $leaves {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}]
+  }
+  return $knobs
+}
+
+proc capture_advance {trim} {
+  lassign $trim index captures
+  set capture [expr {[tcl::mathop::+ {*}[lmap target $captures {mean_arrival [lindex $::targets $target 2]}]] / [llength $captures]}]
+  return [expr {$capture - [mean_arrival [lindex $::targets $index 2]]}]
+}
+
+set trims {}
+dict for {memory index} $memory_targets {
+  set captures [lsearch -all -index 6 -exact $targets [list capture $memory]]
+  if {[llength $captures] == 0} {
+    continue
+  }
+  set knobs [list [list [list [lindex $targets $index 0]] {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]]
+  foreach capture $captures {
+    lappend knobs {*}[capture_knobs [lindex $targets $capture]]
+  }
+  set knobs [lmap knob $knobs {list {*}$knob [[[lindex $knob 0 0] getMaster] getName]}]
+  dict set trims $memory [list $index $captures $knobs]
+}
+set choice_count [tcl::mathfunc::max {*}[lmap {memory trim} $trims {tcl::mathfunc::max {*}[lmap knob [lindex $trim 2] {llength [lindex $knob 1]}]}]]
+set knob_count [tcl::mathfunc::max {*}[lmap {memory trim} $trims {llength [lindex $trim 2]}]]
+set base_advance {}
+dict for {memory trim} $trims {
+  dict set base_advance $memory [capture_advance $trim]
+}
+set changes {}
+for {set knob 0} {$knob < $knob_count} {incr knob} {
+  for {set choice 0} {$choice < $choice_count} {incr choice} {
+    dict for {memory trim} $trims {
+      lassign [lindex $trim 2 $knob] cells masters present
+      foreach cell $cells {
+        $cell swapMaster [[ord::get_db] findMaster [expr {$choice < [llength $masters] ? [lindex $masters $choice] : $present}]]
       }
     }
-    incr index
+    estimate_parasitics -placement
+    dict for {memory trim} $trims {
+      lassign [lindex $trim 2 $knob] cells masters present
+      if {$choice < [llength $masters]} {
+        dict lappend changes $memory [list $knob [lindex $masters $choice] [expr {[capture_advance $trim] - [dict get $base_advance $memory]}]]
+      }
+    }
   }
-  puts [format "balance round %d: %d buffers net, targets from %.3f to %.3f ns" $round \
-    [tcl::mathop::+ {*}$counts] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  dict for {memory trim} $trims {
+    lassign [lindex $trim 2 $knob] cells masters present
+    foreach cell $cells {
+      $cell swapMaster [[ord::get_db] findMaster $present]
+    }
+  }
 }
+
+# The best sum over one size for each knob, searched in full: at most five,
+# four and three sizes.
+proc best_sizes {options knobs aim} {
+  set best {}
+  set best_error 1e9
+  set combinations [list [list {} 0.0]]
+  foreach knob [lsort -unique [lmap option $options {lindex $option 0}]] {
+    set next {}
+    foreach combination $combinations {
+      foreach option [lsearch -all -inline -index 0 -exact $options $knob] {
+        lappend next [list [concat [lindex $combination 0] [list [lrange $option 0 1]]] [expr {[lindex $combination 1] + [lindex $option 2]}]]
+      }
+    }
+    set combinations $next
+  }
+  foreach combination $combinations {
+    if {abs([lindex $combination 1] - $aim) < $best_error} {
+      set best_error [expr {abs([lindex $combination 1] - $aim)}]
+      set best [lindex $combination 0]
+    }
+  }
+  return $best
+}
+
+dict for {memory trim} $trims {
+  lassign $trim index captures knobs
+  set sizes [best_sizes [dict get $changes $memory] $knobs [expr {$macro_advance - [dict get $base_advance $memory]}]]
+  foreach size $sizes {
+    lassign $size knob master
+    foreach cell [lindex $knobs $knob 0] {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+}
+estimate_parasitics -placement
+dict for {memory trim} $trims {
+  puts [format "memory %s capture %.3f ns after it, %.3f ns before the trim" $memory [capture_advance $trim] [dict get $base_advance $memory]]
+}
+estimate_parasitics -placement
+set arrivals [lmap target $targets {mean_arrival [lindex $target 2]}]
 
 file mkdir $report_dir
 set report [open $report_dir/cts_balance.txt w]
@@ -618,7 +1108,7 @@ foreach target $targets before $first_arrivals count $added after $arrivals {
 puts $report ""
 puts $report [format "%-64s %9s %9s" "tree buffer input" late_ns slew_ns]
 foreach inst $clock_cells {
-  if {[regexp {^clock_(root|hub|tap|gates)} [$inst getName]] && ![string match *repeater* [$inst getName]]} {
+  if {[regexp {^clock_(root|hub|tap|gates|capture)} [$inst getName]] && ![string match *repeater* [$inst getName]]} {
     set pin [get_pins [$inst getName]/A]
     puts $report [format "%-64s %9.3f %9.3f" [$inst getName] [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
   }
@@ -648,13 +1138,53 @@ report_clock_latency -digits 3 > $report_dir/cts_latency.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/cts_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/cts_hold_paths.txt
 report_checks -from [get_clocks fab_clk] -to [get_clocks core_clk] -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $report_dir/cts_crossings.txt
+
+# MEMORY PATHS
+# The read of each memory into its capture registers at the slow corner, and
+# the hold into its request pins.
+set report [open $report_dir/cts_memory_paths.txt w]
+close $report
+dict for {macro iterms} $macro_sinks {
+  set cell [get_cells [$macro getName]]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set report [open $report_dir/cts_memory_paths.txt a]
+  puts $report "MEMORY [get_full_name $cell]"
+  close $report
+  report_checks -path_delay max -through $outputs -fields {slew cap} -digits 3 >> $report_dir/cts_memory_paths.txt
+  report_checks -path_delay min -to $inputs -digits 3 >> $report_dir/cts_memory_paths.txt
+}
+
+# CLOCK CELLS
+set tree_counts {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+  if {![regexp {^sg13g2_(buf|inv)_} $master] || $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set kind [expr {[string match clock_delay_* [$inst getName]] ? "delay" : [string match clock_* [$inst getName]] ? "hand" : "tree"}]
+  dict incr tree_counts "$kind $master"
+}
+
+set final_utilization [utilization]
+lassign $utilization_range utilization_min utilization_max
 set summary [open $report_dir/cts_summary.txt w]
 puts $summary [format "setup WNS %.3f ns, TNS %.3f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $summary [format "hold WNS %.3f ns, TNS %.3f ns" [sta::worst_slack -min] [sta::total_negative_slack -min]]
-puts $summary [format "clock cells placed by hand %d, of them delay buffers %d" [llength $clock_cells] \
-  [llength [lsearch -all -glob [lmap inst $clock_cells {$inst getName}] clock_delay_*]]]
+puts $summary [format "clock cells placed by hand %d, of them delay buffers %d, %d ahead of hand-placed buffers, %d in shared lines" \
+  [llength $clock_cells] [llength [lsearch -all -glob [lmap inst $clock_cells {$inst getName}] clock_delay_*]] $shared $lined]
+foreach key [lsort [dict keys $tree_counts]] {
+  puts $summary "clock cells $key [dict get $tree_counts $key]"
+}
+puts $summary [format "idle tree cells kept at 16x %d" $restored]
+puts $summary [format "utilization %.2f %%, within %.1f to %.1f %%" $final_utilization $utilization_min $utilization_max]
 close $summary
 report_worst_slack -max
 report_worst_slack -min
 
 save_stage cts
+
+if {$final_utilization < $utilization_min || $final_utilization > $utilization_max} {
+  error [format "utilization %.2f %% outside %.1f to %.1f %%" $final_utilization $utilization_min $utilization_max]
+}

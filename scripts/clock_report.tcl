@@ -9,6 +9,8 @@ set limited_clocks [setting_from_env CLOCK_LIMITED core_clk]
 set insertion_limit [setting_from_env CLOCK_INSERTION_LIMIT 3.0]
 set skew_limit [setting_from_env CLOCK_SKEW_LIMIT 0.6]
 set fanout_limit 8
+set capture_advance 0.175
+set advance_tolerance [setting_from_env CLOCK_ADVANCE_TOLERANCE 0.025]
 set report_file [setting_from_env CLOCK_REPORT $report_dir/clock_report_$stage.txt]
 
 set failures {}
@@ -81,7 +83,10 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set kind [expr {[get_property $cell ref_name] in $macro_masters ? "macro" : "register"}]
-  dict lappend sinks [get_full_name $clocks] [list [get_full_name $pin] $kind $early $late [expr {($early + $late) / 2.0}]]
+  set mid [expr {($early + $late) / 2.0}]
+  dict lappend sinks [get_full_name $clocks] [list [get_full_name $pin] $kind $early $late $mid]
+  dict lappend cell_arrivals [get_full_name $cell] $mid
+  dict set cell_clocks [get_full_name $cell] [get_full_name $clocks]
 }
 
 # TABLE
@@ -138,6 +143,140 @@ foreach name $limited_clocks {
     fail "no clock $name"
   }
 }
+
+# MEMORIES
+# Each memory is measured against its own registers: those that capture its
+# outputs and those that drive its inputs. Capture registers must trail the
+# memory by 0.175 ns, and the tolerance keeps them within the 0.15 to 0.2 ns
+# of advance that the read paths are budgeted on. No request register may
+# arrive before the memory, or its hold delay cells fall short.
+proc cell_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc is_register {inst} {
+  return [dict exists $::cell_arrivals [cell_name $inst]]
+}
+
+proc signal_pins {inst direction} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && $direction eq "input" || [$iterm isOutputSignal] && $direction eq "output"} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Logic between a memory and its registers is followed a few cells deep:
+# the write enables of the single-port memories are gates of two request
+# registers, its inputs have two hold delay cells, and routed repair may
+# buffer an output.
+set cone_depth 6
+
+proc registers_after {iterm depth} {
+  set found {}
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth == 0} {
+    return $found
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[is_register $inst]} {
+      lappend found [cell_name $inst]
+    } elseif {![[$inst getMaster] isBlock]} {
+      foreach output [signal_pins $inst output] {
+        lappend found {*}[registers_after $output [expr {$depth - 1}]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc registers_before {iterm depth} {
+  set found {}
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth == 0} {
+    return $found
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[is_register $inst]} {
+      lappend found [cell_name $inst]
+    } elseif {![[$inst getMaster] isBlock]} {
+      foreach input [signal_pins $inst input] {
+        lappend found {*}[registers_before $input [expr {$depth - 1}]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set memory_lines {}
+lappend memory_lines [format "%-58s %8s %8s %8s %8s %8s" memory clock_ns captures advance requests earliest]
+set memories 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr memories
+  set name [cell_name $inst]
+  if {![dict exists $cell_arrivals $name]} {
+    fail "$name has no timed clock pin"
+    continue
+  }
+  # Only memories on a limited clock are checked, so that a run limited to
+  # fab_clk measures that clock alone.
+  if {[dict get $cell_clocks $name] ni $limited_clocks} {
+    continue
+  }
+  set memory_arrival [mean [dict get $cell_arrivals $name]]
+  set captures {}
+  set requests {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend captures {*}[registers_after $iterm $cone_depth]
+    } elseif {[$iterm isInputSignal] && [[$iterm getNet] getSigType] ne "CLOCK"} {
+      lappend requests {*}[registers_before $iterm $cone_depth]
+    }
+  }
+  set captures [lsort -unique $captures]
+  set requests [lsort -unique $requests]
+  if {[llength $captures] == 0} {
+    fail "$name has no capture register"
+    continue
+  }
+  if {[llength $requests] == 0} {
+    fail "$name has no request register"
+    continue
+  }
+  set advance [expr {[mean [lmap register $captures {mean [dict get $cell_arrivals $register]}]] - $memory_arrival}]
+  set request_arrivals [lmap register $requests {mean [dict get $cell_arrivals $register]}]
+  set earliest [expr {[tcl::mathfunc::min {*}$request_arrivals] - $memory_arrival}]
+  lappend memory_lines [format "%-58s %8.3f %8d %8.3f %8d %8.3f" $name $memory_arrival [llength $captures] $advance \
+    [llength $requests] $earliest]
+  if {$advance < $capture_advance - $advance_tolerance} {
+    fail [format "%s capture advance %.3f ns under %.3f ns" $name $advance [expr {$capture_advance - $advance_tolerance}]]
+  }
+  if {$earliest < 0.0} {
+    set register [lindex $requests [lsearch -exact $request_arrivals [tcl::mathfunc::min {*}$request_arrivals]]]
+    fail [format "%s request register %s arrives %.3f ns before the memory" $name $register [expr {-$earliest}]]
+  }
+}
+if {$memories == 0} {
+  fail "no memory in the design"
+}
+lappend lines "" {*}$memory_lines
 
 file mkdir [file dirname $report_file]
 set report [open $report_file w]

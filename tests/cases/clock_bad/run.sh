@@ -45,5 +45,20 @@ expect_failure no_file "cannot read" CLOCK_DEF="$out/missing.def"
 expect_failure insertion "fab_clk insertion" CLOCK_DEF="$build/cts.def" CLOCK_LIMITED=fab_clk CLOCK_INSERTION_LIMIT=0.5
 expect_failure skew "fab_clk skew" CLOCK_DEF="$build/cts.def" CLOCK_LIMITED=fab_clk CLOCK_SKEW_LIMIT=0.05
 
+# The first memory by name gets its capture registers onto its own clock net, then one of its
+# request registers onto the feed ahead of it. Each must fail on that memory. The edits are saved
+# as the router's database, since a DEF drops the trunk's layer rules and times the tree later.
+for case in capture request; do
+  if ! env CLOCK_STAGE_DB="$build/cts.odb" CLOCK_BAD_CASE=$case CLOCK_BAD_DB="$out/memory_$case.odb" \
+      "${timer[@]}" "$here/memory_skew.tcl" > "$out/memory_$case.edit.log" 2>&1; then
+    failed=$((failed + 1))
+    echo "memory_$case: the bad layout was not written"
+    tail -3 "$out/memory_$case.edit.log"
+    continue
+  fi
+  memory=$(sed -n 's/^memory \([^ ]*\), clock net.*/\1/p' "$out/memory_$case.edit.log" | sed 's/\\//g; s/[][]/\\&/g; s/\./\\./g')
+  expect_failure memory_$case "$memory $case" CLOCK_DB="$out/memory_$case.odb"
+done
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
