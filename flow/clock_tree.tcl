@@ -1098,6 +1098,27 @@ dict for {memory trim} $trims {
 estimate_parasitics -placement
 set arrivals [lmap target $targets {mean_arrival [lindex $target 2]}]
 
+# LATE CHECK
+# A delay taken out of a shared line can move a target by more than a step,
+# and the balance then ends with it below its reach. Each such target gets
+# delay buffers again, one a round, until it is back within the reach.
+for {set round 0} {$round < 4} {incr round} {
+  set raised 0
+  foreach target $targets arrival $arrivals {
+    set domain [lindex $target 4]
+    if {[lindex $target 6] eq "" && $arrival < [aim $target $levels $arrivals] - [dict get $balance_reach $domain]} {
+      add_delays [[lindex $target 0] findITerm [lindex $target 1]] 1
+      incr raised
+    }
+  }
+  if {$raised == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set arrivals [lmap target $targets {mean_arrival [lindex $target 2]}]
+  puts "late check round $round: $raised targets raised by a delay buffer"
+}
+
 file mkdir $report_dir
 set report [open $report_dir/cts_balance.txt w]
 puts $report [format "%-64s %-7s %6s %9s %6s %9s" target clock sinks before_ns delays after_ns]

@@ -19,23 +19,544 @@ proc extracted_slacks {} {
 lassign [extracted_slacks] setup_before hold_before
 puts [format "before the ECO: setup WNS %.3f ns, hold WNS %.3f ns" $setup_before $hold_before]
 
-# REPAIR
-# Slew and load are repaired on the extracted wires first, since detours of the
-# router can leave a long net over its limits. Fill is taken out so that new
-# and resized cells find room, and the router reroutes the nets that changed.
-remove_fillers
-global_route -start_incremental
-set_max_transition $repair_slew_limit [current_design]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-filler_placement $filler_cells
-global_connect
-check_placement
-lassign [extracted_slacks] setup_after hold_after
+# CLOCK TRIM
+# Routed wires slow the smallest leaves most and move each memory against its
+# own registers by up to 0.1 ns, so the tree is trimmed again on the extracted
+# parasitics. With both corners loaded the early arrival is the fast one's.
+# The constraints derate every cell and net by 5% either way, so the slow
+# corner's mid arrival, which the clock report takes, is its late one over 1.05.
+set late_derate 1.05
+set gate_master sg13g2_slgcp_1
+set block [ord::get_db_block]
+set trim_changes {}
+
+proc mid_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins] / $::late_derate}]
+}
+
+proc resize {inst master} {
+  set before [[$inst getMaster] getName]
+  if {$before eq $master} {
+    return
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch $kept
+}
+
+proc pin_of {inst pin} {
+  return [get_pins [$inst getName]/$pin]
+}
+
+proc driver_of {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  return [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+}
+
+# Every cell that the trim sizes keeps its first size, for the list of changes.
+set original_masters {}
+proc size_knob {cell master} {
+  if {$cell eq ""} {
+    return
+  }
+  if {![dict exists $::original_masters $cell]} {
+    dict set ::original_masters $cell [[$cell getMaster] getName]
+  }
+  resize $cell $master
+}
+
+# A delay buffer of the tree's own size goes in at the clock pin, kept from
+# repair like the rest of the tree.
+set delay_master sg13g2_buf_2
+set trim_index 0
+proc insert_delay {inst pin} {
+  set input [$inst findITerm $pin]
+  set name clock_trim_$::trim_index
+  incr ::trim_index
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::delay_master] $name]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  set feed [$input getNet]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $input disconnect
+  $input connect $net
+  $inst setDoNotTouch $kept
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  $buffer setDoNotTouch 1
+  lappend ::trim_changes "added $name ahead of [$inst getName]/$pin"
+  return $buffer
+}
+
+# Takes a delay buffer out, its loads moved to its input net.
+proc remove_stage {inst} {
+  set feed [[$inst findITerm A] getNet]
+  set net [[$inst findITerm X] getNet]
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      set cell [$load getInst]
+      set kept [$cell isDoNotTouch]
+      $cell setDoNotTouch 0
+      $load disconnect
+      $load connect $feed
+      $cell setDoNotTouch $kept
+    }
+  }
+  lappend ::trim_changes "removed [$inst getName] ahead of [$cell getName]"
+  dict unset ::original_masters $inst
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+# LATE LEAVES
+# Leaf sizing at the tree stage takes each leaf to the smallest cell that
+# meets the slew on placement wires, and the routed wires slow those small
+# cells most. On the way up from each sink past the goal to its gate, the
+# builder's cell with the longest stage under 8x goes up one size, so only
+# the late branches grow and the clock power stays where it was.
+set insertion_goal 2.93
+set size_steps {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8}
+
+# Below the largest gates the builder's tree has five levels of 8x cells, and
+# the latest sinks of the routed strip revision sat 1.0 ns below such a gate.
+# Where a late branch has no cell under 8x left, its slowest cell above the
+# leaves goes to 16x. A 16x leaf loads the cell above it more than it gains.
+set wide_steps {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
+set core_clock_pins [all_registers -clock core_clk -clock_pins -edge_triggered]
+proc latest_sink {} {
+  return [tcl::mathfunc::max {*}[lmap pin $::core_clock_pins {get_property $pin arrival_max_rise}]]
+}
+
+proc output_pin {inst} {
+  return [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]
+}
+
+set insertion_before [latest_sink]
+
+# MEMORY REGISTERS
+# As in the clock report, a memory's capture registers are those its outputs
+# reach through at most six cells, and its request registers those that reach
+# its inputs. Clock gates pass the clock on and count as logic.
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] ne $gate_master} {
+    dict lappend register_pins [get_full_name $cell] $pin
+  }
+}
+
+proc cone_registers {iterm direction depth} {
+  set found {}
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth == 0} {
+    return $found
+  }
+  foreach other [$net getITerms] {
+    if {$direction eq "after" ? ![$other isInputSignal] : ![$other isOutputSignal]} {
+      continue
+    }
+    set inst [$other getInst]
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $::register_pins $name]} {
+      lappend found $name
+    } elseif {![[$inst getMaster] isBlock]} {
+      foreach next [$inst getITerms] {
+        if {$direction eq "after" ? [$next isOutputSignal] : [$next isInputSignal]} {
+          lappend found {*}[cone_registers $next $direction [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# The clock gate ahead of a register clock pin, through the tree below it.
+proc gate_of {pin} {
+  set cell [driver_of [sta::sta_to_db_pin $pin]]
+  while {$cell ne "" && [[$cell getMaster] getName] ne $::gate_master} {
+    set input [$cell findITerm A]
+    set cell [expr {$input eq "NULL" ? "" : [driver_of $input]}]
+  }
+  return $cell
+}
+
+set memories {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set captures {}
+  set requests {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend captures {*}[cone_registers $iterm after 6]
+    } elseif {[$iterm isInputSignal] && [[$iterm getNet] getSigType] ne "CLOCK"} {
+      lappend requests {*}[cone_registers $iterm before 6]
+    }
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  set capture_pins [concat {*}[lmap register [lsort -unique $captures] {dict get $register_pins $register}]]
+  set request_pins [lmap register [lsort -unique $requests] {dict get $register_pins $register}]
+  set gates {}
+  foreach pin $capture_pins {
+    dict incr gates [gate_of $pin]
+  }
+  set gate [lindex [lsort -stride 2 -index 1 -integer -decreasing $gates] 0]
+  dict set memories $name [dict create macro $inst clocks [dict get $register_pins $name] \
+    captures $capture_pins requests $request_pins capture_gate $gate]
+}
+
+proc memory_timing {memory} {
+  set macro [mid_arrival [dict get $memory clocks]]
+  set capture [mid_arrival [dict get $memory captures]]
+  set earliest [tcl::mathfunc::min {*}[lmap pins [dict get $memory requests] {mid_arrival $pins}]]
+  return [list $macro [expr {$capture - $macro}] [expr {$earliest - $macro}]]
+}
+
+dict for {name memory} $memories {
+  dict set memory_before $name [memory_timing $memory]
+}
+
+# MEMORY TRIM
+# Each memory's capture registers must trail it by 0.15 to 0.2 ns, no request
+# register may lead it, and the captures must stay under the insertion goal.
+# The knobs are the macro's own clock buffer, the delay buffer that feeds only
+# that buffer and the one that feeds only the capture gate. Every size is
+# timed on all memories at once. A stage taken out ahead of the macro or added
+# ahead of the capture gate or of an early request gate counts at the delay
+# measured for it. A delay buffer moves a target by about 0.1 ns, twice the
+# window, and its estimate is the least sure, so only the first pass of the
+# first round makes those edits. Every later pass only sizes.
+set advance_aim 0.175
+set advance_window {0.16 0.19}
+set request_margin 0.02
+set macro_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set feed_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+
+proc dedicated_feed {inst pin} {
+  set input [$inst findITerm $pin]
+  set feed [driver_of $input]
+  if {$feed eq "" || [[$feed getMaster] getName] ni $::feed_sizes || [llength [[$input getNet] getITerms]] != 2} {
+    return ""
+  }
+  return $feed
+}
+
+# Only delay buffers of the balance or of this trim are taken out.
+proc removable {cell} {
+  return [regexp {^clock_(delay|trim)_} [$cell getName]]
+}
+
+# The builder's cells below a gate that drive registers alone, kept to
+# those of 2x to 8x so that idle trees kept at 16x for area stay so.
+proc leaves_below {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {![$iterm isInputSignal] || [$cell isDoNotTouch] || ![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+      continue
+    }
+    set below [leaves_below [[$cell findITerm [output_pin $cell]] getNet]]
+    if {[llength $below] > 0} {
+      lappend leaves {*}$below
+    } elseif {[regexp {^sg13g2_(buf|inv)_[248]$} [[$cell getMaster] getName]]} {
+      lappend leaves $cell
+    }
+  }
+  return $leaves
+}
+
+# A capture option is the size of the capture feed and a step of the leaves
+# below the gate: 2x, 4x or 8x.
+proc size_capture {plan option} {
+  lassign $option feed_size step
+  size_knob [dict get $plan capture_feed] $feed_size
+  foreach leaf [dict get $plan capture_leaves] {
+    regexp {^(sg13g2_(buf|inv)_)} [[$leaf getMaster] getName] -> prefix
+    size_knob $leaf $prefix[lindex {2 4 8} $step]
+  }
+}
+
+proc stage_delay {inst} {
+  return [expr {[mid_arrival [pin_of $inst X]] - [mid_arrival [pin_of $inst A]]}]
+}
+
+lassign $advance_window low high
+
+# TRIM AND REPAIR
+# The trim runs twice. Its estimate of a clock net that it edits can miss
+# the routed net by 0.04 ns, so the second round trims again on the
+# extraction of the first one.
+set early_gates {}
+for {set round 0} {$round < 2} {incr round} {
+  # INCREMENTAL ROUTING
+  # Fill is taken out so that new and resized cells find room, and the router
+  # reroutes the nets that change from here on.
+  remove_fillers
+  global_route -start_incremental
+
+  # LATE LEAVES
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set raised {}
+    foreach pin $core_clock_pins {
+      if {[get_property $pin arrival_max_rise] <= $insertion_goal} {
+        continue
+      }
+      set slowest ""
+      set slowest_delay 0.0
+      set cell [driver_of [sta::sta_to_db_pin $pin]]
+      while {$cell ne "" && ![$cell isDoNotTouch] && [$cell findITerm A] ne "NULL"} {
+        if {[dict exists $size_steps [[$cell getMaster] getName]]} {
+          set stage [expr {[get_property [pin_of $cell [output_pin $cell]] arrival_max] - [get_property [pin_of $cell A] arrival_max]}]
+          if {$stage > $slowest_delay} {
+            set slowest $cell
+            set slowest_delay $stage
+          }
+        }
+        set cell [driver_of [$cell findITerm A]]
+      }
+      if {$slowest eq ""} {
+        set cell [driver_of [sta::sta_to_db_pin $pin]]
+        while {$cell ne "" && ![$cell isDoNotTouch] && [$cell findITerm A] ne "NULL"} {
+          if {[dict exists $wide_steps [[$cell getMaster] getName]] && ![string match clkbuf_leaf_* [$cell getName]]} {
+            set stage [expr {[get_property [pin_of $cell [output_pin $cell]] arrival_max] - [get_property [pin_of $cell A] arrival_max]}]
+            if {$stage > $slowest_delay} {
+              set slowest $cell
+              set slowest_delay $stage
+            }
+          }
+          set cell [driver_of [$cell findITerm A]]
+        }
+      }
+      if {$slowest ne ""} {
+        set master [[$slowest getMaster] getName]
+        dict set raised $slowest [expr {[dict exists $size_steps $master] ? [dict get $size_steps $master] : [dict get $wide_steps $master]}]
+      } elseif {$round == 0 && $pass == 0} {
+        set gate [gate_of $pin]
+        if {$gate ne ""} {
+          set feed [dedicated_feed $gate CLK]
+          if {$feed ne "" && [removable $feed]} {
+            dict set early_gates $gate $feed
+          }
+        }
+      }
+    }
+    if {[dict size $raised] == 0} {
+      break
+    }
+
+    # A larger cell loads the one above it, so a pass that leaves the latest
+    # sink later than before is undone, and the raising ends there.
+    set latest [latest_sink]
+    set previous {}
+    dict for {cell master} $raised {
+      dict set previous $cell [[$cell getMaster] getName]
+      size_knob $cell $master
+    }
+    if {[latest_sink] > $latest} {
+      dict for {cell master} $previous {
+        size_knob $cell $master
+      }
+      break
+    }
+  }
+
+  # A late branch whose cells are all 8x already hangs below a gate that the
+  # balance delayed. Its own delay buffer comes out, which moves the whole
+  # gate about 0.11 ns earlier, within the reach of the balance.
+  dict for {gate feed} $early_gates {
+    remove_stage $feed
+  }
+  set early_gates {}
+
+  # MEMORY TRIM
+  # After the first round only the memories outside the window are trimmed.
+  set trimmed {}
+  dict for {name memory} $memories {
+    lassign [memory_timing $memory] macro advance earliest
+    puts [format "round %d: %s advance %.3f ns, earliest request %.3f ns" $round $name $advance $earliest]
+    if {$round == 0 || $advance < $low || $advance > $high || $earliest < $request_margin} {
+      lappend trimmed $name
+    }
+  }
+  for {set pass 0} {$pass < 2 && [llength $trimmed] > 0} {incr pass} {
+    set plans {}
+    foreach name $trimmed {
+      set memory [dict get $memories $name]
+      set buffer [driver_of [sta::sta_to_db_pin [lindex [dict get $memory clocks] 0]]]
+      set gate [dict get $memory capture_gate]
+      set gated {}
+      set free {}
+      foreach pins [dict get $memory requests] {
+        set request_gate [gate_of [lindex $pins 0]]
+        if {$request_gate eq ""} {
+          lappend free [mid_arrival $pins]
+        } else {
+          dict lappend gated $request_gate [mid_arrival $pins]
+        }
+      }
+      dict set plans $name [dict create buffer $buffer macro_feed [dedicated_feed $buffer A] \
+        capture_feed [expr {$gate eq "" ? "" : [dedicated_feed $gate CLK]}] gated $gated free $free \
+        capture_leaves [expr {$gate eq "" ? {} : [leaves_below [[$gate findITerm GCLK] getNet]]}]]
+    }
+
+    # A stage counts at the mean delay of the capture feeds of the tree's own
+    # delay buffer size, as the first round measured it if none is left.
+    set capture_stages {}
+    dict for {name plan} $plans {
+      set feed [dict get $plan capture_feed]
+      if {$feed ne "" && [[$feed getMaster] getName] eq $delay_master} {
+        lappend capture_stages [stage_delay $feed]
+      }
+    }
+    if {[llength $capture_stages] > 0} {
+      set delay_stage [expr {[tcl::mathop::+ {*}$capture_stages] / [llength $capture_stages]}]
+    }
+
+    # Trials: the macro buffer and its feed in every pair of sizes, and the
+    # capture feed in each size alongside the first three.
+    set macro_times {}
+    set feed_delays {}
+    set capture_times {}
+    set trial 0
+    foreach buffer_size $macro_sizes {
+      foreach feed_size $feed_sizes {
+        set capture_size [list [lindex $feed_sizes [expr {$trial % 3}]] [expr {$trial / 3 % 3}]]
+        dict for {name plan} $plans {
+          size_knob [dict get $plan buffer] $buffer_size
+          size_knob [dict get $plan macro_feed] $feed_size
+          size_capture $plan $capture_size
+        }
+        dict for {name plan} $plans {
+          set memory [dict get $memories $name]
+          dict set macro_times $name [list $buffer_size $feed_size] [mid_arrival [dict get $memory clocks]]
+          if {[dict get $plan macro_feed] ne ""} {
+            dict set feed_delays $name [list $buffer_size $feed_size] [stage_delay [dict get $plan macro_feed]]
+          }
+          if {$trial < 9} {
+            set feed [dict get $plan capture_feed]
+            dict set capture_times $name $capture_size [list [mid_arrival [dict get $memory captures]] \
+              [tcl::mathfunc::max {*}[lmap pin [dict get $memory captures] {get_property $pin arrival_max_rise}]] \
+              [expr {$feed eq "" ? 0.0 : [stage_delay $feed]}]]
+          }
+        }
+        incr trial
+      }
+    }
+
+    # Choice: every macro option against every capture option, the fewest
+    # edits first where they tie.
+    dict for {name plan} $plans {
+      set has_feed [expr {[dict get $plan macro_feed] ne ""}]
+      set macro_options {}
+      dict for {pair time} [dict get $macro_times $name] {
+        if {$has_feed || [lindex $pair 1] eq [lindex $feed_sizes 0]} {
+          lappend macro_options [list $pair 0 $time]
+        }
+        if {$has_feed && $round + $pass == 0 && [removable [dict get $plan macro_feed]]} {
+          lappend macro_options [list $pair 1 [expr {$time - [dict get $feed_delays $name $pair]}]]
+        }
+      }
+      set best ""
+      foreach macro_option $macro_options {
+        lassign $macro_option pair bypass macro_time
+        set early 1.0
+        foreach time [dict get $plan free] {
+          set early [expr {min($early, $time - $macro_time)}]
+        }
+        set delayed_gates {}
+        dict for {request_gate times} [dict get $plan gated] {
+          set lead [expr {[tcl::mathfunc::min {*}$times] - $macro_time}]
+          if {$lead < $request_margin && $round + $pass == 0} {
+            lappend delayed_gates $request_gate
+            set lead [expr {$lead + $delay_stage}]
+          }
+          set early [expr {min($early, $lead)}]
+        }
+        dict for {capture_size times} [dict get $capture_times $name] {
+          lassign $times capture_time capture_late capture_stage
+          set removable_feed [expr {[dict get $plan capture_feed] ne "" && [removable [dict get $plan capture_feed]]}]
+          foreach added [expr {$round + $pass > 0 ? {0} : $removable_feed ? {-1 0 1} : {0 1}}] {
+            set shift [expr {$added > 0 ? $delay_stage : $added < 0 ? -$capture_stage : 0.0}]
+            set advance [expr {$capture_time + $shift - $macro_time}]
+            set late [expr {$capture_late + $shift * $late_derate}]
+            set miss [expr {max(0.0, $low - $advance) + max(0.0, $advance - $high) + max(0.0, $request_margin - $early)
+                            + max(0.0, $late - $insertion_goal)}]
+            set cost [expr {10.0 * $miss + abs($advance - $advance_aim) + 0.01 * ($bypass + abs($added) + [llength $delayed_gates])}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+              set best [list $cost $pair $bypass $capture_size $added $delayed_gates $advance $early]
+            }
+          }
+        }
+      }
+      lassign $best cost pair bypass capture_size added delayed_gates advance early
+      puts [format "round %d pass %d: %s macro %s, feed out %d, capture %s, stage %d, request gates %d, advance %.3f ns, earliest %.3f ns" \
+        $round $pass $name $pair $bypass $capture_size $added [llength $delayed_gates] $advance $early]
+      size_knob [dict get $plan buffer] [lindex $pair 0]
+      size_knob [dict get $plan macro_feed] [lindex $pair 1]
+      size_capture $plan $capture_size
+      if {$bypass} {
+        remove_stage [dict get $plan macro_feed]
+      }
+      if {$added > 0} {
+        insert_delay [dict get $memories $name capture_gate] CLK
+      } elseif {$added < 0} {
+        remove_stage [dict get $plan capture_feed]
+      }
+      foreach request_gate $delayed_gates {
+        insert_delay $request_gate CLK
+      }
+    }
+  }
+
+  # REPAIR
+  # Slew and load are repaired on the extracted wires first, since detours of the
+  # router can leave a long net over its limits.
+  set_max_transition $repair_slew_limit [current_design]
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  filler_placement $filler_cells
+  global_connect
+  check_placement
+  lassign [extracted_slacks] setup_after hold_after
+}
+
+dict for {cell master} $original_masters {
+  if {[[$cell getMaster] getName] ne $master} {
+    lappend trim_changes "resized [$cell getName] from $master to [[$cell getMaster] getName]"
+  }
+}
+
+set report [open $report_dir/eco_clock_trim.txt w]
+puts $report [format "core_clk insertion %.3f ns before the trim, %.3f ns after the ECO" $insertion_before [latest_sink]]
+puts $report ""
+puts $report [format "%-58s %9s %9s %9s %9s" memory advance earliest advance earliest]
+puts $report [format "%-58s %9s %9s %9s %9s" "" before before after after]
+dict for {name memory} $memories {
+  lassign [dict get $memory_before $name] macro advance earliest
+  lassign [memory_timing $memory] macro advance_after earliest_after
+  puts $report [format "%-58s %9.3f %9.3f %9.3f %9.3f" $name $advance $earliest $advance_after $earliest_after]
+}
+puts $report ""
+puts $report [join $trim_changes \n]
+close $report
+puts [exec cat $report_dir/eco_clock_trim.txt]
 
 # REPORTS
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
@@ -43,6 +564,9 @@ set summary [open $report_dir/eco_summary.txt w]
 puts $summary [format "before the ECO: setup WNS %.3f ns, hold WNS %.3f ns" $setup_before $hold_before]
 puts $summary [format "setup WNS %.3f ns, TNS %.3f ns" $setup_after [sta::total_negative_slack -max]]
 puts $summary [format "hold WNS %.3f ns, TNS %.3f ns" $hold_after [sta::total_negative_slack -min]]
+puts $summary [format "clock trim: %d cells resized, %d delay buffers added, %d taken out, eco_clock_trim.txt" \
+  [llength [lsearch -all $trim_changes resized*]] [llength [lsearch -all $trim_changes added*]] \
+  [llength [lsearch -all $trim_changes removed*]]]
 puts $summary "router DRC report eco_drc.rpt"
 puts $summary "antenna violations $antenna_nets"
 close $summary
