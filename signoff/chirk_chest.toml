@@ -11,3 +11,9 @@ revision = "base"
 synth = "build/flow/base/chirk_chest.synth.v"
 def = "build/flow/$revision/final.def"
 gds = "build/flow/$revision/final.gds"
+
+# POWER TARGET
+# Release 1.2 recovers 10% of the workload power of release 1.1 (133.5 mW).
+[[goal]]
+figure = "power_mw"
+max = 120.0

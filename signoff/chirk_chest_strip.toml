@@ -18,3 +18,9 @@ start = "build/flow/base/final.def"
 keep = ["logic", "pins", "pin_order"]
 except = ["scan_*", "test_mode", "irq"]
 reason = "the east pins follow the east edge, which moves west by the width of the strip, and keep their order and spacing along it"
+
+# POWER TARGET
+# Release 1.2 recovers 10% of the workload power of release 1.1 (136.7 mW).
+[[goal]]
+figure = "power_mw"
+max = 123.0
