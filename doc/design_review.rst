@@ -264,3 +264,64 @@ runs. The rows above that name those three runs hold for both benches.
        chain, lengths against the report), chain table of the integration
        notes
 
+
+Change review: power recovery
+-----------------------------
+
+The plan of release 1.2 was reviewed against the specification, the RTL and
+the clock tree stage, with the power breakdown of the routed base, before its
+RTL and tree changes were written. The three findings below were fixed in the
+plan, and each names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Balancing each tap only to the skew budget either adds 0.3 ns of
+       skew (0.68 ns against 0.6 ns) or leaves a memory's newly gated
+       capture registers up to 0.125 ns ahead of the memory, so that the read
+       path (0.09 ns at zero skew) misses by about 0.035 ns and the request
+       pins need about 0.3 ns more hold delay. A mean advance does not show
+       it.
+     - high
+     - The balance keeps its 0.1 ns reach. Each memory's capture gate is a
+       target 0.175 ns after that memory and its request gates are held not
+       before it, and the routed ECO stage trims each memory again on the
+       extracted wires. The clock report lists every memory's capture
+       advance and earliest request register.
+     - ``make clock-report`` on each routed layout (every memory at least
+       0.150 ns, no request register ahead), ``make clock-report-bad``
+       (two per-memory bad cases), the slack check of sign-off at the slow
+       corner, and the stage's report of every memory's read and request
+       paths
+   * - P2
+     - The regressor's 192 delay registers are read without a valid.
+       Gated on the slot valid, a new seeding's delays reach the first read
+       one packet late; gated on a lane's own seed write, the last delay is
+       never copied. Gating the sequencer's valids, pulses or step counter
+       on the update leaves ``update_done`` high when idle.
+     - medium
+     - Such a group is gated on a registered copy of the event that changes
+       its source (``delay_written``, one cycle after the seed write).
+       Valids, pulses and counters stay on the free clock.
+     - ``chest_regressor_tb`` (seedings between packets, leads of 2 to 300
+       cycles) and its planted fault in ``make unit-benches-bad``; the
+       locked bench; ``make equiv-release``, which did not decide (see
+       the run record)
+   * - P3
+     - Taking every 16x and 8x leaf to 2x removes about 56,600 um2
+       (0.89 points), so the base lands near 58.45% against its 58.5 to
+       59.5% window.
+     - low
+     - Sizing goes first to the leaves whose clocks toggle. Where the
+       window needs area, whole trees behind the idlest gates keep 16x
+       cells, ranked by the workload's rate of each gate, and the clock tree
+       stage reports and checks utilization against the window.
+     - the tree stage's summary, ``make check-floorplan-final`` on the routed
+       base

@@ -619,6 +619,40 @@ Full scan has 16 chains, 0 to 14 on ``core_clk`` and 15 on ``fab_clk``.
 Every register bank with a load enable has its clock gate through
 ``chest_clock_gate``, with its test enable on ``scan_en``.
 
+Clock gating
+~~~~~~~~~~~~
+
+A register bank that loads only on a condition is clocked through
+``chest_clock_gate`` on that condition, and each gate serves eight registers
+or more. The gate opens on ``scan_en``, so shift clocks every register, and
+its registers stay on chains of their own clock. Synthesis infers gates where
+the RTL gives a bank a load enable. Since release 1.2 the RTL also gates the
+banks that used to load in every cycle, by these rules:
+
+- A memory wrapper gates its request address and data on the request, and
+  its capture register on the read's return, a register of the read request
+  one cycle later. The capture register keeps nothing between ``DOUT`` and
+  ``D``, so its condition goes to the gate and never to a multiplexer.
+- A pipeline stage is gated on the valid that travels with its data: the rx
+  port data on the accepted word, the seeding unit's squares and power, the
+  regressor's and output unit's token and delay pipelines, the lane columns'
+  read and entry tags and the sequencers' command and read registers.
+- A bank that is read without a valid is gated on a registered copy of the
+  event that changes its source. The regressor's copy of a lane's tap delays
+  loads one cycle after the lane's seed write, which is the cycle in which
+  the new delays first reached it before, so the first read address of the
+  next packet is formed from them. A gate on the slot valid would bring a new
+  seeding's delays one packet late, and one on the seed write itself would
+  never copy the last delay.
+- Valids, one-cycle pulses and counters stay on the free clock. Gating the
+  sequencer's valids or step counter on the update would leave
+  ``update_done`` high when idle.
+- An enable comes from a local register or from a port with 2 ns or more to
+  spare, since the gate's clock arrives ahead of its registers'.
+
+The cycle behaviour at the ports is that of release 1.1. The gated banks hold
+their last value where the ungated ones loaded a value that nothing read.
+
 Scan port budgets
 ~~~~~~~~~~~~~~~~~
 
@@ -704,7 +738,10 @@ east. The tree must reach every sink within 3.0 ns with a skew of at most
 0.6 ns of H-tree with a tap for each lane and each front-end region, and
 1.2 ns of local tree and clock gates, 2.6 ns in all. The skew budget is
 0.2 ns of deliberate advance at the memories and 0.4 ns for the rest of the
-tree. ``fab_clk`` has its own small tree at the register file.
+tree. ``fab_clk`` has its own small tree at the register file. Since
+release 1.2 the leaves are sized to their loads and are slower, and the
+latest routed sinks reach 2.997 ns in the base, so the local tree now takes
+nearly all of the margin.
 
 The tree is built by hand down to the taps and by the tree builder below
 them:
@@ -720,15 +757,36 @@ them:
   gates on a buffer each. Each memory has a buffer of its own at its clock
   pins, fed from the nearest tap.
 - The tree builder builds below the tap buffers and behind every clock gate,
-  with leaves of at most eight sinks, the kit's fanout limit. It balances
-  neither its trees against each other nor gated against free registers, so
-  a measured balance then puts delay buffers ahead of each early target (a
-  tap's free registers, each gate, each memory) until it meets the level of
-  its clock, and holds the memories 0.175 ns ahead.
-- A tap buffer that would drive more than eight pins gets a split stage of
-  its own ahead of the balance.
+  with leaves of at most eight sinks, the kit's fanout limit, from 2x, 4x and
+  8x cells only. Each leaf is then sized to the smallest cell that holds its
+  registers' clock slew within 0.15 ns, so 16x cells stand on the trunk,
+  hubs and taps.
+- Sized down in full, the tree would take the base below its utilization
+  window (58.5 to 59.5%). The stage gives area back where it costs least:
+  whole trees behind the gates whose clocks run least return to 16x cells,
+  ranked by each gate's toggle rate in the workload
+  (``constraints/clock_gate_activity.tcl``, written by ``make
+  clock-activity`` from a sign-off run), and it fails outside the window.
+- Each clock gate stands at the centre of its registers, and a tap buffer
+  that would drive more than eight pins gets a split stage of its own ahead
+  of the balance.
+- The tree builder balances neither its trees against each other nor gated
+  against free registers, so a measured balance then puts delay buffers
+  ahead of each early target (a tap's free registers, each gate, each
+  memory) until it lies within 0.1 ns of the level of its clock. Delay that
+  every target below one buffer needs goes in once, ahead of that buffer.
+- Each memory's capture gate is a target tied to that memory, 0.175 ns
+  after its clock pin, and its request gates are held not before it. A trim
+  of three cell sizes per memory ends the stage.
+- Routed wires move a memory against its capture registers by up to 0.1 ns
+  and slow the smallest leaves most, so the ECO stage trims again on the
+  extracted wires, in two rounds: each memory's capture registers come to
+  0.16 to 0.19 ns after it with no request register ahead of it, and the
+  branches of sinks later than 2.93 ns get their slowest cells raised.
 - ``fab_clk`` has one tap at the centre of the register file, with
   repeaters every 450 um from its pin.
 
 ``make clock-report`` measures insertion and skew at the slow corner with
-the memory clock pins included.
+the memory clock pins included, and lists every memory's capture advance and
+earliest request register. It fails a memory whose capture registers trail
+it by less than 0.150 ns, or any request register ahead of it.
