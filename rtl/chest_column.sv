@@ -134,8 +134,8 @@ module chest_column #(
   logic [4:1] tag_valid;
   logic [4:1] tag_update;
   logic [4:1] tag_moved;
-  logic [2:0] tag_row [1:4];
-  logic [2:0] tag_j [1:4];
+  logic [4:1][2:0] tag_row;
+  logic [4:1][2:0] tag_j;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -235,7 +235,7 @@ module chest_column #(
   end
 
   // STORED REGISTERS
-  logic [2:0]         tap_row [2:3];
+  logic [3:2][2:0]    tap_row;
   logic [3:2]         tap_valid;
   logic signed [41:0] accumulate_re;
   logic signed [41:0] accumulate_im;
@@ -252,10 +252,10 @@ module chest_column #(
   // ENTRY TAGS
   // An entry's products enter the bank at stage 0 and its scaled difference at stage 5; stage 8 holds its result.
   logic [8:0] entry_valid;
-  logic [2:0] entry_row [8];
-  logic [2:0] entry_j [8];
-  logic       entry_moved [8];
-  logic       entry_diagonal [8];
+  logic [7:0][2:0] entry_row;
+  logic [7:0][2:0] entry_j;
+  logic [7:0]      entry_moved;
+  logic [7:0]      entry_diagonal;
   logic       entry_load;
 
   assign entry_load = read_valid & read_update;
