@@ -21,11 +21,11 @@ Outlines
    * - base
      - 3,223.58 x 2,014.74 um (6,494,676 um2)
      - 3,192.48 x 1,984.50 um at (15.36, 15.12)
-     - 59.1%
+     - 59.1% (59.13% in release 1.2)
    * - strip
      - 2,997.93 x 2,014.74 um (6,040,050 um2), 93.0% of the base
      - 2,966.88 x 1,984.50 um at (15.36, 15.12)
-     - 63.6%
+     - 63.6% (62.41% in release 1.2)
 
 Both revisions have the origin at the southwest corner and the same height.
 The strip revision ends at x = 2,997.93 um, where the base has its east edge
@@ -37,14 +37,15 @@ Clocks and resets
 - ``core_clk`` enters at the southwest corner (west edge, y = 44.94 um) from
   the chip's clock generator. The block's own tree reaches every sink within
   3.0 ns of the pin, with a skew of at most 0.6 ns. The chip balances against
-  the mean insertion delay at the slow corner, 2.56 ns (2.20 to 2.84 ns) in the base and
-  2.55 ns (2.23 to 2.80 ns) in the strip revision. The timing views carry each corner's
-  figure. These are the project's clock report on the extracted layouts of
-  release 1.0 (runs ``release_base`` and ``release_strip``), memory clock
-  pins included.
+  the mean insertion delay at the slow corner, 2.69 ns (2.312 to 2.997 ns) in
+  the base and 2.58 ns (2.184 to 2.972 ns) in the strip revision of release
+  1.2. The timing views carry each corner's figure. These are the project's
+  clock report on the extracted layouts of commit ``aa5c3c9``, memory clock
+  pins included. Release 1.1 had 2.56 ns (2.20 to 2.84 ns) and 2.55 ns
+  (2.23 to 2.80 ns): the leaves of the 1.2 tree are smaller and slower.
 - ``fab_clk`` enters on the south edge (x = 701.28 um) beside the AHB-Lite
-  pins and has its own small tree in the register file, 0.61 ns on average in the base and 0.59 ns in the strip revision at the
-  slow corner.
+  pins and has its own small tree in the register file, 0.66 ns on average in
+  the base and 0.62 ns in the strip revision at the slow corner.
 - ``core_rst_n`` may be asserted and released at any time. ``fab_rst_n``
   must be released on a ``fab_clk`` edge, as the AHB-Lite bus reset is. Each
   reset must stay low for at least 100 ns with both clocks running.
@@ -126,6 +127,9 @@ the slow one. On the four layouts of release 1.1 (both 1.0 revisions and
 both ECO layouts; run ``views_check``, commit ``1328061``) the check passes, with fast-to-slow
 ratios of 0.375 to 0.434. ``make views-check-bad`` shows it failing on bad
 copies, a fast model written with the slow corner's delays among them.
+On the routed layouts of release 1.2 (commit ``4ce4d91``) it passes with
+ratios of 0.364 to 0.431 in the base and 0.377 to 0.429 in the strip
+revision.
 
 Power
 -----
@@ -160,9 +164,8 @@ Each ``scan_in[i]`` feeds chain ``i`` to ``scan_out[i]``. Chains 0 to 14
 take ``core_clk`` flops and chain 15 those of ``fab_clk``, so a chain never
 crosses a clock. In ``shift`` both clocks run at 25 MHz with ``scan_en`` and
 ``test_mode`` high. The lengths are those of the chain reports of the
-routed layouts (``reports/scan_chains.txt`` for release 1.0,
-``reports/hold_scan_chains.txt`` for the lane hold ECO), the same in both
-revisions.
+routed layouts (``reports/scan_chains.txt``; ``reports/hold_scan_chains.txt``
+for the lane hold ECO of release 1.1), the same in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -171,34 +174,25 @@ revisions.
      - Clock
      - Release 1.0
      - Lane hold ECO
+     - Release 1.2
    * - 0
      - ``core_clk``
      - 1,349
      - 1,353
-   * - 1 to 3
+     - 1,351
+   * - 1 to 14
      - ``core_clk``
      - 1,350
-     - 1,350
-   * - 4
-     - ``core_clk``
-     - 1,350
-     - 1,352
-   * - 5 to 10
-     - ``core_clk``
-     - 1,350
-     - 1,350
-   * - 11
-     - ``core_clk``
-     - 1,350
-     - 1,352
-   * - 12 to 14
-     - ``core_clk``
-     - 1,350
-     - 1,350
+     - 1,350 (1,352 in chains 4 and 11)
+     - 1,352 (1,351 in chains 3, 6, 9 and 12)
    * - 15
      - ``fab_clk``
      - 325
      - 334
+     - 334
+
+Release 1.2 stitches its chains from the new placement. They hold the 20,623
+flops of the gated netlist, the 18 new ones among them.
 
 The ECO links its 17 new flops into chains of their own clocks: the nine
 ``fab_clk`` flops of ``HOLD`` (the write flag, the register and the
@@ -225,13 +219,39 @@ outline:
 - The clock tree is rebuilt. Its insertion delay differs from the base's by
   0.013 ns on average, so the chip must balance against the figure of the revision it
   uses.
-- Utilization rises from 59% to about 63%.
+- Utilization rises from 59% to about 63% (62.4% in release 1.2, whose strip
+  needs no 16x idle trees to stay inside its bound).
+
+Release 1.2
+-----------
+
+Release 1.2 builds the lane hold from source and gates the clocks of the
+registers that used to load in every cycle. For the chip:
+
+- No port, pin, outline or supply changes. Each revision's pin stage places
+  every signal pin from its table of the release 1.1 layout
+  (``constraints/pins_release_1.1_base.tsv`` and ``..._strip.tsv``), and
+  ``make pin-table-check`` holds the final layout to it. Function, bus
+  timing and the reset rules are those of release 1.1.
+- The workload power falls from 133.5 to 103.8 mW in the base and from
+  134.1 to 105.6 mW in the strip revision (runs ``r12_base`` and
+  ``r12_strip``, typical corner). The clock network's share falls from 37.5 to
+  23.8 mW in the base.
+- The clock tree is rebuilt with leaves sized to their loads and 16x cells on
+  the trunk, hubs and taps, on idle trees only where the utilization window
+  needs area. Insertion and skew are in *Clocks and resets*. The chip
+  balances against the figures of the revision that it uses.
+- The scan chains hold the same flops as in release 1.1, in the order of the
+  new placement, and the 18 new registers (``read_return`` of each memory
+  wrapper, ``delay_written`` of each regressor) are on chains of their own
+  clock. The test program takes the chain lengths of the new chain reports.
 
 Lane hold ECO
 -------------
 
-Release 1.1 adds the register ``HOLD`` (0x030) to both revisions by a
-functional ECO on their routed 1.0 layouts. For the chip:
+Release 1.1 added the register ``HOLD`` (0x030) to both revisions by a
+functional ECO on their routed 1.0 layouts. The make targets named here are
+those of its release commit, ``3ac4405``. For the chip:
 
 - No port, pin, outline or supply changes. The abstract LEF that ``make views
   VIEW_STAGE=hold`` writes equals the 1.0 one of the same revision, and the

@@ -280,9 +280,131 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - -
      - -
+   * - ``before_base``
+     - ``5dd7613``
+     - ``make signoff --record``: the lane hold folded into the source, laid out by the unchanged flow; SIGNOFF PASS, 29 checks; 133.51 mW; 359 signal pins off their 1.1 positions
+     - +0.119
+     - 0
+     - +0.051
+     - none
+     - 0
+     - 124,204 synthesized
+     - -
+   * - ``before_strip``
+     - ``5dd7613``
+     - as ``before_base`` for the strip revision; SIGNOFF PASS, 30 checks; 134.07 mW; pin comparison with the base PASS
+     - +0.139
+     - 0
+     - +0.070
+     - none
+     - 0
+     - same netlist
+     - -
+   * - ``func12``
+     - ``2a351f5``
+     - ``--only lock,design,bench,coverage,mutants`` on the gated RTL: bench 16 of 16, 98.84% lines, 96.58% branches, mutants 26 of 30 and 18 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``power_tree``
+     - ``6c02000``
+     - ``--only power`` on the folded RTL with the new tree stage and no activity table: 128.68 mW
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - ``power_gated``
+     - ``6c02000``
+     - ``--only power`` on the gated RTL with the new tree stage: 104.22 mW; routed clock report fails 9 items (memory advance, insertion 3.001 ns)
+     - +0.048 (router)
+     - 0
+     - +0.088
+     - none
+     - 0
+     - 124,118 synthesized
+     - -
+   * - ``power_gated_strip``
+     - ``6c02000``
+     - as ``power_gated`` for the strip revision: 106.16 mW
+     - +0.014 (router)
+     - 0
+     - +0.086
+     - none
+     - 0
+     - same netlist
+     - -
+   * - ``equiv_release``
+     - ``2a351f5``
+     - ``make equiv-release``: undecided (exit 2), no relation for the 18 new registers, search ended at 2,485 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``ci12``
+     - ``4ce4d91``
+     - CI on a clean clone, empty ``HOME``, beside the ``r12_base`` sign-off: 36 of 37 in 1,173 s; ``pin-table-bad`` failed on a shell quoting fault of its script, mended in ``e289244``
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - ``views_check_12``
+     - ``4ce4d91``
+     - ``make views`` on both 1.2 layouts and ``make equiv-layout`` on the base: views PASS (fast-to-slow ratios 0.364 to 0.431), EQUIVALENT
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``r12_base``
+     - ``4ce4d91``
+     - ``make signoff --record``, base: SIGNOFF PASS, 29 checks; 103.79 mW; own scripts, pin table and power breakdown pass; mutants 27 of 30 and 18 of 20
+     - +0.123
+     - 0
+     - +0.034
+     - none
+     - 0
+     - 124,118 synthesized
+     - 2.592
+   * - ``ci12b``
+     - ``c47f320``
+     - CI on a clean clone, empty ``HOME``, beside the release sign-off ``r12_release_base``: 37 of 37 checks in 1,181 s
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - ``r12_strip``
+     - ``4ce4d91``
+     - ``make signoff --record``, strip: SIGNOFF PASS, 30 checks; 105.55 mW; frozen logic, pins and pin order against the 1.2 base 0 changes; pin comparison PASS, 413 pins; own scripts, pin table and power breakdown pass
+     - +0.109
+     - 0
+     - +0.048
+     - none
+     - 0
+     - same netlist
+     - 2.520
 
-``runs/signoff.csv`` holds the figures of runs ``release_base``,
-``release_strip``, ``hold_base`` and ``hold_strip``. It is written by
-``signoff run --record`` and held by the sign-off's ``record`` check. The
-records of release 1.0 are ``base_closure.rst``, ``mutants_survivors.rst``
-and ``release_1.0.rst``, and that of release 1.1 is ``hold_eco.rst``.
+``runs/signoff.csv`` holds the figures of runs ``r12_base`` and
+``r12_strip`` (release 1.2) and ``hold_base`` and ``hold_strip`` (the ECO
+layouts of release 1.1). It is written by ``signoff run --record`` and held
+by the sign-off's ``record`` check. The records of release 1.0 are
+``base_closure.rst``, ``mutants_survivors.rst`` and ``release_1.0.rst``,
+that of release 1.1 is ``hold_eco.rst``, and that of release 1.2 is
+``power_recovery.rst``.
