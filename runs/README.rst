@@ -400,6 +400,26 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - same netlist
      - 2.520
+   * - ``r12_release_base``
+     - ``c47f320``
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone, base: layouts rebuilt byte for byte as in ``r12_base``; SIGNOFF PASS, 30 checks, ``record`` 17 of 17 within 2%
+     - +0.123
+     - 0
+     - +0.034
+     - none
+     - 0
+     - 124,118 synthesized
+     - 2.592
+   * - ``r12_release_strip``
+     - ``c47f320``
+     - as ``r12_release_base`` for the strip revision: SIGNOFF PASS, 31 checks, ``record`` 17 of 17 within 2%
+     - +0.109
+     - 0
+     - +0.048
+     - none
+     - 0
+     - same netlist
+     - 2.520
 
 ``runs/signoff.csv`` holds the figures of runs ``r12_base`` and
 ``r12_strip`` (release 1.2) and ``hold_base`` and ``hold_strip`` (the ECO

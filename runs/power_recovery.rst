@@ -57,6 +57,14 @@ The tree stage (commit ``6c02000``, ``flow/clock_tree.tcl``):
 - Each memory's capture gate is a target 0.175 ns after that memory and its
   request gates are held not before it.
 
+The balance buffers fell from 1,535 to 1,012 in the base. Part of that
+comes from a smaller spread ahead of the balance (gates at the centre of
+their registers, taps split by hand), and part from putting the delay that
+every target under one hand-placed buffer needs ahead of that buffer once
+(103 buffers), or in one line shared by targets on the same net (229). The
+reach stays 0.1 ns, but the second mechanism is not the smaller spread that
+the plan names, and the two were not measured apart.
+
 The RTL (commit ``2a351f5``): 120 new clock gates over 2,682 registers, on
 the rules of the specification's *Clock gating* section. Each gate serves 8
 registers or more.
@@ -258,9 +266,9 @@ and ``r12_strip``), and the release bars on a clean checkout of commit
      - PASS, 30 checks
    * - Release bars
      - -
-     - not yet run
+     - PASS, 30 checks
      - -
-     - not yet run
+     - PASS, 31 checks
    * - Power (goal)
      - 133.5 mW
      - 103.8 mW (at most 120.0)

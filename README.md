@@ -37,10 +37,11 @@ TopMetal1 straps. The strip revision is 225.65 um narrower.
 A checkout of `2ef62a7` or `3ac4405` rebuilds its databases and GDS as they
 were released: one `make signoff` on a clean checkout of `a94e72b`, whose
 layout inputs and patch equal those of `3ac4405`, rebuilt all four layouts
-with every recorded figure unchanged (run `full_signoff`). Its sign-off passes every check but `lock`: the lock now holds
-the testbench and test cases of release 1.2, which differ from those
-releases' own, so `signoff lock` reports 38 changed files on a checkout of
-`3ac4405`. Each release's own targets are in its README.
+with every recorded figure unchanged (run `full_signoff`). On such a
+checkout sign-off's `lock` check now fails, since the lock holds the
+testbench and test cases of release 1.2, which differ from those releases'
+own: `signoff lock` reports 38 changed files on a checkout of `3ac4405`. The
+other checks were not run on those checkouts against this lock. Each release's own targets are in its README.
 
 The ECO stage (`flow/hold.tcl`), its patch, its two sign-off configurations,
 its make targets and its CI steps left the main line with the fold, since the
@@ -62,7 +63,7 @@ record is [runs/power_recovery.rst](runs/power_recovery.rst).
   gating*): 120 new gates over 2,682 registers, among them the memory
   wrappers' request and capture registers and the regressor's copy of the
   tap delays, gated one cycle after the lane's seed write. Registers clocked
-  in every cycle fall from 3,663 to about 935.
+  in every cycle fall from 3,663 to 935.
 - The clock tree's leaves are sized to their loads, with 16x cells on the
   trunk, hubs and taps and on the trees of the idlest gates where the base's
   utilization window needs the area. Each memory's capture and request gates
@@ -135,7 +136,7 @@ SIGNOFF_FLAGS=--release` on a clean checkout of commit `c47f320`).
 | Target | Specification | Base 1.1 ECO | Strip 1.1 ECO | Base 1.2 | Strip 1.2 |
 |---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | PASS, 29 checks | PASS, 30 checks |
-| Release bars (`--release`) | PASS | PASS, 31 checks | PASS, 31 checks | not yet run | not yet run |
+| Release bars (`--release`) | PASS | PASS, 31 checks | PASS, 31 checks | PASS, 30 checks, `record` included | PASS, 31 checks, `record` included |
 | Power at the workload | base at most 120.0 mW, strip 123.0 mW | 133.5 mW | 136.7 mW | 103.8 mW | 105.6 mW |
 | Setup, slow corner, `func` | slack >= 0 | +0.101 ns | +0.113 ns | +0.123 ns | +0.109 ns |
 | Hold, every mode and corner | slack >= 0 | +0.028 ns (fast) | +0.062 ns (fast) | +0.034 ns (fast) | +0.048 ns (fast) |
@@ -176,9 +177,13 @@ Closed in release 1.2:
   symbol starting inside the window after a fabric reset in which the core
   can still use an in-flight `HOLD`.
 
-The release bars run on a clean checkout of commit `c47f320` (runs
-`r12_release_base` and `r12_release_strip`), whose rebuilt layouts are byte
-for byte those of the signed-off runs.
+One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
+`c47f320` (runs `r12_release_base` and `r12_release_strip`, 5,072 s) rebuilt
+both layouts byte for byte as in the signed-off runs and gave SIGNOFF PASS
+with the release bars for both (30 and 31 checks, the `record` check
+holding all 17 figures within 2%), with every figure of the table below
+repeated, every own script passing and the pin comparison passing for 413
+pins.
 
 Open:
 
