@@ -198,6 +198,12 @@ The register file answers every transfer with OKAY and no wait state
        the first symbol), [15:8] longest update in cycles, [23:16]
        ``SATURATION`` count modulo 256, an event count that ``CLEAR`` leaves
        as it is
+   * - 0x034
+     - ``REVISION``
+     - RO
+     - 0x00000100
+     - [15:8] base-layer revision, [7:0] metal revision (see *Revision*),
+       [31:16] read 0. Layouts before release 1.3 read 0 here.
 
 ``irq`` is high while any bit of ``STATUS[10:0] & IRQ_ENABLE`` is set. The
 counts and the lane statistics are copies of the core's, renewed by the
@@ -206,6 +212,21 @@ status handshake at least once every 20 ``fab_clk`` cycles. A sticky bit of
 differs from the copy it replaces. Clearing the copy in a core reset sets
 nothing, and the first status transfer after a reset of either side sets
 nothing either, since that transfer only renews the copy.
+
+Revision
+--------
+
+``REVISION`` tells which masks a die was made with. Neither reset changes
+it.
+
+- The base-layer revision in [15:8] is a constant of the RTL. It is 0x01 for
+  the first set of base layers that carries the register and is raised with
+  every new set of base layers.
+- The metal revision in [7:0] has eight bits that read 0 in release 1.3.
+  Each bit's net is driven by a tie-low cell that has a tie-high cell
+  beside it. A metal-only change sets a bit by moving its net to the
+  tie-high cell, one via and one wire, and the bit then reads 1. The base
+  layers stay as they are.
 
 Ordering rules
 --------------
@@ -220,6 +241,10 @@ follows.
      - Outcome
    * - A read directly after a write to the same register
      - returns the value just written (after clamping)
+   * - A write to a read-only register (``ID``, ``COUNT0``, ``COUNT1``,
+       ``LANEl``, ``REVISION``), then a read of it in the next transfer
+     - the write is ignored, and the read returns the register's value as
+       without the write
    * - A write of 1 to a ``STATUS`` bit in the cycle its event sets it
      - the bit stays set, so no event is lost
    * - A write to ``LAMBDA`` or ``DIAG`` during a packet

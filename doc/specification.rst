@@ -68,14 +68,14 @@ Units
      - ``chest_regs``
      - 1
      - fabric
-     - AHB-Lite slave, configuration, status and interrupt, with the
-       crossings to the core clock
+     - AHB-Lite slave, configuration, status, interrupt and revision, with
+       the crossings to the core clock
 
 Lane ``l`` serves stream ``l``. Lanes 0 and 1 are channel 0 (antennas 0 and
 1), lanes 2 and 3 are channel 1. Wrappers stand between the logic and every
 kit cell that is not inferred: ``chest_sram_1p_256x32``,
 ``chest_sram_1p_256x64``, ``chest_sram_2p_256x32``, ``chest_clock_gate``,
-``chest_sync`` and ``chest_reset_sync``.
+``chest_metal_bit``, ``chest_sync`` and ``chest_reset_sync``.
 
 The sizing parameter is ``COLUMNS``, the multiply-accumulate columns of a
 lane, planned at 2 and accepted from 1 to 2. It is set to 1. At the first
@@ -86,6 +86,25 @@ one column a lane makes seven updates in a symbol, at 176 cycles each, and
 still uses both of its covariance memories. The planned size of the block is
 therefore about 124,000 cells, and ``COLUMNS`` = 2 stays in the RTL and its
 unit testbench.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+From release 1.3 the register file holds ``REVISION`` (0x034), so that
+software can tell which masks a die was made with. Its base-layer revision
+is a constant of the RTL. Each of its eight metal revision bits comes from
+its own ``chest_metal_bit`` (``u_regs.g_metal[i].u_metal_bit``), a wrapper
+of two kit cells side by side:
+
+- ``u_low``, an sg13g2_tielo, drives the bit's net, so the bit reads 0
+- ``u_high``, an sg13g2_tiehi, has its output left open
+
+A metal-only change sets a bit by moving its net from ``u_low`` to
+``u_high``, one via and one wire, without a change to the base layers. Both
+cells must therefore stay in every layout. Synthesis keeps all 16 as
+instantiated and keeps each tie-low's net apart, so that no other logic
+shares it and no constant is folded into the read data. Repair must leave
+them as they are too. The 16 cells are placed in the register file region.
 
 Data formats
 ------------
@@ -740,7 +759,8 @@ east. The tree must reach every sink within 3.0 ns with a skew of at most
 0.2 ns of deliberate advance at the memories and 0.4 ns for the rest of the
 tree. ``fab_clk`` has its own small tree at the register file. Since
 release 1.2 the leaves are sized to their loads and are slower, and the
-latest routed sinks reach 2.997 ns in the base, so the local tree now takes
+latest routed sinks reach 2.929 ns in the base and 2.992 ns in the strip
+revision (runs ``r12_base`` and ``r12_strip``), so the local tree takes
 nearly all of the margin.
 
 The tree is built by hand down to the taps and by the tree builder below
@@ -767,9 +787,17 @@ them:
   ranked by each gate's toggle rate in the workload
   (``constraints/clock_gate_activity.tcl``, written by ``make
   clock-activity`` from a sign-off run), and it fails outside the window.
+- A gate that drives more than 64 registers and whose clock runs in at
+  least a tenth of the workload's cycles is split into clones of at most 32
+  registers each, grouped by placement (see *Gate clones*). Each
+  clone stands at the centre of its group, takes the gate's own enable and
+  test enable and is a target of the balance. The strip revision takes the
+  base's clone groups by name, so that both revisions keep one netlist.
 - Each clock gate stands at the centre of its registers, and a tap buffer
   that would drive more than eight pins gets a split stage of its own ahead
   of the balance.
+- Each tap also carries one spare gate, ``spare_gate_<tap>``, behind which
+  the spare islands of that tap hang (see *Spare cells*).
 - The tree builder balances neither its trees against each other nor gated
   against free registers, so a measured balance then puts delay buffers
   ahead of each early target (a tap's free registers, each gate, each
@@ -787,6 +815,259 @@ them:
   repeaters every 450 um from its pin.
 
 ``make clock-report`` measures insertion and skew at the slow corner with
-the memory clock pins included, and lists every memory's capture advance and
-earliest request register. It fails a memory whose capture registers trail
-it by less than 0.150 ns, or any request register ahead of it.
+the memory clock pins and the spare gates included, and lists every memory's
+capture advance and earliest request register. It fails a memory whose
+capture registers trail it by less than 0.150 ns, or any request register
+ahead of it.
+
+Gate clones
+~~~~~~~~~~~
+
+Release 1.3 must hold the insertion to at most 2.90 ns in both revisions,
+with a skew of at most 0.6 ns (memories and spare gates included) and every
+memory's capture advance at least 0.150 ns. The trims of the ECO stage
+already act on the routed leaves, so the margin must come from the depth of
+the local trees. In the routed layouts of release 1.2 the latest sinks sit
+below the largest gates and behind the taps' free registers. The gates are
+chiefly the lane columns' operand, product, total, accumulate, z and shift
+gates (77 to 181 registers each), whose trees take three to six levels below
+the gate. A gate of at most 32 registers takes two or three, hence the
+clones of the tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates in the routed base of release 1.2
+     - Count
+     - Registers
+     - Levels below the gate
+   * - every gate
+     - 450
+     - 4 to 312
+     - 1 to 7
+   * - more than 64 registers
+     - 48
+     - 72 to 312
+     - 3 to 6
+   * - of which in the lane columns
+     - 24
+     - 77 to 181
+     - 3 to 6
+   * - 9 to 32 registers
+     - 87
+     - 9 to 32
+     - 2 or 3, except three gates (5 and 7)
+
+A clone's clock pin switches in every cycle whether or not it opens, about
+3.5 uW at 160 MHz. Splitting all 48 gates would add 194 clock gates, about
+0.7 mW against the release's allowance of 1.0 mW. The split is therefore
+kept to the gates whose clocks run in at least a tenth of the workload's
+cycles (``constraints/clock_gate_activity.tcl``): 24 lane column gates, the
+four lanes' ring gates and two register file gates. Their trees are built
+from the smallest cells and set the latest arrivals. The idle gates, the
+snapshot, seeding list and delay gates among them, keep their trees whole,
+and the tree stage returns those trees to 16x cells where the utilization
+window leaves room.
+
+Spare cells
+-----------
+
+After tape-out the base layers are the costly masks, so a late change of
+function must be possible with new metal masks alone. From release 1.3 both
+revisions hold spare cells for it, in islands: small fixed groups of cells
+in the standard-cell area of every region. A metal change takes an island's
+cells into use by moving vias and wires only.
+
+Island
+~~~~~~
+
+We size the island from the block's one functional change, the lane hold of
+release 1.1. It added 17 flops (in the register file region the 9
+``fab_clk`` flops of ``HOLD`` and its transfer and the 4 ``config_hold``
+flops on ``core_clk``, and the 4 ``lane_held`` flops in the schedulers), one
+clock gate and about 65 gates (nor4, and4, and2, mux2, a21o, nor2b, nor2 and
+buffers). Every island has the same 16 cells, 293.9 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Area (um2)
+     - Use
+   * - 2 sg13g2_sdfrbp_1
+     - 68.9 each
+     - scan flop with reset, like every register of the block, so that a
+       new register shifts and resets like its neighbours. ``Q_N`` saves an
+       inverter.
+   * - 1 sg13g2_slgcp_1
+     - 30.8
+     - the island's clock gate, since a new bank loads on its own enable as
+       the bank of ``HOLD`` did
+   * - 1 each of sg13g2_nand2_1, nor2_1, and2_1, or2_1 and inv_1
+     - 7.3, 7.3, 9.1, 9.1 and 5.4
+     - any function. A four-input term (the nor4 and and4 of the lane hold)
+       takes three of the island's gates.
+   * - 1 sg13g2_mux2_1
+     - 18.1
+     - a load or hold multiplexer, as in the bank of ``HOLD``
+   * - 1 sg13g2_xor2_1
+     - 14.5
+     - compare, count and parity bits
+   * - 1 each of sg13g2_a21oi_1 and o21ai_1
+     - 9.1 each
+     - and-or enables and decodes (the a21o of the lane hold)
+   * - 1 sg13g2_buf_4
+     - 14.5
+     - a new net that is long or fans out, such as an enable to several
+       flops
+   * - 3 sg13g2_tielo
+     - 7.3 each
+     - the 24 spare inputs, at most 8 on each (the kit's fanout limit)
+
+Every gate input, the flops' ``D`` and the island gate's ``GATE`` are tied
+low. The test enables of the island gate and of both flops are on
+``scan_en``, and the flops' ``SCD`` and ``Q`` are in a scan chain. The cells
+of an island are placed fixed, in two adjacent rows, so that a metal-only
+change finds them where the spare list says.
+
+Placement and count
+~~~~~~~~~~~~~~~~~~~
+
+Islands stand on alternate points (a checkerboard) of a 150 um grid over the
+standard-cell area of every region. The diamonds ``|dx| + |dy| <= 150 um``
+around the points of such a checkerboard tile the plane, so on open area no
+standard cell is more than 150 um (Manhattan) from an island, at one island
+per 2 x 150^2 = 45,000 um2 of standard-cell area. A point that falls on a
+memory or its keep-out moves to the nearest free place. Beside the memories
+and at the edges of the core a moved point does not reach every cell that
+its diamond held, so a cell left more than 150 um from every island gets an
+island of its own. Outside the register file an island whose cells all stay
+within 150 um of other islands is then left out.
+
+The register file region is where a register change lands, so it must hold
+at least the register-file share of the lane hold in spares: 9 ``fab_clk``
+flops, 4 ``core_clk`` flops, a clock gate and about 15 gates. That takes 5
+``fab_clk`` islands and 2 ``core_clk`` islands (10 and 4 flops, 7 clock
+gates and 63 gates). One island per 45,000 um2 would give the region one or
+two, so its islands stand on a checkerboard of 75 um pitch inside the
+region, 8 of them in its 300 x 272 um, and the 150 um grid skips it.
+
+The figures below are estimates from the floorplan of release 1.2. The spare
+stage reports the measured ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Strip revision
+   * - core
+     - 6.335 mm2
+     - 5.888 mm2
+   * - standard-cell area (the core less the 14 memories with their
+       keep-outs)
+     - about 5.1 mm2
+     - about 4.6 mm2
+   * - islands on the 150 um grid
+     - about 114
+     - the base's
+   * - islands in the register file
+     - 8
+     - the base's 8
+   * - islands, cells
+     - about 122, 1,950
+     - the base's
+   * - spare area
+     - about 36,000 um2, 0.57 points of the core
+     - 0.61 points of the core
+
+The spare report of each routed revision lists the islands by region and
+clock and measures the largest distance from any standard cell to its
+nearest island, which must be at most 150 um. It fails a register file
+region with fewer than 5 ``fab_clk`` or 2 ``core_clk`` islands.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+An island takes the clock that most clock sinks within 150 um of it take.
+In the register file region, where both clocks stand, at least 5 islands
+take ``fab_clk`` and at least 2 ``core_clk``. Where that rule gives too few
+of one clock, the islands with the largest share of the missing clock's
+sinks switch until both counts are met.
+
+The two flops of an island hang on the island's clock gate. Island gates
+never hang on a leaf of the tree or behind a functional gate. A leaf's
+output already arrives with its registers, so a gate and two flops behind
+it would land about 0.2 ns later, past the insertion limit in the lanes,
+and behind a functional gate a spare register would load only while that
+gate is open.
+
+The tree stage hangs the island gates of each tap behind one spare gate of
+that tap, ``spare_gate_<tap>``, an sg13g2_slgcp_1 on the tap's feed ahead
+of the tap buffers, as a late functional gate is moved up by the balance,
+or where the functional gates of the tap hang when the feed has no room.
+Its enable is tied low by a tie cell of its own, and its test enable is on
+``scan_en``. A 16x buffer behind it drives the island gates of the tap,
+which lie a few hundred microns apart, on the trunk's wide wires. It
+switches only when the spare gate opens. In ``func`` only
+the clock pins of the spare tap gates switch: one on each of the 22
+``core_clk`` taps and one on the ``fab_clk`` tap, 23 in all. Each island
+gate is a target of the balance like any functional gate, so its delay
+buffers stand behind the closed spare tap gate and draw no power in
+``func``, and a spare flop taken into use meets skew and hold without a
+change to the tree. The island gates never set the balance's level, so
+that the spares cannot delay the functional tree. In ``func`` the timer
+sees no clock at the spare flops, because both enables are constant, so
+the tree stage and the clock report time the tree with ``scan_en`` high,
+which moves no arrival. In ``shift``, ``scan_en`` opens both gates and the spare
+flops shift like every other flop.
+
+Spare flops take the reset net of their domain, the net that drives the
+most reset pins of that clock's registers, so a flop taken into use needs no
+new reset wire. The spares are created after global placement and before
+the scan stitch, each island gate's clock pin on its domain's clock port
+net. The stitch therefore puts every spare flop into a chain of its own
+clock (chains 0 to 14 for ``core_clk``, 15 for ``fab_clk``), and the
+routed scan shift simulation covers every spare flop.
+
+Protection
+~~~~~~~~~~
+
+Spare logic gates, buffers and tie cells are dont_touch, and so are the tie
+cells of the metal revision bits. Spare clock gates and flops are not,
+because the tree stage and the balance reconnect their clock pins. The flow
+marks them dont_touch around each repair step only and releases them after
+it, so that timing repair, buffering and removal leave them alone.
+
+Strip revision
+~~~~~~~~~~~~~~
+
+The spares are not in the synthesized netlist, so the strip revision cannot
+create its own. The base's spare stage writes a spare list with each island,
+its region, clock and position, and for each cell its name, master and
+connections. The base's tree stage records which spare tap gate serves each
+island, and ``make views`` lists every spare with its final connections and
+its scan chain and position.
+
+The strip revision creates exactly the base's list. Each region's islands
+stand on the strip's own checkerboard: the base's points of that region are
+mapped onto the strip's box of the region. The regions are 6 to 7% narrower,
+so the pitch shrinks in x to 139 to 141 um. The register file region is
+300 x 249 um in the strip, so its pitch shrinks in y to about 69 um. No pitch
+grows, and the spare report measures the strip's coverage as it does the
+base's. The strip's netlist stays the base's frozen one, and its
+stitch of the base's chain order finds every spare flop.
+
+Metal change
+~~~~~~~~~~~~
+
+A new register uses an island's flop. Its ``D`` moves from the tie to the
+new logic, and the island gate's ``GATE`` and the spare tap gate's ``GATE``
+move from their ties to the change's enable, or to a tie-high cell for a
+register on the free clock. The reset, scan and clock wires stay. Spare
+gates take their inputs off the ties and their outputs into the new logic,
+and the buf_4 drives a long or wide net. Every via and wire above the base
+layers may change, while every cell, its place and the wells stay.
+
+``REVISION[7:0]`` records the metal revision. A change sets its bits as
+*Metal revision* describes, one via and one wire a bit.
