@@ -4,6 +4,7 @@
     "rtl/chest_clock_gate.sv",
     "rtl/chest_sync.sv",
     "rtl/chest_reset_sync.sv",
+    "rtl/chest_metal_bit.sv",
     "rtl/chest_sram_1p_256x32.sv",
     "rtl/chest_sram_1p_256x64.sv",
     "rtl/chest_sram_2p_256x32.sv",

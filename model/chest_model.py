@@ -7,6 +7,8 @@ SYMBOL_SAMPLES = 80
 LAM_MIN = 0x4000
 LAM_MAX = 0x8000
 DIAG_LOADING = 6
+BASE_LAYER_REVISION = 0x01
+METAL_REVISION = 0x00
 
 
 class ModelRangeError(Exception):
@@ -607,3 +609,7 @@ class BlockModel:
         for lane in range(4):
             value |= (1 if self.channels[lane // 2].saturation[lane % 2] else 0) << (7 + lane)
         return value
+
+    def revision(self):
+        # REVISION is read-only and holds no state, so writes leave it as it is.
+        return BASE_LAYER_REVISION << 8 | METAL_REVISION

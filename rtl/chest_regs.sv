@@ -46,6 +46,7 @@ module chest_regs (
   localparam logic [9:0]  ADDRESS_LANE2      = 10'd10;
   localparam logic [9:0]  ADDRESS_LANE3      = 10'd11;
   localparam logic [9:0]  ADDRESS_HOLD       = 10'd12;
+  localparam logic [9:0]  ADDRESS_REVISION   = 10'd13;
 
   localparam logic [31:0] IDENTIFIER          = 32'h43485354;
   localparam logic [15:0] LAMBDA_RESET        = 16'h7D71;
@@ -53,6 +54,7 @@ module chest_regs (
   localparam logic [15:0] LAMBDA_MAXIMUM      = 16'h8000;
   localparam logic [14:0] DIAG_MANTISSA_RESET = 15'h4000;
   localparam logic [7:0]  DIAG_EXPONENT_RESET = 8'h00;
+  localparam logic [7:0]  BASE_LAYER_REVISION = 8'h01;   // raised with every new set of base layers
 
   // Configuration bundle: {hold, clear sequence, exponent, mantissa, lambda}
   localparam int CONFIG_WIDTH = 44;
@@ -356,6 +358,15 @@ module chest_regs (
     end
   end
 
+  // METAL REVISION
+  logic [7:0] metal_revision;
+
+  for (genvar i = 0; i < 8; i++) begin : g_metal
+    chest_metal_bit u_metal_bit (
+      .value (metal_revision[i])
+    );
+  end
+
   // READ DATA
   // A read takes the writable registers as they will be after the write in
   // its data phase, which gives the read after a write its new value.
@@ -376,6 +387,7 @@ module chest_regs (
       ADDRESS_LANE2:      read_data = {8'b0, status_copy[135:112]};
       ADDRESS_LANE3:      read_data = {8'b0, status_copy[159:136]};
       ADDRESS_HOLD:       read_data = {28'b0, hold_next};
+      ADDRESS_REVISION:   read_data = {16'b0, BASE_LAYER_REVISION, metal_revision};
       default:            read_data = 32'b0;
     endcase
   end
