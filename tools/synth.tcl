@@ -42,6 +42,18 @@ link_design chirk_chest
 # Instantiated clock gates stay, also one whose enable is constant.
 set_dont_touch [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1}]
 
+# METAL REVISION
+# Both tie cells of every metal bit stay, the tie-high with its output open, and each tie-low keeps a net of its
+# own into the read data. Without this the open tie-highs are removed and the tie-lows may be shared or folded
+# into the logic, and a metal-only change would then need new base layers.
+set metal_cells [get_cells -hierarchical -filter {ref_name =~ sg13g2_tie*} {*.u_metal_bit.*}]
+set metal_nets [get_nets {u_regs.metal_revision[*]}]
+if {[llength $metal_cells] != 16 || [llength $metal_nets] != 8} {
+    error "found [llength $metal_cells] metal bit tie cells and [llength $metal_nets] nets, not 16 and 8"
+}
+set_dont_touch $metal_cells
+set_dont_touch $metal_nets
+
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # SYNTHESIS
