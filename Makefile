@@ -142,10 +142,15 @@ $(eval $(call layout_stage,pins,pins,$(FLOW_DIR)/floorplan.def constraints/pins_
 $(eval $(call layout_stage,scan_swap,scan_swap,$(FLOW_DIR)/pins.def))
 $(eval $(call layout_stage,grid,grid,$(FLOW_DIR)/scan_swap.def))
 $(eval $(call layout_stage,global_place,global_place,$(FLOW_DIR)/grid.def))
+# The strip creates the spares of the base's list and stitches the base's chains.
+STRIP_SPARE_SOURCE := $(if $(filter strip,$(REVISION)),$(BASE_DIR)/reports/spare_list.txt)
+$(eval $(call layout_stage,spares,spares,$(FLOW_DIR)/global_place.def $(STRIP_SPARE_SOURCE)))
 STRIP_CHAIN_SOURCE := $(if $(filter strip,$(REVISION)),$(BASE_DIR)/reports/scan_chains.txt)
-$(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/global_place.def $(STRIP_CHAIN_SOURCE)))
+$(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/spares.def $(STRIP_CHAIN_SOURCE)))
 $(eval $(call layout_stage,place,detail_place,$(FLOW_DIR)/scan_stitch.def))
-$(eval $(call layout_stage,cts,clock_tree,$(FLOW_DIR)/place.def $(CLOCK_ACTIVITY)))
+# The strip takes the base's gate clones and the base's islands of each spare tap gate.
+STRIP_TREE_SOURCE := $(if $(filter strip,$(REVISION)),$(BASE_DIR)/reports/gate_clones.txt $(BASE_DIR)/reports/spare_taps.txt)
+$(eval $(call layout_stage,cts,clock_tree,$(FLOW_DIR)/place.def $(CLOCK_ACTIVITY) $(STRIP_TREE_SOURCE)))
 $(eval $(call layout_stage,global_route,global_route,$(FLOW_DIR)/cts.def))
 $(eval $(call layout_stage,route,detail_route,$(FLOW_DIR)/global_route.def))
 $(eval $(call layout_stage,eco,eco,$(FLOW_DIR)/route.def))

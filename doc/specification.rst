@@ -810,7 +810,7 @@ them:
   and slow the smallest leaves most, so the ECO stage trims again on the
   extracted wires, in two rounds: each memory's capture registers come to
   0.16 to 0.19 ns after it with no request register ahead of it, and the
-  branches of sinks later than 2.93 ns get their slowest cells raised.
+  branches of sinks later than 2.85 ns get their slowest cells raised.
 - ``fab_clk`` has one tap at the centre of the register file, with
   repeaters every 450 um from its pin.
 
@@ -952,34 +952,44 @@ gates and 63 gates). One island per 45,000 um2 would give the region one or
 two, so its islands stand on a checkerboard of 75 um pitch inside the
 region, 8 of them in its 300 x 272 um, and the 150 um grid skips it.
 
-The figures below are estimates from the floorplan of release 1.2. The spare
-stage reports the measured ones.
+The checkerboard over the whole core has 171 points, 29 of them on
+memories, and 8 more stand in the register file. Five islands cover cells
+that moved points left beyond 150 um, and 12 are left out as redundant. The
+plan's figure of about 115 islands counted the standard-cell area alone; the
+points along the core's edges and beside the memories serve only part of a
+diamond each, which the count follows. The spare stage measured:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Base
-     - Strip revision
-   * - core
-     - 6.335 mm2
-     - 5.888 mm2
-   * - standard-cell area (the core less the 14 memories with their
-       keep-outs)
-     - about 5.1 mm2
-     - about 4.6 mm2
-   * - islands on the 150 um grid
-     - about 114
-     - the base's
-   * - islands in the register file
-     - 8
-     - the base's 8
-   * - islands, cells
-     - about 122, 1,950
-     - the base's
-   * - spare area
-     - about 36,000 um2, 0.57 points of the core
-     - 0.61 points of the core
+   * - Region
+     - ``core_clk`` islands
+     - ``fab_clk`` islands
+   * - front end
+     - 42
+     - 0
+   * - register file
+     - 3
+     - 6
+   * - lane 0
+     - 35
+     - 0
+   * - lane 1
+     - 24
+     - 0
+   * - lane 2
+     - 32
+     - 0
+   * - lane 3
+     - 30
+     - 0
+   * - all
+     - 166
+     - 6
+
+These are 172 islands of 16 cells, 2,752 cells and 50,556 um2: 0.80 points
+of the base's core (6.335 mm2) and 0.86 points of the strip revision's
+(5.888 mm2), which holds the same islands.
 
 The spare report of each routed revision lists the islands by region and
 clock and measures the largest distance from any standard cell to its

@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] settings.tcl]
 
 load_stage scan_stitch
 
+keep_spares
+
 # PORT BUFFERS
 # Every switching port sees a buffer of its own, so that the chip's drivers and
 # loads do not depend on the logic behind the port.
@@ -17,6 +19,8 @@ repair_design {*}[tool_options repair_design_ports]
 # Global placement ran inside the regions with the netlist untouched, so the
 # buffering and sizing for timing are done here, where cells stay put.
 repair_timing -setup
+
+release_spares
 
 # LEGALIZATION
 detailed_placement

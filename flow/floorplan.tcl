@@ -430,7 +430,19 @@ foreach inst [$block getInsts] {
 }
 
 # TIE CELLS
-# Each load gets its own tie cell, which joins the load's group.
+# Each load gets its own tie cell, which joins the load's group. The tie
+# cells of the metal revision stay as synthesized, since a metal change
+# finds each bit's pair by name.
+set metal_ties 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]] && [regexp $metal_bit_pattern [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr metal_ties
+  }
+}
+if {$metal_ties != 2 * $metal_bit_count} {
+  error "found $metal_ties metal revision tie cells, not [expr {2 * $metal_bit_count}]"
+}
 repair_tie_fanout $tie_high_port
 repair_tie_fanout $tie_low_port
 foreach inst [$block getInsts] {

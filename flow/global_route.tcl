@@ -20,6 +20,7 @@ global_route -congestion_iterations 100 \
 
 # REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
+keep_spares
 set_max_transition $repair_slew_limit [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
@@ -29,6 +30,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+release_spares
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage global_place
+load_stage spares
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -87,11 +87,38 @@ foreach {clock chains} $scan_clocks {
   }
   dict set domain_flops $clock $flops
 }
+# A spare flop's island gate has its enable tied low, so the timer sees no
+# clock at it in functional mode. Its clock is the port net that the gate
+# takes.
+proc spare_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
+    return ""
+  }
+  set source [[[$driver getInst] findITerm CLK] getNet]
+  foreach bterm [$source getBTerms] {
+    if {[dict exists $::scan_clocks [$bterm getName]]} {
+      return [$bterm getName]
+    }
+  }
+  return ""
+}
+
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL" && ![info exists clock_of($inst)]} {
+  if {[$inst findITerm SCD] eq "NULL" || [info exists clock_of($inst)]} {
+    continue
+  }
+  set clock [expr {[string match spare_* [$inst getName]] ? [spare_clock $inst] : ""}]
+  if {$clock eq ""} {
     error "scan flop [$inst getName] is on none of the clocks $scan_clocks"
   }
+  set clock_of($inst) $clock
+  dict lappend domain_flops $clock $inst
+  incr spare_flops
 }
+puts "spare flops on their island's clock: $spare_flops"
 
 # SYNCHRONIZER FIRST STAGES
 # A chain never ends on the first stage of a synchronizer, whose output

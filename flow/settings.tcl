@@ -130,6 +130,24 @@ set scan_band_height 30.24
 # First stages of the synchronizer wrappers, whose data may come from a port.
 set first_stage_pattern {\.(stage\\\[0\\\]|first)(\\\[[0-9]+\\\])*(\$.*)?$}
 
+# SPARE CELLS
+# Islands stand on alternate points of a 150 um grid, so that no cell is more
+# than 150 um from one, and on a 75 um grid in the register file region,
+# which must hold at least 5 fab_clk and 2 core_clk islands.
+set spare_clocks {core_clk fab_clk}
+set spare_pitch 150.0
+set spare_register_region registers
+set spare_register_pitch 75.0
+set spare_register_least {fab_clk 5 core_clk 2}
+set spare_macro_margin 8.0
+set spare_edge_margin 0.0
+set spare_cover_rounds 60
+set spare_island_gap 1.0
+set spare_search_step 2.0
+set spare_search_reach 100
+set metal_bit_pattern {^u_regs\..*metal}
+set metal_bit_count 8
+
 # TOOL LAYER
 # Options and commands of the place-and-route tool beyond OpenROAD's stand in
 # the tool layer's hook file, named by FLOW_HOOKS. Without it the flow runs on
@@ -158,6 +176,29 @@ if {$hook_file ne ""} {
 }
 
 # STAGE FILES
+# SPARE PROTECTION
+# Spare clock gates and flops are reconnected by the clock tree stage, so
+# they are not dont_touch in the database. Repair, buffering and removal
+# leave them alone by name, marked around each repair only.
+proc spare_clock_cells {} {
+  return [concat [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" spare_*] \
+                 [get_cells -quiet -filter "ref_name == sg13g2_sdfrbp_1" spare_*]]
+}
+
+proc keep_spares {} {
+  set cells [spare_clock_cells]
+  if {[llength $cells] > 0} {
+    set_dont_touch $cells
+  }
+}
+
+proc release_spares {} {
+  set cells [spare_clock_cells]
+  if {[llength $cells] > 0} {
+    unset_dont_touch $cells
+  }
+}
+
 proc stage_odb {name} {
   return $::build_dir/$name.odb
 }
