@@ -2,6 +2,12 @@ source [file join [file dirname [info script]] settings.tcl]
 
 load_stage place
 
+# The spare gates' enables are tied low, so in functional mode the timer
+# passes no clock to the spare flops. The stage times with the scan enable
+# high, which opens every gate and moves no arrival, and reads the
+# constraints again before repair.
+set_case_analysis 1 [get_ports $scan_enable_port]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -147,6 +153,150 @@ foreach inst [$block getInsts] {
     lappend gate_insts $inst
   }
 }
+# Spare gates stand in their islands and hang behind a spare gate of their
+# tap, below.
+set spare_gates {}
+foreach inst $gate_insts {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_gates $inst
+  }
+}
+set gate_insts [lmap inst $gate_insts {expr {[lsearch -exact $spare_gates $inst] < 0 ? $inst : [continue]}}]
+set gated_nets [lmap inst $gate_insts {[$inst findITerm GCLK] getNet}]
+
+# CLOCK ACTIVITY
+# How often each gate's clock runs in the workload, from an activity file
+# in the form of sign-off's (FLOW_CLOCK_ACTIVITY). A gate's clock toggles
+# at 320 MHz when it runs in every cycle.
+set activity_file [setting_from_env FLOW_CLOCK_ACTIVITY ""]
+set gate_toggles {}
+if {$activity_file ne ""} {
+  set source [open $activity_file r]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^set "::so::activity\((.*)\.GCLK\)" \{(\S+) \S+\}} $line -> name toggles]} {
+      dict set gate_toggles [string map {\\ {}} $name] $toggles
+    }
+  }
+  close $source
+  puts "toggle rates of [dict size $gate_toggles] gates read from $activity_file"
+} else {
+  puts "no activity file: every gated clock counts as idle"
+}
+set full_rate 3.2e8
+
+# GATE CLONES
+# Below a gate of hundreds of registers the builder's tree takes four
+# levels, and its latest registers set the insertion of the whole clock.
+# Such a gate is split by placement into clones of at most a few dozen
+# registers, each with the gate's enable and test enable. Groups are halved
+# across their longer side, so that each clone's registers lie together.
+# Memory gates stay whole, since each is tied to its memory. A gate whose
+# clock runs in fewer than a tenth of the cycles keeps its tree whole too:
+# each clone's clock pin switches in every cycle, and an idle tree costs
+# little delay once its leaves are wide. The strip takes the base's groups
+# by name.
+proc split_groups {entries size} {
+  if {[llength $entries] <= $size} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries {lindex $entry 1 0}]
+  set ys [lmap entry $entries {lindex $entry 1 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index [list 1 $axis] $entries]
+  set groups [expr {int(ceil(double([llength $entries]) / $size))}]
+  set cut [expr {int(round(double([llength $entries]) * ($groups / 2) / $groups))}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] [split_groups [lrange $sorted $cut end] $size]]
+}
+
+set memory_wrappers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    regsub {[^.]+$} [$inst getName] {} wrapper
+    lappend memory_wrappers $wrapper
+  }
+}
+
+proc clone_gate {inst name registers} {
+  set clone [odb::dbInst_create $::block [$inst getMaster] $name]
+  foreach pin {CLK GATE SCE} {
+    [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $::block ${name}_clock]
+  $net setSigType CLOCK
+  [$clone findITerm GCLK] connect $net
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $clone
+}
+
+set clone_threshold 64
+set clone_size 32
+set clone_least_rate 0.1
+set clone_groups {}
+if {$revision eq "base"} {
+  foreach inst $gate_insts {
+    set name [$inst getName]
+    if {[lsearch -exact [lmap wrapper $memory_wrappers {expr {[string first $wrapper $name] == 0}}] 1] >= 0} {
+      continue
+    }
+    set loads {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [list $load [inst_centre [$load getInst]]]
+      }
+    }
+    set rate [expr {[dict exists $gate_toggles [string map {\\ {}} $name]] ? [dict get $gate_toggles [string map {\\ {}} $name]] / $full_rate : 1.0}]
+    if {[llength $loads] <= $clone_threshold || $rate < $clone_least_rate} {
+      continue
+    }
+    set index 0
+    foreach group [lrange [split_groups $loads $clone_size] 1 end] {
+      incr index
+      dict set clone_groups ${name}_clone_$index [list $name [lmap entry $group {[lindex $entry 0] getName}]]
+    }
+  }
+} else {
+  set source [open $base_build_dir/reports/gate_clones.txt r]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^clone (\S+) (\S+) [0-9]+$} $line -> clone gate]} {
+      dict set clone_groups $clone [list $gate {}]
+    } elseif {[regexp {^  (\S+)$} $line -> pin]} {
+      dict set clone_groups $clone [list $gate [concat [lindex [dict get $clone_groups $clone] 1] [list $pin]]]
+    } elseif {![string match "#*" $line]} {
+      error "unread line in the base's clone list: $line"
+    }
+  }
+  close $source
+}
+set report [open $report_dir/gate_clones.txt w]
+puts $report "# Gate clones of the $revision revision, written by the clock tree stage."
+dict for {clone entry} $clone_groups {
+  lassign $entry gate pins
+  set inst [$block findInst $gate]
+  if {$inst eq "NULL"} {
+    error "no gate $gate for its clone $clone"
+  }
+  set registers {}
+  foreach pin $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> owner mterm
+    set iterm [[$block findInst $owner] findITerm $mterm]
+    if {[$iterm getNet] ne [[$inst findITerm GCLK] getNet]} {
+      error "$pin is not behind $gate"
+    }
+    lappend registers $iterm
+  }
+  lappend gate_insts [clone_gate $inst $clone $registers]
+  lappend gated_nets [[[$block findInst $clone] findITerm GCLK] getNet]
+  puts $report "clone $clone $gate [llength $pins]"
+  foreach pin $pins {
+    puts $report "  $pin"
+  }
+}
+close $report
+puts "gate clones: [dict size $clone_groups]"
+
 foreach inst $gate_insts {
   set points {}
   foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -337,6 +487,7 @@ dict for {region points} $taps {
 }
 set tap_registers {}
 set tap_gates {}
+set tap_spares {}
 dict for {region entries} $register_sinks {
   foreach entry $entries {
     lassign $entry iterm point
@@ -348,13 +499,95 @@ dict for {region entries} $register_sinks {
         set best_distance $distance
       }
     }
-    if {[[[$iterm getInst] getMaster] getName] eq $gate_master} {
+    if {[string match spare_* [[$iterm getInst] getName]]} {
+      dict lappend tap_spares $best $iterm
+    } elseif {[[[$iterm getInst] getMaster] getName] eq $gate_master} {
       dict lappend tap_gates $best $iterm
     } else {
       dict lappend tap_registers $best $iterm
     }
   }
 }
+
+# SPARE TAP GATES
+# The island gates of each tap hang behind one spare gate of their own,
+# which stands on the tap's gate feed with its enable tied low, so that
+# only 23 spare clock pins switch in functional mode. The strip takes the
+# base's islands of each tap by name.
+set fabric_spares {}
+foreach iterm $fabric_sinks {
+  if {[string match spare_* [[$iterm getInst] getName]]} {
+    lappend fabric_spares $iterm
+  }
+}
+set fabric_sinks [lmap iterm $fabric_sinks {expr {[string match spare_* [[$iterm getInst] getName]] ? [continue] : $iterm}}]
+if {[llength $fabric_spares] > 0} {
+  dict set tap_spares fabric $fabric_spares
+}
+if {$revision ne "base"} {
+  set by_name {}
+  dict for {tap iterms} $tap_spares {
+    foreach iterm $iterms {
+      dict set by_name [[$iterm getInst] getName] $iterm
+    }
+  }
+  set tap_spares {}
+  set source [open $base_build_dir/reports/spare_taps.txt r]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^spare_gate_(\S+) (.*)$} $line -> tap gates]} {
+      foreach gate $gates {
+        if {![dict exists $by_name $gate]} {
+          error "base spare gate $gate is not on a clock here"
+        }
+        dict lappend tap_spares $tap [dict get $by_name $gate]
+        dict unset by_name $gate
+      }
+    } elseif {![string match "#*" $line]} {
+      error "unread line in the base's spare taps: $line"
+    }
+  }
+  close $source
+  if {[dict size $by_name] > 0} {
+    error "spare gates missing from the base's spare taps: [dict keys $by_name]"
+  }
+}
+set spare_enable_net [[$block findBTerm $scan_enable_port] getNet]
+set report [open $report_dir/spare_taps.txt w]
+puts $report "# Spare tap gates of the $revision revision and their island gates, written by the clock tree stage."
+dict for {tap iterms} $tap_spares {
+  puts $report "spare_gate_$tap [lmap iterm $iterms {[$iterm getInst] getName}]"
+}
+close $report
+
+# Creates a tap's spare gate at the tap and returns the gate's clock pin,
+# which takes the tap's feed ahead of the tap buffers where the feed has
+# room, like a gate moved up by the balance below. A 16x buffer behind the
+# gate drives the island gates, which lie up to a few hundred microns
+# apart, on the trunk's wide wires; it switches only when the gate opens.
+# The island gates are targets of the balance, but never set its level.
+proc add_spare_tap {tap point iterms} {
+  set gate [odb::dbInst_create $::block [[ord::get_db] findMaster $::gate_master] spare_gate_$tap]
+  $gate setLocation {*}[snap_to_rows $point]
+  $gate setPlacementStatus PLACED
+  set tie [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_tielo] spare_gate_${tap}_tie]
+  $tie setLocation {*}[snap_to_rows $point]
+  $tie setPlacementStatus PLACED
+  set low [odb::dbNet_create $::block spare_gate_${tap}_low]
+  [$tie findITerm L_LO] connect $low
+  [$gate findITerm GATE] connect $low
+  [$gate findITerm SCE] connect $::spare_enable_net
+  $tie setDoNotTouch 1
+  set net [odb::dbNet_create $::block spare_gate_${tap}_clock]
+  $net setSigType CLOCK
+  [$gate findITerm GCLK] connect $net
+  set driven [add_buffer spare_gate_${tap}_driver $::tap_master $point $net]
+  foreach iterm $iterms {
+    $iterm connect $driven
+  }
+  lappend ::spare_tap_gates $gate
+  return [$gate findITerm CLK]
+}
+set spare_tap_gates {}
 
 # H-TREE
 # Targets are what the tree is balanced on below: the free registers of a
@@ -377,7 +610,19 @@ proc sink_names {iterms} {
 # where the builder's tree took up to three of its smaller cells.
 set fanout_limit 8
 
-proc add_tap {name point feed registers gates domain} {
+proc add_tap {name point feed registers gates domain {spares {}}} {
+  set island_gates $spares
+  if {[llength $spares] > 0} {
+    set loads [expr {[llength [lsearch -all -not [lmap iterm [$feed getITerms] {[$iterm getMTerm] getIoType}] OUTPUT]] + ([llength $registers] > 0)}]
+    set gate_loads [expr {$loads + [llength $gates] < $::fanout_limit ? [llength $gates] : [llength $gates] > 0}]
+    set room [expr {$::fanout_limit - $loads - $gate_loads}]
+    set pin [add_spare_tap $name $point $spares]
+    if {$room >= 1} {
+      $pin connect $feed
+    } else {
+      lappend gates $pin
+    }
+  }
   if {[llength $registers] > 0} {
     set net [add_buffer clock_tap_$name $::tap_master $point $feed]
     foreach iterm $registers {
@@ -387,6 +632,7 @@ proc add_tap {name point feed registers gates domain} {
     lappend ::targets [list [$::block findInst clock_tap_$name] A [sink_names $registers] 0.0 $domain "" ""]
   }
   if {[llength $gates] == 0} {
+    add_island_targets $island_gates $domain
     return
   }
   set loads [llength [lsearch -all -not [lmap iterm [$feed getITerms] {[$iterm getMTerm] getIoType}] OUTPUT]]
@@ -408,6 +654,13 @@ proc add_tap {name point feed registers gates domain} {
       lappend ::targets [list [$iterm getInst] [[$iterm getMTerm] getName] [sink_names $behind] 0.0 $domain $lift $tie]
     }
   }
+  add_island_targets $island_gates $domain
+}
+
+proc add_island_targets {iterms domain} {
+  foreach iterm $iterms {
+    lappend ::targets [list [$iterm getInst] [[$iterm getMTerm] getName] [sink_names [registers_behind $iterm]] 0.0 $domain "" ""]
+  }
 }
 
 foreach name $tap_names point $tap_points {
@@ -416,7 +669,8 @@ foreach name $tap_names point $tap_points {
   dict set tap_feeds $name $feed
   set registers [expr {[dict exists $tap_registers $name] ? [dict get $tap_registers $name] : {}}]
   set gates [expr {[dict exists $tap_gates $name] ? [dict get $tap_gates $name] : {}}]
-  add_tap $name $point $feed $registers $gates core
+  set spares [expr {[dict exists $tap_spares $name] ? [dict get $tap_spares $name] : {}}]
+  add_tap $name $point $feed $registers $gates core $spares
 }
 
 # MACRO CLOCKS
@@ -480,7 +734,8 @@ foreach iterm $fabric_sinks {
 }
 set fabric_point [centre $fabric_points]
 set feed [buffer_chain clock_fabric [list [port_centre fab_clk] $fabric_point] $fabric_net $fabric_spacing]
-add_tap fabric $fabric_point $feed $fabric_registers $fabric_gates fabric
+add_tap fabric $fabric_point $feed $fabric_registers $fabric_gates fabric \
+  [expr {[dict exists $tap_spares fabric] ? [dict get $tap_spares fabric] : {}}]
 
 # TRUNK RULES
 # The trunk, hubs, tap feeds and macro feeds route on Metal4 and Metal5 at
@@ -568,7 +823,8 @@ proc output_pin {inst} {
 
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $tree_masters [[$inst getMaster] getName]] < 0 || [[[output_pin $inst] getNet] getSigType] ne "CLOCK"
+  if {[lsearch -exact $tree_masters [[$inst getMaster] getName]] < 0 || [[output_pin $inst] getNet] eq "NULL"
+      || [[[output_pin $inst] getNet] getSigType] ne "CLOCK"
       || [lsearch -exact $clock_cells $inst] >= 0} {
     continue
   }
@@ -667,7 +923,7 @@ proc mean_arrival {pin_names} {
     }
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} {
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
       continue
     }
     set total [expr {$total + ($early + $late) / 2.0}]
@@ -692,7 +948,8 @@ proc balance_levels {targets arrivals} {
   set levels {}
   foreach domain {core fabric} {
     set times [lsort -real [lmap target $targets arrival $arrivals {
-      expr {[lindex $target 3] == 0.0 && [lindex $target 4] eq $domain && [lindex $target 6] eq "" ? $arrival : [continue]}
+      expr {[lindex $target 3] == 0.0 && [lindex $target 4] eq $domain && [lindex $target 6] eq ""
+            && ![string match spare_* [[lindex $target 0] getName]] ? $arrival : [continue]}
     }]]
     set percentile [lindex $times [expr {int([dict get $::balance_percentile $domain] * ([llength $times] - 1))}]]
     dict set levels $domain [expr {max([lindex $times end] - [dict get $::balance_reach $domain], $percentile)}]
@@ -760,7 +1017,8 @@ puts "balance levels at first: $levels"
 set lifted 0
 foreach target $targets arrival $arrivals {
   lassign $target inst pin names advance domain feed
-  if {$feed ne "" && $arrival > [dict get $levels $domain] && [llength [$feed getITerms]] <= $fanout_limit} {
+  if {$feed ne "" && $arrival > [dict get $levels $domain]
+      && [llength [lsearch -all -not [lmap iterm [$feed getITerms] {[$iterm getMTerm] getIoType}] OUTPUT]] < $fanout_limit} {
     set input [$inst findITerm $pin]
     $input disconnect
     $input connect $feed
@@ -914,21 +1172,7 @@ balance_rounds
 # that it stays even, and the balance runs again. A leaf whose clock seldom
 # runs carries almost no power. The toggle rates come from the workload's
 # activity file where one is given (FLOW_CLOCK_ACTIVITY, in the form of
-# sign-off's activity file).
-set activity_file [setting_from_env FLOW_CLOCK_ACTIVITY ""]
-set gate_toggles {}
-if {$activity_file ne ""} {
-  set source [open $activity_file r]
-  while {[gets $source line] >= 0} {
-    if {[regexp {^set "::so::activity\((.*)\.GCLK\)" \{(\S+) \S+\}} $line -> name toggles]} {
-      dict set gate_toggles [string map {\\ {}} $name] $toggles
-    }
-  }
-  close $source
-  puts "toggle rates of [dict size $gate_toggles] gates read from $activity_file"
-} else {
-  puts "no activity file: every gated clock counts as idle"
-}
+# sign-off's activity file), read before the gate clones above.
 
 proc tree_below {net} {
   set cells {}
@@ -943,10 +1187,10 @@ proc tree_below {net} {
 }
 
 # A gate that the activity file does not name counts as running at the full
-# rate, so that the gates known to be idle go first.
-set full_rate 3.2e8
+# rate, so that the gates known to be idle go first. A clone runs with its
+# gate.
 set idle_gates [lsort -real -index 1 [lmap inst $gate_insts {
-  set name [string map {\\ {}} [$inst getName]]
+  regsub {_clone_[0-9]+$} [string map {\\ {}} [$inst getName]] {} name
   list $inst [expr {[dict exists $gate_toggles $name] ? [dict get $gate_toggles $name] : [dict size $gate_toggles] > 0 ? $full_rate : 0.0}]
 }]]
 set utilization_before [utilization]
@@ -1100,13 +1344,15 @@ set arrivals [lmap target $targets {mean_arrival [lindex $target 2]}]
 
 # LATE CHECK
 # A delay taken out of a shared line can move a target by more than a step,
-# and the balance then ends with it below its reach. Each such target gets
-# delay buffers again, one a round, until it is back within the reach.
+# and the balance then ends with it below its reach. Each such target, a
+# memory's capture gate among them, gets delay buffers again, one a round,
+# until it is back within the reach.
 for {set round 0} {$round < 4} {incr round} {
   set raised 0
   foreach target $targets arrival $arrivals {
     set domain [lindex $target 4]
-    if {[lindex $target 6] eq "" && $arrival < [aim $target $levels $arrivals] - [dict get $balance_reach $domain]} {
+    set tie [lindex [lindex $target 6] 0]
+    if {($tie eq "" || $tie eq "capture") && $arrival < [aim $target $levels $arrivals] - [dict get $balance_reach $domain]} {
       add_delays [[lindex $target 0] findITerm [lindex $target 1]] 1
       incr raised
     }
@@ -1148,8 +1394,10 @@ read_sdc $sdc_file
 # REPAIR AFTER THE TREE
 # Hold into the SRAMs needs a margin of 0.1 ns.
 estimate_parasitics -placement
+keep_spares
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+release_spares
 detailed_placement
 check_placement
 

@@ -123,7 +123,7 @@ proc remove_stage {inst} {
 # cells most. On the way up from each sink past the goal to its gate, the
 # builder's cell with the longest stage under 8x goes up one size, so only
 # the late branches grow and the clock power stays where it was.
-set insertion_goal 2.93
+set insertion_goal 2.85
 set size_steps {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8}
 
 # Below the largest gates the builder's tree has five levels of 8x cells, and
@@ -141,6 +141,45 @@ proc output_pin {inst} {
 }
 
 set insertion_before [latest_sink]
+
+# Register clock pins below a gate's clock net, through the tree.
+proc clock_pins_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set cell [$iterm getInst]
+    if {[$cell findITerm X] ne "NULL" || [$cell findITerm Y] ne "NULL" && [$cell findITerm A] ne "NULL"} {
+      lappend found {*}[clock_pins_below [[$cell findITerm [output_pin $cell]] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found [$cell getName]/CLK
+    }
+  }
+  return $found
+}
+
+# SPARE FLOPS
+# The first flop of every island behind a clock net, through buffers and
+# island gates.
+set spare_step 0.11
+proc spare_flops_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set cell [$iterm getInst]
+    if {[string match spare_*_flop_0 [$cell getName]]} {
+      lappend found [$cell getName]/CLK
+    } elseif {[[$cell getMaster] getName] eq $::gate_master} {
+      lappend found {*}[spare_flops_below [[$cell findITerm GCLK] getNet]]
+    } elseif {[$cell findITerm A] ne "NULL" && [$cell findITerm X] ne "NULL"} {
+      lappend found {*}[spare_flops_below [[$cell findITerm X] getNet]]
+    }
+  }
+  return $found
+}
 
 # MEMORY REGISTERS
 # As in the clock report, a memory's capture registers are those its outputs
@@ -296,11 +335,12 @@ proc stage_delay {inst} {
 lassign $advance_window low high
 
 # TRIM AND REPAIR
-# The trim runs twice. Its estimate of a clock net that it edits can miss
-# the routed net by 0.04 ns, so the second round trims again on the
-# extraction of the first one.
+# The trim runs three times. Its estimate of a clock net that it edits can
+# miss the routed net by 0.04 ns, so each later round trims again on the
+# extraction of the one before.
 set early_gates {}
-for {set round 0} {$round < 2} {incr round} {
+set trim_rounds 3
+for {set round 0} {$round < $trim_rounds} {incr round} {
   # INCREMENTAL ROUTING
   # Fill is taken out so that new and resized cells find room, and the router
   # reroutes the nets that change from here on.
@@ -380,6 +420,101 @@ for {set round 0} {$round < 2} {incr round} {
     remove_stage $feed
   }
   set early_gates {}
+
+  # LATE GATES
+  # A gate whose registers are still later than the goal and that hangs on a
+  # shared line of the balance's delay buffers moves one step up the line,
+  # about 0.11 ns earlier, while its earliest register stays above the
+  # earliest sink.
+  set earliest_sink [tcl::mathfunc::min {*}[lmap pin $core_clock_pins {get_property $pin arrival_max_rise}]]
+  set moved_up {}
+  foreach pin $core_clock_pins {
+    if {[get_property $pin arrival_max_rise] <= $insertion_goal} {
+      continue
+    }
+    set gate [gate_of $pin]
+    if {$gate eq "" || [dict exists $moved_up $gate]} {
+      continue
+    }
+    dict set moved_up $gate 0
+    set input [$gate findITerm CLK]
+    set feed [driver_of $input]
+    if {$feed eq "" || ![removable $feed]} {
+      continue
+    }
+    set below [clock_pins_below [[$gate findITerm GCLK] getNet]]
+    if {[llength $below] == 0 || [tcl::mathfunc::min {*}[lmap name $below {get_property [get_pins $name] arrival_max_rise}]] - $spare_step < $earliest_sink} {
+      continue
+    }
+    set line [$input getNet]
+    set kept [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    $input disconnect
+    $input connect [[$feed findITerm A] getNet]
+    $gate setDoNotTouch $kept
+    lappend trim_changes "moved [$gate getName]/CLK ahead of [$feed getName]"
+    dict set moved_up $gate 1
+    if {[llength [$line getITerms]] == 1} {
+      dict unset original_masters $feed
+      lappend trim_changes "removed [$feed getName], left without loads"
+      $feed setDoNotTouch 0
+      odb::dbInst_destroy $feed
+      odb::dbNet_destroy $line
+    }
+  }
+  puts "round $round: [llength [lsearch -all [dict values $moved_up] 1]] late gates moved up a delay line"
+
+  # SPARE TRIM
+  # The timer reaches the spare flops only with the scan enable high, since
+  # both of their gates' enables are tied low. The placement estimate of the
+  # spare taps' long wires ran up to 0.4 ns early, so a spare flop later
+  # than the goal loses delay buffers of the balance on its way up to its
+  # tap's spare gate, nearest first, as many as its lateness asks. Every
+  # island below a buffer that goes counts it as its own, and no island
+  # goes below the earliest sink.
+  set_case_analysis 1 [get_ports $scan_enable_port]
+  set earliest_sink [tcl::mathfunc::min {*}[lmap pin $core_clock_pins {get_property $pin arrival_max_rise}]]
+  set spare_needs {}
+  foreach pin [get_pins -quiet spare_*_flop_0/CLK] {
+    set late [get_property $pin arrival_max_rise]
+    if {$late > $insertion_goal} {
+      dict set spare_needs [get_full_name $pin] [list $late [expr {int(ceil(($late - $insertion_goal) / $spare_step))}]]
+    }
+  }
+  set spare_removed 0
+  foreach name [lsort -command {apply {{a b} {
+      expr {[lindex [dict get $::spare_needs $b] 0] > [lindex [dict get $::spare_needs $a] 0] ? 1 : -1}}}} [dict keys $spare_needs]] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    while {[lindex [dict get $spare_needs $name] 1] > 0} {
+      set up [driver_of $iterm]
+      if {$up ne "" && [regexp {^spare_[0-9]+_gate$} [$up getName]]} {
+        set iterm [$up findITerm CLK]
+        continue
+      }
+      if {$up eq "" || [$up findITerm A] eq "NULL"} {
+        break
+      }
+      if {![removable $up]} {
+        set iterm [$up findITerm A]
+        continue
+      }
+      set below [spare_flops_below [[$up findITerm X] getNet]]
+      set earliest [tcl::mathfunc::min {*}[lmap pin $below {get_property [get_pins $pin] arrival_max_rise}]]
+      if {$earliest - $spare_step < $earliest_sink} {
+        break
+      }
+      remove_stage $up
+      incr spare_removed
+      foreach pin $below {
+        if {[dict exists $spare_needs $pin]} {
+          lassign [dict get $spare_needs $pin] late need
+          dict set spare_needs $pin [list $late [expr {$need - 1}]]
+        }
+      }
+    }
+  }
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  puts "round $round: spare trim took out $spare_removed delay buffers"
 
   # MEMORY TRIM
   # After the first round only the memories outside the window are trimmed.
@@ -524,10 +659,12 @@ for {set round 0} {$round < 2} {incr round} {
   # REPAIR
   # Slew and load are repaired on the extracted wires first, since detours of the
   # router can leave a long net over its limits.
+  keep_spares
   set_max_transition $repair_slew_limit [current_design]
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
+  release_spares
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1

@@ -36,6 +36,10 @@ if {$def_file ne ""} {
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
+# The spare gates' enables are tied low, so in functional mode no clock
+# reaches the spare flops. With the scan enable high every gate is open and
+# no arrival moves, so the spares count as sinks like any register.
+set_case_analysis 1 [get_ports $scan_enable_port]
 source $platform_dir/setRC.tcl
 if {$spef_file ne ""} {
   read_spef $spef_file
