@@ -205,11 +205,14 @@ CASES = {
         channels=[[symbols(5), symbols(4)],
                   [symbols(4), symbols(5, modulation="qam16")]],
         configs=[(0x7D71, 0x4000)] * 2),
+    # The last packet starts at exponent 127 with a mantissa of 2^14, where the normalization is held at s = 0
+    # by the exponent's upper limit.
     "lambda": dict(
         seed=14, lag=400, gap=200,
-        channels=[[symbols(3), symbols(3), symbols(3, modulation="qam16"), symbols(3)],
-                  [symbols(3, modulation="qam16"), symbols(3), symbols(3), symbols(3)]],
-        configs=[(0x4000, 0x00004000), (0x8000, 0x00022000), (0x0000, 0x00FE7FFF), (0xFFFF, 0x00001000)]),
+        channels=[[symbols(3), symbols(3), symbols(3, modulation="qam16"), symbols(3), symbols(2)],
+                  [symbols(3, modulation="qam16"), symbols(3), symbols(3), symbols(3), symbols(2, modulation="qam16")]],
+        configs=[(0x4000, 0x00004000), (0x8000, 0x00022000), (0x0000, 0x00FE7FFF), (0xFFFF, 0x00001000),
+                 (0x7D71, 0x007F4000)]),
     "zeros": dict(
         seed=15, lag=500, gap=200,
         channels=[[symbols(6, zeros=(160, 320)), symbols(5, zeros=(80, 240))],

@@ -11,6 +11,7 @@ module chest_tb_ahb_checker (
   input logic        hready,
   input logic        hreadyout,
   input logic        hresp,
+  input logic [31:0] hrdata,
   input logic        irq
 );
 
@@ -19,6 +20,8 @@ module chest_tb_ahb_checker (
   logic [1:0]  pending_trans;
   logic        pending_write;
   logic [2:0]  pending_size;
+  logic        read_phase = 1'b0;   // the data phase of a read of this slave runs now
+  logic [11:0] read_address;
 
   function automatic void fail(input string message);
     $display("BENCH FAIL ahb: %s at %0t", message, $time);
@@ -42,6 +45,9 @@ module chest_tb_ahb_checker (
       if (irq_quiet && irq) begin
         fail("irq rose without an event");
       end
+      if (read_phase && fab_rst_n && $isunknown(hrdata)) begin
+        fail($sformatf("hrdata is %h in the data phase of a read of %h", hrdata, read_address));
+      end
 
       // MASTER SIDE
       if (htrans == 2'b01) begin
@@ -57,8 +63,11 @@ module chest_tb_ahb_checker (
       pending_trans   = htrans;
       pending_write   = hwrite;
       pending_size    = hsize;
+      read_phase      = fab_rst_n && hsel && htrans[1] && !hwrite && hready;
+      read_address    = haddr;
     end else begin
-      pending = 1'b0;
+      pending    = 1'b0;
+      read_phase = 1'b0;
     end
   end
 

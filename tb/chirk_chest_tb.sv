@@ -27,11 +27,13 @@ module chirk_chest_tb;
   localparam logic [11:0] COUNT_ADDRESS      = 12'h018;   // channel c at + 4c
   localparam logic [11:0] LANE_ADDRESS       = 12'h020;   // lane l at + 4l
   localparam logic [11:0] HOLD_ADDRESS       = 12'h030;
+  localparam logic [11:0] REVISION_ADDRESS   = 12'h034;
   localparam logic [31:0] ID_VALUE           = 32'h4348_5354;
   localparam logic [31:0] LAMBDA_RESET       = 32'h0000_7D71;
   localparam logic [31:0] DIAG_RESET         = 32'h0000_4000;
   localparam logic [31:0] LANE_RESET         = 32'h0000_00FF;
   localparam logic [31:0] CORE_READY         = 32'h0001_0000;
+  localparam logic [31:0] REVISION_VALUE     = 32'h0000_0100;   // base layers 0x01, metal 0x00
   localparam logic [10:0] EVENTS             = 11'h7FE;   // STATUS bits set by the core
 
   // CLOCKS
@@ -134,6 +136,7 @@ module chirk_chest_tb;
     .hready    (hready),
     .hreadyout (hreadyout),
     .hresp     (hresp),
+    .hrdata    (hrdata),
     .irq       (irq)
   );
 
@@ -847,6 +850,12 @@ module chirk_chest_tb;
     end
   endtask
 
+  // A four-state simulator shows a metal bit left open or driven from both tie cells as unknown.
+  function automatic void check_revision(input logic [31:0] value, input string when);
+    if ($isunknown(value)) fail($sformatf("REVISION reads %h %s, with unknown bits", value, when));
+    if (value !== REVISION_VALUE) fail($sformatf("REVISION reads %h %s, expected %h", value, when, REVISION_VALUE));
+  endfunction
+
   task automatic wait_core_ready();
     logic [31:0] value;
     int polls;
@@ -947,15 +956,17 @@ module chirk_chest_tb;
       begin
         #(45.0);
         ahb_acquire();
+        step_add(1'b0, REVISION_ADDRESS, 32'h0);
         step_add(1'b0, STATUS_ADDRESS, 32'h0);
         step_add(1'b0, COUNT_ADDRESS, 32'h0);
         step_add(1'b0, LANE_ADDRESS, 32'h0);
         ahb_run();
         // the last address phase ended one fab_clk period before the last data phase
         if ($realtime - DRIVE_NS - fab_period > fell + RESET_NS) fail("the status read did not fall inside the core reset");
-        reset_status = step_data[0];
-        reset_count  = step_data[1];
-        reset_lane   = step_data[2];
+        check_revision(step_data[0], "during the core reset");
+        reset_status = step_data[1];
+        reset_count  = step_data[2];
+        reset_lane   = step_data[3];
         ahb_release();
         reset_read_done = 1'b1;
       end
@@ -1155,6 +1166,7 @@ module chirk_chest_tb;
       10'd10:  return LANE_RESET;
       10'd11:  return LANE_RESET;
       10'd12:  return {28'h0, model_hold};
+      10'd13:  return REVISION_VALUE;
       default: return 32'h0;
     endcase
   endfunction
@@ -1183,6 +1195,7 @@ module chirk_chest_tb;
       if (step_write[i]) begin
         model_write(step_address[i], step_data[i]);
       end else begin
+        if ($isunknown(step_data[i])) fail($sformatf("%s: transfer %0d reads %h from %h, with unknown bits", what, i, step_data[i], step_address[i]));
         expected = model_read(step_address[i]);
         mask     = model_mask(step_address[i]);
         if ((step_data[i] & mask) !== (expected & mask)) begin
@@ -1194,12 +1207,11 @@ module chirk_chest_tb;
 
   function automatic logic [11:0] random_address();
     int pick;
-    pick = $urandom_range(0, 15);
-    if (pick < 12) return 12'(4 * pick);
-    if (pick == 12) return 12'h030;
-    if (pick == 13) return 12'h7FC;
-    if (pick == 14) return 12'h800;
-    return 12'({$urandom_range(12, 1023), 2'b00});
+    pick = $urandom_range(0, 16);
+    if (pick < 14) return 12'(4 * pick);
+    if (pick == 14) return 12'h7FC;
+    if (pick == 15) return 12'h800;
+    return 12'({$urandom_range(14, 1023), 2'b00});
   endfunction
 
   // A LAMBDA write may set LAMBDA_CLAMPED one cycle late, so STATUS is not touched in the two
@@ -1330,11 +1342,12 @@ module chirk_chest_tb;
 
     // RESET VALUES, BACK TO BACK
     ahb_acquire();
-    for (int i = 0; i < 14; i++) step_add(1'b0, i < 12 ? 12'(4 * i) : (i == 12 ? 12'h030 : 12'hFFC), 32'h0);
+    for (int i = 0; i < 15; i++) step_add(1'b0, i < 14 ? 12'(4 * i) : 12'hFFC, 32'h0);
     ahb_run();
-    for (int i = 0; i < 14; i++) begin
+    for (int i = 0; i < 15; i++) begin
       if (step_data[i] !== model_read(step_address[i])) fail($sformatf("register %h reads %h after reset, expected %h", step_address[i], step_data[i], model_read(step_address[i])));
     end
+    check_revision(step_data[13], "after reset");
     ahb_release();
 
     // READ DIRECTLY AFTER WRITE
@@ -1362,6 +1375,35 @@ module chirk_chest_tb;
     step_add(1'b1, HOLD_ADDRESS, 32'h0000_0000);
     step_add(1'b0, HOLD_ADDRESS, 32'h0);
     ahb_run_checked("read after write");
+    ahb_release();
+
+    // REVISION IGNORES WRITES
+    // Every writable register first takes a value that neither write to REVISION would leave in it, so a
+    // write that lands on another register shows in the reads of all registers after it.
+    ahb_acquire();
+    step_add(1'b1, LAMBDA_ADDRESS, 32'h0000_6A5B);
+    step_add(1'b1, DIAG_ADDRESS, 32'h00C3_2D4E);
+    step_add(1'b1, IRQ_ENABLE_ADDRESS, 32'h0000_0312);
+    step_add(1'b1, HOLD_ADDRESS, 32'h0000_0006);
+    step_add(1'b1, REVISION_ADDRESS, 32'hFFFF_FFFF);
+    step_add(1'b0, REVISION_ADDRESS, 32'h0);
+    step_add(1'b1, REVISION_ADDRESS, 32'hA5C3_5A3C);
+    step_add(1'b0, HOLD_ADDRESS, 32'h0);
+    step_add(1'b0, REVISION_ADDRESS, 32'h0);
+    step_add(1'b1, REVISION_ADDRESS + 12'h2, 32'h5A3C_A5C3);
+    step_size[step_count - 1] = 3'd1;
+    step_add(1'b0, REVISION_ADDRESS + 12'h1, 32'h0);
+    step_size[step_count - 1] = 3'd0;
+    for (int i = 0; i < 14; i++) step_add(1'b0, 12'(4 * i), 32'h0);
+    ahb_run_checked("writes of REVISION");
+    for (int i = 0; i < step_count; i++) begin
+      if (!step_write[i] && step_address[i][11:2] == REVISION_ADDRESS[11:2]) check_revision(step_data[i], $sformatf("in transfer %0d after its writes", i));
+    end
+    ahb_release();
+    ahb_acquire();
+    step_add(1'b1, IRQ_ENABLE_ADDRESS, 32'h0);
+    step_add(1'b1, HOLD_ADDRESS, 32'h0);
+    ahb_run_checked("registers back after the REVISION writes");
     ahb_release();
 
     // SUB-WORD TRANSFERS ARE WORD ACCESSES
@@ -1549,9 +1591,11 @@ module chirk_chest_tb;
     step_add(1'b0, IRQ_ENABLE_ADDRESS, 32'h0);
     step_add(1'b0, ID_ADDRESS, 32'h0);
     step_add(1'b0, STATUS_ADDRESS, 32'h0);
+    step_add(1'b0, REVISION_ADDRESS, 32'h0);
     ahb_run();
-    for (int i = 0; i < 7; i++) first_cycle[i] = step_data[i];
+    for (int i = 0; i < 8; i++) first_cycle[i] = step_data[i];
     ahb_release();
+    check_revision(first_cycle[7], "after the fabric reset");
     if (write_config_line) begin
       note_config(lambda_value, diag_value);
       if (first_cycle[2] !== lambda_expected || first_cycle[3] !== diag_expected) begin

@@ -12,6 +12,9 @@ module chest_regs_tb;
   localparam logic [11:0] ADDRESS_COUNT1     = 12'h01C;
   localparam logic [11:0] ADDRESS_LANE0      = 12'h020;
   localparam logic [11:0] ADDRESS_HOLD       = 12'h030;
+  localparam logic [11:0] ADDRESS_REVISION   = 12'h034;
+
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0100;   // base layers 0x01, metal 0x00
 
   localparam logic [160:0] SNAPSHOT_RESET = {1'b0, {4{24'h0000FF}}, 64'h0};
 
@@ -358,6 +361,7 @@ module chest_regs_tb;
       10'd10:  return {8'h0, dut.status_copy[135:112]};
       10'd11:  return {8'h0, dut.status_copy[159:136]};
       10'd12:  return {28'h0, model_hold};
+      10'd13:  return REVISION_VALUE;
       default: return 32'h0;
     endcase
   endfunction
@@ -417,6 +421,7 @@ module chest_regs_tb;
         endcase
       end
       if (phase_valid && !phase_write) begin
+        check(!$isunknown(hrdata), $sformatf("read of 0x%03h gave 0x%08h, with unknown bits", phase_address, hrdata));
         check(hrdata == read_expected, $sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h", phase_address, hrdata, read_expected));
         reads_checked++;
         read_count++;
@@ -748,7 +753,7 @@ module chest_regs_tb;
     logic [11:0] address;
     logic [31:0] data;
     int          choice;
-    address = {6'h0, 4'($urandom_range(0, 12)), 2'($urandom())};
+    address = {6'h0, 4'($urandom_range(0, 13)), 2'($urandom())};
     data = $urandom();
     choice = $urandom_range(0, 19);
     if (choice < 2) begin
@@ -815,6 +820,8 @@ module chest_regs_tb;
     check({config_diag_exponent, 1'b0, config_diag_mantissa} == value[23:0], $sformatf("%s: core DIAG %h, read back %h", name, {config_diag_exponent, 1'b0, config_diag_mantissa}, value[23:0]));
     bus_read(ADDRESS_HOLD, value);
     check({28'h0, config_hold} == value, $sformatf("%s: core HOLD %h, read back %h", name, config_hold, value));
+    bus_read(ADDRESS_REVISION, value);
+    check(value === REVISION_VALUE, $sformatf("%s: REVISION %h", name, value));
     bus_read(ADDRESS_STATUS, value);
     check(value[16] == 1'b1, {name, ": CORE_READY"});
     bus_read(ADDRESS_COUNT0, value);
@@ -848,9 +855,41 @@ module chest_regs_tb;
     end
     bus_read(ADDRESS_HOLD, value);
     check(value == 32'h0, "HOLD reset value");
-    bus_read(12'h034, value);
+    bus_read(ADDRESS_REVISION, value);
+    check(value === REVISION_VALUE, "REVISION reset value");
+    bus_read(12'h038, value);
     check(value == 32'h0, "unused address reads 0");
     check({config_hold, config_diag_exponent, config_diag_mantissa, config_lambda} == {4'h0, 8'h00, 15'h4000, 16'h7D71}, "core takes the reset configuration");
+  endtask
+
+  // REVISION ignores writes. Every writable register first takes a value that
+  // neither write would leave in it, so a write that lands elsewhere shows in
+  // the reads of all registers that follow.
+  task automatic test_revision();
+    bus_op_t op;
+    bus_write(ADDRESS_LAMBDA, 32'h0000_6A5B);
+    bus_write(ADDRESS_DIAG, 32'h00C3_2D4E);
+    bus_write(ADDRESS_IRQ_ENABLE, 32'h0000_0312);
+    bus_write(ADDRESS_HOLD, 32'h0000_0006);
+    bus_write(ADDRESS_REVISION, 32'hFFFF_FFFF);
+    bus_push(make_op(OP_READ, ADDRESS_REVISION, 32'h0));
+    bus_write(ADDRESS_REVISION, 32'hA5C3_5A3C);
+    bus_push(make_op(OP_READ, ADDRESS_HOLD, 32'h0));
+    bus_push(make_op(OP_READ, ADDRESS_REVISION, 32'h0));
+    op = make_op(OP_WRITE, ADDRESS_REVISION + 12'h2, 32'h5A3C_A5C3);
+    op.size = 3'b001;
+    bus_push(op);
+    op = make_op(OP_READ, ADDRESS_REVISION + 12'h1, 32'h0);
+    op.size = 3'b000;
+    bus_push(op);
+    for (int index = 0; index < 14; index++) begin
+      bus_push(make_op(OP_READ, 12'(4 * index), 32'h0));
+    end
+    bus_wait_idle();
+    quiet_check("REVISION writes");
+    bus_write(ADDRESS_IRQ_ENABLE, 32'h0);
+    bus_write(ADDRESS_HOLD, 32'h0);
+    bus_wait_idle();
   endtask
 
   // IDLE, BUSY, back-to-back and wait states around every kind of transfer
@@ -1098,6 +1137,7 @@ module chest_regs_tb;
       default: begin
         bus_write(ADDRESS_CLEAR, 32'h1);
         bus_push(make_op(OP_READ, ADDRESS_ID, 32'h0));
+        bus_push(make_op(OP_READ, ADDRESS_REVISION, 32'h0));
       end
     endcase
   endtask
@@ -1196,6 +1236,8 @@ module chest_regs_tb;
 
     $display("%0.3f ns test_reset_values", $realtime);
     test_reset_values();
+    $display("%0.3f ns test_revision", $realtime);
+    test_revision();
     $display("%0.3f ns test_protocol", $realtime);
     test_protocol();
     $display("%0.3f ns test_forwarding", $realtime);

@@ -52,9 +52,9 @@ case $bench in
   regs)
     top=chest_regs_tb
     build $top --timescale 1ns/1ps --x-assign unique --x-initial unique -Wno-ZERODLY \
-      "$here/chest_regs_tb.sv" "$here/clock_gate_cell.sv" \
+      "$here/chest_regs_tb.sv" "$here/clock_gate_cell.sv" "$here/tie_cells.sv" \
       "$rtl/chest_regs.sv" "$rtl/chest_regs_sender.sv" "$rtl/chest_regs_receiver.sv" \
-      "$rtl/chest_sync.sv" "$rtl/chest_reset_sync.sv" "$rtl/chest_clock_gate.sv"
+      "$rtl/chest_sync.sv" "$rtl/chest_reset_sync.sv" "$rtl/chest_clock_gate.sv" "$rtl/chest_metal_bit.sv"
     echo -n "regs: "
     run "$out/run.log" +verilator+rand+reset+2 +verilator+seed+1 || status=1
     ;;
@@ -68,9 +68,9 @@ case $bench in
   sched)
     top=chest_sched_tb
     build $top --x-assign unique --x-initial unique -Wno-ZERODLY \
-      "$here/chest_sched_tb.sv" "$here/clock_gate_cell.sv" "$rtl/chest_sched.sv" \
+      "$here/chest_sched_tb.sv" "$here/clock_gate_cell.sv" "$here/tie_cells.sv" "$rtl/chest_sched.sv" \
       "$rtl/chest_regs.sv" "$rtl/chest_regs_sender.sv" "$rtl/chest_regs_receiver.sv" \
-      "$rtl/chest_sync.sv" "$rtl/chest_reset_sync.sv" "$rtl/chest_clock_gate.sv"
+      "$rtl/chest_sync.sv" "$rtl/chest_reset_sync.sv" "$rtl/chest_clock_gate.sv" "$rtl/chest_metal_bit.sv"
     echo -n "sched: "
     run "$out/run.log" +verilator+rand+reset+2 +verilator+seed+1 || status=1
     ;;
