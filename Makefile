@@ -301,7 +301,7 @@ signoff-revision: $(FLOW_DIR)/final.gds
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(REVISION) 2>&1 | tee $(BUILD)/signoff/$(REVISION).log; \
 	status=$${PIPESTATUS[0]}; \
-	for check in route-check scan-sim-final reset-sim-final check-floorplan-final pin-table-check power-breakdown power-breakdown-bad; do \
+	for check in route-check scan-sim-final reset-sim-final check-floorplan-final pin-table-check spare-report power-breakdown power-breakdown-bad; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final CLOCK_SPEF=$(abspath $(FLOW_DIR))/eco_slow.spef || status=1; \
@@ -329,9 +329,12 @@ POWER_DEF ?= $(FLOW_DIR)/final.def
 export FLOW_VIEW_STAGE := $(VIEW_STAGE)
 export FLOW_VIEW_DIR = $(abspath $(VIEW_DIR))
 
-.PHONY: views views-lef views-netlist views-sdc views-corner views-spef views-liberty views-check views-check-bad power-sources power-sources-bad
+.PHONY: views views-spares views-lef views-netlist views-sdc views-corner views-spef views-liberty views-check views-check-bad power-sources power-sources-bad
 
-views: views-lef views-netlist views-sdc $(FLOW_DIR)/$(VIEW_STAGE).gds views-check
+views: views-lef views-netlist views-sdc $(FLOW_DIR)/$(VIEW_STAGE).gds views-check views-spares
+
+# The spare list of the final layout, written by the spare report.
+views-spares: spare-report
 
 # Each corner's timing model must be that corner's own: a model written with several corners loaded
 # takes the slow clock-to-output into the fast one. The check compares every clock-to-output arc and
@@ -462,3 +465,16 @@ survivor-proofs:
 # An irq register that loads 1 must be found different.
 survivor-proof-bad:
 	! $(SURVIVOR_PROOF) $(SURVIVOR_DIR) irq_bad 'connect -port $$driver$$u_regs.irq \D 1'"'"'1'
+
+# SPARE REPORT
+# The spare islands, spare tap gates and metal revision bits of the routed layout against the spare list, with
+# their clocks at the slow corner on the layout's extraction. It also writes the spare view for the hand-off.
+# spare-report-bad writes bad copies of the routed layout under $(BUILD)/spare_bad and sees each fail.
+.PHONY: spare-report spare-report-bad
+
+spare-report: $(FLOW_DIR)/final.def
+	$(PNR_RUN) scripts/spare_report.tcl > $(FLOW_DIR)/spare_report.log 2>&1 || { grep -E '^FAIL' $(FLOW_DIR)/spare_report.log; tail -3 $(FLOW_DIR)/spare_report.log; exit 1; }
+	@sed -n '/^Spare cells of/,/^tap_gate /{/^tap_gate /!p}' $(FLOW_DIR)/spare_report.log
+
+spare-report-bad: $(FLOW_DIR)/final.def
+	SPARE_TOOL="$(PNR_RUN)" SPARE_BAD_DIR=$(abspath $(BUILD))/spare_bad/$(REVISION) bash tests/cases/spare_bad/run.sh

@@ -40,6 +40,7 @@ CHANNEL_UNITS = {
 }
 LANE_UNITS = {"u_sequencer": "sequencer", "u_recip": "reciprocal"}
 CLOCK_TREE = "clock tree"
+SPARES = "spares"
 PORTS = "ports"
 PHYSICAL = "fill and antenna cells"
 UNASSIGNED = "logic without hierarchy"
@@ -205,6 +206,9 @@ def connectivity(cells):
 
 # UNITS
 def unit_of(name, cell):
+    # Spare islands and the spare tap gates with their ties and drivers
+    if name.startswith("spare_"):
+        return SPARES
     if name.startswith("clkbuf_") or name.startswith("clock_"):
         return CLOCK_TREE
     lane = re.match(r"g_lane\[(\d+)\]\.u_lane\.(g_column\[(\d+)\]\.u_column\.|(\w+)\.)?", name)
@@ -493,7 +497,7 @@ def breakdown(run, netlist_path):
 
 def unit_order(unit):
     match = re.match(r"(lane|channel) (\d+) (.*)", unit)
-    fixed = ["register file", "core reset", "top", PORTS, CLOCK_TREE, UNASSIGNED, PHYSICAL]
+    fixed = ["register file", "core reset", "top", PORTS, CLOCK_TREE, SPARES, UNASSIGNED, PHYSICAL]
     if match:
         order = list(LANE_UNITS.values()) + list(CHANNEL_UNITS.values()) + ["rest"]
         rest = match.group(3)
