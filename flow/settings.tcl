@@ -136,6 +136,7 @@ set first_stage_pattern {\.(stage\\\[0\\\]|first)(\\\[[0-9]+\\\])*(\$.*)?$}
 # which must hold at least 5 fab_clk and 2 core_clk islands.
 set spare_clocks {core_clk fab_clk}
 set spare_pitch 150.0
+set spare_cover_reach 140.0
 set spare_register_region registers
 set spare_register_pitch 75.0
 set spare_register_least {fab_clk 5 core_clk 2}

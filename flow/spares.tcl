@@ -370,19 +370,21 @@ if {$revision eq "base"} {
   }
 
   # COVERAGE
-  # A point moved off a memory can leave cells beyond the pitch. Each
-  # such cell farthest from any island gets an island of its own, until
-  # every cell is within reach.
+  # Cells move after global placement, repair adds more, and the strip
+  # maps the islands onto narrower regions, so coverage is built to a reach
+  # 10 um inside the pitch. A point moved off a memory can leave cells
+  # beyond that reach. The cell farthest from any island then gets an
+  # island of its own, until every cell is within reach.
   for {set round 0} {$round < $spare_cover_rounds} {incr round} {
     set boxes [lmap island $islands {list [lindex $island 3] [lindex $island 4] [expr {[lindex $island 3] + $island_width}] [expr {[lindex $island 4] + $island_height}]}]
-    set worst [farthest_cell $boxes $spare_pitch]
+    set worst [farthest_cell $boxes $spare_cover_reach]
     if {$worst eq {}} {
       break
     }
     lassign $worst distance x y
     puts [format "spare stage: a cell at %.1f %.1f is %.1f um from every island" $x $y $distance]
     if {$round == $spare_cover_rounds - 1} {
-      error "cells still beyond $spare_pitch um of every island after $spare_cover_rounds added islands"
+      error "cells still beyond $spare_cover_reach um of every island after $spare_cover_rounds added islands"
     }
     lassign [find_place $x $y $island_width $island_height] px py
     lappend taken [list [expr {$px - $spare_island_gap}] [expr {$py - $spare_island_gap}] \
@@ -396,7 +398,7 @@ if {$revision eq "base"} {
   # REDUNDANT ISLANDS
   # Points at the edges and moved off memories overlap their neighbours.
   # Outside the register file, an island whose cells all stay within the
-  # pitch of other islands is left out, those serving fewest cells first.
+  # reach of other islands is left out, those serving fewest cells first.
   proc island_box {island} {
     return [list [lindex $island 3] [lindex $island 4] [expr {[lindex $island 3] + $::island_width}] [expr {[lindex $island 4] + $::island_height}]]
   }
@@ -417,7 +419,7 @@ if {$revision eq "base"} {
     return $found
   }
   set ranked [lsort -integer -index 1 [lmap island $islands {
-    expr {[lindex $island 1] eq $spare_register_region ? [continue] : [list [lindex $island 0] [llength [cells_near [island_box $island] $spare_pitch]]]}
+    expr {[lindex $island 1] eq $spare_register_region ? [continue] : [list [lindex $island 0] [llength [cells_near [island_box $island] $spare_cover_reach]]]}
   }]]
   set pruned 0
   foreach entry $ranked {
@@ -431,10 +433,10 @@ if {$revision eq "base"} {
       }
     }
     set needed 0
-    foreach cell [cells_near $box $spare_pitch] {
+    foreach cell [cells_near $box $spare_cover_reach] {
       set covered 0
       foreach other $others {
-        if {[box_distance $other {*}$cell] <= $spare_pitch} {
+        if {[box_distance $other {*}$cell] <= $spare_cover_reach} {
           set covered 1
           break
         }
