@@ -788,7 +788,7 @@ them:
   (``constraints/clock_gate_activity.tcl``, written by ``make
   clock-activity`` from a sign-off run), and it fails outside the window.
 - A gate that drives more than 64 registers and whose clock runs in at
-  least a tenth of the workload's cycles is split into clones of at most 32
+  least half of the workload's cycles is split into clones of at most 32
   registers each, grouped by placement (see *Gate clones*). Each
   clone stands at the centre of its group, takes the gate's own enable and
   test enable and is a target of the balance. The strip revision takes the
@@ -859,15 +859,16 @@ clones of the tree stage.
      - 2 or 3, except three gates (5 and 7)
 
 A clone's clock pin switches in every cycle whether or not it opens, about
-3.5 uW at 160 MHz. Splitting all 48 gates would add 194 clock gates, about
-0.7 mW against the release's allowance of 1.0 mW. The split is therefore
-kept to the gates whose clocks run in at least a tenth of the workload's
-cycles (``constraints/clock_gate_activity.tcl``): 24 lane column gates, the
-four lanes' ring gates and two register file gates. Their trees are built
-from the smallest cells and set the latest arrivals. The idle gates, the
-snapshot, seeding list and delay gates among them, keep their trees whole,
-and the tree stage returns those trees to 16x cells where the utilization
-window leaves room.
+3.5 uW at 160 MHz, and more gates on a tap need more split stages of 16x
+cells, which also run in every cycle. Splitting all 48 gates would add 194
+clock gates. With the gates whose clocks run in at least a tenth of the
+workload's cycles (106 clones) the base drew 105.9 mW, over the release's
+allowance of 104.8 mW. The split is therefore kept to the gates whose clocks
+run in at least half of the cycles (``constraints/clock_gate_activity.tcl``):
+the operand and product gates of the four lane columns, 8 gates of 181
+registers in 40 clones. Those trees run most, are built from the smallest
+cells and set the latest arrivals in release 1.2. The ECO stage then moves
+a gate whose registers are still late one step up its delay line.
 
 Spare cells
 -----------

@@ -191,9 +191,11 @@ set full_rate 3.2e8
 # registers, each with the gate's enable and test enable. Groups are halved
 # across their longer side, so that each clone's registers lie together.
 # Memory gates stay whole, since each is tied to its memory. A gate whose
-# clock runs in fewer than a tenth of the cycles keeps its tree whole too:
-# each clone's clock pin switches in every cycle, and an idle tree costs
-# little delay once its leaves are wide. The strip takes the base's groups
+# clock runs in fewer than half of the cycles keeps its tree whole too:
+# each clone's clock pin switches in every cycle, and with every clone the
+# tap's gate buffers need more split stages, which also run in every cycle.
+# Splitting the gates of a tenth and more (106 clones) cost 1.3 mW in the
+# workload. The strip takes the base's groups
 # by name.
 proc split_groups {entries size} {
   if {[llength $entries] <= $size} {
@@ -233,7 +235,7 @@ proc clone_gate {inst name registers} {
 
 set clone_threshold 64
 set clone_size 32
-set clone_least_rate 0.1
+set clone_least_rate 0.5
 set clone_groups {}
 if {$revision eq "base"} {
   foreach inst $gate_insts {
@@ -560,8 +562,11 @@ dict for {tap iterms} $tap_spares {
 close $report
 
 # Creates a tap's spare gate at the tap and returns the gate's clock pin,
-# which takes the tap's feed ahead of the tap buffers where the feed has
-# room, like a gate moved up by the balance below. A 16x buffer behind the
+# which takes the tap's feed ahead of the tap buffers where the tap has a
+# feed of its own with room, like a gate moved up by the balance below, and
+# else hangs where the tap's gates hang. A feed shared with other taps (a
+# hub's own net, or the fabric clock's port) would need a split stage that
+# runs in every cycle. A 16x buffer behind the
 # gate drives the island gates, which lie up to a few hundred microns
 # apart, on the trunk's wide wires; it switches only when the gate opens.
 # The island gates are targets of the balance, but never set its level.
@@ -616,8 +621,10 @@ proc add_tap {name point feed registers gates domain {spares {}}} {
     set loads [expr {[llength [lsearch -all -not [lmap iterm [$feed getITerms] {[$iterm getMTerm] getIoType}] OUTPUT]] + ([llength $registers] > 0)}]
     set gate_loads [expr {$loads + [llength $gates] < $::fanout_limit ? [llength $gates] : [llength $gates] > 0}]
     set room [expr {$::fanout_limit - $loads - $gate_loads}]
+    set driver [$feed getFirstOutput]
+    set own [expr {$driver ne "NULL" && [string match clock_tap_${name}_repeater_* [[$driver getInst] getName]]}]
     set pin [add_spare_tap $name $point $spares]
-    if {$room >= 1} {
+    if {$own && $room >= 1} {
       $pin connect $feed
     } else {
       lappend gates $pin
@@ -648,6 +655,9 @@ proc add_tap {name point feed registers gates domain {spares {}}} {
   }
   foreach iterm $gates {
     $iterm connect $net
+    if {[string match spare_gate_* [[$iterm getInst] getName]]} {
+      continue
+    }
     set behind [registers_behind $iterm]
     set tie [expr {[dict exists $::memory_gates [[$iterm getInst] getName]] ? [dict get $::memory_gates [[$iterm getInst] getName]] : ""}]
     if {[llength $behind] > 0} {

@@ -142,6 +142,23 @@ proc output_pin {inst} {
 
 set insertion_before [latest_sink]
 
+# A gate inside a memory wrapper is left to the memory trim.
+set memory_wrappers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    regsub {[^.]+$} [$inst getName] {} wrapper
+    lappend memory_wrappers $wrapper
+  }
+}
+proc memory_gate {gate} {
+  foreach wrapper $::memory_wrappers {
+    if {[string first $wrapper [$gate getName]] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Register clock pins below a gate's clock net, through the tree.
 proc clock_pins_below {net} {
   set found {}
@@ -276,8 +293,10 @@ dict for {name memory} $memories {
 # timed on all memories at once. A stage taken out ahead of the macro or added
 # ahead of the capture gate or of an early request gate counts at the delay
 # measured for it. A delay buffer moves a target by about 0.1 ns, twice the
-# window, and its estimate is the least sure, so only the first pass of the
-# first round makes those edits. Every later pass only sizes.
+# window, and its estimate is the least sure, so only the first pass of a
+# round adds such a stage, and only the first round takes one out. Every
+# later pass only sizes. Edits elsewhere in the tree can move a memory's
+# capture registers by a stage between rounds, which a later round mends.
 set advance_aim 0.175
 set advance_window {0.16 0.19}
 set request_margin 0.02
@@ -422,8 +441,9 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
   set early_gates {}
 
   # LATE GATES
-  # A gate whose registers are still later than the goal and that hangs on a
-  # shared line of the balance's delay buffers moves one step up the line,
+  # A gate outside the memories whose registers are still later than the
+  # goal and that hangs on a shared line of the balance's delay buffers
+  # moves one step up the line,
   # about 0.11 ns earlier, while its earliest register stays above the
   # earliest sink.
   set earliest_sink [tcl::mathfunc::min {*}[lmap pin $core_clock_pins {get_property $pin arrival_max_rise}]]
@@ -433,7 +453,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
       continue
     }
     set gate [gate_of $pin]
-    if {$gate eq "" || [dict exists $moved_up $gate]} {
+    if {$gate eq "" || [dict exists $moved_up $gate] || [memory_gate $gate]} {
       continue
     }
     dict set moved_up $gate 0
@@ -614,7 +634,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
         set delayed_gates {}
         dict for {request_gate times} [dict get $plan gated] {
           set lead [expr {[tcl::mathfunc::min {*}$times] - $macro_time}]
-          if {$lead < $request_margin && $round + $pass == 0} {
+          if {$lead < $request_margin && $pass == 0} {
             lappend delayed_gates $request_gate
             set lead [expr {$lead + $delay_stage}]
           }
@@ -623,7 +643,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
         dict for {capture_size times} [dict get $capture_times $name] {
           lassign $times capture_time capture_late capture_stage
           set removable_feed [expr {[dict get $plan capture_feed] ne "" && [removable [dict get $plan capture_feed]]}]
-          foreach added [expr {$round + $pass > 0 ? {0} : $removable_feed ? {-1 0 1} : {0 1}}] {
+          foreach added [expr {$pass > 0 ? {0} : $round > 0 || !$removable_feed ? {0 1} : {-1 0 1}}] {
             set shift [expr {$added > 0 ? $delay_stage : $added < 0 ? -$capture_stage : 0.0}]
             set advance [expr {$capture_time + $shift - $macro_time}]
             set late [expr {$capture_late + $shift * $late_derate}]
