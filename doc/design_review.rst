@@ -325,3 +325,79 @@ plan, and each names the run that covers it.
        stage reports and checks utilization against the window.
      - the tree stage's summary, ``make check-floorplan-final`` on the routed
        base
+
+Change review: spare cells and a metal revision
+-----------------------------------------------
+
+The plan of release 1.3 was read against the requirements, the
+specification, the clock tree, scan and floorplan stages and the kit's
+Liberty before the spare stage and the tree changes were written. Its five
+findings were fixed in the plan, and each names the check that covers it on
+the routed layouts of both revisions (runs ``r13_base`` and ``r13_strip``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare clock gate on the nearest leaf arrives about 0.2 ns after
+       that leaf's registers, past the 3.0 ns limit in the lanes, and
+       about 95% of the leaves sit behind a functional gate, so a spare
+       register there would load only while that gate is open.
+     - high
+     - Island gates hang behind one spare gate per tap, on the tap's own
+       feed or where the tap's gates hang, never on a leaf or behind a
+       functional gate. Each island gate is a balance target that never
+       sets the level, and the ECO stage takes balance delays out of a
+       spare tap whose flops end later than 2.85 ns.
+     - ``make clock-report`` with the spare flops as sinks (insertion and
+       skew), ``make spare-report`` (each island gate reached through its
+       tap's spare gate only, every spare gate's arrival)
+   * - S2
+     - An enable tied low does not stop a gate's own clock pin, about
+       3.5 uW each, so 230 island gates on the tree would take most of the
+       1.0 mW allowance, and a full 150 um grid places twice the islands
+       that the Manhattan rule needs.
+     - high
+     - One spare gate per tap, 23 clock pins in ``func``; islands on
+       alternate points of the grid; the power goal counts the spares.
+     - the power breakdown of both routed revisions (unit ``spares``), the
+       sign-off power check against 104.8 and 106.6 mW
+   * - S3
+     - dont_touch on spare clock gates stops the tree stage and the
+       balance (ODB-0370), and spares created after the stitch are in no
+       chain.
+     - medium
+     - Spares are created after global placement and before the stitch,
+       each island gate on its clock's port net. Only spare logic and ties
+       are dont_touch; spare clock gates and flops are marked around each
+       repair only.
+     - the routed scan shift simulation of both revisions (every chain,
+       spare flops included), ``make spare-report`` (every spare flop in
+       one chain of its clock)
+   * - S4
+     - The strip cannot create the base's spares from its own floorplan:
+       its island count, chain order and frozen logic would differ, and
+       so would gate clones made by its own placement.
+     - medium
+     - The base writes the spare list, the islands of each spare tap gate
+       and the clone groups, and the strip creates exactly those on its own
+       region boxes.
+     - sign-off's ``frozen`` check of the strip (logic, pins, pin order)
+       against the base, the strip's scan shift simulation, ``make
+       spare-report REVISION=strip``
+   * - S5
+     - The register file region holds logic of both clocks, and at one
+       island per 45,000 um2 it would hold one or two islands of one clock
+       against the lane hold's 9 ``fab_clk`` and 4 ``core_clk`` flops.
+     - medium-low
+     - Islands there stand on a 75 um checkerboard, each takes the clock
+       that most sinks within 150 um take, and at least 5 ``fab_clk`` and
+       2 ``core_clk`` islands are kept.
+     - ``make spare-report`` by region and clock (6 ``fab_clk`` and 3
+       ``core_clk`` islands in the register file)

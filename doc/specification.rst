@@ -954,11 +954,14 @@ two, so its islands stand on a checkerboard of 75 um pitch inside the
 region, 8 of them in its 300 x 272 um, and the 150 um grid skips it.
 
 The checkerboard over the whole core has 171 points, 29 of them on
-memories, and 8 more stand in the register file. Five islands cover cells
-that moved points left beyond 150 um, and 12 are left out as redundant. The
-plan's figure of about 115 islands counted the standard-cell area alone; the
-points along the core's edges and beside the memories serve only part of a
-diamond each, which the count follows. The spare stage measured:
+memories, and 8 more stand in the register file. Cells move after global
+placement, repair adds cells, and the strip maps the islands onto narrower
+regions, so the stage builds coverage to 140 um, 10 um inside the pitch:
+11 islands cover cells that moved points left beyond that reach, and 4 are
+left out as redundant. The plan's figure of about 115 islands counted the
+standard-cell area alone; the points along the core's edges and beside the
+memories serve only part of a diamond each, which the count follows. The
+spare stage measured:
 
 .. list-table::
    :header-rows: 1
@@ -967,30 +970,31 @@ diamond each, which the count follows. The spare stage measured:
      - ``core_clk`` islands
      - ``fab_clk`` islands
    * - front end
-     - 42
+     - 45
      - 0
    * - register file
      - 3
      - 6
    * - lane 0
-     - 35
+     - 37
      - 0
    * - lane 1
-     - 24
+     - 26
      - 0
    * - lane 2
-     - 32
+     - 33
      - 0
    * - lane 3
-     - 30
+     - 36
      - 0
    * - all
-     - 166
+     - 180
      - 6
 
-These are 172 islands of 16 cells, 2,752 cells and 50,556 um2: 0.80 points
-of the base's core (6.335 mm2) and 0.86 points of the strip revision's
-(5.888 mm2), which holds the same islands.
+These are 186 islands of 16 cells, 2,976 cells and 54,672 um2, with the
+spare tap gates, their ties and drivers 57,498 um2: 0.91 points of the
+base's core (6.335 mm2) and 0.98 points of the strip revision's (5.888 mm2),
+which holds the same spares.
 
 The spare report of each routed revision lists the islands by region and
 clock and measures the largest distance from any standard cell to its

@@ -2,7 +2,8 @@ Power recovery of release 1.2
 =============================
 
 Release 1.1 drew 133.5 mW in the base and 136.7 mW in the strip revision on
-the workload (sign-off's power check, typical corner). Release 1.2 must draw
+the workload (sign-off's power check, typical corner, runs ``hold_base`` and
+``hold_strip``). Release 1.2 must draw
 at most 120.0 and 123.0 mW on the same function, clock, outline and pins.
 Every figure below is from sign-off's power check, split by ``make
 power-breakdown`` (``scripts/power_breakdown.py``) over the run's
@@ -44,7 +45,8 @@ The tree stage (commit ``6c02000``, ``flow/clock_tree.tcl``):
 - The tree builder takes 2x, 4x and 8x cells only, and each leaf is then
   sized to the smallest cell that holds its registers' clock slew within
   0.15 ns. 16x cells stay on the trunk, hubs and taps.
-- Sized down in full, the tree leaves the base at 57.5% against its window
+- Sized down in full, the tree leaves the base at 57.5% (the tree stage's
+  own report at commit ``6c02000``) against its window
   of 58.5 to 59.5%. The stage then gives back area where it costs least:
   whole trees behind the gates whose clocks run least return to 16x cells,
   ranked by the workload's toggle rate of each gate
@@ -57,7 +59,8 @@ The tree stage (commit ``6c02000``, ``flow/clock_tree.tcl``):
 - Each memory's capture gate is a target 0.175 ns after that memory and its
   request gates are held not before it.
 
-The balance buffers fell from 1,535 to 1,012 in the base. Part of that
+The balance buffers fell from 1,535 (run ``before_base``) to 1,012 (run
+``r12_base``) in the base. Part of that
 comes from a smaller spread ahead of the balance (gates at the centre of
 their registers, taps split by hand), and part from putting the delay that
 every target under one hand-placed buffer needs ahead of that buffer once
@@ -142,7 +145,8 @@ toggle only when their banks load. Logic stayed at 33.9 mW.
 The routed clock
 ----------------
 
-The first routed gated base (commit ``6c02000``) met setup and hold after the
+The first routed gated base (a build of commit ``6c02000``, not kept as a
+named run) met setup and hold after the
 ECO stage (+0.048 and +0.088 ns) but failed our clock report on 9 items:
 
 .. code-block:: text
@@ -162,7 +166,10 @@ levels (1.0 ns below the gate of the lane columns' totals).
 
 The ECO stage now trims the clock on the extracted wires before its repair
 (commit ``70d3bee``), in two rounds since its estimate of an edited net
-missed the rerouted one by up to 0.04 ns. The runs that led there:
+missed the rerouted one by up to 0.04 ns. The trials that led there were
+builds of the working tree between commits ``6c02000`` and ``70d3bee``,
+measured by ``make clock-report`` on each routed layout. They were not kept
+as named runs, and their layouts are gone:
 
 .. list-table::
    :header-rows: 1
@@ -206,8 +213,10 @@ stage now puts a delay buffer back on every target left below its reach (5
 in the base, 11 in the strip revision). A larger leaf loads the cell above
 it, so raising the leaves to 16x made the base later, not earlier.
 
-Base insertion ends at 2.997 ns against the 3.0 ns limit. The margin is
-thin, and a change to the tree or the netlist can take it away.
+The last trial ended at 2.997 ns in the base. The signed-off layouts of
+release 1.2 end at 2.929 ns in the base (run ``r12_base``) and 2.992 ns in
+the strip revision (run ``r12_strip``) against the 3.0 ns limit. The margin
+is thin, and a change to the tree or the netlist can take it away.
 
 Function
 --------
