@@ -803,7 +803,8 @@ proc split_fanout {net name} {
     if {[llength $members] == 0} {
       continue
     }
-    set split_net [add_buffer ${name}_split_$group $::tap_master [centre [lmap member $members {lindex $member 1}]] $net]
+    set split_net [add_buffer ${name}_split_$group [expr {[string match clock_gates_* $name] ? $::gate_split_master : $::tap_master}] \
+                     [centre [lmap member $members {lindex $member 1}]] $net]
     foreach member $members {
       set iterm [lindex $member 0]
       $iterm disconnect
@@ -813,6 +814,10 @@ proc split_fanout {net name} {
   return 1
 }
 
+# A group of gates takes an 8x cell, which drives eight gate clock pins with
+# room to spare. The split stages run in every cycle, and 76 of them at 16x
+# drew 3.0 mW in the workload.
+set gate_split_master sg13g2_buf_8
 set split 0
 foreach inst $clock_cells {
   incr split [split_fanout [[$inst findITerm X] getNet] [$inst getName]]

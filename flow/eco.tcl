@@ -359,6 +359,7 @@ lassign $advance_window low high
 # extraction of the one before.
 set early_gates {}
 set trim_rounds 3
+set settle 0.008
 for {set round 0} {$round < $trim_rounds} {incr round} {
   # INCREMENTAL ROUTING
   # Fill is taken out so that new and resized cells find room, and the router
@@ -537,12 +538,14 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
   puts "round $round: spare trim took out $spare_removed delay buffers"
 
   # MEMORY TRIM
-  # After the first round only the memories outside the window are trimmed.
+  # After the first round only the memories outside the window, less a
+  # margin that keeps a memory near its edge from being trimmed back and
+  # forth, are trimmed.
   set trimmed {}
   dict for {name memory} $memories {
     lassign [memory_timing $memory] macro advance earliest
     puts [format "round %d: %s advance %.3f ns, earliest request %.3f ns" $round $name $advance $earliest]
-    if {$round == 0 || $advance < $low || $advance > $high || $earliest < $request_margin} {
+    if {$round == 0 || $advance < $low - $settle || $advance > $high + $settle || $earliest < $request_margin - $settle} {
       lappend trimmed $name
     }
   }
