@@ -81,35 +81,14 @@ set_max_delay 6.25 -ignore_clock_latency -from [get_ports core_rst_n]
 # The synchronizers take core_rst_n at any time, so it has no hold check.
 set_false_path -hold -from [get_ports core_rst_n]
 
-# SPARE FLOPS
-# Both gates ahead of a spare flop have their enables tied low, and the timer passes no clock through a gate
-# whose enable is constant 0, whatever its test enable. A spare flop therefore has no clock in either mode, and
-# the scan input after it in its chain would be untimed. Its output launches at the mean arrival of the clock at
-# its spare tap gate, 0 to 0.6 ns after it: static in functional mode, and in shift the spread of the spare flops'
-# arrivals about the mean and their clock-to-output.
-proc spare_clock {pin} {
-    for {set step 0} {$step < 40} {incr step} {
-        set clocks [get_property $pin clocks]
-        if {[llength $clocks] > 0} {
-            return [get_full_name [lindex $clocks 0]]
-        }
-        set net [get_nets -of_objects $pin]
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $driver] != 1} {
-            return [get_full_name [get_ports -of_objects $net]]
-        }
-        set cell [get_cells -of_objects $driver]
-        set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
-        if {[llength $pin] == 0} {
-            set pin [get_pins -of_objects $cell -filter "lib_pin_name == A"]
-        }
-    }
-    error "no clock ahead of [get_full_name $pin]"
-}
-foreach spare_output [get_pins -quiet spare_*_flop_*/Q] {
-    set spare_arrival [expr {[spare_clock [get_pins [get_full_name [get_cells -of_objects $spare_output]]/CLK]] eq "fab_clk" ? $fabric_arrival : $core_arrival}]
-    set_input_delay {*}$spare_arrival -max 0.6 $spare_output
-    set_input_delay {*}$spare_arrival -min 0.0 $spare_output
+# SPARE GATES
+# The spare gates' enables are tied low, and the timer passes no clock through a gate whose enable is constant
+# 0, whatever its test enable. In shift the test enable opens them, and in functional mode they stay closed, so
+# that the spare flops hold still. Both modes time them as open: a spare flop and the scan input after it in
+# its chain then keep their checks, on paths that in functional mode never switch.
+set spare_enables [get_pins -quiet spare_*gate*/GATE]
+if {[llength $spare_enables] > 0} {
+    set_case_analysis 1 $spare_enables
 }
 
 # CLOCK CROSSINGS
