@@ -89,3 +89,47 @@ reset: {core_rst_n: 0, fab_rst_n: 0}
 reset_cycles: 4
 endef
 export EQUIV_RELEASE_JOB
+
+# EQUIVALENCE OF UNITS
+# One unit of the RTL against its form in an earlier release, at the unit's ports.
+# $(call synth_unit,OUT_DIR,TOP,NAME=VALUE ..,FILES) writes OUT_DIR/net.v and the stages OUT_DIR/stages, and
+# $(call equiv_unit_reference,OUT_DIR,TOP,NAME=VALUE ..,FILES) writes OUT_DIR/ref.v. Registers keep their names
+# and polarity, and no clock gate is inferred, so that only the gates of the RTL stand for enables.
+EQUIV_UNIT_THREADS := 4
+SYNTH_UNIT_DONT_USE := 'sg13g2_sdf*' sg13g2_lgcp_1 sg13g2_dfrbp_2 'sg13g2_dlygate4sd*' sg13g2_sighold 'sg13g2_dlh*' \
+                       'sg13g2_dll*' 'sg13g2_ebufn_*' 'sg13g2_einvn_*' sg13g2_antennanp
+equiv_unit_parameters = $(foreach parameter,$(1),-G $(parameter))
+synth_unit = $(SYNTH) --top $(2) $(call equiv_unit_parameters,$(3)) $(addprefix --lib ,$(EQUIV_LIBS)) \
+  $(addprefix --dont-use ,$(SYNTH_UNIT_DONT_USE)) --same-polarity --registers keep --reset reset_n --period 6250 \
+  --threads $(EQUIV_UNIT_THREADS) --stages $(1)/stages -o $(1)/net.v $(4)
+equiv_unit_reference = $(SYNTH) ref --top $(2) $(call equiv_unit_parameters,$(3)) $(addprefix --lib ,$(EQUIV_LIBS)) \
+  -o $(1)/ref.v --findings $(1)/ref.findings $(4)
+
+# $(call equiv_unit_job,TOP,SECONDS) is the job of one unit. Its clock gates stand for enables, the scan enable
+# that opens them is held at 0, and both designs start from reset_n held for two ticks. The control rule stays
+# on, since a unit has one clock.
+define equiv_unit_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(1)'
+verilog_design2_top: '$(1)'
+liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))]
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+clock: ['clock']
+clock_gates: as_enables
+constants: {scan_en: 0}
+reset: {reset_n: 0}
+reset_cycles: 2
+hints: ['in/stages']
+threads: $(EQUIV_UNIT_THREADS)
+budget_wall_s: $(2)
+report_json: 'report.json'
+log_file: 'equiv.log'
+endef
+
+# $(EQUIV_FIGURES) JOB_DIR writes JOB_DIR/figures.txt from the job's report and exit status: the register bits of
+# the golden and the candidate, and the result, one of equivalent, different, undecided, refused and failed.
+EQUIV_FIGURES := python3 tools/equiv_figures.py
