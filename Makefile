@@ -448,14 +448,19 @@ pin-table-bad: $(if $(PIN_TABLE_DEF),,$(FLOW_DIR)/final.def)
 	  PIN_BAD_DIR=$(abspath $(BUILD))/pin_table_bad bash tests/cases/pin_table_bad/run.sh
 
 # MUTANT SURVIVORS
-# Each survivor of the mutant draw against the RTL, sequential, at the block's ports with scan_en held at 0.
-# A lost reset leaves the register's start value to the inputs (a core reset that ends before a clock edge).
+# The survivors of the 1.2 draw that change a gate's enable in the output unit are proved at that unit's ports
+# (survivor-shadow and survivor-shadow-bad in scripts/equiv/units.mk, where survivor-units holds the equivalence
+# checker's own jobs). survivor-proofs-block keeps the earlier runs, each survivor against the RTL, sequential, at
+# the block's ports with scan_en held at 0. A lost reset leaves the register's start value to the inputs (a core
+# reset that ends before a clock edge).
 SURVIVOR_DIR := $(BUILD)/mutants
 SURVIVOR_PROOF := scripts/mutants/survivor_proof.sh
 
-.PHONY: survivor-proofs survivor-proof-bad
+.PHONY: survivor-proofs survivor-proofs-block survivor-proof-bad
 
-survivor-proofs:
+survivor-proofs: survivor-shadow
+
+survivor-proofs-block:
 	$(SURVIVOR_PROOF) $(SURVIVOR_DIR) delay_gate_test 'connect -port g_lane[3].u_lane.u_gate_delay.u_cell \SCE 1'"'"'1'
 	$(SURVIVOR_PROOF) $(SURVIVOR_DIR) multiplied_tap_reset 'connect -port $$driver$$g_lane[1].u_lane.g_column[0].u_column.multiplied_tap \ALOAD 1'"'"'1' \
 	  'g_lane[1].u_lane.g_column[0].u_column.multiplied_tap'
@@ -478,3 +483,4 @@ spare-report: $(FLOW_DIR)/final.def
 
 spare-report-bad: $(FLOW_DIR)/final.def
 	SPARE_TOOL="$(PNR_RUN)" SPARE_BAD_DIR=$(abspath $(BUILD))/spare_bad/$(REVISION) bash tests/cases/spare_bad/run.sh
+include scripts/equiv/units.mk
