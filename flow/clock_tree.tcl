@@ -1050,7 +1050,9 @@ puts "balance levels after moving up $lifted gates: $levels"
 # SHARED DELAY
 # Delay that every target behind one of the hand-placed buffers needs goes
 # ahead of that buffer once, from the root down, and not ahead of each
-# target. The targets then start closer together, and each keeps its own
+# target. The way up from an island gate passes its tap's spare gate, so
+# that no delay that the slower spare branch cannot take goes in ahead of
+# both. The targets then start closer together, and each keeps its own
 # reach to the level below. The way up from a target passes over any cells
 # of the builder.
 set delay_index 0
@@ -1060,6 +1062,10 @@ foreach target $targets {
   set path {}
   while {1} {
     set driver [[$input getNet] getFirstOutput]
+    if {$driver ne "NULL" && [lsearch -exact $spare_tap_gates [$driver getInst]] >= 0} {
+      set input [[$driver getInst] findITerm CLK]
+      continue
+    }
     if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
       break
     }

@@ -294,7 +294,8 @@ dict for {name memory} $memories {
 # ahead of the capture gate or of an early request gate counts at the delay
 # measured for it. A delay buffer moves a target by about 0.1 ns, twice the
 # window, and its estimate is the least sure, so only the first pass of a
-# round adds such a stage, and only the first round takes one out. Every
+# round adds such a stage, a later round only ahead of capture registers
+# measured under the window, and only the first round takes one out. Every
 # later pass only sizes. Edits elsewhere in the tree can move a memory's
 # capture registers by a stage between rounds, which a later round mends.
 set advance_aim 0.175
@@ -544,6 +545,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
   set trimmed {}
   dict for {name memory} $memories {
     lassign [memory_timing $memory] macro advance earliest
+    dict set measured_advance $name $advance
     puts [format "round %d: %s advance %.3f ns, earliest request %.3f ns" $round $name $advance $earliest]
     if {$round == 0 || $advance < $low - $settle || $advance > $high + $settle || $earliest < $request_margin - $settle} {
       lappend trimmed $name
@@ -646,7 +648,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
         dict for {capture_size times} [dict get $capture_times $name] {
           lassign $times capture_time capture_late capture_stage
           set removable_feed [expr {[dict get $plan capture_feed] ne "" && [removable [dict get $plan capture_feed]]}]
-          foreach added [expr {$pass > 0 ? {0} : $round > 0 || !$removable_feed ? {0 1} : {-1 0 1}}] {
+          foreach added [expr {$pass > 0 ? {0} : $round > 0 ? ([dict get $measured_advance $name] < $low ? {0 1} : {0}) : $removable_feed ? {-1 0 1} : {0 1}}] {
             set shift [expr {$added > 0 ? $delay_stage : $added < 0 ? -$capture_stage : 0.0}]
             set advance [expr {$capture_time + $shift - $macro_time}]
             set late [expr {$capture_late + $shift * $late_derate}]

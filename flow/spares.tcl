@@ -137,12 +137,39 @@ foreach clock $spare_clocks {
 }
 set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
 
-# STANDARD CELLS
+# STANDARD-CELL AREA
+# Repair and the clock tree place cells where global placement left none,
+# so coverage is judged on every place where a standard cell can stand:
+# points 10 um apart on the core, off the memories and their halos and off
+# hard blockages.
 set cell_points {}
+set hard_boxes {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] && [$master getType] eq "CORE"} {
-    lappend cell_points [inst_centre $inst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend hard_boxes [list [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo}] \
+                             [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+    set box [$blockage getBBox]
+    lappend hard_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+}
+for {set y [expr {$core_y0 + 5.0}]} {$y < $core_y1} {set y [expr {$y + 10.0}]} {
+  for {set x [expr {$core_x0 + 5.0}]} {$x < $core_x1} {set x [expr {$x + 10.0}]} {
+    set free 1
+    foreach box $hard_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend cell_points [list $x $y]
+    }
   }
 }
 
