@@ -246,7 +246,8 @@ route-check-bad:
 	bash tests/cases/route_bad/run.sh
 
 # Full-size pictures of a stage (final unless PICTURE_STAGE names another) go to the revision's reports.
-# readme-pictures writes the small copies that the README shows, 1,000 pixels wide in 64 colours.
+# readme-pictures writes the small copies that the README shows, 1,000 pixels wide in 64 colours, with a
+# yellow box around each spare island and spare tap gate.
 PICTURE_STAGE ?= final
 
 pictures: $(FLOW_DIR)/$(PICTURE_STAGE).def
@@ -257,8 +258,10 @@ readme-pictures:
 	for revision in base strip; do \
 	  FLOW_REVISION=$$revision FLOW_BUILD_DIR=$(abspath $(BUILD))/flow/$$revision FLOW_PICTURE_STAGE=$(PICTURE_STAGE) \
 	    FLOW_PICTURE=$(abspath $(BUILD))/pictures/$(PICTURE_STAGE)_$$revision.png FLOW_PICTURE_WIDTH=1000 \
+	    FLOW_PICTURE_SPARES=$(abspath $(BUILD))/pictures/$(PICTURE_STAGE)_$$revision.spares \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/pictures_$$revision.log 2>&1 || { tail -5 $(BUILD)/pictures_$$revision.log; exit 1; }; \
-	  convert $(BUILD)/pictures/$(PICTURE_STAGE)_$$revision.png -colors 64 PNG8:doc/pictures/$(PICTURE_STAGE)_$$revision.png || exit 1; \
+	  convert $(BUILD)/pictures/$(PICTURE_STAGE)_$$revision.png -fill none -stroke '#ffff00' -strokewidth 2 \
+	    -draw "$$(cat $(BUILD)/pictures/$(PICTURE_STAGE)_$$revision.spares)" -colors 64 PNG8:doc/pictures/$(PICTURE_STAGE)_$$revision.png || exit 1; \
 	done
 
 scan-sim-final: $(FLOW_DIR)/final.def
