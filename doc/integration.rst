@@ -175,23 +175,29 @@ for the lane hold ECO of release 1.1), the same in both revisions.
      - Release 1.0
      - Lane hold ECO
      - Release 1.2
+     - Release 1.3
    * - 0
      - ``core_clk``
      - 1,349
      - 1,353
      - 1,351
+     - 1,375
    * - 1 to 14
      - ``core_clk``
      - 1,350
      - 1,350 (1,352 in chains 4 and 11)
      - 1,352 (1,351 in chains 3, 6, 9 and 12)
+     - 1,376 (1,375 in chains 3, 6, 9 and 12)
    * - 15
      - ``fab_clk``
      - 325
      - 334
      - 334
+     - 346
 
-Release 1.2 stitches its chains from the new placement. They hold the 20,623
+Release 1.3 adds the 372 spare flops, each in a chain of its own clock
+(360 on ``core_clk``, 12 on ``fab_clk``). Release 1.2 stitches its chains
+from the new placement. They hold the 20,623
 flops of the gated netlist, the 18 new ones among them.
 
 The ECO links its 17 new flops into chains of their own clocks: the nine
@@ -221,6 +227,45 @@ outline:
   uses.
 - Utilization rises from 59% to about 63% (62.4% in release 1.2, whose strip
   needs no 16x idle trees to stay inside its bound).
+
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells and a metal-programmable revision to both
+revisions. For the chip:
+
+- No port, pin, outline or supply changes, and every pin stays at its
+  release 1.1 position (``make pin-table-check``). The function is that of
+  release 1.2 with one new read-only register, ``REVISION`` at 0x034, which
+  reads 0x00000100: base-layer revision 1 and metal revision 0. Firmware
+  reads it to tell the mask set of a die (interface notes, *Revision*).
+- The block holds 186 spare islands of 16 cells on a 150 um checkerboard,
+  so no standard cell lies more than 150 um from one, and 23 spare tap
+  gates, 57,498 um2 in all. Six ``fab_clk`` and three ``core_clk`` islands
+  stand in the register file. The strip revision holds the same spares by
+  name on its own region boxes.
+- ``make views`` writes the spare list of each routed revision,
+  ``views/chirk_chest_spares.txt``: every spare cell with its master, place,
+  orientation, island, clock, the net on each pin and, for a flop, its chain
+  and position. A metal-only change of the block starts from it.
+- A change takes spares into use in the block's metal layers alone: a new
+  register's ``D`` moves off its tie to the new logic, and its island gate's
+  ``GATE`` and its tap's spare gate's ``GATE`` move to the change's enable
+  (or to a tie-high for a free-running register). Reset, scan and clock
+  wires stay. A metal revision bit moves from its tie-low to its tie-high
+  cell, one via and one wire. The chip then takes the block's new GDS with
+  the same LEF and pins.
+- In ``func`` both gates ahead of every spare flop are closed, so the
+  spares hold still and draw 0.1 mW (the spare tap gates' clock pins). In
+  ``shift`` they shift with their chains, which now hold 1,375 or 1,376
+  flops (chains 0 to 14) and 346 (chain 15), spare flops included. The test
+  program takes the lengths of the new chain reports.
+- The core clock's insertion delay at the slow corner is 2.219 to
+  2.872 ns with a mean of 2.552 ns in the base, and 2.226 to 2.883 ns
+  with a mean of 2.501 ns in the strip revision, spare flops and memories
+  included (clock report on the extracted layouts of commit ``e9e1245``).
+  ``fab_clk`` averages 0.64 ns in the base and 0.69 ns in the strip
+  revision. The chip balances against the figure of the revision it uses.
 
 Release 1.2
 -----------

@@ -13,7 +13,7 @@ def = "build/flow/$revision/final.def"
 gds = "build/flow/$revision/final.gds"
 
 # POWER TARGET
-# Release 1.2 recovers 10% of the workload power of release 1.1 (133.5 mW).
+# Release 1.3 adds spare cells and gate clones at most 1.0 mW above release 1.2 (103.8 mW in the base).
 [[goal]]
 figure = "power_mw"
-max = 120.0
+max = 104.8

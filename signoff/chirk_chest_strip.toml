@@ -20,7 +20,7 @@ except = ["scan_*", "test_mode", "irq"]
 reason = "the east pins follow the east edge, which moves west by the width of the strip, and keep their order and spacing along it"
 
 # POWER TARGET
-# Release 1.2 recovers 10% of the workload power of release 1.1 (136.7 mW).
+# Release 1.3 adds spare cells and gate clones at most 1.0 mW above release 1.2 (105.6 mW in the strip revision).
 [[goal]]
 figure = "power_mw"
-max = 123.0
+max = 106.6
