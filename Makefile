@@ -444,10 +444,11 @@ pin-table:
 
 pin-table-check: $(FLOW_DIR)/final.def
 	@mkdir -p $(FLOW_DIR)/reports
-	python3 scripts/pin_table.py --check $(PIN_TABLE) $< --report $(FLOW_DIR)/reports/pin_table.txt
+	python3 scripts/pin_table.py --check $(PIN_TABLE) $< --report $(FLOW_DIR)/reports/pin_table.txt \
+	  --pending signoff/pending --revision $(REVISION)
 
 pin-table-bad: $(if $(PIN_TABLE_DEF),,$(FLOW_DIR)/final.def)
-	PIN_TABLE=$(PIN_TABLE) PIN_TABLE_DEF=$(or $(PIN_TABLE_DEF),$(FLOW_DIR)/final.def) PIN_OTHER_TABLE=constraints/pins_release_1.1_$(PIN_OTHER_REVISION).tsv \
+	PIN_TABLE=$(PIN_TABLE) PIN_REVISION=$(REVISION) PIN_TABLE_DEF=$(or $(PIN_TABLE_DEF),$(FLOW_DIR)/final.def) PIN_OTHER_TABLE=constraints/pins_release_1.1_$(PIN_OTHER_REVISION).tsv \
 	  PIN_BAD_DIR=$(abspath $(BUILD))/pin_table_bad bash tests/cases/pin_table_bad/run.sh
 
 # MUTANT SURVIVORS

@@ -954,11 +954,12 @@ two, so its islands stand on a checkerboard of 75 um pitch inside the
 region, 8 of them in its 300 x 272 um, and the 150 um grid skips it.
 
 The checkerboard over the whole core has 171 points, 29 of them on
-memories, and 8 more stand in the register file. Cells move after global
-placement, repair adds cells, and the strip maps the islands onto narrower
-regions, so the stage builds coverage to 140 um, 10 um inside the pitch:
-11 islands cover cells that moved points left beyond that reach, and 4 are
-left out as redundant. The plan's figure of about 115 islands counted the
+memories, and 8 more stand in the register file. Repair and the clock tree place cells where global placement left none, and
+the strip maps the islands onto narrower regions, so the stage builds
+coverage to 140 um, 10 um inside the pitch, over every point 10 um apart
+where a standard cell can stand (off the memories, their halos and hard
+blockages): 9 islands cover points that moved grid points left beyond that
+reach, and 2 are left out as redundant. The plan's figure of about 115 islands counted the
 standard-cell area alone; the points along the core's edges and beside the
 memories serve only part of a diamond each, which the count follows. The
 spare stage measured:
@@ -970,13 +971,13 @@ spare stage measured:
      - ``core_clk`` islands
      - ``fab_clk`` islands
    * - front end
-     - 45
+     - 46
      - 0
    * - register file
      - 3
      - 6
    * - lane 0
-     - 37
+     - 36
      - 0
    * - lane 1
      - 26

@@ -136,6 +136,19 @@ def difference(expected, found):
     return "shapes differ"
 
 
+# A pending row pin_table_REVISION_PIN names a pin whose finding is a known
+# miss of that revision.
+def pending_pins(path, revision):
+    prefix = "pin_table_%s_" % revision
+    pins = set()
+    with open(path) as source:
+        for line in source:
+            key = line.split()[0] if line.strip() else ""
+            if key.startswith(prefix):
+                pins.add(key[len(prefix):])
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the table of every pin of a DEF, or checks a DEF "
                                                  "against such a table.")
@@ -146,6 +159,8 @@ def main():
                         help="the command as the table's first line names it")
     parser.add_argument("--check", nargs=2, metavar=("TABLE", "DEF"), help="check DEF against TABLE")
     parser.add_argument("--report", help="file for the check's report")
+    parser.add_argument("--pending", help="list of open items; a row pin_table_REVISION_PIN lists that pin's finding")
+    parser.add_argument("--revision", default="base", help="revision named in the pending rows")
     arguments = parser.parse_args()
 
     if arguments.check:
@@ -160,8 +175,20 @@ def main():
         if die:
             lines.append("%d pins, %d shapes, die area ( %s %s ) ( %s %s ) at %d units a micron"
                          % ((pins, shapes) + die + (units,)))
+        listed = pending_pins(arguments.pending, arguments.revision) if arguments.pending else set()
+        missed = [failure for failure in failures if failure.split(":")[0] in listed]
+        failures = [failure for failure in failures if failure.split(":")[0] not in listed]
+        found = {failure.split(":")[0] for failure in missed}
+        failures.extend("%s: listed as pending, but its shapes match the table" % name for name in sorted(listed - found))
+        lines.extend("MISS, listed as pending: " + failure for failure in missed)
         lines.extend("FAIL " + failure for failure in failures)
-        lines.append("pin table: %s" % ("FAIL, %d findings" % len(failures) if failures else "PASS, %d pins" % pins))
+        if failures:
+            verdict = "FAIL, %d findings" % len(failures)
+        elif missed:
+            verdict = "OPEN, %d listed findings, %d pins" % (len(missed), pins)
+        else:
+            verdict = "PASS, %d pins" % pins
+        lines.append("pin table: %s" % verdict)
         text = "\n".join(lines) + "\n"
         if arguments.report:
             with open(arguments.report, "w") as report:

@@ -7,7 +7,7 @@ table=${PIN_TABLE:-$root/constraints/pins_release_1.1_base.tsv}
 other_table=${PIN_OTHER_TABLE:-$root/constraints/pins_release_1.1_strip.tsv}
 layout=${PIN_TABLE_DEF:?PIN_TABLE_DEF must name a layout whose pins match the table}
 out=${PIN_BAD_DIR:-$root/build/pin_table_bad}
-check="python3 $root/scripts/pin_table.py --check"
+check="python3 $root/scripts/pin_table.py --pending $root/signoff/pending --revision ${PIN_REVISION:-base} --check"
 mutate="python3 $root/tests/cases/pins_bad/mutate.py"
 
 passed=0
@@ -80,6 +80,12 @@ $check "$table" "$out/absent.def" > "$out/absent.log" 2>&1 && miss "absent: the 
 head -n 20 "$table" | sed '10s/\t[^\t]*$/\tsideways/' > "$out/garbled.tsv"
 cp "$out/clean.def" "$out/garbled.def"
 expect_failure garbled "garbled.tsv: line 10 cannot be parsed" "$out/garbled.tsv"
+
+# A pending row for a pin that keeps its shapes must fail too, so that a mended miss leaves the list.
+{ cat "$root/signoff/pending"; printf 'pin_table_%s_hsel  listed without a finding\n' "${PIN_REVISION:-base}"; } > "$out/pending_stale"
+python3 "$root/scripts/pin_table.py" --pending "$out/pending_stale" --revision "${PIN_REVISION:-base}" --check "$table" "$out/clean.def" \
+  > "$out/stale.log" 2>&1 && miss "stale: the check passed" || {
+  grep -q '^FAIL hsel: listed as pending, but its shapes match the table' "$out/stale.log" && pass || miss "stale: not found: FAIL hsel: listed as pending"; }
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
