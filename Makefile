@@ -120,7 +120,9 @@ equiv-layout: $(LAYOUT_NETLIST) $(NETLIST)
 	rm -rf $(EQUIV_LAYOUT_DIR)
 	mkdir -p $(EQUIV_LAYOUT_DIR)/in
 	$(EQUIV_LAYOUT_REFERENCE) -o $(EQUIV_LAYOUT_DIR)/in/ref.v --findings $(EQUIV_LAYOUT_DIR)/in/ref.findings $(RTL_FILES) > $(EQUIV_LAYOUT_DIR)/reference.log 2>&1
-	python3 scripts/equiv/drop_outputs.py $(LAYOUT_NETLIST) $(EQUIV_LAYOUT_DIR)/in/net.v scan_out
+	python3 scripts/equiv/drop_outputs.py $(LAYOUT_NETLIST) $(EQUIV_LAYOUT_DIR)/in/with_spares.v scan_out
+	python3 scripts/equiv/drop_spares.py $(EQUIV_LAYOUT_DIR)/in/with_spares.v $(EQUIV_LAYOUT_DIR)/in/net.v
+	rm $(EQUIV_LAYOUT_DIR)/in/with_spares.v
 	cp -r $(BASE_DIR)/stages $(EQUIV_LAYOUT_DIR)/in/stages
 	printf '%s\n' "$$EQUIV_LAYOUT_JOB" > $(EQUIV_LAYOUT_DIR)/job.yaml
 	cd $(EQUIV_LAYOUT_DIR) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
