@@ -234,8 +234,11 @@ Release 1.3
 Release 1.3 adds spare cells and a metal-programmable revision to both
 revisions. For the chip:
 
-- No port, pin, outline or supply changes, and every pin stays at its
-  release 1.1 position (``make pin-table-check``). The function is that of
+- No port, outline or supply changes, and every signal pin stays at its
+  release 1.1 position (``make pin-table-check``). Two TopMetal1 shapes of
+  each supply over the lane memories' gap in the base, and one VDD shape on
+  the strip's west edge, differ slightly from release 1.1 (listed as open);
+  the chip's TopMetal2 rails still cross them. The function is that of
   release 1.2 with one new read-only register, ``REVISION`` at 0x034, which
   reads 0x00000100: base-layer revision 1 and metal revision 0. Firmware
   reads it to tell the mask set of a die (interface notes, *Revision*).
@@ -260,11 +263,11 @@ revisions. For the chip:
   ``shift`` they shift with their chains, which now hold 1,375 or 1,376
   flops (chains 0 to 14) and 346 (chain 15), spare flops included. The test
   program takes the lengths of the new chain reports.
-- The core clock's insertion delay at the slow corner is 2.219 to
-  2.872 ns with a mean of 2.552 ns in the base, and 2.226 to 2.883 ns
-  with a mean of 2.501 ns in the strip revision, spare flops and memories
-  included (clock report on the extracted layouts of commit ``e9e1245``).
-  ``fab_clk`` averages 0.64 ns in the base and 0.69 ns in the strip
+- The core clock's insertion delay at the slow corner is 2.263 to
+  2.942 ns with a mean of 2.560 ns in the base, and 2.152 to 2.843 ns
+  with a mean of 2.498 ns in the strip revision, spare flops and memories
+  included (clock report on the extracted layouts of commit ``6b2cfed``).
+  ``fab_clk`` averages 0.71 ns in the base and 0.65 ns in the strip
   revision. The chip balances against the figure of the revision it uses.
 
 Release 1.2

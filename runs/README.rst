@@ -420,11 +420,122 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - same netlist
      - 2.520
+   * - ``p13_base``
+     - ``f9573ea``
+     - ``--only power`` on the routed base with 106 gate clones and spare tap gates on the tap feeds: 105.9 mW, over the 1.3 goal of 104.8 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``p13_base40``
+     - ``13d89fc``
+     - as ``p13_base`` with 40 clones of the operand and product gates: 104.55 mW; base insertion 2.895 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``p13_base_c``
+     - ``13d89fc``
+     - spare tap gates off shared feeds and no balance targets: 104.84 mW, over the goal
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``p13_strip_c``
+     - ``13d89fc``
+     - the strip of ``p13_base_c``: 107.24 mW, over the goal of 106.6 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``q13_strip``
+     - ``13d89fc``
+     - ``--only frozen,clocks,structure,crossings,sdc,constrained,exceptions`` on the strip: frozen, clocks, sdc pass; ``constrained`` fails on 313 scan inputs after spare flops in both modes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``p13_base_d``
+     - ``e9e1245``
+     - gate split stages at 8x: 103.46 mW; base insertion 2.872 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``ci13``
+     - ``e9e1245``
+     - CI on a clean clone: ``early`` and ``strip-early`` fail on the ``sdc`` check (an input delay on the spare flops' outputs); stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``e13``
+     - ``47ee6e5``
+     - ``--early`` on the base placement with the spare gates timed as open: ``sdc``, ``constrained`` and ``exceptions`` pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``p13_base_f``
+     - ``7e9624f``
+     - ``--only power`` on the base with the spare gates timed as open and coverage on the standard-cell area: 103.67 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``ci13b``
+     - ``6b2cfed``
+     - CI on a clean clone, empty ``HOME``: every step but ``equivalence`` passed; the proof ended undecided at 3,595 s on the spare flops, which it could not pair
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - ``r13_base``
+     - ``6b2cfed``
+     - ``make signoff-revision REVISION=base`` with ``--record``: 28 checks pass, ``ir`` fails on one VSS feed point off its moved strap; 103.67 mW; own scripts pass
+     - +0.114
+     - 0
+     - +0.036
+     - none
+     - 0
+     - 124,796 synthesized
+     - 2.602
 
-``runs/signoff.csv`` holds the figures of runs ``r12_base`` and
-``r12_strip`` (release 1.2) and ``hold_base`` and ``hold_strip`` (the ECO
+``runs/signoff.csv`` holds the figures of runs ``r13_base`` (release 1.3,
+base) and ``r12_strip`` (release 1.2) and ``hold_base`` and ``hold_strip`` (the ECO
 layouts of release 1.1). It is written by ``signoff run --record`` and held
 by the sign-off's ``record`` check. The records of release 1.0 are
 ``base_closure.rst``, ``mutants_survivors.rst`` and ``release_1.0.rst``,
-that of release 1.1 is ``hold_eco.rst``, and that of release 1.2 is
-``power_recovery.rst``.
+that of release 1.1 is ``hold_eco.rst``, that of release 1.2 is
+``power_recovery.rst``, and those of release 1.3 are ``spare_cells.rst``
+and ``equivalence_units.rst``.

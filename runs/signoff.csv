@@ -1,19 +1,19 @@
 name,figure,value
 chirk_chest-base,bench_lane_updates_per_symbol,7
 chirk_chest-base,bench_update_cycles,176
-chirk_chest-base,cell_area_um2,2.59155e+06
+chirk_chest-base,cell_area_um2,2.60203e+06
 chirk_chest-base,core_area_um2,6.33548e+06
 chirk_chest-base,die_area_um2,6.49468e+06
 chirk_chest-base,excepted_endpoints,888
-chirk_chest-base,exceptions,16
-chirk_chest-base,hold_slack_ns,0.034489
+chirk_chest-base,exceptions,18
+chirk_chest-base,hold_slack_ns,0.035521
 chirk_chest-base,max_delays_ns,6.25
 chirk_chest-base,period_ns,6.25
-chirk_chest-base,power_mw,103.788
-chirk_chest-base,setup_slack_ns,0.12267
-chirk_chest-base,synth_cells,124118
-chirk_chest-base,timed_endpoints,86067
-chirk_chest-base,wire_length_um,1.01401e+07
+chirk_chest-base,power_mw,103.671
+chirk_chest-base,setup_slack_ns,0.113764
+chirk_chest-base,synth_cells,124796
+chirk_chest-base,timed_endpoints,87263
+chirk_chest-base,wire_length_um,1.03042e+07
 chirk_chest-hold-base,bench_lane_updates_per_symbol,7
 chirk_chest-hold-base,bench_update_cycles,176
 chirk_chest-hold-base,cell_area_um2,2.59136e+06

@@ -5,26 +5,26 @@ baseband. It tracks the channel of two 10 MHz channels, each on two antennas,
 with four recursive least-squares lanes of eight taps, and sends the delays
 and gains of every stream to the equalizer after each symbol. It is one flat
 block, `chirk_chest`, in IHP SG13G2 at 160 MHz, with 14 SRAMs and about
-124,000 cells. It comes in two revisions with the same netlist: the base,
-and the strip revision, which gives the east 7% of the width to the east
-neighbour with every west, north and south pin in place. Release 1.1 added a
-lane hold register to both routed revisions by a functional ECO.
+125,000 synthesized cells. It comes in two revisions with the same netlist:
+the base, and the strip revision, which gives the east 7% of the width to the
+east neighbour with every west, north and south pin in place.
 
-**Release 1.2 is declared on commit `c47f320`.** It builds the lane hold of
-release 1.1 from source and recovers 22% of the workload power in
-the base and 23% in the strip revision, at the same clock, outline
-and pins. Both revisions give SIGNOFF PASS with the release bars, from a clean
-checkout. Release 1.1 (commit `3ac4405`) stays buildable, as below.
+Release 1.3 adds spare cells for metal-only changes and a read-only
+`REVISION` register to both revisions, and splits the largest clock gates
+for insertion margin. It is not yet declared: its open items are listed below. Release 1.2 (commit `c47f320`) is the last
+declared release, and it and the earlier releases stay buildable, as below.
 
-| Base revision, release 1.2 | Strip revision, release 1.2 |
+| Base revision, release 1.3 | Strip revision, release 1.3 |
 |---|---|
-| ![Routed base revision of release 1.2](doc/pictures/final_base.png) | ![Routed strip revision of release 1.2](doc/pictures/final_strip.png) |
+| ![Routed base revision of release 1.3 with its spare islands](doc/pictures/final_base.png) | ![Routed strip revision of release 1.3 with its spare islands](doc/pictures/final_strip.png) |
 
-The pictures are the routed layouts of commit `4ce4d91` (`make
-readme-pictures`; `make pictures` writes full-size ones into `build/`): the
-front-end memories in the west, the register file at its pins on the south
-edge, the four lanes' covariance memories in two back-to-back rows and the
-TopMetal1 straps. The strip revision is 225.65 um narrower.
+The pictures are the routed layouts of commit `6b2cfed` (`make
+readme-pictures`; `make pictures` writes full-size ones into `build/`), with
+a yellow box around each of the 186 spare islands and the 23 smaller spare
+tap gates: the front-end memories in the west, the register file at its pins
+on the south edge, the four lanes' covariance memories in two back-to-back
+rows and the TopMetal1 straps. The strip revision is 225.65 um narrower and
+holds the same spares on its own region boxes.
 
 ## Releases and how to rebuild them
 
@@ -32,21 +32,56 @@ TopMetal1 straps. The strip revision is 225.65 um narrower.
 |---|---|---|---|
 | 1.0 | `2ef62a7` | both revisions from the 1.0 RTL | `git checkout 2ef62a7`, then `make signoff` |
 | 1.1 | `3ac4405` | the 1.0 databases with the lane hold ECO of `eco/hold.patch` | `git checkout 3ac4405`, then `make signoff` (both 1.0 revisions, both ECOs, their equivalence and pin comparisons) |
-| 1.2 | `c47f320` | the lane hold in the source, clock gating and a sized clock tree | `make signoff` on this commit or a later one |
+| 1.2 | `c47f320` | the lane hold in the source, clock gating and a sized clock tree | `git checkout c47f320`, then `make signoff` |
+| 1.3 | not declared | spare islands, `REVISION`, gate clones | `make signoff` on the main line |
 
 A checkout of `2ef62a7` or `3ac4405` rebuilds its databases and GDS as they
 were released: one `make signoff` on a clean checkout of `a94e72b`, whose
 layout inputs and patch equal those of `3ac4405`, rebuilt all four layouts
-with every recorded figure unchanged (run `full_signoff`). On such a
-checkout sign-off's `lock` check now fails, since the lock holds the
-testbench and test cases of release 1.2, which differ from those releases'
-own: `signoff lock` reports 38 changed files on a checkout of `3ac4405`. The
-other checks were not run on those checkouts against this lock. Each release's own targets are in its README.
+with every recorded figure unchanged (run `full_signoff`). The shared lock
+now holds only the limits, so `signoff lock` passes again on checkouts of
+`2ef62a7`, `3ac4405` and `c47f320` (tried on all three). The other checks
+were not run again on those checkouts. Each release's own targets are in its
+README.
 
 The ECO stage (`flow/hold.tcl`), its patch, its two sign-off configurations,
-its make targets and its CI steps left the main line with the fold, since the
-function is now in the RTL and the patch no longer applies. They stay in the
-history and in both release commits.
+its make targets and its CI steps left the main line with the fold of
+release 1.2. They stay in the history and in both earlier release commits.
+
+## Release 1.3: spare cells and a metal revision
+
+After tape-out the base layers are the costly masks, so a late change of
+function must be possible with new metal masks alone. The record is
+[runs/spare_cells.rst](runs/spare_cells.rst).
+
+- Spare islands (specification, *Spare cells*): 186 islands of 16 cells (two
+  scan flops with reset, a clock gate, nine two- and three-input gates, a
+  4x buffer and three tie cells, 293.9 um2), derived from the lane hold
+  change, on a 150 um checkerboard, so that no standard cell lies more than
+  150 um from one. The register file holds 6 `fab_clk` and 3 `core_clk`
+  islands, more than the lane hold's register-file share. With the 23 spare
+  tap gates they take 57,498 um2, 0.91 points of the base's core.
+- A spare stage after global placement creates the islands by query, fixed
+  in place, with each island gate on its clock's port net, so the stitch
+  puts all 372 spare flops into chains of their own clocks. It writes the
+  spare list, which the strip revision creates exactly on its own region
+  boxes. The tree stage hangs each tap's island gates behind one spare gate
+  with its enable tied low; only those 23 clock pins switch in `func`.
+  `make views` hands off the spare list of each routed revision.
+- `REVISION` at 0x034 reads 0x00000100: base-layer revision 1, metal
+  revision 0. Each metal bit is a tie-low and a tie-high cell side by side
+  in the register file, which synthesis and repair keep, so a metal change
+  sets a bit with one via and one wire (interface notes, *Revision*).
+- Clock insertion: the operand and product gates of the four lane columns
+  are split by placement into 40 clones of at most 32 registers, the strip
+  taking the base's groups, and the ECO stage moves late gates up their
+  delay lines and takes balance delays out of late spare taps.
+- Regions and memories are sized from the synthesized cell areas of release
+  1.2, so that the new netlist moves no memory and no supply pin above one.
+- Our own spare report (`make spare-report`, in CI and `make signoff`) holds
+  each routed revision to its spare list, coverage, the register file's
+  share, chains, ties and clock arrivals, and is seen to fail on ten bad
+  copies (`make spare-report-bad`).
 
 ## Release 1.2: power recovery
 
@@ -123,88 +158,101 @@ the chip's floorplan decides between them.
 
 ## Targets and results
 
-Release 1.1 figures are from runs `hold_base` (commit `f5b20ab`) and
-`hold_strip` (commit `40efceb`), with the release bars of runs
-`release_hold_base` and `release_hold_strip` (commit `3ac4405`); records
-[runs/hold_eco.rst](runs/hold_eco.rst) and
-[runs/release_1.0.rst](runs/release_1.0.rst). Release 1.2 figures are from
-runs `r12_base` and `r12_strip` (`make signoff` with `--record`, commit
-`4ce4d91`), our own scripts of the same runs, and the release bars of runs
-`r12_release_base` and `r12_release_strip` (`make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of commit `c47f320`).
+Release 1.2 figures are from runs `r12_base` and `r12_strip` (`make signoff`
+with `--record`, commit `4ce4d91`) and the release bars of runs
+`r12_release_base` and `r12_release_strip` (commit `c47f320`); release 1.1
+figures are in that release's README. Release 1.3 figures are from the
+layouts of commit `6b2cfed`: the project's own scripts on both routed
+revisions, and sign-off run `r13_base` (`make signoff-revision REVISION=base` with `--record`).
 
-| Target | Specification | Base 1.1 ECO | Strip 1.1 ECO | Base 1.2 | Strip 1.2 |
+| Target | Specification | Base 1.2 | Strip 1.2 | Base 1.3 | Strip 1.3 |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | PASS, 29 checks | PASS, 30 checks |
-| Release bars (`--release`) | PASS | PASS, 31 checks | PASS, 31 checks | PASS, 30 checks, `record` included | PASS, 31 checks, `record` included |
-| Power at the workload | base at most 120.0 mW, strip 123.0 mW | 133.5 mW | 136.7 mW | 103.8 mW | 105.6 mW |
-| Setup, slow corner, `func` | slack >= 0 | +0.101 ns | +0.113 ns | +0.123 ns | +0.109 ns |
-| Hold, every mode and corner | slack >= 0 | +0.028 ns (fast) | +0.062 ns (fast) | +0.034 ns (fast) | +0.048 ns (fast) |
-| Core clock insertion delay | at most 3.0 ns | 2.20 to 2.84 ns, mean 2.56 | 2.23 to 2.80 ns, mean 2.55 | 2.303 to 2.929 ns, mean 2.63 | 2.256 to 2.992 ns, mean 2.59 |
-| Core clock skew, memories included | at most 0.6 ns | 0.38 ns | 0.33 ns | 0.365 ns | 0.475 ns |
-| Memory capture advance, each memory | at least 0.150 ns, no request register ahead | not checked per memory | not checked per memory | 0.155 to 0.176 ns; requests 0.017 ns or more behind | 0.157 to 0.187 ns; requests 0.018 ns or more behind |
-| Fabric clock insertion delay | - | 0.40 to 0.69 ns | 0.39 to 0.67 ns | 0.50 to 0.74 ns | 0.52 to 0.72 ns |
-| Port registers near the mean arrival | 0.5 ns | 0.084 ns, 0.199 ns | 0.131 ns, 0.195 ns | 0.150 ns core, 0.112 ns fabric | 0.191 ns core, 0.092 ns fabric |
-| Static IR drop | at most 2% of the block's 3% | 0.15% VDD, 0.10% VSS | 0.12% VDD, 0.14% VSS | 0.10% VDD, 0.09% VSS | 0.11% VDD, 0.10% VSS |
-| DRC, LVS, antennas | clean | clean | clean | 0 of 590 rules, 0 opens and shorts, 0 antenna violations | 0 of 590 rules, 0 opens and shorts, 0 antenna violations |
-| Router DRC after the last routing | none | 0 | 0 | 0 | 0 |
-| Outline | rectangle, 1.6:1; die at most 6,495,000 um2 | 3,223.58 x 2,014.74 um | 2,997.93 x 2,014.74 um | as 1.1 | as 1.1 |
-| Utilization | 59% base (58.5 to 59.5%), at most 65% strip | 59.12% | 63.64% | 59.13% | 62.41% |
-| Pins | each at its release 1.1 position | - | 0 moves of 378 kept pins | 415 of 415 at their 1.1 position | 415 of 415 at their 1.1 position; 0 moves of 378 kept pins against the base, east order and spacing kept |
-| Updates a symbol | at least 7 (one column) | 7 | 7 | 7 | 7 |
-| Cycles an update | at most 181 (one column) | 176 | 176 | 176 | 176 |
-| Cells | about 105,000 planned | 1.0 netlist and 95 cells | 1.0 netlist and 94 cells | 124,118 synthesized, 450 clock gates | same netlist |
-| Equivalence | proved | `make hold-equiv` EQUIVALENT | `make hold-equiv` EQUIVALENT | rtl: 19,589 of 20,599 registers proved, the rest on random runs; `make equiv-layout` EQUIVALENT | rtl as the base; logic, pins and pin order frozen against the 1.2 base: 0 changes |
-| Equivalence with release 1.1 at the ports | proved | - | - | undecided (`make equiv-release`, listed) | same netlist |
-| Scan shift, routed netlist | every chain | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | FAIL: 28 checks pass; `ir` stopped on one VSS feed point that no longer lay on its strap (the feed points were made again after the run) | not run |
+| Release bars (`--release`) | PASS | PASS, 30 checks | PASS, 31 checks | not run | not run |
+| Power at the workload | 1.2: at most 120.0 / 123.0 mW; 1.3: 104.8 / 106.6 mW | 103.8 mW | 105.6 mW | 103.67 mW | not measured |
+| Spares' power (unit `spares`) | counted in the above | - | - | 0.124 mW | not measured |
+| Setup, slow corner, `func` | slack >= 0 | +0.123 ns | +0.109 ns | +0.114 ns | +0.050 ns in the ECO stage; sign-off not run |
+| Hold, every mode and corner | slack >= 0 | +0.034 ns (fast) | +0.048 ns (fast) | +0.036 ns | +0.098 ns in the ECO stage; sign-off not run |
+| Core clock insertion delay | at most 3.0 ns; release 1.3 goal 2.90 ns | 2.303 to 2.929 ns, mean 2.63 | 2.256 to 2.992 ns, mean 2.59 | 2.263 to 2.942 ns, mean 2.56 (goal missed) | 2.152 to 2.843 ns, mean 2.50 |
+| Core clock skew, memories and spare flops included | at most 0.6 ns | 0.365 ns | 0.475 ns | 0.420 ns | 0.443 ns |
+| Memory capture advance, each memory | at least 0.150 ns, no request register ahead | 0.155 to 0.176 ns | 0.157 to 0.187 ns | all 14 pass (`make clock-report`) | all 14 pass (`make clock-report`) |
+| Fabric clock insertion delay | - | 0.50 to 0.74 ns | 0.52 to 0.72 ns | 0.62 to 0.90 ns | 0.57 to 0.92 ns |
+| Spare islands, largest distance to a cell | every cell within 150 um | - | - | 186 islands, 134.2 um | same islands, 146.7 um |
+| Register file spares | at least 9 `fab_clk` and 4 `core_clk` flops | - | - | 12 and 6 flops (6 and 3 islands) | same |
+| Static IR drop | at most 2% of the block's 3% | 0.10% VDD, 0.09% VSS | 0.11% VDD, 0.10% VSS | not measured: see the sign-off row | not run |
+| DRC, LVS, antennas | clean | clean | clean | DRC 3 of 3 items, LVS 12 of 12, antennas pass | router DRC 0 and antennas 0 in the ECO stage; sign-off not run |
+| Outline | rectangle, 1.6:1; die at most 6,495,000 um2 | 3,223.58 x 2,014.74 um | 2,997.93 x 2,014.74 um | as 1.2 | as 1.2 |
+| Utilization | base 58.5 to 59.5%, strip at most 65% | 59.13% | 62.41% | 59.29% | 64.05% |
+| Pins | each at its release 1.1 position | 415 of 415 | 415 of 415 | every signal pin in place; two supply shapes of VDD and VSS moved (listed) | every signal pin in place, one VDD shape moved (listed); 0 moves of 378 kept pins against the base, east order and spacing kept |
+| Cells | about 105,000 planned | 124,118 synthesized, 450 clock gates | same netlist | 124,796 synthesized; 40 clones and 3,065 spare cells in the layout | same netlist and spares |
+| Equivalence | proved | rtl 19,589 of 20,599 registers; `make equiv-layout` EQUIVALENT | frozen against the base | rtl check PASS (1,007 of 65,562 points on random runs); `make equiv-layout` on the base without its spare cells: see CI | frozen check of the strip against the 1.3 base passed in run `q13_strip` on an earlier layout |
+| Equivalence with release 1.1 at the ports | proved | undecided | same netlist | 7 of 8 changed units proved; the lane undecided (`make equiv-units`) | same netlist |
+| Scan shift, routed netlist | every chain | 16 of 16 | 16 of 16 | 16 of 16, spare flops included | 16 of 16 |
 | Four-state reset | no unknown control output | 20 of 20 | 20 of 20 | 20 of 20 | 20 of 20 |
-| Testbench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16; 98.82%, 96.56%; 28 of 30, 19 of 20 | same | 16 of 16; 98.84%, 96.58%; 27 of 30, 18 of 20 | same RTL and bench |
+| Testbench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16; 98.84%, 96.58%; 27 of 30, 18 of 20 | same | 16 of 16; 98.99%, 96.76%; 28 of 30, 18 of 20 | same RTL and bench |
 
 ## Closed and open
 
-Closed in release 1.2:
+Closed in release 1.3:
 
-- The lane hold built from source, with the ECO stage gone from the main
-  line and both earlier releases rebuildable from their commits.
-- The power recovery of both revisions against its goals, with the review's
-  findings P1 to P3 and their runs (`doc/design_review.rst`).
-- Every pin at its release 1.1 position, held by a committed table and
-  `make pin-table-check`; the strip keeps its zero moves on the kept edges
-  and the east pins' order and spacing (`make pin-compare`).
-- The unit testbenches of the regressor and the scheduler, with every unit
-  bench now in CI. The scheduler bench runs the release 1.1 open points:
-  `HOLD` captured in the cycle before, of and after a symbol's start, and a
-  symbol starting inside the window after a fabric reset in which the core
-  can still use an in-flight `HOLD`.
+- Spare islands in both revisions on a checkerboard, with the register
+  file's share of both clocks, every spare flop in a scan chain, the spare
+  list written by the base and created exactly by the strip, the hand-off
+  spare list, and our own spare report with its bad case in CI.
+- `REVISION` in the RTL, the model, both testbenches (reset value, writes
+  ignored, no unknown bit) and the interface and integration notes.
+- The review's findings S1 to S5, each with its check (`doc/design_review.rst`).
+- Of the five mutant survivors of release 1.2, the stuck bit of `s_floor`
+  is killed by a new DIAG packet (28 of 30 caught), and the two that open an
+  output unit gate in more cycles are proved equivalent at that unit's
+  ports.
+- The equivalence of release 1.2 with release 1.1, unit by unit: seven of
+  the eight changed units are proved, each job seen to fail on its bad case
+  (`runs/equivalence_units.rst`).
 
-One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
-`c47f320` (runs `r12_release_base` and `r12_release_strip`, 5,072 s) rebuilt
-both layouts byte for byte as in the signed-off runs and gave SIGNOFF PASS
-with the release bars for both (30 and 31 checks, the `record` check
-holding all 17 figures within 2%), with every figure of the table below
-repeated, every own script passing and the pin comparison passing for 413
-pins.
+Run `r13_base` (the whole sign-off of the base in both modes, `--record`)
+passed 28 checks and failed `ir`: the committed IR feed points, written from
+the release 1.1 layout, put one VSS point on a strap shape that moved (the
+supply shapes above). `make power-sources` wrote the points again from the
+1.3 layouts, which are committed, and the IR check was not run to its end on
+them in this work. The project's own scripts of the run passed: route
+check, scan shift (16 chains, spare flops included), four-state reset,
+floorplan and utilization, pin table with its listed misses, spare report,
+power breakdown and clock report. The strip revision was not signed off as a
+whole; its own scripts (route check, clock report, floorplan, pin table,
+spare report, scan shift 16 of 16, four-state reset 20 of 20) and the pin
+comparison pass.
 
 Open:
 
-- The equivalence of the 1.2 netlist with the 1.1 RTL at the ports
-  (`make equiv-release`) ends undecided: the checker finds no relation for
-  the 18 new registers. Its bad case was not run to its end. It is listed in
-  `signoff/pending`, and the cover of finding P2 rests on the locked bench,
-  the unit benches and sign-off's `rtl` and `equiv` checks of the 1.2 RTL.
-- Five mutant survivors of the 1.2 draw are not proved (27 of 30 and 18 of
-  20 caught): two change the enable of a new clock gate, one is a stuck bit
-  of a lane's `s_floor`, and two are the lost resets of release 1.0
-  (`signoff/pending`, `runs/power_recovery.rst`).
-- Core clock insertion leaves little margin: 2.992 ns in the strip revision
-  against 3.0 ns, since the sized leaves are slower.
-- The kit's extra DRC rules were not run (below).
-- The IR analysis assumes the chip's TopMetal2 rail plan of the integration
-  notes, which the chip has yet to confirm.
-- The scheduler bench models the stream, seeding, lane and output units
-  from their ports, runs the clocks at exact periods (five phase relations
-  for the fabric reset sweep) and does not run a core reset during a `HOLD`
-  transfer.
+- Release 1.3 is not declared. The whole sign-off of the base ran (run
+  `r13_base`), but no whole sign-off of the strip revision and no release
+  bars ran on these layouts.
+- Core clock insertion misses the release goal of 2.90 ns in the base
+  (2.942 ns; the strip revision has 2.843 ns), after three different
+  attempts (`runs/spare_cells.rst`): 106 gate clones met it in both (2.861
+  and 2.850 ns) but drew 105.9 mW; 40 clones met it (2.872 and 2.883 ns)
+  while sign-off could not time the spare flops; with the spare gates timed
+  as open the base's latest sink is a capture register of lane 1's odd
+  covariance memory, which must trail that memory by 0.150 ns. The 3.0 ns
+  limit is met in both.
+- Two TopMetal1 supply shapes of VDD and two of VSS in the base, and one of
+  VDD in the strip, differ from their release 1.1 shapes; every signal pin
+  is in place (`signoff/pending`, `make pin-table-check`). Sizing the
+  regions from release 1.2's cell areas kept them, but that tree took
+  3.046 ns: the balance lets one late gate raise the level of the whole
+  clock.
+- Two mutant survivors, lost resets of release 1.0, are neither killed nor
+  proved (`signoff/pending`).
+- The lane unit of release 1.2 against its 1.1 form ends undecided at 593 s
+  (`make equiv-units`); the other seven changed units are proved.
+- No metal-only change was tried on the layouts.
+- The kit's extra DRC rules were not run (below). The IR analysis assumes the
+  chip's TopMetal2 rail plan of the integration notes.
+- A DIAG setting with exponent 127 and a mantissa of 2^14 or more reaches the
+  state for which the specification says a 21-bit `PI` is needed and no
+  input reaches it. The bench's new packet stays within 20 bits; a
+  worst-case input was not built.
 
 ## What sign-off and our scripts leave out
 
@@ -236,13 +284,19 @@ Open:
   the base's routed DEF, and on the strip's only in `make signoff`.
 - The unit testbenches (`tb/unit`) are not part of sign-off's bench. CI runs
   them (`make unit-benches`).
+- The timer of sign-off passes no clock through a clock gate whose enable is
+  constant, whatever its test enable, so both SDCs time the spare gates as
+  open (case analysis 1 on their enables). In functional mode that times the
+  spare flops and the scan inputs after them on paths that never switch.
+  The spare report checks the spare gates' real connections.
 
 ## RTL freeze
 
 The RTL was frozen at commit `b1a70e5`. One change followed, at commit
 `bde0a91`, for a reason from the slack report: the core's copy of the fabric
 reset is taken from a `fab_clk` register instead of the `fab_rst_n` pin
-(`runs/base_closure.rst`). The lane hold of release 1.1 changed no 1.0 RTL
+(`runs/base_closure.rst`). Release 1.3 adds the `REVISION` register
+(`chest_regs.sv` and the new `chest_metal_bit.sv`). The lane hold of release 1.1 changed no 1.0 RTL
 file and stood in `eco/hold.patch`; commit `cf26b40` applied that patch to
 the tree and changed nothing else. The outline holds the routed cell area of
 the freeze (2.580 mm2) and the 1.154 mm2 of memories at 59% and 1.6:1.
@@ -260,20 +314,26 @@ placement (early sign-off, floorplan and scan targets), the clock tree,
 global and detailed routing and the timing ECO, with the routed-layout checks
 (router DRC, antennas and slack against signoff/pending, the clock tree
 report, the sign-off command's layout checks on the routed DEF, the floorplan
-targets, the timing views' check, the release 1.1 pin table), the reset and
+targets, the timing views' check, the release 1.1 pin table, the spare
+report and its bad copies), the reset and
 scan simulations of the routed netlist and its equivalence with the RTL; and
 the strip revision through placement (early sign-off, floorplan targets, the
 pin comparison on the placed layouts) and detailed routing, with its route,
-clock, floorplan and pin table checks and the pin comparison of the routed
-layouts. The bad-input runners of the project's own checks run too. On a clean clone of commit `c47f320` with an empty `HOME`, beside a
-release sign-off, it passed 37 checks of 37 in 1,181 s (run `ci12b`), inside
-its aim of 30 minutes. The first run on commit `4ce4d91` (run `ci12`) failed
-`pin-table-bad` on a quoting fault of its script, mended in `e289244`.
+clock, floorplan, pin table and spare report checks and the pin comparison
+of the routed layouts. The bad-input runners of the project's own checks run
+too. On a clean clone of commit `6b2cfed` with an empty `HOME` (run `ci13b`)
+every step passed but `equivalence`, which ended undecided after 3,595 s with
+the 372 spare flops among the registers that it could not pair. The proof now
+leaves the spare cells out of the layout's netlist, their scan outputs tied
+low, since with `scan_en` at 0 nothing selects them
+(`scripts/equiv/drop_spares.py`). CI takes over its aim of 30 minutes,
+chiefly for that proof.
 
 `make signoff` rebuilds both revisions from a clean checkout, runs the whole
 sign-off of both in both modes with `--record`, then the project's own
 scripts on each routed layout (router DRC and slack, scan shift, four-state
-reset simulation, floorplan and utilization, clock insertion and skew) and
+reset simulation, floorplan and utilization, spares, clock insertion and
+skew) and
 the pin table of each revision, the power breakdown of each run and the pin
 comparison of the pair. It runs outside CI. Flat timing across a
 hierarchy does not apply, since the block is one level. `make signoff
@@ -283,6 +343,8 @@ synth`, `make place`, `make route`, `make final`, `make gds`, `make views`
 corner, each written in a session of its own and checked to be its own
 corner's by `make views-check`), `make power-sources`, `make pin-compare`, `make pin-table-check`, `make
 power-breakdown` (`SIGNOFF_RUN=` a sign-off run), `make clock-activity`,
+`make spare-report` (`make views` hands off its spare list), `make
+equiv-units` (release 1.2 against release 1.1 unit by unit),
 `make unit-benches`, `make equiv-release`,
 `make pictures`, `make readme-pictures`, `make survivor-proofs`, `make
 vectors`, `make model-check`, `make bench`, `make early`. Each layout target
