@@ -53,7 +53,7 @@ switch $::env(SPARE_BAD_CASE) {
   moved {
     foreach island $islands {
       foreach inst [island_cells $island] {
-        shift $inst 200.0
+        shift $inst 1000.0
       }
     }
   }

@@ -76,9 +76,11 @@ bad_copy removed "$last: ${last}_flop_0 is missing from the layout" removed "$la
 bad_copy tie "${first}_flop_0/D is on " tie "$first"
 bad_copy extra "${first}_nand2_extra is a spare cell that the spare list lacks" extra "$first"
 
-# The first island stands at the west edge of the core, so 200 um east
-# leaves the cells along the edge beyond the pitch of every island.
-bad_copy moved "um from the nearest island" moved "$first"
+# The first islands stand at the southwest corner of the core. Coverage is
+# built 10 um inside the pitch, so one island alone can move without a
+# cell falling beyond it: the first three move 1,000 um east.
+corner=$(echo "$islands" | head -n 3 | tr '\n' ' ')
+bad_copy moved "um from the nearest island" moved "$corner"
 
 # Register file islands of fab_clk move onto the clock of a core_clk island
 # there until only four are left, one fewer than the region needs.
