@@ -246,6 +246,8 @@ Open:
   proved (`signoff/pending`).
 - The lane unit of release 1.2 against its 1.1 form ends undecided at 593 s
   (`make equiv-units`); the other seven changed units are proved.
+- `make equiv-layout` ends undecided on the 1.3 base (listed as
+  `equiv_layout`); the 1.2 base was proved EQUIVALENT.
 - No metal-only change was tried on the layouts.
 - The kit's extra DRC rules were not run (below). The IR analysis assumes the
   chip's TopMetal2 rail plan of the integration notes.
@@ -326,8 +328,12 @@ every step passed but `equivalence`, which ended undecided after 3,595 s with
 the 372 spare flops among the registers that it could not pair. The proof now
 leaves the spare cells out of the layout's netlist, their scan outputs tied
 low, since with `scan_en` at 0 nothing selects them
-(`scripts/equiv/drop_spares.py`). CI takes over its aim of 30 minutes,
-chiefly for that proof.
+(`scripts/equiv/drop_spares.py`). That copy too was still undecided after
+16 minutes, so the proof is listed in `signoff/pending` (`equiv_layout`):
+CI's step passes an undecided proof only while that row stands, and fails
+on any difference. CI takes over an hour, over its aim of 30 minutes,
+chiefly for that proof. Sign-off's `rtl` check of the same netlist passed in
+run `r13_base`.
 
 `make signoff` rebuilds both revisions from a clean checkout, runs the whole
 sign-off of both in both modes with `--record`, then the project's own
