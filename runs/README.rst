@@ -530,6 +530,16 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - 124,796 synthesized
      - 2.602
+   * - ``ir13_base``, ``ir13_strip``
+     - ``090726e``
+     - ``--only ir`` on both routed revisions with the feed points written again: PASS, 0.11% and 0.13% drop
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 ``runs/signoff.csv`` holds the figures of runs ``r13_base`` (release 1.3,
 base) and ``r12_strip`` (release 1.2) and ``hold_base`` and ``hold_strip`` (the ECO

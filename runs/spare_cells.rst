@@ -254,8 +254,13 @@ pin-table-check`` reports them as listed misses.
 Not checked
 -----------
 
-- No whole sign-off of the strip revision was run on these layouts, and the base's run ``r13_base`` failed ``ir`` on one feed point, whose points were made again after it.
+- No whole sign-off of the strip revision was run on these layouts. The base's run ``r13_base`` failed ``ir`` on one feed point, which lay on a moved supply shape; with the points written again the IR check alone passed in both revisions (runs ``ir13_base`` and ``ir13_strip``, 0.11% and 0.13% drop).
 - The release bars were not run, so release 1.3 is not declared.
+- ``make equiv-layout`` on the routed base ends undecided at its 3,600 s
+  budget (CI run ``ci13b``): 697 registers without a partner, 372 of them
+  spare flops. A copy of the netlist without its spare cells was still
+  undecided after 16 minutes. It is listed in ``signoff/pending``; sign-off's
+  ``rtl`` check of the same netlist passed (run ``r13_base``).
 - The kit's extra DRC rules were not run, as in every release.
 - A metal-only change was not tried on the layouts: the spare list and the
   spare report show the connections that such a change would move.

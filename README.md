@@ -179,7 +179,7 @@ revisions, and sign-off run `r13_base` (`make signoff-revision REVISION=base` wi
 | Fabric clock insertion delay | - | 0.50 to 0.74 ns | 0.52 to 0.72 ns | 0.62 to 0.90 ns | 0.57 to 0.92 ns |
 | Spare islands, largest distance to a cell | every cell within 150 um | - | - | 186 islands, 134.2 um | same islands, 146.7 um |
 | Register file spares | at least 9 `fab_clk` and 4 `core_clk` flops | - | - | 12 and 6 flops (6 and 3 islands) | same |
-| Static IR drop | at most 2% of the block's 3% | 0.10% VDD, 0.09% VSS | 0.11% VDD, 0.10% VSS | not measured: see the sign-off row | not run |
+| Static IR drop | at most 2% of the block's 3% | 0.10% VDD, 0.09% VSS | 0.11% VDD, 0.10% VSS | 0.11% (run `ir13_base`, the new feed points) | 0.13% (run `ir13_strip`) |
 | DRC, LVS, antennas | clean | clean | clean | DRC 3 of 3 items, LVS 12 of 12, antennas pass | router DRC 0 and antennas 0 in the ECO stage; sign-off not run |
 | Outline | rectangle, 1.6:1; die at most 6,495,000 um2 | 3,223.58 x 2,014.74 um | 2,997.93 x 2,014.74 um | as 1.2 | as 1.2 |
 | Utilization | base 58.5 to 59.5%, strip at most 65% | 59.13% | 62.41% | 59.29% | 64.05% |
@@ -214,8 +214,8 @@ Run `r13_base` (the whole sign-off of the base in both modes, `--record`)
 passed 28 checks and failed `ir`: the committed IR feed points, written from
 the release 1.1 layout, put one VSS point on a strap shape that moved (the
 supply shapes above). `make power-sources` wrote the points again from the
-1.3 layouts, which are committed, and the IR check was not run to its end on
-them in this work. The project's own scripts of the run passed: route
+1.3 layouts, which are committed, and the IR check alone then passed in both
+revisions (runs `ir13_base` and `ir13_strip`, 0.11% and 0.13% drop). The project's own scripts of the run passed: route
 check, scan shift (16 chains, spare flops included), four-state reset,
 floorplan and utilization, pin table with its listed misses, spare report,
 power breakdown and clock report. The strip revision was not signed off as a
@@ -226,8 +226,9 @@ comparison pass.
 Open:
 
 - Release 1.3 is not declared. The whole sign-off of the base ran (run
-  `r13_base`), but no whole sign-off of the strip revision and no release
-  bars ran on these layouts.
+  `r13_base`, with `ir` passing alone afterwards on the new feed points), but
+  no whole sign-off of the strip revision and no release bars ran on these
+  layouts.
 - Core clock insertion misses the release goal of 2.90 ns in the base
   (2.942 ns; the strip revision has 2.843 ns), after three different
   attempts (`runs/spare_cells.rst`): 106 gate clones met it in both (2.861
