@@ -540,6 +540,16 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - -
      - -
      - -
+   * - ``ci13e``
+     - ``927467b``
+     - CI on a clean clone, empty ``HOME``: 40 of 40 in 4,132 s; the layout proof undecided at 3,597 s and listed as ``equiv_layout``
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 ``runs/signoff.csv`` holds the figures of runs ``r13_base`` (release 1.3,
 base) and ``r12_strip`` (release 1.2) and ``hold_base`` and ``hold_strip`` (the ECO

@@ -332,7 +332,9 @@ low, since with `scan_en` at 0 nothing selects them
 (`scripts/equiv/drop_spares.py`). That copy too was still undecided after
 16 minutes, so the proof is listed in `signoff/pending` (`equiv_layout`):
 CI's step passes an undecided proof only while that row stands, and fails
-on any difference. CI takes over an hour, over its aim of 30 minutes,
+on any difference. On a clean clone of commit `927467b` with an empty `HOME`
+(run `ci13e`) CI passed 40 of 40 steps in 4,132 s, the layout proof ending
+undecided and listed. CI takes over an hour, over its aim of 30 minutes,
 chiefly for that proof. Sign-off's `rtl` check of the same netlist passed in
 run `r13_base`.
 
