@@ -138,7 +138,9 @@ $(FLOW_DIR)/$(1).def: $(FLOW_DIR)/$(1).md5
 	$$(PNR_RUN) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; rm -f $$@; exit 1; }
 endef
 
-$(eval $(call layout_stage,floorplan,floorplan,$(NETLIST)))
+# Each revision places its memories from its table of the release 1.2 layout.
+MEMORY_TABLE = constraints/memories_release_1.2_$(REVISION).tsv
+$(eval $(call layout_stage,floorplan,floorplan,$(NETLIST) $(MEMORY_TABLE)))
 # Each revision takes its pins from its table of the release 1.1 layout.
 $(eval $(call layout_stage,pins,pins,$(FLOW_DIR)/floorplan.def constraints/pins_release_1.1_$(REVISION).tsv))
 $(eval $(call layout_stage,scan_swap,scan_swap,$(FLOW_DIR)/pins.def))
@@ -306,7 +308,7 @@ signoff-revision: $(FLOW_DIR)/final.gds
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(REVISION) 2>&1 | tee $(BUILD)/signoff/$(REVISION).log; \
 	status=$${PIPESTATUS[0]}; \
-	for check in route-check scan-sim-final reset-sim-final check-floorplan-final pin-table-check spare-report power-breakdown power-breakdown-bad; do \
+	for check in route-check scan-sim-final reset-sim-final check-floorplan-final pin-table-check memory-table-check spare-report power-breakdown power-breakdown-bad; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final CLOCK_SPEF=$(abspath $(FLOW_DIR))/eco_slow.spef || status=1; \
@@ -452,6 +454,28 @@ pin-table-check: $(FLOW_DIR)/final.def
 pin-table-bad: $(if $(PIN_TABLE_DEF),,$(FLOW_DIR)/final.def)
 	PIN_TABLE=$(PIN_TABLE) PIN_REVISION=$(REVISION) PIN_TABLE_DEF=$(or $(PIN_TABLE_DEF),$(FLOW_DIR)/final.def) PIN_OTHER_TABLE=constraints/pins_release_1.1_$(PIN_OTHER_REVISION).tsv \
 	  PIN_BAD_DIR=$(abspath $(BUILD))/pin_table_bad bash tests/cases/pin_table_bad/run.sh
+
+# MEMORY TABLE
+# The supply straps are cut around each memory, so every memory stays where the release 1.2 layout of its
+# revision put it, whose supply pin shapes are those of release 1.1. The committed table of each revision is
+# written from that layout (MEMORY_TABLE_DEF), the floorplan places the memories from it, and
+# memory-table-check holds the final layout to it. memory-table-bad sees the check fail on bad copies.
+.PHONY: memory-table memory-table-check memory-table-bad
+
+memory-table:
+	@test -n "$(MEMORY_TABLE_DEF)" || { echo "MEMORY_TABLE_DEF must name the release 1.2 layout of the $(REVISION) revision"; exit 1; }
+	python3 scripts/memory_table.py $(MEMORY_TABLE_DEF) $(MEMORY_TABLE) --command "make memory-table REVISION=$(REVISION)" \
+	  --source "the release 1.2 $(REVISION) layout"
+
+memory-table-check: $(FLOW_DIR)/final.def
+	@mkdir -p $(FLOW_DIR)/reports
+	python3 scripts/memory_table.py --check $(MEMORY_TABLE) $< --report $(FLOW_DIR)/reports/memory_table.txt > /dev/null || \
+	  { grep '^FAIL' $(FLOW_DIR)/reports/memory_table.txt; exit 1; }
+	@tail -1 $(FLOW_DIR)/reports/memory_table.txt
+
+memory-table-bad: $(FLOW_DIR)/final.def
+	MEMORY_TABLE=$(MEMORY_TABLE) MEMORY_TABLE_DEF=$< MEMORY_BAD_DIR=$(abspath $(BUILD))/memory_table_bad/$(REVISION) \
+	  bash tests/cases/memory_table_bad/run.sh
 
 # MUTANT SURVIVORS
 # The survivors of the 1.2 draw that change a gate's enable in the output unit are proved at that unit's ports

@@ -300,13 +300,62 @@ if {[lindex $column_x 0] < $middle_width + $macro_halo} {
   error "the covariance memories do not fit between the front end and the east strip"
 }
 
+# MEMORY TABLE
+# The TopMetal1 straps are cut around each memory's halo, so a memory moved
+# by one site moves the supply pin shapes over it. Each memory therefore
+# stands where the revision's table puts it, and the spot computed here from
+# the regions only checks the table: a memory missing from it, another
+# master or orientation, or a spot more than the tolerance away stops the
+# floorplan.
+set memory_table_rows {}
+set table_file [open $memory_table r]
+foreach line [split [read $table_file] \n] {
+  if {$line eq "" || [string match "#*" $line]} {
+    continue
+  }
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "units"} {
+    set memory_table_units [lindex $fields 1]
+    continue
+  }
+  if {[lindex $fields 0] eq "name"} {
+    continue
+  }
+  if {[llength $fields] != 6} {
+    error "$memory_table: line not understood: $line"
+  }
+  dict set memory_table_rows [lindex $fields 0] [lrange $fields 1 end]
+}
+close $table_file
+if {![info exists memory_table_units] || [dict size $memory_table_rows] == 0} {
+  error "$memory_table holds no units or no memory"
+}
+
 proc place_memory {name x y orientation} {
   set x [expr {$::core_x0 + $x}]
   set y [expr {$::core_y0 + $y}]
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "memory $name not found"
+  }
+  set key [$inst getName]
+  if {![dict exists $::memory_table_rows $key]} {
+    error "memory $key is not in $::memory_table"
+  }
+  lassign [dict get $::memory_table_rows $key] master table_x table_y table_orientation
+  set table_x [expr {double($table_x) / $::memory_table_units}]
+  set table_y [expr {double($table_y) / $::memory_table_units}]
+  set table_orientation [dict get {N R0 FS MX S R180 FN MY} $table_orientation]
+  if {$master ne [[$inst getMaster] getName] || $table_orientation ne $orientation} {
+    error "memory $key: the table gives $master $table_orientation, the design $orientation [[$inst getMaster] getName]"
+  }
+  if {abs($table_x - $x) > $::memory_table_tolerance || abs($table_y - $y) > $::memory_table_tolerance} {
+    error [format "memory %s: the table puts it at (%.2f, %.2f) um, %.2f um from its computed spot (%.2f, %.2f)" \
+      $key $table_x $table_y [expr {abs($table_x - $x) + abs($table_y - $y)}] $x $y]
+  }
+  place_macro -macro_name $name -location [list $table_x $table_y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
-  lappend ::placed_memories [list $name $x $y $orientation]
+  lappend ::placed_memories [list $name $table_x $table_y $orientation $x $y]
 }
 
 set placed_memories {}
@@ -331,6 +380,9 @@ lassign $tap_state_memories tap_state_0 tap_state_1
 place_memory $tap_state_0 $stack_x [expr {$core_height - $front_pin_band - 2.0 * $single_height}] R0
 place_memory $tap_state_1 $stack_x [expr {$core_height - $front_pin_band - $single_height}] MX
 
+if {[llength $placed_memories] != [dict size $memory_table_rows]} {
+  error "placed [llength $placed_memories] memories, $memory_table lists [dict size $memory_table_rows]"
+}
 foreach memory $placed_memories {
   set box [[$block findInst [lindex $memory 0]] getBBox]
   set clearance [microns [expr {min([$box xMin], [$box yMin], [to_dbu $die_width] - [$box xMax], \
@@ -345,10 +397,11 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # The gap between the two macros of a lane row holds no cells, since its
 # mouth is narrower than the logic that would crowd into it.
-foreach bottom [list [lindex $row_y 0] [lindex $row_y 2]] {
-  set x_low [expr {$core_x0 + [lindex $column_x 0] + $covariance_width}]
-  set x_high [expr {$core_x0 + [lindex $column_x 1]}]
-  set y_low [expr {$core_y0 + $bottom}]
+foreach lane {0 2} {
+  set boxes [lmap name [dict get $lane_memories $lane] {[$block findInst $name] getBBox}]
+  set x_low [microns [tcl::mathfunc::min {*}[lmap box $boxes {$box xMax}]]]
+  set x_high [microns [tcl::mathfunc::max {*}[lmap box $boxes {$box xMin}]]]
+  set y_low [microns [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]]
   set y_high [expr {$y_low + 2.0 * $covariance_height}]
   create_blockage -region [list $x_low $y_low $x_high $y_high]
 }
@@ -499,10 +552,11 @@ foreach group $group_names {
     [expr {100.0 * ($cells * $area_growth + $macros) / $area}]]
 }
 puts $report ""
-puts $report [format "%-52s %9s %9s %s" memory x_um y_um orientation]
+puts $report "memories from [file tail $memory_table], against the spots computed from the regions"
+puts $report [format "%-66s %9s %9s %-11s %9s %9s" memory x_um y_um orientation computed_x computed_y]
 foreach memory $placed_memories {
-  lassign $memory name x y orientation
-  puts $report [format "%-52s %9.2f %9.2f %s" $name $x $y $orientation]
+  lassign $memory name x y orientation computed_x computed_y
+  puts $report [format "%-66s %9.2f %9.2f %-11s %9.2f %9.2f" $name $x $y $orientation $computed_x $computed_y]
 }
 close $report
 puts [exec cat $report_dir/floorplan.txt]

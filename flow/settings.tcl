@@ -74,6 +74,14 @@ set register_file_prefix u_regs.
 # Each revision's pins are read from its table of the release 1.1 layout.
 set pin_table $project_dir/constraints/pins_release_1.1_$revision.tsv
 set pin_hor_layer Metal3
+
+# MEMORIES
+# Each revision's memories are placed from its table of the release 1.2
+# layout, whose supply straps keep every release 1.1 supply pin shape. The
+# floorplan still computes each memory's spot from the regions, and stops
+# when the table lies more than this from it.
+set memory_table $project_dir/constraints/memories_release_1.2_$revision.tsv
+set memory_table_tolerance 10.0
 set pin_ver_layer Metal2
 
 # GRID

@@ -81,6 +81,8 @@ base_netlist_checks() {
   step views-check-bad make views-check-bad
   step pin-table make pin-table-check
   step pin-table-bad make pin-table-bad
+  step memory-table make memory-table-check
+  step memory-table-bad make memory-table-bad
   step spare-report make spare-report
   step spare-report-bad make spare-report-bad
 }
@@ -107,6 +109,7 @@ strip_revision() {
   step strip-clock-report make clock-report REVISION=strip
   step strip-floorplan-final make check-floorplan-final REVISION=strip
   step strip-pin-table make pin-table-check REVISION=strip
+  step strip-memory-table make memory-table-check REVISION=strip
   step strip-spare-report make spare-report REVISION=strip
   wait
 }
