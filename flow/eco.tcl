@@ -443,19 +443,35 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
   set early_gates {}
 
   # LATE GATES
-  # A gate outside the memories whose registers are still later than the
-  # goal and that hangs on a shared line of the balance's delay buffers
-  # moves one step up the line,
+  # A gate whose registers are still later than the goal and that hangs on
+  # a shared line of the balance's delay buffers moves one step up the line,
   # about 0.11 ns earlier, while its earliest register stays above the
-  # earliest sink.
+  # earliest sink by the step's measured delay.
+  # A memory's request gate moves up too, while each of its registers
+  # still trails the memory by the request margin after the step; the
+  # capture gates are the memory trim's alone.
   set earliest_sink [tcl::mathfunc::min {*}[lmap pin $core_clock_pins {get_property $pin arrival_max_rise}]]
+  set capture_gates [lmap {name memory} $memories {dict get $memory capture_gate}]
+  set request_gate_memories {}
+  dict for {name memory} $memories {
+    foreach pins [dict get $memory requests] {
+      set request_gate [gate_of [lindex $pins 0]]
+      if {$request_gate ne "" && $request_gate ni $capture_gates} {
+        dict lappend request_gate_memories $request_gate $name
+      }
+    }
+  }
   set moved_up {}
   foreach pin $core_clock_pins {
     if {[get_property $pin arrival_max_rise] <= $insertion_goal} {
       continue
     }
     set gate [gate_of $pin]
-    if {$gate eq "" || [dict exists $moved_up $gate] || [memory_gate $gate]} {
+    if {$gate eq "" || [dict exists $moved_up $gate]} {
+      continue
+    }
+    set request_gate [dict exists $request_gate_memories $gate]
+    if {[memory_gate $gate] && !$request_gate} {
       continue
     }
     dict set moved_up $gate 0
@@ -465,8 +481,22 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
       continue
     }
     set below [clock_pins_below [[$gate findITerm GCLK] getNet]]
-    if {[llength $below] == 0 || [tcl::mathfunc::min {*}[lmap name $below {get_property [get_pins $name] arrival_max_rise}]] - $spare_step < $earliest_sink} {
+    # The step is the feed's own measured delay: a feed that drives a long
+    # wire to several gates can take 0.5 ns, five times the usual step.
+    set step [stage_delay $feed]
+    if {[llength $below] == 0 || [tcl::mathfunc::min {*}[lmap name $below {get_property [get_pins $name] arrival_max_rise}]] - $step * $late_derate < $earliest_sink} {
       continue
+    }
+    set lead_after ""
+    if {$request_gate} {
+      set first [tcl::mathfunc::min {*}[lmap name $below {mid_arrival [get_pins $name]}]]
+      foreach name [lsort -unique [dict get $request_gate_memories $gate]] {
+        set lead [expr {$first - $step - [mid_arrival [dict get $memories $name clocks]]}]
+        set lead_after [expr {$lead_after eq "" ? $lead : min($lead_after, $lead)}]
+      }
+      if {$lead_after < $request_margin} {
+        continue
+      }
     }
     set line [$input getNet]
     set kept [$gate isDoNotTouch]
@@ -474,7 +504,12 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     $input disconnect
     $input connect [[$feed findITerm A] getNet]
     $gate setDoNotTouch $kept
-    lappend trim_changes "moved [$gate getName]/CLK ahead of [$feed getName]"
+    if {$lead_after eq ""} {
+      lappend trim_changes "moved [$gate getName]/CLK ahead of [$feed getName]"
+    } else {
+      lappend trim_changes [format "moved request gate %s/CLK ahead of %s, its registers %.3f ns after the memory" \
+        [$gate getName] [$feed getName] $lead_after]
+    }
     dict set moved_up $gate 1
     if {[llength [$line getITerms]] == 1} {
       dict unset original_masters $feed
