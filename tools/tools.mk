@@ -37,6 +37,7 @@ EQUIV_REFERENCE = $(SYNTH) ref --top chirk_chest $(addprefix --lib ,$(EQUIV_LIBS
 
 comma := ,
 space := $(eval) $(eval)
+EQUIV_WALL_S = 3600
 
 # Registers are free, since synthesis removes those that nothing reads. An x of the RTL (an x constant or
 # an index past the end of an array) may take any value, and with two clocks the glitch rule is off.
@@ -54,7 +55,7 @@ clock: ['core_clk', 'fab_clk']
 control_rule: off
 hints: ['in/stages']
 threads: 4
-budget_wall_s: 3600
+budget_wall_s: $(EQUIV_WALL_S)
 report_json: 'report.json'
 log_file: 'equiv.log'
 endef
@@ -69,12 +70,19 @@ SCAN_SIM := tools/sim_scan.sh
 # EQUIVALENCE OF THE LAYOUT
 # The layout's netlist has the scan chains, so it is compared in functional mode with the scan outputs taken
 # off both designs.
+# Placement splits the largest clock gates into clones on the same enable, and the checker gives each clone's
+# latch a power-up value of its own, which no single latch of the golden can match. The latch takes its enable
+# while the clock is low, so one tick of each clock passes before the ports count. The proof takes about two
+# minutes, and a budget of 900 s keeps an undecided run from holding CI for an hour.
 EQUIV_LAYOUT_REFERENCE = $(EQUIV_REFERENCE) --remove-port scan_out
 define EQUIV_LAYOUT_JOB
 $(EQUIV_JOB)
 constants: {scan_en: 0, test_mode: 0}
+settle_ticks: 1
+settle_on: two_clocks
 endef
 export EQUIV_LAYOUT_JOB
+equiv-layout: EQUIV_WALL_S = 900
 
 # EQUIVALENCE WITH THE LAST RELEASE
 # The release's netlist against the RTL of the release before it, at the ports. A register that loaded in every
