@@ -19,7 +19,7 @@ export FLOW_SDC := $(abspath $(FUNC_SDC))
 export FLOW_THREADS := $(PNR_THREADS)
 export FLOW_CLOCK_ACTIVITY := $(abspath constraints/clock_gate_activity.tcl)
 
-.PHONY: all synth equiv equiv-release equiv-release-bad synth-copy floorplan place route final gds vectors model-check bench early reset-sim scan-sim check-floorplan check-floorplan-bad equiv-layout place-timing ci cts route-check route-check-bad pictures readme-pictures scan-sim-final reset-sim-final check-floorplan-final signoff signoff-revision clock-report clock-report-bad FORCE
+.PHONY: all synth equiv equiv-release equiv-release-bad synth-copy floorplan place route final gds vectors model-check bench early reset-sim scan-sim check-floorplan check-floorplan-bad equiv-layout equiv-layout-bad place-timing ci cts route-check route-check-bad pictures readme-pictures scan-sim-final reset-sim-final check-floorplan-final signoff signoff-revision clock-report clock-report-bad FORCE
 all: place
 
 # CONTENT STAMPS
@@ -107,6 +107,8 @@ equiv-release-bad:
 
 # EQUIVALENCE OF THE LAYOUT
 # LAYOUT_STAGE=place proves the placed netlist, the default the last netlist of the flow.
+# The spare cells stay in the proof. A spare flop is read only by the scan input of the next flop in its chain,
+# which scan_en at 0 leaves unselected, so the proof shows that no spare reaches a register or a port.
 LAYOUT_STAGE ?= final
 LAYOUT_NETLIST := $(FLOW_DIR)/$(LAYOUT_STAGE).v
 EQUIV_LAYOUT_DIR = $(shell mkdir -p $(FLOW_DIR) && cd $(FLOW_DIR) && pwd -P)/equiv_$(LAYOUT_STAGE)
@@ -120,13 +122,18 @@ equiv-layout: $(LAYOUT_NETLIST) $(NETLIST)
 	rm -rf $(EQUIV_LAYOUT_DIR)
 	mkdir -p $(EQUIV_LAYOUT_DIR)/in
 	$(EQUIV_LAYOUT_REFERENCE) -o $(EQUIV_LAYOUT_DIR)/in/ref.v --findings $(EQUIV_LAYOUT_DIR)/in/ref.findings $(RTL_FILES) > $(EQUIV_LAYOUT_DIR)/reference.log 2>&1
-	python3 scripts/equiv/drop_outputs.py $(LAYOUT_NETLIST) $(EQUIV_LAYOUT_DIR)/in/with_spares.v scan_out
-	python3 scripts/equiv/drop_spares.py $(EQUIV_LAYOUT_DIR)/in/with_spares.v $(EQUIV_LAYOUT_DIR)/in/net.v
-	rm $(EQUIV_LAYOUT_DIR)/in/with_spares.v
+	python3 scripts/equiv/drop_outputs.py $(LAYOUT_NETLIST) $(EQUIV_LAYOUT_DIR)/in/net.v scan_out
 	cp -r $(BASE_DIR)/stages $(EQUIV_LAYOUT_DIR)/in/stages
 	printf '%s\n' "$$EQUIV_LAYOUT_JOB" > $(EQUIV_LAYOUT_DIR)/job.yaml
-	cd $(EQUIV_LAYOUT_DIR) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	cd $(EQUIV_LAYOUT_DIR) && { $(EQUIV_RUN) job.yaml > run.log 2>&1; echo $$? > exit_status; }
+	@test "$$(cat $(EQUIV_LAYOUT_DIR)/exit_status)" = 0 || { tail -5 $(EQUIV_LAYOUT_DIR)/run.log; exit 1; }
 	@tail -1 $(EQUIV_LAYOUT_DIR)/run.log
+
+# Copies of the layout's netlist with one functional gate changed, and with a spare flop's output on a
+# register's D, must each be found different.
+equiv-layout-bad: $(LAYOUT_NETLIST) $(NETLIST)
+	EQUIV_LAYOUT_BAD_SOURCE=$(abspath $(LAYOUT_NETLIST)) EQUIV_LAYOUT_BAD_SPARES=$(abspath $(FLOW_DIR))/reports/spare_list.txt \
+	  EQUIV_LAYOUT_BAD_DIR=$(abspath $(FLOW_DIR))/equiv_layout_bad bash tests/cases/equiv_layout_bad/run.sh
 
 # LAYOUT
 # Each stage reads the database of the one before it and writes its own, with a DEF beside it.

@@ -33,18 +33,6 @@ signoff_step() {
   [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' "$out.log"
 }
 
-# The layout proof passes when it ends EQUIVALENT. One that ends undecided passes only while signoff/pending
-# lists it (row equiv_layout); a difference always fails.
-equivalence_check() {
-  make equiv-layout && return 0
-  local report=build/flow/base/equiv_final/report.json
-  if grep -q '"verdict":"INCONCLUSIVE"' "$report" 2>/dev/null && grep -q '^equiv_layout ' signoff/pending; then
-    echo "equivalence: undecided, listed in signoff/pending"
-    return 0
-  fi
-  return 1
-}
-
 BASE=signoff/chirk_chest.toml
 STRIP=signoff/chirk_chest_strip.toml
 
@@ -76,7 +64,7 @@ base_netlist_checks() {
   step reset-sim make reset-sim
   step reset-sim-final make reset-sim-final
   step scan-sim make scan-sim-final
-  step equivalence equivalence_check
+  step equivalence make equiv-layout
   step views-check make views-check
   step views-check-bad make views-check-bad
   step pin-table make pin-table-check
