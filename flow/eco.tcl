@@ -6,7 +6,7 @@ file mkdir $report_dir
 
 # Each corner reads the extraction back from a SPEF with its own capacitance.
 proc extracted_slacks {} {
-  extract_parasitics -ext_model_file $::rcx_rules
+  extract_routed
   write_spef $::build_dir/eco.spef
   foreach corner {slow fast} {
     write_corner_spef $::build_dir/eco.spef $corner $::build_dir/eco_$corner.spef
@@ -288,6 +288,9 @@ dict for {name memory} $memories {
 # MEMORY TRIM
 # Each memory's capture registers must trail it by 0.15 to 0.2 ns, no request
 # register may lead it, and the captures must stay under the insertion goal.
+# The window's low edge and the request margin hold the 0.150 ns floor and
+# the request order with the estimate's margin, so missing them weighs ten
+# times as much as passing the high edge or the insertion goal.
 # The knobs are the macro's own clock buffer, the delay buffer that feeds only
 # that buffer and the one that feeds only the capture gate. Every size is
 # timed on all memories at once. A stage taken out ahead of the macro or added
@@ -687,9 +690,10 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
             set shift [expr {$added > 0 ? $delay_stage : $added < 0 ? -$capture_stage : 0.0}]
             set advance [expr {$capture_time + $shift - $macro_time}]
             set late [expr {$capture_late + $shift * $late_derate}]
-            set miss [expr {max(0.0, $low - $advance) + max(0.0, $advance - $high) + max(0.0, $request_margin - $early)
-                            + max(0.0, $late - $insertion_goal)}]
-            set cost [expr {10.0 * $miss + abs($advance - $advance_aim) + 0.01 * ($bypass + abs($added) + [llength $delayed_gates])}]
+            set floor_miss [expr {max(0.0, $low - $advance) + max(0.0, $request_margin - $early)}]
+            set goal_miss [expr {max(0.0, $advance - $high) + max(0.0, $late - $insertion_goal)}]
+            set cost [expr {100.0 * $floor_miss + 10.0 * $goal_miss + abs($advance - $advance_aim)
+                            + 0.01 * ($bypass + abs($added) + [llength $delayed_gates])}]
             if {$best eq "" || $cost < [lindex $best 0]} {
               set best [list $cost $pair $bypass $capture_size $added $delayed_gates $advance $early]
             }

@@ -218,6 +218,7 @@ proc read_kit {{corners slow}} {
   foreach lef $::lef_files {
     read_lef $lef
   }
+  record_cut_resistance
   if {$corners eq "slow"} {
     foreach lib $::slow_libs {
       read_liberty $lib
@@ -229,6 +230,33 @@ proc read_kit {{corners slow}} {
     foreach lib [set ::${corner}_libs] {
       read_liberty -corner $corner $lib
     }
+  }
+}
+
+# EXTRACTION
+# The platform's wire estimates (setRC.tcl) write their via figures into the
+# cut layers of the technology, a thousandth of the LEF's ohms per cut, and a
+# saved database keeps them. Extraction must see the LEF's resistance, as
+# sign-off's does, so it is recorded from the LEF and set for each extraction.
+proc record_cut_resistance {} {
+  set ::cut_resistance {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      dict set ::cut_resistance [$layer getName] [$layer getResistance]
+    }
+  }
+}
+
+proc extract_routed {} {
+  set estimates {}
+  dict for {name ohms} $::cut_resistance {
+    set layer [[ord::get_db_tech] findLayer $name]
+    dict set estimates $name [$layer getResistance]
+    $layer setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::rcx_rules
+  dict for {name ohms} $estimates {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
   }
 }
 

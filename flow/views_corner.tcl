@@ -23,6 +23,7 @@ foreach master $memory_masters {
 foreach lef $lef_files {
   read_lef $lef
 }
+record_cut_resistance
 foreach lib $corner_libs {
   read_liberty $lib
 }
@@ -31,7 +32,7 @@ read_db [stage_odb $view_stage]
 # PARASITICS
 # The kit has one set of extraction rules, taken as nominal, and each corner's
 # SPEF carries the capacitance factor that sign-off gives that corner.
-extract_parasitics -ext_model_file $rcx_rules
+extract_routed
 set nominal_spef $view_dir/${design}_$corner.nominal.spef
 set spef $view_dir/${design}_$corner.spef
 write_spef $nominal_spef
