@@ -129,7 +129,9 @@ set size_steps {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2
 # Below the largest gates the builder's tree has five levels of 8x cells, and
 # the latest sinks of the routed strip revision sat 1.0 ns below such a gate.
 # Where a late branch has no cell under 8x left, its slowest cell above the
-# leaves goes to 16x. A 16x leaf loads the cell above it more than it gains.
+# leaves goes to 16x. A 16x leaf loads the cell above it more than it gains,
+# and so does a 16x cell on a clock gate's output, since the gate has one
+# size (0.35 ns into a 16x buffer in the routed strip).
 set wide_steps {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
 set core_clock_pins [all_registers -clock core_clk -clock_pins -edge_triggered]
 proc latest_sink {} {
@@ -394,7 +396,9 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
       if {$slowest eq ""} {
         set cell [driver_of [sta::sta_to_db_pin $pin]]
         while {$cell ne "" && ![$cell isDoNotTouch] && [$cell findITerm A] ne "NULL"} {
-          if {[dict exists $wide_steps [[$cell getMaster] getName]] && ![string match clkbuf_leaf_* [$cell getName]]} {
+          set above [driver_of [$cell findITerm A]]
+          if {[dict exists $wide_steps [[$cell getMaster] getName]] && ![string match clkbuf_leaf_* [$cell getName]]
+              && ($above eq "" || [[$above getMaster] getName] ne $gate_master)} {
             set stage [expr {[get_property [pin_of $cell [output_pin $cell]] arrival_max] - [get_property [pin_of $cell A] arrival_max]}]
             if {$stage > $slowest_delay} {
               set slowest $cell
@@ -440,7 +444,15 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
   # A late branch whose cells are all 8x already hangs below a gate that the
   # balance delayed. Its own delay buffer comes out, which moves the whole
   # gate about 0.11 ns earlier, within the reach of the balance.
+  # Like a late gate's step, the feed's measured delay must leave every
+  # register below it at or above the earliest sink.
+  set earliest_sink [tcl::mathfunc::min {*}[lmap pin $core_clock_pins {get_property $pin arrival_max_rise}]]
   dict for {gate feed} $early_gates {
+    set below [clock_pins_below [[$gate findITerm GCLK] getNet]]
+    if {[llength $below] == 0 || [tcl::mathfunc::min {*}[lmap name $below {get_property [get_pins $name] arrival_max_rise}]]
+        - [stage_delay $feed] * $late_derate < $earliest_sink} {
+      continue
+    }
     remove_stage $feed
   }
   set early_gates {}
