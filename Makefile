@@ -293,6 +293,7 @@ export CLOCK_STAGE
 
 clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).def
 	$(PNR_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1 || { grep -E '^FAIL' $(FLOW_DIR)/clock_report.log; tail -3 $(FLOW_DIR)/clock_report.log; exit 1; }
+	@grep '^LISTED' $(FLOW_DIR)/clock_report.log || true
 	@sed -n '/^clock /,$$p' $(FLOW_DIR)/clock_report.log
 
 clock-report-bad: $(FLOW_DIR)/place.def $(FLOW_DIR)/cts.def
@@ -516,6 +517,7 @@ survivor-proof-bad:
 
 spare-report: $(FLOW_DIR)/final.def
 	$(PNR_RUN) scripts/spare_report.tcl > $(FLOW_DIR)/spare_report.log 2>&1 || { grep -E '^FAIL' $(FLOW_DIR)/spare_report.log; tail -3 $(FLOW_DIR)/spare_report.log; exit 1; }
+	@grep '^LISTED' $(FLOW_DIR)/spare_report.log || true
 	@sed -n '/^Spare cells of/,/^tap_gate /{/^tap_gate /!p}' $(FLOW_DIR)/spare_report.log
 
 spare-report-bad: $(FLOW_DIR)/final.def

@@ -18,6 +18,8 @@ proc fail {message} {
   lappend ::failures $message
   puts "FAIL $message"
 }
+set clock_limits_stage $stage
+source [file join [file dirname [file normalize [info script]]] clock_limits.tcl]
 
 # DESIGN
 # The constraints are read as after the tree, so that every clock is propagated.
@@ -135,10 +137,10 @@ foreach clock [get_clocks *] {
   lappend lines [format "%-10s %6s %6s %8s %8s %8s %8s %8s  %s" "" "" "" "" "" "" "" "" [lindex $latest 0]]
   if {$name in $limited_clocks} {
     if {$last > $insertion_limit} {
-      fail [format "%s insertion %.3f ns over %.3f ns" $name $last $insertion_limit]
+      limit_miss [format "%s insertion %.3f ns over %.3f ns" $name $last $insertion_limit]
     }
     if {$skew > $skew_limit} {
-      fail [format "%s skew %.3f ns over %.3f ns" $name $skew $skew_limit]
+      limit_miss [format "%s skew %.3f ns over %.3f ns" $name $skew $skew_limit]
     }
   }
 }
@@ -288,6 +290,7 @@ puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
 
+check_listed_limits
 if {[llength $failures] > 0} {
   puts "clock report: [llength $failures] failed"
   exit 1

@@ -19,6 +19,8 @@ proc fail {message} {
   lappend ::failures $message
   puts "FAIL $message"
 }
+set clock_limits_stage final
+source [file join [file dirname [file normalize [info script]]] clock_limits.tcl]
 
 # ISLAND MIX
 set island_cells {
@@ -663,10 +665,10 @@ foreach clock $spare_clocks {
   lappend clock_lines [format "%-10s %6s %6s %8s %8s %8s %8s  %s" "" "" "" "" "" "" "" [lindex $entries end 0]]
   if {$clock eq $limited_clock} {
     if {$last > $insertion_limit} {
-      fail [format "%s insertion %.3f ns over %.3f ns" $clock $last $insertion_limit]
+      limit_miss [format "%s insertion %.3f ns over %.3f ns" $clock $last $insertion_limit]
     }
     if {$skew > $skew_limit} {
-      fail [format "%s skew %.3f ns over %.3f ns" $clock $skew $skew_limit]
+      limit_miss [format "%s skew %.3f ns over %.3f ns" $clock $skew $skew_limit]
     }
   }
 }
@@ -882,6 +884,7 @@ dict for {clock root} $reset_roots {
 }
 lappend lines "" {*}$clock_lines "" {*}$tap_lines "" {*}$island_lines "" {*}$metal_lines
 
+check_listed_limits
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
 puts $report [join $lines \n]

@@ -60,5 +60,10 @@ for case in capture request; do
   expect_failure memory_$case "$memory $case" CLOCK_DB="$out/memory_$case.odb"
 done
 
+# A listed limit miss whose clock meets its limits is a stale row.
+printf 'clock_limits_%s_cts  a stale row\n' "${FLOW_REVISION:-base}" > "$out/pending"
+expect_failure stale_row "clock_limits_${FLOW_REVISION:-base}_cts is listed" CLOCK_DEF="$build/cts.def" \
+  CLOCK_PENDING="$out/pending" CLOCK_INSERTION_LIMIT=100 CLOCK_SKEW_LIMIT=100
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -108,5 +108,11 @@ expect_failure garbled "spare_list.txt line $line cannot be parsed" SPARE_DB="$l
 
 expect_failure no_parasitics "cannot read $out/missing.spef" SPARE_DB="$layout" SPARE_SPEF="$out/missing.spef"
 
+# A listed clock limit miss whose clock meets its limits is a stale row.
+revision=${FLOW_REVISION:-base}
+printf 'clock_limits_%s_final  a stale row\n' "$revision" > "$out/pending"
+expect_failure stale_row "clock_limits_${revision}_final is listed in signoff/pending" SPARE_DB="$layout" \
+  CLOCK_PENDING="$out/pending" CLOCK_INSERTION_LIMIT=100 CLOCK_SKEW_LIMIT=100
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
