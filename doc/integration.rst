@@ -234,11 +234,10 @@ Release 1.3
 Release 1.3 adds spare cells and a metal-programmable revision to both
 revisions. For the chip:
 
-- No port, outline or supply changes, and every signal pin stays at its
-  release 1.1 position (``make pin-table-check``). Two TopMetal1 shapes of
-  each supply over the lane memories' gap in the base, and one VDD shape on
-  the strip's west edge, differ slightly from release 1.1 (listed as open);
-  the chip's TopMetal2 rails still cross them. The function is that of
+- No port, outline or supply changes, and every pin and supply shape stays
+  at its release 1.1 position (``make pin-table-check``). Every memory
+  stands where release 1.2 put it (``make memory-table-check``), since the
+  TopMetal1 straps are cut around the memories. The function is that of
   release 1.2 with one new read-only register, ``REVISION`` at 0x034, which
   reads 0x00000100: base-layer revision 1 and metal revision 0. Firmware
   reads it to tell the mask set of a die (interface notes, *Revision*).
@@ -259,15 +258,17 @@ revisions. For the chip:
   cell, one via and one wire. The chip then takes the block's new GDS with
   the same LEF and pins.
 - In ``func`` both gates ahead of every spare flop are closed, so the
-  spares hold still and draw 0.1 mW (the spare tap gates' clock pins). In
+  spares hold still and draw 0.13 mW in the base and 0.18 mW in the strip revision (power breakdown, unit ``spares``). In
   ``shift`` they shift with their chains, which now hold 1,375 or 1,376
   flops (chains 0 to 14) and 346 (chain 15), spare flops included. The test
   program takes the lengths of the new chain reports.
-- The core clock's insertion delay at the slow corner is 2.263 to
-  2.942 ns with a mean of 2.560 ns in the base, and 2.152 to 2.843 ns
-  with a mean of 2.498 ns in the strip revision, spare flops and memories
-  included (clock report on the extracted layouts of commit ``6b2cfed``).
-  ``fab_clk`` averages 0.71 ns in the base and 0.65 ns in the strip
+- The core clock's insertion delay at the slow corner is 2.348 to
+  2.951 ns with a mean of 2.643 ns in the base, and 2.105 to 3.037 ns with
+  a mean of 2.652 ns in the strip revision, spare flops and memories
+  included (clock report on the extracted layouts of commit ``5f5afbb``,
+  with the kit's via resistance). The strip revision misses the
+  specification's 3.0 ns and its 0.6 ns skew (0.677 ns), which is open.
+  ``fab_clk`` averages 0.68 ns in the base and 0.67 ns in the strip
   revision. The chip balances against the figure of the revision it uses.
 
 Release 1.2

@@ -550,12 +550,82 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - -
      - -
+   * - ``mt13``
+     - ``42a3840``
+     - both revisions to the final stage with the memories from their tables and late request gates moving up: pin table 415 of 415 in both; core clock 2.837 ns (base) and 2.896 ns (strip) on the extraction without via resistance
+     - +0.052
+     - 0
+     - +0.090
+     - none
+     - 0
+     - -
+     - -
+   * - ``rec13_base``
+     - ``88e1836``
+     - ``make signoff`` with ``--record`` on a clean clone, stopped after the base: 28 checks pass, ``slack`` fails at -0.092 ns on a lane 3 path that the ECO stage timed at +0.094 ns (via resistance missing from the flow's extraction)
+     - -0.092
+     - -
+     - +0.051
+     - none
+     - 0
+     - 124,796 synthesized
+     - 2.596
+   * - ``eqlay``
+     - ``4c36e9e``
+     - ``make equiv-layout`` on the routed 1.3 base with one settle tick and the spare cells in: EQUIVALENT in 108 s; ``make equiv-layout-bad`` 2 of 2 different
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``s13_base``
+     - ``ad6202d``
+     - ``--only slack`` on the base with the ECO stage on the true wires: PASS
+     - +0.121
+     - 0
+     - +0.096
+     - -
+     - -
+     - -
+     - -
+   * - ``st13``
+     - ``5f5afbb``
+     - ECO stage of both revisions with 16x cells kept off gate outputs and the early-feed guard: base clock 2.951 ns, skew 0.339 ns; strip 3.037 ns, skew 0.677 ns (over the limits)
+     - +0.052
+     - 0
+     - +0.093
+     - none
+     - 0
+     - -
+     - -
+   * - ``r13c_base``
+     - ``5f5afbb``
+     - ``make signoff-revision REVISION=base`` with ``--record``: 28 checks pass, ``goals`` fails on power (104.82 mW against 104.8, listed afterwards); own scripts pass
+     - +0.121
+     - 0
+     - +0.096
+     - none
+     - 0
+     - 124,796 synthesized
+     - 2.606
+   * - ``r13c_strip``
+     - ``5f5afbb``
+     - ``make signoff-revision REVISION=strip`` with ``--record``: 29 checks pass (``frozen`` 0 changes against the base), ``goals`` fails on power (108.22 mW against 106.6, listed afterwards); own scripts pass with the clock limit miss listed; pin comparison PASS, 413 pins
+     - +0.083
+     - 0
+     - +0.088
+     - none
+     - 0
+     - same netlist
+     - 2.626
 
-``runs/signoff.csv`` holds the figures of runs ``r13_base`` (release 1.3,
-base) and ``r12_strip`` (release 1.2) and ``hold_base`` and ``hold_strip`` (the ECO
+``runs/signoff.csv`` holds the figures of runs ``r13c_base`` and
+``r13c_strip`` (release 1.3) and ``hold_base`` and ``hold_strip`` (the ECO
 layouts of release 1.1). It is written by ``signoff run --record`` and held
 by the sign-off's ``record`` check. The records of release 1.0 are
 ``base_closure.rst``, ``mutants_survivors.rst`` and ``release_1.0.rst``,
 that of release 1.1 is ``hold_eco.rst``, that of release 1.2 is
-``power_recovery.rst``, and those of release 1.3 are ``spare_cells.rst``
-and ``equivalence_units.rst``.
+``power_recovery.rst``, and those of release 1.3 are ``spare_cells.rst``,
+``equivalence_units.rst`` and ``equivalence_layout.rst``.

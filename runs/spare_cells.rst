@@ -17,7 +17,7 @@ file) and builds coverage to 140 um over every place where a standard cell
 can stand. The base writes its spare list, and the strip creates exactly
 those islands on its own region boxes. The project's spare report
 (``make spare-report``) measured on the routed layouts of commit
-``6b2cfed``:
+``5f5afbb`` (runs ``r13c_base`` and ``r13c_strip``):
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +87,8 @@ those islands on its own region boxes. The project's spare report
      - 2,826.8
 
 That is 57,498 um2, 0.91 points of the base's core and 0.98 points of the
-strip's. The farthest standard cell lies 134.2 um from an island in the base
-and 146.7 um in the strip revision (limit 150 um). Every spare flop is in
+strip's. The farthest standard cell lies 134.4 um from an island in the base
+and 143.8 um in the strip revision (limit 150 um). Every spare flop is in
 one chain of its own clock, and the scan shift simulation of each routed
 netlist shifts every chain.
 
@@ -105,9 +105,9 @@ Before and after
      - Strip 1.3
    * - Utilization
      - 59.13%
-     - 59.29%
+     - 59.36%
      - 62.41%
-     - 64.05%
+     - 64.20%
    * - Idle tree cells kept at 16x
      - 2,329
      - 0
@@ -119,46 +119,53 @@ Before and after
      - 0
      - 40 (the base's groups)
    * - Core clock insertion, spare flops and memories included
-     - 2.303 to 2.929 ns
-     - 2.263 to 2.942 ns
-     - 2.256 to 2.992 ns
-     - 2.152 to 2.843 ns
+     - 2.303 to 2.929 ns (no via resistance)
+     - 2.348 to 2.951 ns
+     - 2.256 to 2.992 ns (no via resistance)
+     - 2.105 to 3.037 ns
    * - Core clock skew
      - 0.365 ns
-     - 0.420 ns
+     - 0.339 ns
      - 0.475 ns
-     - 0.443 ns
+     - 0.677 ns
    * - ``fab_clk``, spare flops included
      - 0.50 to 0.74 ns
-     - 0.62 to 0.90 ns
+     - 0.57 to 0.96 ns
      - 0.52 to 0.72 ns
-     - 0.57 to 0.92 ns
+     - 0.57 to 0.91 ns
    * - Power at the workload (sign-off)
      - 103.79 mW
-     - 103.67 mW (run ``r13_base``)
+     - 104.82 mW
      - 105.55 mW
-     - not measured
+     - 108.22 mW
+   * - of it, the clock network
+     - 23.8 mW
+     - 24.72 mW
+     - 23.2 mW
+     - 26.29 mW
    * - of it, the spares (power breakdown)
      - -
-     - 0.124 mW
+     - 0.128 mW
      - -
-     - -
+     - 0.176 mW
    * - Setup, slow corner
      - +0.123 ns
-     - +0.114 ns (run ``r13_base``)
+     - +0.121 ns
      - +0.109 ns
-     - +0.050 ns (ECO stage)
+     - +0.083 ns
    * - Hold
      - +0.034 ns
-     - +0.036 ns (run ``r13_base``)
+     - +0.096 ns
      - +0.048 ns
-     - +0.098 ns (ECO stage)
+     - +0.088 ns
 
-
-The 1.3 clock figures are the project's clock report on the extracted
-layouts of commit ``6b2cfed`` (``make clock-report CLOCK_STAGE=final``), and
-every memory's capture registers trail it by at least 0.150 ns with no
-request register ahead, in both revisions.
+The 1.3 figures are from runs ``r13c_base`` and ``r13c_strip`` on the
+layouts of commit ``5f5afbb``, the clock figures from the project's clock
+report on the extracted layouts (``make clock-report CLOCK_STAGE=final``).
+Every memory's capture registers trail it by at least 0.154 ns with no
+request register ahead, in both revisions. The strip revision misses the
+specification's insertion and skew limits, and both miss their power goals
+(all listed in ``signoff/pending``).
 
 Attempts
 --------
@@ -207,10 +214,55 @@ check (``signoff run --only power``):
 
 The last attempt of the table met both goals. Timing the spare gates as open
 (below) and covering the whole standard-cell area moved the base's latest
-sink to the capture registers of lane 1's odd covariance memory, which must
-trail that memory by at least 0.150 ns, and the base ends at 2.942 ns: the
-goal of 2.90 ns is missed in the base after three different attempts, while
-the strip revision meets it.
+sink to the capture registers of lane 1's odd covariance memory, and the
+base ended at 2.942 ns (layouts of ``6b2cfed``). All of these figures were
+measured on the flow's extraction without via resistance (below).
+
+Two later changes came from the routed paths. With every memory back at its
+table position (below) the base reached 2.837 ns, and the strip's latest
+registers, the address requests of channel 0's tap memory behind three
+delay buffers of the balance, moved up their line once the ECO stage let
+request gates move while their registers still trail the memory (strip
+2.896 ns, commit ``42a3840``). On the true wires (commit ``ad6202d``) the
+routed trees stand at 3.008 ns (base) and 3.006 ns (strip, at the route
+stage) before the trim. The ECO stage then ends the base at 2.951 ns and
+the strip at 3.037 ns with 0.677 ns of skew (layouts of ``5f5afbb``, which
+also keeps 16x cells off clock gate outputs and guards the removal of an
+early gate's feed). In the strip the trim holds the 0.150 ns floor of
+channel 0's sample memory with a capture stage, whose registers end last,
+and moves lane 2's reciprocal gate up two steps, which then is the earliest
+sink. The goal of 2.90 ns is missed in both revisions, and the strip
+revision misses the specification's 3.0 ns and 0.6 ns, which is listed in
+``signoff/pending`` (``clock_limits_strip_final``).
+
+Via resistance in the flow's extraction
+---------------------------------------
+
+The whole sign-off of the base on the layouts of commit ``88e1836`` (run
+``rec13_base``) passed every check but ``slack``: one path of lane 3 missed
+setup by 0.092 ns where the ECO stage had timed it at +0.094 ns.
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/slow_1p08V_125C: -0.092266 ns (at least 0), g_lane[3].u_lane.g_column[0].u_column.tag_valid[4]$_DFF_PP0_/Q
+         to g_lane[3].u_lane.g_column[0].u_column.narrow[1][4]$_DFF_P_/D
+
+The net's capacitance was the same in both extractions (0.211 pF), but its
+resistance was 625 ohm in the flow's and 1,647 ohm in sign-off's. The
+platform's wire estimates write their via figures into the cut layers of
+the technology, and each saved stage keeps them, so the ECO stage extracted
+Via1 to Via4 at 0.002 ohm a cut where the LEF gives 20 ohm. Sign-off
+extracts with the LEF's values. The flow now records the LEF's cut
+resistance when it reads the kit and sets it for every extraction (commit
+``ad6202d``). With the true wires the ECO stage repairs that path, and
+sign-off's slack check of the new base passed at +0.121 ns setup and
++0.096 ns hold (run ``s13_base``).
+
+The same fault made every routed clock figure of the project's clock report
+too early, in release 1.2 as well. With the true wires the routed trees
+stand 0.12 to 0.13 ns later before the trim than the flow had believed
+(base 3.008 ns, strip 3.135 ns, against 2.870 and 3.010 ns).
 
 The spare flops in sign-off
 ---------------------------
@@ -241,26 +293,37 @@ The supply pins
 ---------------
 
 The regions are sized from the synthesized cell areas, and the new
-register's cells moved the lane memories 1.2 um west in the base. Two
-TopMetal1 shapes of VDD and two of VSS over the gap between the lane
-memories came out 1.64 um wide where release 1.1 had 3.0 um strap pins, and
-in the strip one VDD shape on the west edge became 7.56 um longer; every
-signal pin is at its release 1.1 position. Sizing the regions from release
-1.2's cell areas kept every memory and supply pin in place, but its clock
-tree took 3.046 ns (one gate 0.1 ns later than the rest raised the balance's
-level). The shapes are listed in ``signoff/pending``, and ``make
-pin-table-check`` reports them as listed misses.
+register's cells moved the lane, reference and tap memories 0.96 to 1.44 um
+west in the base (in the strip all of them 1.44 um west, and the sample and
+upper lane memories one row south). The TopMetal1 straps are cut around
+each memory's halo, so two shapes of VDD and two of VSS over the gap between
+the lane memories came out 1.64 um wide where release 1.1 had 3.0 um strap
+pins, and one VDD shape on the strip's west edge grew 7.56 um. Sizing the
+regions from release 1.2's cell areas kept the shapes but gave a clock tree
+of 3.046 ns.
+
+The floorplan now places every memory from a table of its revision's
+release 1.2 layout (``constraints/memories_release_1.2_base.tsv`` and
+``..._strip.tsv``, written by ``make memory-table``), whose supply shapes
+are those of release 1.1, and the regions stay as computed. The floorplan
+stops if the table lies more than 10 um from the spot that it computes, and
+``make memory-table-check`` holds each final layout to the table (seen to
+fail on seven bad copies by ``make memory-table-bad``, and on the layouts
+of ``6b2cfed``). With the memories back, ``make pin-table-check`` passes
+all 415 pins in both revisions with no listed miss, and the base's three VSS
+feed points of the IR check move back onto their strap.
 
 Not checked
 -----------
 
-- No whole sign-off of the strip revision was run on these layouts. The base's run ``r13_base`` failed ``ir`` on one feed point, which lay on a moved supply shape; with the points written again the IR check alone passed in both revisions (runs ``ir13_base`` and ``ir13_strip``, 0.11% and 0.13% drop).
 - The release bars were not run, so release 1.3 is not declared.
-- ``make equiv-layout`` on the routed base ends undecided at its 3,600 s
-  budget (CI run ``ci13b``): 697 registers without a partner, 372 of them
-  spare flops. A copy of the netlist without its spare cells was still
-  undecided after 16 minutes. It is listed in ``signoff/pending``; sign-off's
-  ``rtl`` check of the same netlist passed (run ``r13_base``).
+- Release 1.2's clock figures were measured on the extraction without via
+  resistance and were not measured again.
+- The true wires were not given to the placement and tree stages, whose
+  estimates still take the platform's figures; only the routed stages
+  extract.
+- No power recovery followed the ECO stage on the true wires, and the base
+  ends 0.02 mW over its power goal (listed).
 - The kit's extra DRC rules were not run, as in every release.
 - A metal-only change was not tried on the layouts: the spare list and the
   spare report show the connections that such a change would move.

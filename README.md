@@ -11,14 +11,17 @@ east neighbour with every west, north and south pin in place.
 
 Release 1.3 adds spare cells for metal-only changes and a read-only
 `REVISION` register to both revisions, and splits the largest clock gates
-for insertion margin. It is not yet declared: its open items are listed below. Release 1.2 (commit `c47f320`) is the last
-declared release, and it and the earlier releases stay buildable, as below.
+for insertion margin. It is not yet declared: the routed strip revision's
+core clock misses the specification's insertion and skew limits, measured
+since this release with the via resistance of the kit in the flow's
+extraction (below). Release 1.2 (commit `c47f320`) is the last declared
+release, and it and the earlier releases stay buildable, as below.
 
 | Base revision, release 1.3 | Strip revision, release 1.3 |
 |---|---|
 | ![Routed base revision of release 1.3 with its spare islands](doc/pictures/final_base.png) | ![Routed strip revision of release 1.3 with its spare islands](doc/pictures/final_strip.png) |
 
-The pictures are the routed layouts of commit `6b2cfed` (`make
+The pictures are the routed layouts of commit `5f5afbb` (`make
 readme-pictures`; `make pictures` writes full-size ones into `build/`), with
 a yellow box around each of the 186 spare islands and the 23 smaller spare
 tap gates: the front-end memories in the west, the register file at its pins
@@ -76,8 +79,15 @@ function must be possible with new metal masks alone. The record is
   are split by placement into 40 clones of at most 32 registers, the strip
   taking the base's groups, and the ECO stage moves late gates up their
   delay lines and takes balance delays out of late spare taps.
-- Regions and memories are sized from the synthesized cell areas of release
-  1.2, so that the new netlist moves no memory and no supply pin above one.
+- The flow's extraction takes the via resistance of the kit's LEF (20 ohm
+  a cut on Via1 to Via4). Until commit `ad6202d` it took the platform's
+  wire estimates' 0.002 ohm, so the ECO stage and the clock report saw
+  routed nets and clock trees as faster than sign-off does, in release 1.2
+  too (`runs/spare_cells.rst`, *Via resistance in the flow's extraction*).
+- Every memory stands where release 1.2 put it, from a committed table of
+  each revision (`make memory-table-check`), because the supply straps are
+  cut around the memories and a memory moved by one site moves a supply pin.
+  The regions are sized from the synthesized cell areas as before.
 - Our own spare report (`make spare-report`, in CI and `make signoff`) holds
   each routed revision to its spare list, coverage, the register file's
   share, chains, ties and clock arrivals, and is seen to fail on ten bad
@@ -161,31 +171,33 @@ the chip's floorplan decides between them.
 Release 1.2 figures are from runs `r12_base` and `r12_strip` (`make signoff`
 with `--record`, commit `4ce4d91`) and the release bars of runs
 `r12_release_base` and `r12_release_strip` (commit `c47f320`); release 1.1
-figures are in that release's README. Release 1.3 figures are from the
-layouts of commit `6b2cfed`: the project's own scripts on both routed
-revisions, and sign-off run `r13_base` (`make signoff-revision REVISION=base` with `--record`).
+figures are in that release's README. Release 1.3 figures are from runs
+`r13c_base` and `r13c_strip` (`make signoff-revision` with `--record` on the
+layouts of commit `5f5afbb`), with the project's own scripts of those runs.
+Release 1.2's clock figures were measured without via resistance (above)
+and were not measured again.
 
 | Target | Specification | Base 1.2 | Strip 1.2 | Base 1.3 | Strip 1.3 |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | FAIL: 28 checks pass; `ir` stopped on one VSS feed point that no longer lay on its strap (the feed points were made again after the run) | not run |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | OPEN: 28 checks pass, `goals` fails on power (listed) | OPEN: 29 checks pass, `goals` fails on power (listed) |
 | Release bars (`--release`) | PASS | PASS, 30 checks | PASS, 31 checks | not run | not run |
-| Power at the workload | 1.2: at most 120.0 / 123.0 mW; 1.3: 104.8 / 106.6 mW | 103.8 mW | 105.6 mW | 103.67 mW | not measured |
-| Spares' power (unit `spares`) | counted in the above | - | - | 0.124 mW | not measured |
-| Setup, slow corner, `func` | slack >= 0 | +0.123 ns | +0.109 ns | +0.114 ns | +0.050 ns in the ECO stage; sign-off not run |
-| Hold, every mode and corner | slack >= 0 | +0.034 ns (fast) | +0.048 ns (fast) | +0.036 ns | +0.098 ns in the ECO stage; sign-off not run |
-| Core clock insertion delay | at most 3.0 ns; release 1.3 goal 2.90 ns | 2.303 to 2.929 ns, mean 2.63 | 2.256 to 2.992 ns, mean 2.59 | 2.263 to 2.942 ns, mean 2.56 (goal missed) | 2.152 to 2.843 ns, mean 2.50 |
-| Core clock skew, memories and spare flops included | at most 0.6 ns | 0.365 ns | 0.475 ns | 0.420 ns | 0.443 ns |
-| Memory capture advance, each memory | at least 0.150 ns, no request register ahead | 0.155 to 0.176 ns | 0.157 to 0.187 ns | all 14 pass (`make clock-report`) | all 14 pass (`make clock-report`) |
-| Fabric clock insertion delay | - | 0.50 to 0.74 ns | 0.52 to 0.72 ns | 0.62 to 0.90 ns | 0.57 to 0.92 ns |
-| Spare islands, largest distance to a cell | every cell within 150 um | - | - | 186 islands, 134.2 um | same islands, 146.7 um |
+| Power at the workload | 1.2: at most 120.0 / 123.0 mW; 1.3: 104.8 / 106.6 mW | 103.8 mW | 105.6 mW | 104.82 mW (goal missed by 0.02) | 108.22 mW (goal missed by 1.62) |
+| Spares' power (unit `spares`) | counted in the above | - | - | 0.128 mW | 0.176 mW |
+| Setup, slow corner, `func` | slack >= 0 | +0.123 ns | +0.109 ns | +0.121 ns | +0.083 ns |
+| Hold, every mode and corner | slack >= 0 | +0.034 ns (fast) | +0.048 ns (fast) | +0.096 ns | +0.088 ns |
+| Core clock insertion delay | at most 3.0 ns; release 1.3 goal 2.90 ns | 2.303 to 2.929 ns, mean 2.63 (no via resistance) | 2.256 to 2.992 ns, mean 2.59 (no via resistance) | 2.348 to 2.951 ns, mean 2.64 (goal missed) | 2.105 to 3.037 ns, mean 2.65 (limit missed, listed) |
+| Core clock skew, memories and spare flops included | at most 0.6 ns | 0.365 ns | 0.475 ns | 0.339 ns | 0.677 ns (limit missed, listed) |
+| Memory capture advance, each memory | at least 0.150 ns, no request register ahead | 0.155 to 0.176 ns | 0.157 to 0.187 ns | 0.156 to 0.268 ns, requests 0.019 ns behind or more | 0.154 to 0.232 ns, requests 0.020 ns behind or more |
+| Fabric clock insertion delay | - | 0.50 to 0.74 ns | 0.52 to 0.72 ns | 0.57 to 0.96 ns | 0.57 to 0.91 ns |
+| Spare islands, largest distance to a cell | every cell within 150 um | - | - | 186 islands, 134.4 um | same islands, 143.8 um |
 | Register file spares | at least 9 `fab_clk` and 4 `core_clk` flops | - | - | 12 and 6 flops (6 and 3 islands) | same |
-| Static IR drop | at most 2% of the block's 3% | 0.10% VDD, 0.09% VSS | 0.11% VDD, 0.10% VSS | 0.11% (run `ir13_base`, the new feed points) | 0.13% (run `ir13_strip`) |
-| DRC, LVS, antennas | clean | clean | clean | DRC 3 of 3 items, LVS 12 of 12, antennas pass | router DRC 0 and antennas 0 in the ECO stage; sign-off not run |
+| Static IR drop | at most 2% of the block's 3% | 0.10% VDD, 0.09% VSS | 0.11% VDD, 0.10% VSS | 0.13% VDD, 0.11% VSS | 0.11% VDD, 0.12% VSS |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean |
 | Outline | rectangle, 1.6:1; die at most 6,495,000 um2 | 3,223.58 x 2,014.74 um | 2,997.93 x 2,014.74 um | as 1.2 | as 1.2 |
-| Utilization | base 58.5 to 59.5%, strip at most 65% | 59.13% | 62.41% | 59.29% | 64.05% |
-| Pins | each at its release 1.1 position | 415 of 415 | 415 of 415 | every signal pin in place; two supply shapes of VDD and VSS moved (listed) | every signal pin in place, one VDD shape moved (listed); 0 moves of 378 kept pins against the base, east order and spacing kept |
+| Utilization | base 58.5 to 59.5%, strip at most 65% | 59.13% | 62.41% | 59.36% | 64.20% |
+| Pins | each at its release 1.1 position | 415 of 415 | 415 of 415 | 415 of 415, supply shapes included | 415 of 415; 0 moves of 378 kept pins against the base, east order and spacing kept (413 compared) |
 | Cells | about 105,000 planned | 124,118 synthesized, 450 clock gates | same netlist | 124,796 synthesized; 40 clones and 3,065 spare cells in the layout | same netlist and spares |
-| Equivalence | proved | rtl 19,589 of 20,599 registers; `make equiv-layout` EQUIVALENT | frozen against the base | rtl check PASS (1,007 of 65,562 points on random runs); `make equiv-layout` on the base without its spare cells: see CI | frozen check of the strip against the 1.3 base passed in run `q13_strip` on an earlier layout |
+| Equivalence | proved | rtl 19,589 of 20,599 registers; `make equiv-layout` EQUIVALENT | frozen against the base | rtl check PASS (1,007 of 65,562 points on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes |
 | Equivalence with release 1.1 at the ports | proved | undecided | same netlist | 7 of 8 changed units proved; the lane undecided (`make equiv-units`) | same netlist |
 | Scan shift, routed netlist | every chain | 16 of 16 | 16 of 16 | 16 of 16, spare flops included | 16 of 16 |
 | Four-state reset | no unknown control output | 20 of 20 | 20 of 20 | 20 of 20 | 20 of 20 |
@@ -209,46 +221,43 @@ Closed in release 1.3:
 - The equivalence of release 1.2 with release 1.1, unit by unit: seven of
   the eight changed units are proved, each job seen to fail on its bad case
   (`runs/equivalence_units.rst`).
+- Every pin and supply shape of both revisions is at its release 1.1
+  position again: the floorplan places every memory from a table of its
+  release 1.2 layout (`make memory-table-check`, with its bad copies).
+- `make equiv-layout` proves the routed 1.3 base, spare cells included,
+  EQUIVALENT in about two minutes (`runs/equivalence_layout.rst`), so CI
+  no longer passes an undecided proof.
+- The flow's extraction takes the kit's via resistance, and sign-off's
+  slack check agrees with the ECO stage again (`runs/spare_cells.rst`).
 
-Run `r13_base` (the whole sign-off of the base in both modes, `--record`)
-passed 28 checks and failed `ir`: the committed IR feed points, written from
-the release 1.1 layout, put one VSS point on a strap shape that moved (the
-supply shapes above). `make power-sources` wrote the points again from the
-1.3 layouts, which are committed, and the IR check alone then passed in both
-revisions (runs `ir13_base` and `ir13_strip`, 0.11% and 0.13% drop). The project's own scripts of the run passed: route
-check, scan shift (16 chains, spare flops included), four-state reset,
-floorplan and utilization, pin table with its listed misses, spare report,
-power breakdown and clock report. The strip revision was not signed off as a
-whole; its own scripts (route check, clock report, floorplan, pin table,
-spare report, scan shift 16 of 16, four-state reset 20 of 20) and the pin
-comparison pass.
+Runs `r13c_base` and `r13c_strip` (`make signoff-revision` with `--record`
+on the layouts of commit `5f5afbb`): the base passed 28 checks and the strip 29, the strip's `frozen` check included (logic, pins and pin order against the base, 0 changes), and each failed only `goals` on its power at the workload (104.82 mW against 104.8, and 108.22 mW against 106.6), and both runs ended SIGNOFF FAIL on that alone. Both power misses are now listed in `signoff/pending`; sign-off was not run again with those rows. Setup is +0.121 and +0.083 ns, hold +0.096 and +0.088 ns, and IR, DRC, LVS and antennas are clean in both. The
+project's own scripts passed on both: route check, scan shift (16 chains,
+spare flops included), four-state reset, floorplan and utilization, pin and
+memory tables, spare report, power breakdown and clock report, the strip's
+clock limit miss passing as listed. The pin comparison of the pair passed, 413 pins.
 
 Open:
 
-- Release 1.3 is not declared. The whole sign-off of the base ran (run
-  `r13_base`, with `ir` passing alone afterwards on the new feed points), but
-  no whole sign-off of the strip revision and no release bars ran on these
-  layouts.
-- Core clock insertion misses the release goal of 2.90 ns in the base
-  (2.942 ns; the strip revision has 2.843 ns), after three different
-  attempts (`runs/spare_cells.rst`): 106 gate clones met it in both (2.861
-  and 2.850 ns) but drew 105.9 mW; 40 clones met it (2.872 and 2.883 ns)
-  while sign-off could not time the spare flops; with the spare gates timed
-  as open the base's latest sink is a capture register of lane 1's odd
-  covariance memory, which must trail that memory by 0.150 ns. The 3.0 ns
-  limit is met in both.
-- Two TopMetal1 supply shapes of VDD and two of VSS in the base, and one of
-  VDD in the strip, differ from their release 1.1 shapes; every signal pin
-  is in place (`signoff/pending`, `make pin-table-check`). Sizing the
-  regions from release 1.2's cell areas kept them, but that tree took
-  3.046 ns: the balance lets one late gate raise the level of the whole
-  clock.
+- Release 1.3 is not declared, and the release bars were not run.
+- The routed strip revision's core clock ends at 3.037 ns with 0.677 ns of
+  skew, over the specification's 3.0 and 0.6 ns (`clock_limits_strip_final`
+  in `signoff/pending`). The flow's extraction had no via resistance until
+  commit `ad6202d`, so every routed clock figure before it was early (the
+  1.3 trees by 0.12 to 0.13 ns before the trim); release 1.2's figures were
+  measured the same way and not again. The ECO trim, written on those figures,
+  now ends the strip later than its routed tree was before the trim
+  (3.006 ns). The placement and tree stages still estimate without vias.
+- The release goal of 2.90 ns is missed in both revisions (base 2.951 ns),
+  after the attempts of `runs/spare_cells.rst`.
+- The base draws 104.82 mW at the workload against its goal of 104.8 mW
+  and the strip 108.22 mW against 106.6 mW, its clock network 26.29 mW against 23.2 in release 1.2 (both listed): the ECO trim on the true wires raises 617 tree cells in the base and 1,673 in the strip toward its 2.85 ns goal. No power recovery follows the ECO stage.
 - Two mutant survivors, lost resets of release 1.0, are neither killed nor
   proved (`signoff/pending`).
 - The lane unit of release 1.2 against its 1.1 form ends undecided at 593 s
   (`make equiv-units`); the other seven changed units are proved.
-- `make equiv-layout` ends undecided on the 1.3 base (listed as
-  `equiv_layout`); the 1.2 base was proved EQUIVALENT.
+- The layout proof does not compare the first tick of each clock after
+  power-up (below).
 - No metal-only change was tried on the layouts.
 - The kit's extra DRC rules were not run (below). The IR analysis assumes the
   chip's TopMetal2 rail plan of the integration notes.
@@ -265,10 +274,14 @@ Open:
   difference: synthesis builds these multipliers in radix-4 digits, and the
   check does not match them to the RTL's products. The project's own layout
   equivalence run covers them in full in another form: `make equiv-layout`
-  on the routed 1.2 base ends EQUIVALENT (commit `4ce4d91`). It proves every output and every
+  ends EQUIVALENT on the routed 1.2 base (commit `4ce4d91`) and on the routed
+  1.3 base with its spare cells in (`runs/equivalence_layout.rst`). It proves every output and every
   memory input pin of the routed netlist equal to the RTL's for all inputs,
-  from any power-up of the netlist (the RTL taking a matching start), with
-  `scan_en` and `test_mode` held at 0. It does not pair registers one to
+  after one tick of each clock from any power-up of the netlist (the RTL
+  taking a matching start), with `scan_en` and `test_mode` held at 0. The
+  tick lets the latch of each clock gate and of its clones take the enable
+  before the first edge, as the cell does; the outputs of that first tick
+  are not compared. It does not pair registers one to
   one, so a register whose value reaches no output and no memory pin is not
   compared, and glitches and clock-domain behaviour are left out (the glitch
   rule is off with two clocks).
@@ -317,26 +330,16 @@ placement (early sign-off, floorplan and scan targets), the clock tree,
 global and detailed routing and the timing ECO, with the routed-layout checks
 (router DRC, antennas and slack against signoff/pending, the clock tree
 report, the sign-off command's layout checks on the routed DEF, the floorplan
-targets, the timing views' check, the release 1.1 pin table, the spare
-report and its bad copies), the reset and
-scan simulations of the routed netlist and its equivalence with the RTL; and
-the strip revision through placement (early sign-off, floorplan targets, the
-pin comparison on the placed layouts) and detailed routing, with its route,
-clock, floorplan, pin table and spare report checks and the pin comparison
-of the routed layouts. The bad-input runners of the project's own checks run
-too. On a clean clone of commit `6b2cfed` with an empty `HOME` (run `ci13b`)
-every step passed but `equivalence`, which ended undecided after 3,595 s with
-the 372 spare flops among the registers that it could not pair. The proof now
-leaves the spare cells out of the layout's netlist, their scan outputs tied
-low, since with `scan_en` at 0 nothing selects them
-(`scripts/equiv/drop_spares.py`). That copy too was still undecided after
-16 minutes, so the proof is listed in `signoff/pending` (`equiv_layout`):
-CI's step passes an undecided proof only while that row stands, and fails
-on any difference. On a clean clone of commit `927467b` with an empty `HOME`
-(run `ci13e`) CI passed 40 of 40 steps in 4,132 s, the layout proof ending
-undecided and listed. CI takes over an hour, over its aim of 30 minutes,
-chiefly for that proof. Sign-off's `rtl` check of the same netlist passed in
-run `r13_base`.
+targets, the timing views' check, the release 1.1 pin table, the memory
+table and its bad copies, the spare report and its bad copies), the reset
+and scan simulations of the routed netlist and its equivalence with the RTL;
+and the strip revision through placement (early sign-off, floorplan
+targets, the pin comparison on the placed layouts) and detailed routing,
+with its route, clock, floorplan, pin table, memory table and spare report
+checks and the pin comparison of the routed layouts. The bad-input runners
+of the project's own checks run too. CI's clock report judges each tree at
+the tree stage, on the placement's estimate; the routed trees are judged by
+the spare report in CI and by the clock report in `make signoff`. CI runs are listed in `runs/README.rst`.
 
 `make signoff` rebuilds both revisions from a clean checkout, runs the whole
 sign-off of both in both modes with `--record`, then the project's own
@@ -351,6 +354,9 @@ synth`, `make place`, `make route`, `make final`, `make gds`, `make views`
 (LEF, netlist, the SDC of each mode, and a Liberty model and SPEF for each
 corner, each written in a session of its own and checked to be its own
 corner's by `make views-check`), `make power-sources`, `make pin-compare`, `make pin-table-check`, `make
+memory-table-check` (and `make memory-table`, which writes a revision's
+table from a layout named by `MEMORY_TABLE_DEF`), `make equiv-layout-bad`,
+`make
 power-breakdown` (`SIGNOFF_RUN=` a sign-off run), `make clock-activity`,
 `make spare-report` (`make views` hands off its spare list), `make
 equiv-units` (release 1.2 against release 1.1 unit by unit),
