@@ -296,7 +296,7 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).def
 	@grep '^LISTED' $(FLOW_DIR)/clock_report.log || true
 	@sed -n '/^clock /,$$p' $(FLOW_DIR)/clock_report.log
 
-clock-report-bad: $(FLOW_DIR)/place.def $(FLOW_DIR)/cts.def
+clock-report-bad: $(FLOW_DIR)/place.def $(FLOW_DIR)/cts.def $(FLOW_DIR)/final.def
 	CLOCK_TIMER="$(PNR_RUN)" bash tests/cases/clock_bad/run.sh
 
 # WHOLE SIGN-OFF

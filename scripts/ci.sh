@@ -56,6 +56,7 @@ base_netlist_checks() {
   step route-check make route-check
   step route-check-bad make route-check-bad
   step clock-report make clock-report
+  step clock-report-final make clock-report CLOCK_STAGE=final CLOCK_SPEF=$PWD/build/flow/base/eco_slow.spef
   step clock-report-bad make clock-report-bad
   step floorplan make check-floorplan
   step floorplan-bad make check-floorplan-bad
@@ -95,6 +96,7 @@ strip_revision() {
   step strip-route make final REVISION=strip
   step strip-route-check make route-check REVISION=strip
   step strip-clock-report make clock-report REVISION=strip
+  step strip-clock-report-final make clock-report REVISION=strip CLOCK_STAGE=final CLOCK_SPEF=$PWD/build/flow/strip/eco_slow.spef
   step strip-floorplan-final make check-floorplan-final REVISION=strip
   step strip-pin-table make pin-table-check REVISION=strip
   step strip-memory-table make memory-table-check REVISION=strip

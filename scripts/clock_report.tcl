@@ -19,6 +19,7 @@ proc fail {message} {
   puts "FAIL $message"
 }
 set clock_limits_stage $stage
+set clock_memories_checked 1
 source [file join [file dirname [file normalize [info script]]] clock_limits.tcl]
 
 # DESIGN
@@ -272,11 +273,11 @@ foreach inst [$block getInsts] {
   lappend memory_lines [format "%-58s %8.3f %8d %8.3f %8d %8.3f" $name $memory_arrival [llength $captures] $advance \
     [llength $requests] $earliest]
   if {$advance < $capture_advance - $advance_tolerance} {
-    fail [format "%s capture advance %.3f ns under %.3f ns" $name $advance [expr {$capture_advance - $advance_tolerance}]]
+    memory_miss [format "%s capture advance %.3f ns under %.3f ns" $name $advance [expr {$capture_advance - $advance_tolerance}]]
   }
   if {$earliest < 0.0} {
     set register [lindex $requests [lsearch -exact $request_arrivals [tcl::mathfunc::min {*}$request_arrivals]]]
-    fail [format "%s request register %s arrives %.3f ns before the memory" $name $register [expr {-$earliest}]]
+    memory_miss [format "%s request register %s arrives %.3f ns before the memory" $name $register [expr {-$earliest}]]
   }
 }
 if {$memories == 0} {

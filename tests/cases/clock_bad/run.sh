@@ -11,6 +11,11 @@ read -r -a timer <<< "${CLOCK_TIMER:-openroad -exit}"
 passed=0
 failed=0
 
+# The project's pending list would hide the planted faults, so every case reads an empty one unless it
+# names its own.
+: > "$out/no_pending"
+export CLOCK_PENDING="$out/no_pending"
+
 # Each case below runs the report on a bad input and must see it fail with the line given.
 expect_failure() {
   local name=$1 line=$2
@@ -64,6 +69,16 @@ done
 printf 'clock_limits_%s_cts  a stale row\n' "${FLOW_REVISION:-base}" > "$out/pending"
 expect_failure stale_row "clock_limits_${FLOW_REVISION:-base}_cts is listed" CLOCK_DEF="$build/cts.def" \
   CLOCK_PENDING="$out/pending" CLOCK_INSERTION_LIMIT=100 CLOCK_SKEW_LIMIT=100
+
+# The same holds for a listed memory miss, on the routed layout.
+if [ -e "$build/final.odb" ] && [ -e "$build/eco_slow.spef" ]; then
+  printf 'clock_memories_%s_final  a stale row\n' "${FLOW_REVISION:-base}" > "$out/pending_memories"
+  expect_failure stale_memories "clock_memories_${FLOW_REVISION:-base}_final is listed" CLOCK_STAGE=final \
+    CLOCK_SPEF="$build/eco_slow.spef" CLOCK_PENDING="$out/pending_memories"
+else
+  failed=$((failed + 1))
+  echo "stale_memories: no routed layout in $build"
+fi
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
