@@ -572,7 +572,7 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 2.596
    * - ``eqlay``
      - ``4c36e9e``
-     - ``make equiv-layout`` on the routed 1.3 base with one settle tick and the spare cells in: EQUIVALENT in 108 s; ``make equiv-layout-bad`` 2 of 2 different
+     - ``make equiv-layout`` on the routed 1.3 base of the ``42a3840`` flow with one settle tick and the spare cells in: EQUIVALENT in 108 s; ``make equiv-layout-bad`` 2 of 2 different
      - -
      - -
      - -

@@ -64,7 +64,7 @@ Fix
 Results
 -------
 
-All runs are on the routed 1.3 base with 4 threads, beside a whole sign-off.
+The runs (``eqlay``, apart from ``ci13b``) are on the routed 1.3 base of the flow of commit ``42a3840``, with 4 threads, beside a whole sign-off. CI proves the layouts of later commits with the same rule (``runs/README.rst``).
 Register bits are the golden's and the netlist's.
 
 .. list-table::

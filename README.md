@@ -14,7 +14,7 @@ Release 1.3 adds spare cells for metal-only changes and a read-only
 for insertion margin. It is not yet declared: the routed strip revision's
 core clock misses the specification's insertion and skew limits, measured
 since this release with the via resistance of the kit in the flow's
-extraction (below). Release 1.2 (commit `c47f320`) is the last declared
+extraction, and both revisions miss their power goals (below). Release 1.2 (commit `c47f320`) is the last declared
 release, and it and the earlier releases stay buildable, as below.
 
 | Base revision, release 1.3 | Strip revision, release 1.3 |
@@ -91,7 +91,7 @@ function must be possible with new metal masks alone. The record is
 - Our own spare report (`make spare-report`, in CI and `make signoff`) holds
   each routed revision to its spare list, coverage, the register file's
   share, chains, ties and clock arrivals, and is seen to fail on ten bad
-  copies (`make spare-report-bad`).
+  copies and a stale listed clock miss (`make spare-report-bad`).
 
 ## Release 1.2: power recovery
 
