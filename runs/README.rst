@@ -620,6 +620,26 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - same netlist
      - 2.626
+   * - ``ci13g``
+     - ``284cb31``
+     - CI on a clean clone, empty ``HOME``: ``clock-report`` fails at the base's tree stage (channel 1's sample memory advance 0.129 ns, one lane 0 request 0.019 ns ahead); stopped after 33 steps, every other step passing, to run the fix
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - ``ci13h``
+     - ``0046f98``
+     - CI on a clean clone, empty ``HOME``, idle machine: 45 of 45 steps pass in 1,007 s, the layout proof EQUIVALENT in 114 s and both routed clock reports included
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 ``runs/signoff.csv`` holds the figures of runs ``r13c_base`` and
 ``r13c_strip`` (release 1.3) and ``hold_base`` and ``hold_strip`` (the ECO

@@ -226,7 +226,8 @@ Closed in release 1.3:
   release 1.2 layout (`make memory-table-check`, with its bad copies).
 - `make equiv-layout` proves the routed 1.3 base, spare cells included,
   EQUIVALENT in about two minutes (`runs/equivalence_layout.rst`), so CI
-  no longer passes an undecided proof.
+  no longer passes an undecided proof, and CI takes 1,007 s (run `ci13h`),
+  within its 30 minutes.
 - The flow's extraction takes the kit's via resistance, and sign-off's
   slack check agrees with the ECO stage again (`runs/spare_cells.rst`).
 
@@ -250,6 +251,10 @@ Open:
   (3.006 ns). The placement and tree stages still estimate without vias.
 - The release goal of 2.90 ns is missed in both revisions (base 2.951 ns),
   after the attempts of `runs/spare_cells.rst`.
+- At the base's tree stage, on the placement's estimate, channel 1's sample
+  memory captures trail it by 0.129 ns and one request of lane 0's odd
+  covariance memory leads it by 0.019 ns (`clock_memories_base_cts`); the
+  ECO trim restores both on the routed wires.
 - The base draws 104.82 mW at the workload against its goal of 104.8 mW
   and the strip 108.22 mW against 106.6 mW, its clock network 26.29 mW against 23.2 in release 1.2 (both listed): the ECO trim on the true wires raises 617 tree cells in the base and 1,673 in the strip toward its 2.85 ns goal. No power recovery follows the ECO stage.
 - Two mutant survivors, lost resets of release 1.0, are neither killed nor
@@ -338,8 +343,13 @@ targets, the pin comparison on the placed layouts) and detailed routing,
 with its route, clock, floorplan, pin table, memory table and spare report
 checks and the pin comparison of the routed layouts. The bad-input runners
 of the project's own checks run too. CI's clock report judges each tree at
-the tree stage, on the placement's estimate; the routed trees are judged by
-the spare report in CI and by the clock report in `make signoff`. CI runs are listed in `runs/README.rst`.
+the tree stage, on the placement's estimate, and again on the routed and
+extracted wires, as `make signoff` does. The base's tree stage misses two
+memory figures that the ECO trim restores (listed as
+`clock_memories_base_cts`). On a clean clone of commit `0046f98` with an
+empty `HOME`, on an idle machine (run `ci13h`), CI passed 45 of 45 steps in
+1,007 s, the layout proof ending EQUIVALENT in 114 s. CI runs are listed in
+`runs/README.rst`.
 
 `make signoff` rebuilds both revisions from a clean checkout, runs the whole
 sign-off of both in both modes with `--record`, then the project's own
