@@ -179,7 +179,7 @@ and were not measured again.
 
 | Target | Specification | Base 1.2 | Strip 1.2 | Base 1.3 | Strip 1.3 |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | OPEN: 28 checks pass, `goals` fails on power (listed) | OPEN: 29 checks pass, `goals` fails on power (listed) |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | FAIL on `goals` alone (power, listed since): 28 checks pass | FAIL on `goals` alone (power, listed since): 29 checks pass |
 | Release bars (`--release`) | PASS | PASS, 30 checks | PASS, 31 checks | not run | not run |
 | Power at the workload | 1.2: at most 120.0 / 123.0 mW; 1.3: 104.8 / 106.6 mW | 103.8 mW | 105.6 mW | 104.82 mW (goal missed by 0.02) | 108.22 mW (goal missed by 1.62) |
 | Spares' power (unit `spares`) | counted in the above | - | - | 0.128 mW | 0.176 mW |
@@ -228,8 +228,9 @@ Closed in release 1.3:
   EQUIVALENT in about two minutes (`runs/equivalence_layout.rst`), so CI
   no longer passes an undecided proof, and CI takes 1,007 s (run `ci13h`),
   within its 30 minutes.
-- The flow's extraction takes the kit's via resistance, and sign-off's
-  slack check agrees with the ECO stage again (`runs/spare_cells.rst`).
+- The flow's extraction takes the kit's via resistance, so the ECO stage
+  no longer times a path better than sign-off does (base: ECO stage
+  +0.052 ns, sign-off +0.121 ns; `runs/spare_cells.rst`).
 
 Runs `r13c_base` and `r13c_strip` (`make signoff-revision` with `--record`
 on the layouts of commit `5f5afbb`): the base passed 28 checks and the strip 29, the strip's `frozen` check included (logic, pins and pin order against the base, 0 changes), and each failed only `goals` on its power at the workload (104.82 mW against 104.8, and 108.22 mW against 106.6), and both runs ended SIGNOFF FAIL on that alone. Both power misses are now listed in `signoff/pending`; sign-off was not run again with those rows. Setup is +0.121 and +0.083 ns, hold +0.096 and +0.088 ns, and IR, DRC, LVS and antennas are clean in both. The
