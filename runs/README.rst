@@ -640,6 +640,16 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - -
      - -
+   * - ``p13_strip_noleaves``
+     - ``2accac7``
+     - diagnostic, not kept: the strip's ECO stage without the late-leaf step (83 tree cells resized, not 1,673), then ``--only power``: 106.17 mW against 108.22; core clock 3.044 ns, skew 0.644 ns
+     - +0.050
+     - 0
+     - +0.099
+     - none
+     - 0
+     - -
+     - -
 
 ``runs/signoff.csv`` holds the figures of runs ``r13c_base`` and
 ``r13c_strip`` (release 1.3) and ``hold_base`` and ``hold_strip`` (the ECO

@@ -264,6 +264,42 @@ too early, in release 1.2 as well. With the true wires the routed trees
 stand 0.12 to 0.13 ns later before the trim than the flow had believed
 (base 3.008 ns, strip 3.135 ns, against 2.870 and 3.010 ns).
 
+Leaf sizing on the true wires
+-----------------------------
+
+A diagnostic layout of the strip (run ``p13_strip_noleaves``, not kept)
+left out the ECO trim's late-leaf step, which raises the slowest cell of
+every branch later than the 2.85 ns goal, and with it the removal of early
+gates' feeds that the step collects. Everything else was as in commit
+``5f5afbb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip, routed
+     - ``r13c_strip``
+     - ``p13_strip_noleaves``
+   * - Tree cells resized by the trim
+     - 1,673
+     - 83
+   * - Core clock insertion
+     - 2.105 to 3.037 ns
+     - 2.143 to 3.044 ns
+   * - Core clock skew
+     - 0.677 ns
+     - 0.644 ns
+   * - Power at the workload (sign-off)
+     - 108.22 mW
+     - 106.17 mW (``--only power``)
+   * - ECO setup and hold
+     - +0.032 and +0.087 ns
+     - +0.050 and +0.099 ns
+
+On the true wires the step buys 7 ps of insertion for 2.05 mW, and the
+strip without it stays inside its power goal of 106.6 mW. Its clock still
+misses 3.0 and 0.6 ns. The step was not changed in the flow, since the
+change needs a whole sign-off of both revisions again.
+
 The spare flops in sign-off
 ---------------------------
 

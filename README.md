@@ -257,7 +257,7 @@ Open:
   covariance memory leads it by 0.019 ns (`clock_memories_base_cts`); the
   ECO trim restores both on the routed wires.
 - The base draws 104.82 mW at the workload against its goal of 104.8 mW
-  and the strip 108.22 mW against 106.6 mW, its clock network 26.29 mW against 23.2 in release 1.2 (both listed): the ECO trim on the true wires raises 617 tree cells in the base and 1,673 in the strip toward its 2.85 ns goal. No power recovery follows the ECO stage.
+  and the strip 108.22 mW against 106.6 mW, its clock network 26.29 mW against 23.2 in release 1.2 (both listed): the ECO trim on the true wires raises 617 tree cells in the base and 1,673 in the strip toward its 2.85 ns goal. No power recovery follows the ECO stage. A diagnostic strip without the trim's late-leaf step drew 106.17 mW with 3.044 ns of insertion (run `p13_strip_noleaves`, `runs/spare_cells.rst`): the step costs 2.05 mW for 7 ps, and was not changed.
 - Two mutant survivors, lost resets of release 1.0, are neither killed nor
   proved (`signoff/pending`).
 - The lane unit of release 1.2 against its 1.1 form ends undecided at 593 s
