@@ -779,9 +779,13 @@ clock_tree_synthesis -clk_nets $build_names -sink_clustering_size 8 -apply_ndr n
 # FANOUT
 # The builder hangs its top buffers straight on a tap buffer, which can then
 # drive more than the kit's eight pins, and a gate buffer can hold more than
-# eight gates. Such loads are split into groups of at most eight, by
-# position, each behind a buffer of its own, ahead of the balance so that it
-# levels the new stage too.
+# eight gates. Such loads are split into groups of at most eight, each
+# behind a buffer of its own, ahead of the balance so that it levels the new
+# stage too. Groups are halved across their longer side, as the gate clones
+# are. Slices by x alone gave tall groups: in the routed strip revision of
+# release 1.3 at the tree stage, 43 of 73 split buffers drove gates more than
+# 150 um away, up to 465 um, and one 8x split fed two clusters 290 um apart, whose far gate
+# was the second latest of the tree.
 proc split_fanout {net name} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -796,13 +800,9 @@ proc split_fanout {net name} {
   if {$groups > $::fanout_limit} {
     error "$name drives [llength $loads] pins, more than one level of split can take"
   }
-  set sorted [lsort -real -index {1 0} $loads]
-  set size [expr {int(ceil(double([llength $sorted]) / $groups))}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    if {[llength $members] == 0} {
-      continue
-    }
+  set group -1
+  foreach members [split_groups $loads $::fanout_limit] {
+    incr group
     set split_net [add_buffer ${name}_split_$group [expr {[string match clock_gates_* $name] ? $::gate_split_master : $::tap_master}] \
                      [centre [lmap member $members {lindex $member 1}]] $net]
     foreach member $members {
@@ -1107,27 +1107,50 @@ for {set depth 0} {$depth < $depth_count} {incr depth} {
 puts "shared delay buffers: $shared"
 
 # DELAY LINES
-# Targets on one net share a line of delay buffers, each taking the stage
-# that its own shortfall asks for, so that one buffer serves every target
-# behind it.
+# Targets on one net that stand near each other share a line of delay
+# buffers, each taking the stage that its own shortfall asks for, so that
+# one buffer serves every target behind it. A line stands at the centre of
+# its targets, and targets further apart than the line's reach take lines
+# of their own: a 2x delay buffer at the end of a line drove a target up to
+# 400 um away in the strip revision of release 1.3, which took 0.47 ns on
+# the routed wires, four steps of the line.
+set line_reach 100.0
+proc spread {entries} {
+  set xs [lmap entry $entries {lindex $entry 1 0}]
+  set ys [lmap entry $entries {lindex $entry 1 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc near_groups {entries} {
+  if {[llength $entries] < 2 || [spread $entries] <= $::line_reach} {
+    return [list $entries]
+  }
+  return [concat {*}[lmap half [split_groups $entries [expr {([llength $entries] + 1) / 2}]] {near_groups $half}]]
+}
 set on_net {}
 foreach target $targets arrival $arrivals {
   set count [expr {int(floor(([aim $target $levels $arrivals 0] - $arrival) / $first_step))}]
   if {$count > 0} {
     set input [[lindex $target 0] findITerm [lindex $target 1]]
-    dict lappend on_net [$input getNet] [list $input $count]
+    dict lappend on_net [$input getNet] [list $input [inst_centre [$input getInst]] $count]
+  }
+}
+set lines {}
+dict for {net entries} $on_net {
+  foreach group [near_groups $entries] {
+    lappend lines [list $net $group]
   }
 }
 set lined 0
-dict for {net entries} $on_net {
+foreach line $lines {
+  lassign $line net entries
   if {[llength $entries] < 2} {
     continue
   }
-  set place [centre [lmap entry $entries {inst_centre [[lindex $entry 0] getInst]}]]
+  set place [centre [lmap entry $entries {lindex $entry 1}]]
   set stage_net $net
   set stage 0
-  foreach entry [lsort -integer -index 1 $entries] {
-    lassign $entry input count
+  foreach entry [lsort -integer -index 2 $entries] {
+    lassign $entry input point count
     while {$stage < $count} {
       set stage_net [add_buffer clock_delay_$delay_index $delay_master $place $stage_net]
       incr delay_index

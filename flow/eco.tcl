@@ -144,6 +144,20 @@ proc output_pin {inst} {
 
 set insertion_before [latest_sink]
 
+# SKEW FLOOR
+# Every step that moves a branch earlier keeps its registers within the
+# skew limit of the latest sink, less a guard, as well as at or above the
+# earliest sink. Moves bounded by the earliest sink alone took a gate that
+# the late-leaf step had already sped up two steps up its line in the strip
+# revision, 0.08 ns under the limit's reach. Skew is taken between mid
+# arrivals, so the reach in late arrivals is the limit times the derate.
+set skew_limit 0.6
+set skew_guard 0.04
+proc early_floor {} {
+  set earliest [tcl::mathfunc::min {*}[lmap pin $::core_clock_pins {get_property $pin arrival_max_rise}]]
+  return [expr {max($earliest, [latest_sink] - ($::skew_limit - $::skew_guard) * $::late_derate)}]
+}
+
 # A gate inside a memory wrapper is left to the memory trim.
 set memory_wrappers {}
 foreach inst [$block getInsts] {
@@ -291,8 +305,11 @@ dict for {name memory} $memories {
 # Each memory's capture registers must trail it by 0.15 to 0.2 ns, no request
 # register may lead it, and the captures must stay under the insertion goal.
 # The window's low edge and the request margin hold the 0.150 ns floor and
-# the request order with the estimate's margin, so missing them weighs ten
-# times as much as passing the high edge or the insertion goal.
+# the request order with the estimate's margin, and the insertion limit
+# less a guard holds the specification's 3.0 ns, so missing them weighs ten
+# times as much as passing the high edge or the insertion goal. Without the
+# limit among the floors, the strip revision's channel 0 sample memory kept
+# a capture stage that ended its captures at 3.037 ns.
 # The knobs are the macro's own clock buffer, the delay buffer that feeds only
 # that buffer and the one that feeds only the capture gate. Every size is
 # timed on all memories at once. A stage taken out ahead of the macro or added
@@ -303,6 +320,8 @@ dict for {name memory} $memories {
 # measured under the window, and only the first round takes one out. Every
 # later pass only sizes. Edits elsewhere in the tree can move a memory's
 # capture registers by a stage between rounds, which a later round mends.
+set insertion_limit 3.0
+set limit_guard 0.03
 set advance_aim 0.175
 set advance_window {0.16 0.19}
 set request_margin 0.02
@@ -445,12 +464,12 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
   # balance delayed. Its own delay buffer comes out, which moves the whole
   # gate about 0.11 ns earlier, within the reach of the balance.
   # Like a late gate's step, the feed's measured delay must leave every
-  # register below it at or above the earliest sink.
-  set earliest_sink [tcl::mathfunc::min {*}[lmap pin $core_clock_pins {get_property $pin arrival_max_rise}]]
+  # register below it at or above the skew floor.
+  set lowest [early_floor]
   dict for {gate feed} $early_gates {
     set below [clock_pins_below [[$gate findITerm GCLK] getNet]]
     if {[llength $below] == 0 || [tcl::mathfunc::min {*}[lmap name $below {get_property [get_pins $name] arrival_max_rise}]]
-        - [stage_delay $feed] * $late_derate < $earliest_sink} {
+        - [stage_delay $feed] * $late_derate < $lowest} {
       continue
     }
     remove_stage $feed
@@ -461,11 +480,11 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
   # A gate whose registers are still later than the goal and that hangs on
   # a shared line of the balance's delay buffers moves one step up the line,
   # about 0.11 ns earlier, while its earliest register stays above the
-  # earliest sink by the step's measured delay.
+  # skew floor by the step's measured delay.
   # A memory's request gate moves up too, while each of its registers
   # still trails the memory by the request margin after the step; the
   # capture gates are the memory trim's alone.
-  set earliest_sink [tcl::mathfunc::min {*}[lmap pin $core_clock_pins {get_property $pin arrival_max_rise}]]
+  set lowest [early_floor]
   set capture_gates [lmap {name memory} $memories {dict get $memory capture_gate}]
   set request_gate_memories {}
   dict for {name memory} $memories {
@@ -499,7 +518,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     # The step is the feed's own measured delay: a feed that drives a long
     # wire to several gates can take 0.5 ns, five times the usual step.
     set step [stage_delay $feed]
-    if {[llength $below] == 0 || [tcl::mathfunc::min {*}[lmap name $below {get_property [get_pins $name] arrival_max_rise}]] - $step * $late_derate < $earliest_sink} {
+    if {[llength $below] == 0 || [tcl::mathfunc::min {*}[lmap name $below {get_property [get_pins $name] arrival_max_rise}]] - $step * $late_derate < $lowest} {
       continue
     }
     set lead_after ""
@@ -545,7 +564,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
   # island below a buffer that goes counts it as its own, and no island
   # goes below the earliest sink.
   set_case_analysis 1 [get_ports $scan_enable_port]
-  set earliest_sink [tcl::mathfunc::min {*}[lmap pin $core_clock_pins {get_property $pin arrival_max_rise}]]
+  set lowest [early_floor]
   set spare_needs {}
   foreach pin [get_pins -quiet spare_*_flop_0/CLK] {
     set late [get_property $pin arrival_max_rise]
@@ -572,7 +591,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
       }
       set below [spare_flops_below [[$up findITerm X] getNet]]
       set earliest [tcl::mathfunc::min {*}[lmap pin $below {get_property [get_pins $pin] arrival_max_rise}]]
-      if {$earliest - $spare_step < $earliest_sink} {
+      if {$earliest - $spare_step < $lowest} {
         break
       }
       remove_stage $up
@@ -702,7 +721,8 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
             set shift [expr {$added > 0 ? $delay_stage : $added < 0 ? -$capture_stage : 0.0}]
             set advance [expr {$capture_time + $shift - $macro_time}]
             set late [expr {$capture_late + $shift * $late_derate}]
-            set floor_miss [expr {max(0.0, $low - $advance) + max(0.0, $request_margin - $early)}]
+            set floor_miss [expr {max(0.0, $low - $advance) + max(0.0, $request_margin - $early)
+                                  + max(0.0, $late - ($insertion_limit - $limit_guard))}]
             set goal_miss [expr {max(0.0, $advance - $high) + max(0.0, $late - $insertion_goal)}]
             set cost [expr {100.0 * $floor_miss + 10.0 * $goal_miss + abs($advance - $advance_aim)
                             + 0.01 * ($bypass + abs($added) + [llength $delayed_gates])}]
