@@ -286,6 +286,13 @@ check-floorplan-final: $(FLOW_DIR)/final.def
 	@tail -1 $(FLOW_DIR)/check_floorplan_final.log
 
 # CLOCK TREE
+# clock-spans prints how far each gate clone's registers lie apart and the mean fanout and half-perimeter of the
+# tree builder's cells in the final layout; it measures, and judges nothing.
+.PHONY: clock-spans
+clock-spans: $(FLOW_DIR)/final.def
+	$(PNR_RUN) scripts/clock_spans.tcl > $(FLOW_DIR)/reports/clock_spans.txt 2>&1 || { tail -5 $(FLOW_DIR)/reports/clock_spans.txt; exit 1; }
+	@grep -E '^(clones|cell|leaf|level) ' $(FLOW_DIR)/reports/clock_spans.txt
+
 # Insertion delay and skew of each clock at the slow corner, memory clock pins included.
 # CLOCK_STAGE=final CLOCK_SPEF=$(FLOW_DIR)/eco_slow.spef measures the routed tree on its extraction.
 CLOCK_STAGE ?= cts
