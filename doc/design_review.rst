@@ -333,7 +333,7 @@ The plan of release 1.3 was read against the requirements, the
 specification, the clock tree, scan and floorplan stages and the kit's
 Liberty before the spare stage and the tree changes were written. Its five
 findings were fixed in the plan, and each names the check that covers it on
-the routed layouts of both revisions (runs ``r13c_base`` and ``r13c_strip``, layouts of commit ``5f5afbb``). The routed strip revision misses the insertion and skew limits that the check of S1 holds, and its latest and earliest sinks there are functional registers (listed as ``clock_limits_strip_final``).
+the routed layouts of both revisions (runs ``r13d_base`` and ``r13d_strip``, layouts of commit ``78620d7``). Both routed revisions meet the insertion and skew limits that the check of S1 holds (2.922 and 2.989 ns, skew 0.351 and 0.455 ns). On the layouts of commit ``5f5afbb`` the strip had missed them at 3.037 and 0.677 ns, with functional registers as its latest and earliest sinks.
 
 .. list-table::
    :header-rows: 1

@@ -258,16 +258,16 @@ revisions. For the chip:
   cell, one via and one wire. The chip then takes the block's new GDS with
   the same LEF and pins.
 - In ``func`` both gates ahead of every spare flop are closed, so the
-  spares hold still and draw 0.13 mW in the base and 0.18 mW in the strip revision (power breakdown, unit ``spares``). In
+  spares hold still and draw 0.13 mW in the base and 0.18 mW in the strip revision (power breakdown, unit ``spares``, of runs ``p_base`` and ``p_strip``). In
   ``shift`` they shift with their chains, which now hold 1,375 or 1,376
   flops (chains 0 to 14) and 346 (chain 15), spare flops included. The test
   program takes the lengths of the new chain reports.
-- The core clock's insertion delay at the slow corner is 2.348 to
-  2.951 ns with a mean of 2.643 ns in the base, and 2.105 to 3.037 ns with
-  a mean of 2.652 ns in the strip revision, spare flops and memories
-  included (clock report on the extracted layouts of commit ``5f5afbb``,
-  with the kit's via resistance). The strip revision misses the
-  specification's 3.0 ns and its 0.6 ns skew (0.677 ns), which is open.
+- The core clock's insertion delay at the slow corner is 2.310 to
+  2.922 ns with a mean of 2.644 ns in the base, and 2.272 to 2.989 ns with
+  a mean of 2.656 ns in the strip revision, spare flops and memories
+  included, with a skew of 0.351 and 0.455 ns (clock report on the extracted
+  layouts of commit ``78620d7``, with the kit's via resistance). Both meet
+  the specification's 3.0 ns and 0.6 ns.
   ``fab_clk`` averages 0.68 ns in the base and 0.67 ns in the strip
   revision. The chip balances against the figure of the revision it uses.
 

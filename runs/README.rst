@@ -650,9 +650,49 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - -
      - -
+   * - ``p_base``
+     - ``78620d7``
+     - layouts of the grouped splits and delay lines, ECO stage then ``--only power``: 104.06 mW against 104.8; core clock 2.310 to 2.922 ns, skew 0.351 ns (clock report on the extracted layout)
+     - +0.051 (ECO)
+     - 0
+     - +0.099 (ECO)
+     - none
+     - 0
+     - -
+     - -
+   * - ``p_strip``
+     - ``78620d7``
+     - as ``p_base`` for the strip: 106.92 mW against 106.6 (listed); core clock 2.272 to 2.989 ns, skew 0.455 ns
+     - +0.067 (ECO)
+     - 0
+     - +0.089 (ECO)
+     - none
+     - 0
+     - -
+     - -
+   * - ``r13d_base``
+     - ``064d660``
+     - ``make signoff-revision REVISION=base`` with ``--record`` on the layouts of ``78620d7``: SIGNOFF PASS, 29 checks, power 104.06 mW against 104.8; own scripts pass, clock 2.310 to 2.922 ns, skew 0.351 ns
+     - +0.115
+     - 0
+     - +0.099
+     - none
+     - 0
+     - 124,796 synthesized
+     - 2.601
+   * - ``r13d_strip``
+     - ``064d660``
+     - ``make signoff-revision REVISION=strip`` with ``--record`` on the layouts of ``78620d7``: SIGNOFF OPEN, 29 checks pass (``frozen`` 0 changes against the base), ``goals`` open on the listed power (106.92 mW against 106.6); own scripts pass, clock 2.272 to 2.989 ns, skew 0.455 ns; pin comparison PASS, 413 pins
+     - +0.165
+     - 0
+     - +0.087
+     - none
+     - 0
+     - same netlist
+     - 2.611
 
-``runs/signoff.csv`` holds the figures of runs ``r13c_base`` and
-``r13c_strip`` (release 1.3) and ``hold_base`` and ``hold_strip`` (the ECO
+``runs/signoff.csv`` holds the figures of runs ``r13d_base`` and
+``r13d_strip`` (release 1.3) and ``hold_base`` and ``hold_strip`` (the ECO
 layouts of release 1.1). It is written by ``signoff run --record`` and held
 by the sign-off's ``record`` check. The records of release 1.0 are
 ``base_closure.rst``, ``mutants_survivors.rst`` and ``release_1.0.rst``,

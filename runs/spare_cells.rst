@@ -17,7 +17,7 @@ file) and builds coverage to 140 um over every place where a standard cell
 can stand. The base writes its spare list, and the strip creates exactly
 those islands on its own region boxes. The project's spare report
 (``make spare-report``) measured on the routed layouts of commit
-``5f5afbb`` (runs ``r13c_base`` and ``r13c_strip``):
+``78620d7`` (runs ``r13d_base`` and ``r13d_strip``):
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,7 @@ those islands on its own region boxes. The project's spare report
      - 2,826.8
 
 That is 57,498 um2, 0.91 points of the base's core and 0.98 points of the
-strip's. The farthest standard cell lies 134.4 um from an island in the base
+strip's. The farthest standard cell lies 134.2 um from an island in the base
 and 143.8 um in the strip revision (limit 150 um). Every spare flop is in
 one chain of its own clock, and the scan shift simulation of each routed
 netlist shifts every chain.
@@ -105,9 +105,9 @@ Before and after
      - Strip 1.3
    * - Utilization
      - 59.13%
-     - 59.36%
+     - 59.28%
      - 62.41%
-     - 64.20%
+     - 63.95%
    * - Idle tree cells kept at 16x
      - 2,329
      - 0
@@ -120,52 +120,56 @@ Before and after
      - 40 (the base's groups)
    * - Core clock insertion, spare flops and memories included
      - 2.303 to 2.929 ns (no via resistance)
-     - 2.348 to 2.951 ns
+     - 2.310 to 2.922 ns
      - 2.256 to 2.992 ns (no via resistance)
-     - 2.105 to 3.037 ns
+     - 2.272 to 2.989 ns
    * - Core clock skew
      - 0.365 ns
-     - 0.339 ns
+     - 0.351 ns
      - 0.475 ns
-     - 0.677 ns
+     - 0.455 ns
    * - ``fab_clk``, spare flops included
      - 0.50 to 0.74 ns
-     - 0.57 to 0.96 ns
+     - 0.57 to 0.95 ns
      - 0.52 to 0.72 ns
-     - 0.57 to 0.91 ns
+     - 0.58 to 0.91 ns
    * - Power at the workload (sign-off)
      - 103.79 mW
-     - 104.82 mW
+     - 104.06 mW
      - 105.55 mW
-     - 108.22 mW
+     - 106.92 mW
    * - of it, the clock network
      - 23.8 mW
-     - 24.72 mW
+     - 23.96 mW
      - 23.2 mW
-     - 26.29 mW
+     - 24.83 mW
    * - of it, the spares (power breakdown)
      - -
      - 0.128 mW
      - -
-     - 0.176 mW
+     - 0.183 mW
    * - Setup, slow corner
      - +0.123 ns
-     - +0.121 ns
+     - +0.115 ns
      - +0.109 ns
-     - +0.083 ns
+     - +0.165 ns
    * - Hold
      - +0.034 ns
-     - +0.096 ns
+     - +0.099 ns
      - +0.048 ns
-     - +0.088 ns
+     - +0.087 ns
 
-The 1.3 figures are from runs ``r13c_base`` and ``r13c_strip`` on the
-layouts of commit ``5f5afbb``, the clock figures from the project's clock
+The 1.3 figures are from runs ``r13d_base`` and ``r13d_strip`` on the
+layouts of commit ``78620d7``, the clock figures from the project's clock
 report on the extracted layouts (``make clock-report CLOCK_STAGE=final``).
-Every memory's capture registers trail it by at least 0.154 ns with no
-request register ahead, in both revisions. The strip revision misses the
-specification's insertion and skew limits, and both miss their power goals
-(all listed in ``signoff/pending``).
+Every memory's capture registers trail it by at least 0.155 ns, and every
+request register trails it by at least 0.032 ns, in both revisions. Both
+revisions meet the specification's insertion and skew limits and miss the
+release goal of 2.90 ns; the base meets its power goal and the strip misses
+its goal by 0.32 mW (listed in ``signoff/pending``). The layouts of
+commit ``5f5afbb`` (runs ``r13c_base`` and ``r13c_strip``) had ended the
+base at 2.951 ns and 104.82 mW and the strip at 3.037 ns, 0.677 ns of skew
+and 108.22 mW.
 
 Attempts
 --------
@@ -211,8 +215,16 @@ check (``signoff run --only power``):
      - 2.883 ns
      - 103.46 mW
      - inside; sign-off's ``constrained`` check then failed (below)
+   * - ``p_base``, ``p_strip``
+     - on the true wires: splits halved across their longer side, delay
+       lines only within 100 um, the trim held to the skew limit (commit
+       ``78620d7``)
+     - 2.922 ns
+     - 2.989 ns
+     - 104.06 mW (strip 106.92 mW)
+     - base inside; strip 0.32 mW over; both within 3.0 and 0.6 ns
 
-The last attempt of the table met both goals. Timing the spare gates as open
+The fourth attempt of the table met both goals. Timing the spare gates as open
 (below) and covering the whole standard-cell area moved the base's latest
 sink to the capture registers of lane 1's odd covariance memory, and the
 base ended at 2.942 ns (layouts of ``6b2cfed``). All of these figures were
@@ -231,9 +243,42 @@ also keeps 16x cells off clock gate outputs and guards the removal of an
 early gate's feed). In the strip the trim holds the 0.150 ns floor of
 channel 0's sample memory with a capture stage, whose registers end last,
 and moves lane 2's reciprocal gate up two steps, which then is the earliest
-sink. The goal of 2.90 ns is missed in both revisions, and the strip
-revision misses the specification's 3.0 ns and 0.6 ns, which is listed in
-``signoff/pending`` (``clock_limits_strip_final``).
+sink. The goal of 2.90 ns was missed in both revisions, and the strip
+revision missed the specification's 3.0 ns and 0.6 ns.
+
+The routed trees of ``5f5afbb`` were read stage by stage with the flow's
+timer on the extracted wires. Two placements of the tree stage, not the
+trim, made the late branches:
+
+- A load of more than eight gates was split into groups by x alone, so the
+  groups were tall strips: at the tree stage of the strip revision 43 of 73
+  split buffers drove gates more than 150 um away, up to 465 um, and one 8x
+  split fed two clusters 290 um apart whose far gate, channel 1's reference
+  buffer, was the second latest of the tree (3.033 ns).
+- Targets on one net shared one line of delay buffers at the centre of all
+  of them, so a 2x buffer at the end of a line drove a target up to 400 um
+  away, 0.47 ns in one stage, four steps of the line, on the path to
+  channel 0's sample memory.
+
+The splits now halve their loads across the longer side, as the gate clones
+do, and targets share a delay line only within 100 um of half-perimeter;
+the others take lines of their own (base: 1,362 delay buffers at the tree
+stage, 141 of them on shared lines, against 1,217 and 220). The ECO trim
+keeps every move of a branch earlier within the skew limit of the latest
+sink, less 0.04 ns, and the memory trim weighs a capture later than
+2.97 ns as it weighs a miss of the 0.150 ns floor (commit ``78620d7``). The
+routed trees before the trim stand at 2.969 ns (base, was 3.008) and
+3.108 ns (strip, was 3.135). After the trim the base ends at 2.922 ns with
+0.351 ns of skew and the strip at 2.989 ns with 0.455 ns, and the trim
+resizes 190 and 80 tree cells where it had resized 617 and 1,673. Every
+memory's captures trail it by at least 0.155 ns with no request register
+ahead, and the tree stage's clock report on the placement's estimate now
+passes every memory in both revisions. Both revisions meet the
+specification's 3.0 and 0.6 ns. The release goal of 2.90 ns is still
+missed, by 0.022 ns in the base, whose latest registers are the captures of
+lane 1's memory, and by 0.089 ns in the strip, whose latest register hangs on an operand
+clone of lane 3's column, three 8x levels and a 2x leaf below the clone. This
+is the fourth attempt of this record to miss it, and it stays open.
 
 Via resistance in the flow's extraction
 ---------------------------------------
@@ -295,10 +340,93 @@ gates' feeds that the step collects. Everything else was as in commit
      - +0.032 and +0.087 ns
      - +0.050 and +0.099 ns
 
-On the true wires the step buys 7 ps of insertion for 2.05 mW, and the
-strip without it stays inside its power goal of 106.6 mW. Its clock still
-misses 3.0 and 0.6 ns. The step was not changed in the flow, since the
-change needs a whole sign-off of both revisions again.
+On the true wires the step bought 7 ps of insertion for 2.05 mW, and the
+strip without it stayed inside its power goal of 106.6 mW, its clock still
+over 3.0 and 0.6 ns.
+
+The tree of commit ``78620d7`` leaves the step little to do: 190 tree
+cells in the base and 80 in the strip. Layouts of that flow with the step
+left out (not kept) ended the base at 2.956 ns with 0.385 ns of skew (the
+step's version: 2.922 and 0.351 ns) and the strip at 3.000 ns with a
+request register 0.107 ns ahead of its memory, which the clock report
+fails, so the step stays. Sign-off's power check on the layouts of
+``78620d7`` (``signoff run --only power``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Base (``p_base``)
+     - Strip (``p_strip``)
+   * - Total at the workload (goal)
+     - 104.06 (104.8)
+     - 106.92 (106.6)
+   * - Clock network
+     - 23.96
+     - 24.83
+   * - Registers
+     - 43.06
+     - 43.66
+   * - Logic
+     - 33.52
+     - 34.90
+   * - Memories
+     - 3.53
+     - 3.53
+   * - Spares (unit ``spares``)
+     - 0.128
+     - 0.183
+
+The base is 0.74 mW inside its goal. The strip is 0.32 mW over, and its
+excess over the base is in three places (``make power-breakdown`` on both
+runs, the instance table of sign-off's power check, and ``make
+clock-spans`` on both layouts):
+
+- The tree's inner 8x levels span longer nets in the strip: 706 buf_8
+  cells with a mean half-perimeter of 285 um against 732 of 264 um in the
+  base, and 576 inv_8 cells of 149 um against 549 of 119 um, 0.75 mW more.
+- The columns of lanes 0 and 3 draw 0.72 and 0.68 mW more than in the
+  base, registers and logic, on longer nets (the switching of their
+  registers' outputs is 1.22 and 1.30 mW against 1.04 and 1.15 mW). The
+  columns of lanes 1 and 2 draw within 0.09 mW of the base.
+- Repair buffers draw 0.65 mW more (``rebuffer`` and ``max_cap`` cells,
+  partly inside the lanes above).
+
+A power recovery by sizing in the last ECO round (``repair_timing
+-recover_power 100`` with the ECO's setup margin), tried on the base, sized
+no cell, and was not kept.
+
+The strip takes the base's gate clone groups, since both revisions share
+one netlist, and those groups were chosen on the base's placement. Their
+registers span 454 um of half-perimeter per clone on average in the routed
+base but 897 um in the routed strip (``make clock-spans``), so each clone's tree reaches further
+in the strip, in every cycle. A trial (not kept, its layouts are gone)
+chose the groups in the base's tree stage on both placements, halving each
+group across the longest of its four spans, with the base's tree stage
+reading the strip's placement. The clones then spanned 639 um in the base
+and 612 um in the strip, measured as ``make clock-spans`` does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed, after the ECO stage
+     - Base
+     - Strip
+   * - Core clock insertion, skew
+     - 2.335 to 2.991 ns, 0.391 ns
+     - 2.279 to 2.925 ns, 0.387 ns
+   * - Tree cells resized by the trim
+     - 83
+     - 2,024
+   * - Power at the workload (``--only power``)
+     - 104.57 mW
+     - 108.9 mW
+
+The strip's routed tree stood at 3.019 ns before the trim, its branches
+later than the late-leaf step's 2.85 ns goal held more sinks, and the step
+raised 2,024 cells, which cost more than the shorter clone trees gained;
+the base lost 0.07 ns of insertion to a channel 0 output register. The
+strip's power goal stays open in ``signoff/pending``.
 
 The spare flops in sign-off
 ---------------------------
@@ -352,14 +480,19 @@ feed points of the IR check move back onto their strap.
 Not checked
 -----------
 
-- The release bars were not run, so release 1.3 is not declared.
+- Release 1.3 is not declared: items stay open (``signoff/pending``), and
+  the release bars allow none.
 - Release 1.2's clock figures were measured on the extraction without via
   resistance and were not measured again.
 - The true wires were not given to the placement and tree stages, whose
   estimates still take the platform's figures; only the routed stages
   extract.
-- No power recovery followed the ECO stage on the true wires, and the base
-  ends 0.02 mW over its power goal (listed).
+- The strip revision ends 0.32 mW over its power goal (listed). A
+  power recovery by sizing was tried on the base only, and the trial of
+  clone groups chosen on both placements was measured by the clock report
+  and sign-off's power check alone.
+- The late-leaf step's goal of 2.85 ns was not varied between 2.85 and
+  3.0 ns on the layouts of ``78620d7``.
 - The kit's extra DRC rules were not run, as in every release.
 - A metal-only change was not tried on the layouts: the spare list and the
   spare report show the connections that such a change would move.

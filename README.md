@@ -11,17 +11,19 @@ east neighbour with every west, north and south pin in place.
 
 Release 1.3 adds spare cells for metal-only changes and a read-only
 `REVISION` register to both revisions, and splits the largest clock gates
-for insertion margin. It is not yet declared: the routed strip revision's
-core clock misses the specification's insertion and skew limits, measured
-since this release with the via resistance of the kit in the flow's
-extraction, and both revisions miss their power goals (below). Release 1.2 (commit `c47f320`) is the last declared
-release, and it and the earlier releases stay buildable, as below.
+for insertion margin. It is not yet declared: the strip revision misses its
+power goal by 0.32 mW, two mutant survivors are neither killed nor
+proved, and one unit's equivalence with release 1.1 ends undecided (below,
+all listed in `signoff/pending`). Both revisions meet the specification's
+clock insertion and skew limits, measured with the via resistance of the
+kit in the flow's extraction. Release 1.2 (commit `c47f320`) is the last
+declared release, and it and the earlier releases stay buildable, as below.
 
 | Base revision, release 1.3 | Strip revision, release 1.3 |
 |---|---|
 | ![Routed base revision of release 1.3 with its spare islands](doc/pictures/final_base.png) | ![Routed strip revision of release 1.3 with its spare islands](doc/pictures/final_strip.png) |
 
-The pictures are the routed layouts of commit `5f5afbb` (`make
+The pictures are the routed layouts of commit `78620d7` (`make
 readme-pictures`; `make pictures` writes full-size ones into `build/`), with
 a yellow box around each of the 186 spare islands and the 23 smaller spare
 tap gates: the front-end memories in the west, the register file at its pins
@@ -78,7 +80,10 @@ function must be possible with new metal masks alone. The record is
 - Clock insertion: the operand and product gates of the four lane columns
   are split by placement into 40 clones of at most 32 registers, the strip
   taking the base's groups, and the ECO stage moves late gates up their
-  delay lines and takes balance delays out of late spare taps.
+  delay lines and takes balance delays out of late spare taps. The tree
+  stage splits a large load in both directions, and targets share a line
+  of delay buffers only within 100 um, since long stages of both had made
+  the latest branches (commit `78620d7`).
 - The flow's extraction takes the via resistance of the kit's LEF (20 ohm
   a cut on Via1 to Via4). Until commit `ad6202d` it took the platform's
   wire estimates' 0.002 ohm, so the ECO stage and the clock report saw
@@ -172,29 +177,30 @@ Release 1.2 figures are from runs `r12_base` and `r12_strip` (`make signoff`
 with `--record`, commit `4ce4d91`) and the release bars of runs
 `r12_release_base` and `r12_release_strip` (commit `c47f320`); release 1.1
 figures are in that release's README. Release 1.3 figures are from runs
-`r13c_base` and `r13c_strip` (`make signoff-revision` with `--record` on the
-layouts of commit `5f5afbb`), with the project's own scripts of those runs.
+`r13d_base` and `r13d_strip` (`make signoff-revision` with `--record` on the
+layouts of commit `78620d7`, run from commit `064d660`), with the project's
+own scripts of those runs.
 Release 1.2's clock figures were measured without via resistance (above)
 and were not measured again.
 
 | Target | Specification | Base 1.2 | Strip 1.2 | Base 1.3 | Strip 1.3 |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | FAIL on `goals` alone (power, listed since): 28 checks pass | FAIL on `goals` alone (power, listed since): 29 checks pass |
-| Release bars (`--release`) | PASS | PASS, 30 checks | PASS, 31 checks | not run | not run |
-| Power at the workload | 1.2: at most 120.0 / 123.0 mW; 1.3: 104.8 / 106.6 mW | 103.8 mW | 105.6 mW | 104.82 mW (goal missed by 0.02) | 108.22 mW (goal missed by 1.62) |
-| Spares' power (unit `spares`) | counted in the above | - | - | 0.128 mW | 0.176 mW |
-| Setup, slow corner, `func` | slack >= 0 | +0.123 ns | +0.109 ns | +0.121 ns | +0.083 ns |
-| Hold, every mode and corner | slack >= 0 | +0.034 ns (fast) | +0.048 ns (fast) | +0.096 ns | +0.088 ns |
-| Core clock insertion delay | at most 3.0 ns; release 1.3 goal 2.90 ns | 2.303 to 2.929 ns, mean 2.63 (no via resistance) | 2.256 to 2.992 ns, mean 2.59 (no via resistance) | 2.348 to 2.951 ns, mean 2.64 (goal missed) | 2.105 to 3.037 ns, mean 2.65 (limit missed, listed) |
-| Core clock skew, memories and spare flops included | at most 0.6 ns | 0.365 ns | 0.475 ns | 0.339 ns | 0.677 ns (limit missed, listed) |
-| Memory capture advance, each memory | at least 0.150 ns, no request register ahead | 0.155 to 0.176 ns | 0.157 to 0.187 ns | 0.156 to 0.268 ns, requests 0.019 ns behind or more | 0.154 to 0.232 ns, requests 0.020 ns behind or more |
-| Fabric clock insertion delay | - | 0.50 to 0.74 ns | 0.52 to 0.72 ns | 0.57 to 0.96 ns | 0.57 to 0.91 ns |
-| Spare islands, largest distance to a cell | every cell within 150 um | - | - | 186 islands, 134.4 um | same islands, 143.8 um |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | OPEN: 29 checks pass, `goals` open on power alone (listed) |
+| Release bars (`--release`) | PASS | PASS, 30 checks | PASS, 31 checks | not run: items stay open | not run: items stay open |
+| Power at the workload | 1.2: at most 120.0 / 123.0 mW; 1.3: 104.8 / 106.6 mW | 103.8 mW | 105.6 mW | 104.06 mW | 106.92 mW (goal missed by 0.32, listed) |
+| Spares' power (unit `spares`) | counted in the above | - | - | 0.128 mW | 0.183 mW |
+| Setup, slow corner, `func` | slack >= 0 | +0.123 ns | +0.109 ns | +0.115 ns | +0.165 ns |
+| Hold, every mode and corner | slack >= 0 | +0.034 ns (fast) | +0.048 ns (fast) | +0.099 ns (fast) | +0.087 ns (fast) |
+| Core clock insertion delay | at most 3.0 ns; release 1.3 goal 2.90 ns | 2.303 to 2.929 ns, mean 2.63 (no via resistance) | 2.256 to 2.992 ns, mean 2.59 (no via resistance) | 2.310 to 2.922 ns, mean 2.64 (goal missed) | 2.272 to 2.989 ns, mean 2.66 (goal missed) |
+| Core clock skew, memories and spare flops included | at most 0.6 ns | 0.365 ns | 0.475 ns | 0.351 ns | 0.455 ns |
+| Memory capture advance, each memory | at least 0.150 ns, no request register ahead | 0.155 to 0.176 ns | 0.157 to 0.187 ns | 0.156 to 0.192 ns, requests 0.032 ns behind or more | 0.155 to 0.211 ns, requests 0.037 ns behind or more |
+| Fabric clock insertion delay | - | 0.50 to 0.74 ns | 0.52 to 0.72 ns | 0.57 to 0.95 ns | 0.58 to 0.91 ns |
+| Spare islands, largest distance to a cell | every cell within 150 um | - | - | 186 islands, 134.2 um | same islands, 143.8 um |
 | Register file spares | at least 9 `fab_clk` and 4 `core_clk` flops | - | - | 12 and 6 flops (6 and 3 islands) | same |
-| Static IR drop | at most 2% of the block's 3% | 0.10% VDD, 0.09% VSS | 0.11% VDD, 0.10% VSS | 0.13% VDD, 0.11% VSS | 0.11% VDD, 0.12% VSS |
+| Static IR drop | at most 2% of the block's 3% | 0.10% VDD, 0.09% VSS | 0.11% VDD, 0.10% VSS | 0.10% VDD, 0.11% VSS | 0.11% VDD, 0.14% VSS |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean |
 | Outline | rectangle, 1.6:1; die at most 6,495,000 um2 | 3,223.58 x 2,014.74 um | 2,997.93 x 2,014.74 um | as 1.2 | as 1.2 |
-| Utilization | base 58.5 to 59.5%, strip at most 65% | 59.13% | 62.41% | 59.36% | 64.20% |
+| Utilization | base 58.5 to 59.5%, strip at most 65% | 59.13% | 62.41% | 59.28% | 63.95% |
 | Pins | each at its release 1.1 position | 415 of 415 | 415 of 415 | 415 of 415, supply shapes included | 415 of 415; 0 moves of 378 kept pins against the base, east order and spacing kept (413 compared) |
 | Cells | about 105,000 planned | 124,118 synthesized, 450 clock gates | same netlist | 124,796 synthesized; 40 clones and 3,065 spare cells in the layout | same netlist and spares |
 | Equivalence | proved | rtl 19,589 of 20,599 registers; `make equiv-layout` EQUIVALENT | frozen against the base | rtl check PASS (1,007 of 65,562 points on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes |
@@ -231,33 +237,43 @@ Closed in release 1.3:
 - The flow's extraction takes the kit's via resistance, so the ECO stage
   no longer times a path better than sign-off does (base: ECO stage
   +0.052 ns, sign-off +0.121 ns; `runs/spare_cells.rst`).
+- Both routed revisions meet the specification's core clock limits, with
+  memories and spare flops included: 2.922 ns and 0.351 ns of skew in the
+  base, 2.989 ns and 0.455 ns in the strip (on the layouts of `5f5afbb` the
+  strip had ended at 3.037 and 0.677 ns). The tree stage splits a large
+  load in both directions and lets targets share a delay line only within
+  100 um, and the ECO trim holds every early move within the skew limit
+  (commit `78620d7`, `runs/spare_cells.rst`). The tree stage's clock
+  report on the placement's estimate now passes every memory in both
+  revisions, so `clock_memories_base_cts` left the pending list.
+- The base draws 104.06 mW at the workload against its goal of 104.8 mW
+  (it drew 104.82 mW on the layouts of `5f5afbb`).
 
-Runs `r13c_base` and `r13c_strip` (`make signoff-revision` with `--record`
-on the layouts of commit `5f5afbb`): the base passed 28 checks and the strip 29, the strip's `frozen` check included (logic, pins and pin order against the base, 0 changes), and each failed only `goals` on its power at the workload (104.82 mW against 104.8, and 108.22 mW against 106.6), and both runs ended SIGNOFF FAIL on that alone. Both power misses are now listed in `signoff/pending`; sign-off was not run again with those rows. Setup is +0.121 and +0.083 ns, hold +0.096 and +0.088 ns, and IR, DRC, LVS and antennas are clean in both. The
-project's own scripts passed on both: route check, scan shift (16 chains,
-spare flops included), four-state reset, floorplan and utilization, pin and
-memory tables, spare report, power breakdown and clock report, the strip's
-clock limit miss passing as listed. The pin comparison of the pair passed, 413 pins.
+Runs `r13d_base` and `r13d_strip` (`make signoff-revision` with `--record`
+on the layouts of commit `78620d7`, from commit `064d660`): the base ended
+SIGNOFF PASS with 29 checks; the strip ended SIGNOFF OPEN with 29 checks passing, its `frozen` check included (logic, pins and pin order against the base, 0 changes), and `goals` open on its listed power (106.92 mW against 106.6). Setup is +0.115 and +0.165 ns, hold
++0.099 and +0.087 ns, and IR, DRC, LVS and antennas are clean in both.
+The project's own scripts passed on both: route check, scan shift (16
+chains, spare flops included), four-state reset, floorplan and utilization,
+pin and memory tables, spare report, power breakdown and clock report. The
+pin comparison of the pair passed, 413 pins.
 
 Open:
 
-- Release 1.3 is not declared, and the release bars were not run.
-- The routed strip revision's core clock ends at 3.037 ns with 0.677 ns of
-  skew, over the specification's 3.0 and 0.6 ns (`clock_limits_strip_final`
-  in `signoff/pending`). The flow's extraction had no via resistance until
-  commit `ad6202d`, so every routed clock figure before it was early (the
-  1.3 trees by 0.12 to 0.13 ns before the trim); release 1.2's figures were
-  measured the same way and not again. The ECO trim, written on those figures,
-  now ends the strip later than its routed tree was before the trim
-  (3.006 ns). The placement and tree stages still estimate without vias.
-- The release goal of 2.90 ns is missed in both revisions (base 2.951 ns),
-  after the attempts of `runs/spare_cells.rst`.
-- At the base's tree stage, on the placement's estimate, channel 1's sample
-  memory captures trail it by 0.129 ns and one request of lane 0's odd
-  covariance memory leads it by 0.019 ns (`clock_memories_base_cts`); the
-  ECO trim restores both on the routed wires.
-- The base draws 104.82 mW at the workload against its goal of 104.8 mW
-  and the strip 108.22 mW against 106.6 mW, its clock network 26.29 mW against 23.2 in release 1.2 (both listed): the ECO trim on the true wires raises 617 tree cells in the base and 1,673 in the strip toward its 2.85 ns goal. No power recovery follows the ECO stage. A diagnostic strip without the trim's late-leaf step drew 106.17 mW with 3.044 ns of insertion (run `p13_strip_noleaves`, `runs/spare_cells.rst`): the step costs 2.05 mW for 7 ps, and was not changed.
+- Release 1.3 is not declared. Items stay open in `signoff/pending`, which
+  the release bars (`--release`) allow none of, so the release bars were
+  not run.
+- The strip revision draws 106.92 mW at the workload against its goal
+  of 106.6 mW (listed). Its clock network draws 24.83 mW against 23.96 mW in
+  the base: it takes the base's gate clone groups, whose registers span
+  897 um per clone in the strip against 454 um in the base, and its tree's
+  inner levels reach further. A trial that chose the groups on both
+  placements shortened the strip's clones but raised 2,024 tree cells in
+  the ECO trim and drew 108.9 mW; a power recovery by sizing, tried on the
+  base, sized nothing (`runs/spare_cells.rst`).
+- The release goal of 2.90 ns is missed in both revisions (base 2.922 ns,
+  strip 2.989 ns), after the attempts of `runs/spare_cells.rst`. The
+  placement stages still estimate without vias.
 - Two mutant survivors, lost resets of release 1.0, are neither killed nor
   proved (`signoff/pending`).
 - The lane unit of release 1.2 against its 1.1 form ends undecided at 593 s
@@ -370,6 +386,8 @@ table from a layout named by `MEMORY_TABLE_DEF`), `make equiv-layout-bad`,
 `make
 power-breakdown` (`SIGNOFF_RUN=` a sign-off run), `make clock-activity`,
 `make spare-report` (`make views` hands off its spare list), `make
+clock-spans` (how far each gate clone's registers and each tree cell's
+loads lie apart; it measures and judges nothing), `make
 equiv-units` (release 1.2 against release 1.1 unit by unit),
 `make unit-benches`, `make equiv-release`,
 `make pictures`, `make readme-pictures`, `make survivor-proofs`, `make
