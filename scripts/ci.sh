@@ -105,11 +105,13 @@ strip_revision() {
 }
 
 # ORDER
-# Synthesis and the base placement come first, since both revisions read them.
+# Synthesis and the base placement come first, since both revisions read them, and the base's tree stage,
+# since the strip's tree stage reads the base's gate clones and spare taps, files that no rule of the strip makes.
 START=$SECONDS
 step synth make synth
 function_checks &
 step place make place
+step cts make cts
 strip_revision &
 base_revision
 wait
