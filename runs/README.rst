@@ -690,6 +690,26 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - same netlist
      - 2.611
+   * - ``ci13i``
+     - ``4ad497d``
+     - CI on a clean clone, empty ``HOME``, idle machine: 45 of 45 steps pass in 1,268 s, the layout proof EQUIVALENT in 128 s, both routed clock reports and the tree stage's clock report of each revision passing
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - ``ci13j``
+     - ``1aa8895``
+     - CI on a clean clone, empty ``HOME``, idle machine, with the base's tree stage ahead of the strands: 46 of 46 steps pass in 1,226 s, the layout proof EQUIVALENT in 119 s
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 ``runs/signoff.csv`` holds the figures of runs ``r13d_base`` and
 ``r13d_strip`` (release 1.3) and ``hold_base`` and ``hold_strip`` (the ECO

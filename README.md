@@ -232,7 +232,7 @@ Closed in release 1.3:
   release 1.2 layout (`make memory-table-check`, with its bad copies).
 - `make equiv-layout` proves the routed 1.3 base, spare cells included,
   EQUIVALENT in about two minutes (`runs/equivalence_layout.rst`), so CI
-  no longer passes an undecided proof, and CI takes 1,007 s (run `ci13h`),
+  no longer passes an undecided proof, and CI takes 1,268 s (run `ci13i`),
   within its 30 minutes.
 - The flow's extraction takes the kit's via resistance, so the ECO stage
   no longer times a path better than sign-off does (base: ECO stage
@@ -345,7 +345,8 @@ The test command, which CI runs:
 
     make ci
 
-It runs synthesis, then three strands side by side: the model checks, the
+It runs synthesis, the base placement and the base's tree stage (whose gate
+clones and spare taps the strip takes), then three strands side by side: the model checks, the
 unit testbenches with their planted faults, and the testbench with coverage
 and mutants through the sign-off command; the base revision through
 placement (early sign-off, floorplan and scan targets), the clock tree,
@@ -361,12 +362,11 @@ with its route, clock, floorplan, pin table, memory table and spare report
 checks and the pin comparison of the routed layouts. The bad-input runners
 of the project's own checks run too. CI's clock report judges each tree at
 the tree stage, on the placement's estimate, and again on the routed and
-extracted wires, as `make signoff` does. The base's tree stage misses two
-memory figures that the ECO trim restores (listed as
-`clock_memories_base_cts`). On a clean clone of commit `0046f98` with an
-empty `HOME`, on an idle machine (run `ci13h`), CI passed 45 of 45 steps in
-1,007 s, the layout proof ending EQUIVALENT in 114 s. CI runs are listed in
-`runs/README.rst`.
+extracted wires, as `make signoff` does. On a clean clone of commit
+`4ad497d` with an empty `HOME`, on an idle machine (run `ci13i`), CI passed
+45 of 45 steps in 1,268 s, the layout proof ending EQUIVALENT in 128 s; on
+commit `1aa8895`, which runs the base's tree stage ahead of the strands
+(run `ci13j`), it passed 46 of 46 steps in 1,226 s, the layout proof EQUIVALENT in 119 s. CI runs are listed in `runs/README.rst`.
 
 `make signoff` rebuilds both revisions from a clean checkout, runs the whole
 sign-off of both in both modes with `--record`, then the project's own
