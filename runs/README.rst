@@ -710,6 +710,26 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - -
      - -
+   * - ``rel13_base``
+     - ``1aa8895``
+     - ``make signoff SIGNOFF_FLAGS=--release`` on the clean clone of CI run ``ci13j``, base: SIGNOFF PASS under the release bars, 29 checks, ``record`` 17 of 17 figures as recorded
+     - +0.115
+     - 0
+     - +0.099
+     - none
+     - 0
+     - 124,796 synthesized
+     - 2.601
+   * - ``rel13_strip``
+     - ``1aa8895``
+     - the same run, strip: SIGNOFF FAIL, 29 checks passing and ``goals`` failing on power (106.92 mW against 106.6), since the release bars take no pending row
+     - +0.165
+     - 0
+     - +0.087
+     - none
+     - 0
+     - same netlist
+     - 2.611
 
 ``runs/signoff.csv`` holds the figures of runs ``r13d_base`` and
 ``r13d_strip`` (release 1.3) and ``hold_base`` and ``hold_strip`` (the ECO

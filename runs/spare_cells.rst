@@ -481,7 +481,9 @@ Not checked
 -----------
 
 - Release 1.3 is not declared: items stay open (``signoff/pending``), and
-  the release bars allow none.
+  the release bars allow none. On a clean clone of commit ``1aa8895`` the
+  base passed the release bars (run ``rel13_base``) and the strip ended
+  SIGNOFF FAIL, 29 checks passing and ``goals`` failing on power (106.92 mW against 106.6), since the release bars take no pending row (run ``rel13_strip``).
 - Release 1.2's clock figures were measured on the extraction without via
   resistance and were not measured again.
 - The true wires were not given to the placement and tree stages, whose

@@ -186,7 +186,7 @@ and were not measured again.
 | Target | Specification | Base 1.2 | Strip 1.2 | Base 1.3 | Strip 1.3 |
 |---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | OPEN: 29 checks pass, `goals` open on power alone (listed) |
-| Release bars (`--release`) | PASS | PASS, 30 checks | PASS, 31 checks | not run: items stay open | not run: items stay open |
+| Release bars (`--release`) | PASS | PASS, 30 checks | PASS, 31 checks | PASS, 29 checks (run `rel13_base`) | SIGNOFF FAIL, 29 checks passing and `goals` failing on power (106.92 mW against 106.6), since the release bars take no pending row (run `rel13_strip`) |
 | Power at the workload | 1.2: at most 120.0 / 123.0 mW; 1.3: 104.8 / 106.6 mW | 103.8 mW | 105.6 mW | 104.06 mW | 106.92 mW (goal missed by 0.32, listed) |
 | Spares' power (unit `spares`) | counted in the above | - | - | 0.128 mW | 0.183 mW |
 | Setup, slow corner, `func` | slack >= 0 | +0.123 ns | +0.109 ns | +0.115 ns | +0.165 ns |
@@ -260,9 +260,12 @@ pin comparison of the pair passed, 413 pins.
 
 Open:
 
-- Release 1.3 is not declared. Items stay open in `signoff/pending`, which
-  the release bars (`--release`) allow none of, so the release bars were
-  not run.
+- Release 1.3 is not declared. `make signoff SIGNOFF_FLAGS=--release` on a
+  clean clone of commit `1aa8895` (after its CI, runs `rel13_base` and
+  `rel13_strip`): the base passed the release bars, 29 checks with its
+  `record` check matching every recorded figure, and the strip ended
+  SIGNOFF FAIL, 29 checks passing and `goals` failing on power (106.92 mW against 106.6), since the release bars take no pending row. Items stay open in `signoff/pending`, which the release bars
+  allow none of.
 - The strip revision draws 106.92 mW at the workload against its goal
   of 106.6 mW (listed). Its clock network draws 24.83 mW against 23.96 mW in
   the base: it takes the base's gate clone groups, whose registers span
