@@ -152,7 +152,9 @@ $(eval $(call layout_stage,floorplan,floorplan,$(NETLIST) $(MEMORY_TABLE)))
 $(eval $(call layout_stage,pins,pins,$(FLOW_DIR)/floorplan.def constraints/pins_release_1.1_$(REVISION).tsv))
 $(eval $(call layout_stage,scan_swap,scan_swap,$(FLOW_DIR)/pins.def))
 $(eval $(call layout_stage,grid,grid,$(FLOW_DIR)/scan_swap.def))
-$(eval $(call layout_stage,global_place,global_place,$(FLOW_DIR)/grid.def))
+# The strip starts its placement from the base's.
+STRIP_PLACE_SOURCE := $(if $(filter strip,$(REVISION)),$(BASE_DIR)/global_place.def)
+$(eval $(call layout_stage,global_place,global_place,$(FLOW_DIR)/grid.def $(STRIP_PLACE_SOURCE)))
 # The strip creates the spares of the base's list and stitches the base's chains.
 STRIP_SPARE_SOURCE := $(if $(filter strip,$(REVISION)),$(BASE_DIR)/reports/spare_list.txt)
 $(eval $(call layout_stage,spares,spares,$(FLOW_DIR)/global_place.def $(STRIP_SPARE_SOURCE)))
