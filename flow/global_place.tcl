@@ -10,7 +10,10 @@ set block [ord::get_db_block]
 # registers of one clone up to 1.8 mm apart, and every clone's tree then ran
 # that far in every cycle. Each cell therefore starts from its base place,
 # mapped box by box into its region's strip box, with the memories' edges in
-# the box held as fixed points, and the placer goes on from there.
+# the box held as fixed points, and the placer goes on from there. Stopped
+# early at an overflow of 0.25, it kept the clones tighter, but the detailed
+# placer and repair then crowded the register file's region to 6.8 points
+# over the block's utilization.
 proc read_def_section {path section} {
   set source [open $path r]
   set lines {}
@@ -134,11 +137,8 @@ if {$revision eq "strip"} {
 
 # GLOBAL PLACEMENT
 # The regions act as fences, and a buffer of the placer's own would belong
-# to none of them, so the netlist is left as it is here. The strip's run
-# ends at an overflow of 0.25 and leaves the rest to the detailed placer:
-# run down to 0.1, it spread the clones' registers from 452 to 687 um of
-# half-perimeter again, against 521 um at 0.25.
-set place_start [expr {$revision eq "strip" ? "-incremental -overflow 0.25" : ""}]
+# to none of them, so the netlist is left as it is here.
+set place_start [expr {$revision eq "strip" ? "-incremental" : ""}]
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density \
   -pad_left $place_pad -pad_right $place_pad -random_seed $place_seed {*}$place_start
 
