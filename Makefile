@@ -532,3 +532,4 @@ spare-report: $(FLOW_DIR)/final.def
 spare-report-bad: $(FLOW_DIR)/final.def
 	SPARE_TOOL="$(PNR_RUN)" SPARE_BAD_DIR=$(abspath $(BUILD))/spare_bad/$(REVISION) bash tests/cases/spare_bad/run.sh
 include scripts/equiv/units.mk
+include scripts/mutants/survivors.mk

@@ -7,7 +7,8 @@ at the block's ports and ended undecided after 2,485 s, and the block-level
 survivor proofs timed out at 720 s. We now prove each unit that 1.2 changed
 against its 1.1 form at the unit's own ports (``make equiv-units``, rules in
 ``scripts/equiv/units.mk``), and the two survivors of the output unit at that
-unit's ports.
+unit's ports. Where the checker ends undecided, a shadow proof stands in, and
+every job's unit now has one or the other.
 
 Jobs
 ----
@@ -58,9 +59,10 @@ Results
 -------
 
 All figures are from the runs of ``make equiv-units``, ``equiv-units-bad``,
-``survivor-units`` and their shadow jobs on ``c47f320``. State is the register
-bits of the 1.1 and 1.2 designs for the checker, and the latches in the
-cone of the assertions for a shadow proof.
+``survivor-units`` and their shadow jobs on ``c47f320``. The lane's second
+checker row is ``make equiv-unit-lane unit_seconds.lane=1800``. State is the
+register bits of the 1.1 and 1.2 designs for the checker, and the latches of
+the proof's model for a shadow proof.
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +112,11 @@ cone of the assertions for a shadow proof.
      - 3,686 / 3,652
      - undecided, wall budget
      - 593
+   * - ``lane`` (1,800 s)
+     - ``chest_lane``
+     - 3,686 / 3,652
+     - undecided, no relation found
+     - 1,345
    * - ``shadow_seed``
      - ``chest_seed``
      - 1,905 latches
@@ -120,6 +127,11 @@ cone of the assertions for a shadow proof.
      - 567 latches
      - proved
      - 22
+   * - ``shadow_lane``
+     - ``chest_lane`` (``COLUMNS`` = 1)
+     - 6,379 latches
+     - proved
+     - 39
 
 Each bad copy has one gate's enable a cycle early or one enable term
 dropped, and every one came out different: the wrappers' capture gate on the
@@ -128,7 +140,11 @@ on ``config_ready`` (1 s), the seeding unit's stage 2 gate on ``queue_pop``
 (4 s, and 9 s for its shadow proof), the regressor's delay copy on
 ``seed_tap_valid`` (1 s, and 2 s), the output unit's token gate without
 ``token_valid[1]`` (4 s) and the lane sequencer's read gate without
-``update_begin`` (17 s).
+``update_begin`` (17 s, and 41 s for its shadow proof). The lane's shadow
+proof also broke on three bad copies of its own (``make
+equiv-units-shadow-bad``): the column's PI row tag gate without
+``word_valid[2]`` (118 s), the wrappers' capture gate on ``request_read``
+(37 s) and the lane's delay gate opened also by ``seed_start`` (34 s).
 
 For the seeding unit the checker reports no relation for the stage 2 and
 stage 3 registers and the tag stages, and ends its search before the budget.
@@ -136,7 +152,12 @@ Synthesis that kept every register, 600 s, and the intermediate forms of the
 unit given as a chain of hints changed nothing (260 to 449 s). For the
 regressor it finds no partner for ``delay_written`` and relates neither
 copy. The lane reaches the wall budget with the sequencer's schedule and read
-registers and the column tags unrelated, as at 400 s before.
+registers and the column tags unrelated, as at 400 s before. With a budget of
+1,800 s the search for a relation gave up at 1,342 s with none found.
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1342 s; no-proof no relation between the registers was found
 
 Shadow proofs
 -------------
@@ -162,6 +183,97 @@ from any start of the kept banks.
   read address follow the copy. They are read only with ``request_valid``,
   and each tag only with its valid. The lanes and the scheduler are assumed
   as in the checker's job above.
+- Lane (``lane_sequencer_release_shadow.sv``,
+  ``lane_column_release_shadow.sv`` and ``sram_2p_release_shadow.sv``, bound
+  into the sequencer, the column and both memory wrappers). 1.1 loads the
+  banks of the table below in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - 1.2 loads them on
+     - Checked with
+   * - sequencer
+     - ``command_kind``, ``command_row``, ``command_first``, ``command_last``
+     - ``updating``
+     - ``command_valid``
+   * - sequencer
+     - ``pi_row``
+     - ``updating``
+     - ``pi_load``
+   * - sequencer
+     - ``schedule_row``, ``schedule_j``, ``schedule_moved``, ``schedule_pi``
+     - ``updating``
+     - ``schedule_valid``
+   * - sequencer
+     - ``read_update``, ``read_moved``, ``read_row``, ``read_j``
+     - ``updating`` or ``update_begin``
+     - ``read_valid``
+   * - column
+     - read tags, stages 1 to 4
+     - the valid of the stage before
+     - the stage's valid
+   * - column
+     - entry tags, stages 0 to 7
+     - the valid of the stage before
+     - the stage's valid
+   * - column
+     - ``operand_first``, ``multiplied_first``
+     - a bank load, a product
+     - x^H pi or H x in that stage
+   * - column
+     - ``operand_row_start``, ``multiplied_row_start``
+     - a bank load, a product
+     - a phase A word in that stage
+   * - column
+     - ``operand_row``, ``multiplied_row``
+     - a bank load, a product
+     - KF or a tap update in that stage
+   * - column
+     - ``word_row``, ``word_j``, stages 5 to 7
+     - ``word_load``, ``word_valid[1]`` or ``word_valid[2]``
+     - the stage's valid
+   * - column
+     - ``tap_row``, stages 2 and 3
+     - the total and shift gates
+     - ``tap_valid`` of the stage
+   * - memory wrapper
+     - ``request_read_address``
+     - ``read``
+     - ``request_read``
+   * - memory wrapper
+     - ``request_write_address``, ``request_data``
+     - ``write``
+     - ``request_write``
+   * - memory wrapper
+     - ``capture``
+     - ``read_return``
+     - the third cycle after a read
+
+The columns read the command fields only with ``command_valid`` and the read
+words only with ``read_valid``, and the lane reads ``pi_row`` only with
+``pi_load`` and ``schedule_pi`` only with ``schedule_valid``. A macro reads its
+request registers only while it is enabled. The column's checker also proves
+that the column takes a memory's read data only with the third read tag, in
+the third cycle after that memory's read.
+
+A checker takes the 1.1 words of the unit that feeds it as its own only where
+another checker shows them equal, and leaves them free otherwise. The macros'
+read data is free in every cycle (``sram_2p_256x32_free.v``) and every input
+of the lane is free, so the job assumes nothing of the lane's neighbours. The
+same job proves what the regressor's checker assumes of a lane
+(``lane_delay_check.sv``): its delays change only in the cycle after its seed
+write.
+
+.. code-block:: text
+
+   shadow_lane: [proof] engine_0: Property proved.  Time =    11.86 sec
+   shadow_lane_bad: [proof]   failed assertion chest_lane._witness_.check_170 at lane_sequencer_release_shadow.sv:101.11-101.57 step 3
+   shadow_lane_column_bad: [proof]   failed assertion chest_lane._witness_.check_2158 at lane_column_release_shadow.sv:185.11-185.55 step 143
+   shadow_lane_memory_bad: [proof]   failed assertion chest_lane._witness_.check_1070 at sram_2p_release_shadow.sv:66.9-66.41 step 9
+   shadow_lane_delay_bad: [proof]   failed assertion chest_lane._witness_.check_2491 at lane_delay_check.sv:22.7-22.42 step 1
 
 Mutant survivors
 ----------------
@@ -226,20 +338,25 @@ test.
 Open
 ----
 
-- The lane is undecided and has no shadow proof, so the equivalence of
-  release 1.2 with release 1.1 is not shown for it, and ``make equiv-units``
-  fails on the three undecided jobs. A shadow checker of the lane would have
-  to list the readers of about 20 gated banks in the sequencer, the column
-  and the two-port wrappers.
+- The checker leaves the seeding unit, the regressor and the lane undecided,
+  so ``make equiv-units`` still fails on those three jobs, and their shadow
+  proofs (``make equiv-units-shadow``) stand in for them.
 - The harnesses and the shadow checkers rest on facts of the neighbouring
-  units read from the RTL and not proved here: every consumer of a memory
-  wrapper takes ``read_data`` only in the third cycle after its read, the
-  buffers take a read address only with its request, a lane's delays change
-  only on its seed write, and the scheduler launches a lane only after its
-  seeding. The reader lists in the shadow checkers are also taken from the
-  RTL, so a new reader of a checked bank must be added to its checker.
+  units read from the RTL and not proved here: every consumer of a
+  single-port memory wrapper takes ``read_data`` only in the third cycle
+  after its read, the buffers take a read address only with its request, and
+  the scheduler launches a lane only after its seeding. The lane's job proves
+  the same fact for the two-port wrappers, whose only consumer is the column,
+  and that a lane's delays change only in the cycle after its seed write. The
+  top level gives the regressor the lanes' own ``seed_tap_valid``, which we
+  read from the RTL.
+- The reader lists in the shadow checkers are taken from the RTL, so a new
+  reader of a checked bank must be added to its checker. The lane's job also
+  takes from the macro's description that a macro ignores its address while
+  not enabled and its write data while not writing.
 - The top level's new connections have no job of their own, and
-  ``COLUMNS`` = 2 was not run.
+  ``COLUMNS`` = 2 was not run, neither by the checker nor by the lane's shadow
+  proof.
 - The unit netlists are synthesized for these jobs alone. The block's
   netlist against the 1.2 RTL is ``make equiv``, and the block-level
   ``equiv-release`` stays undecided.

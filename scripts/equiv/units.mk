@@ -88,6 +88,19 @@ unit_bad_file.lane := chest_lane_sequencer.sv
 unit_bad_old.lane  := .enable      (updating | update_begin),
 unit_bad_new.lane  := .enable      (updating),
 
+# Bad copies of the lane's column, memory wrapper and delay registers, for the lane's shadow proof alone.
+unit_bad_file.lane_column := chest_column.sv
+unit_bad_old.lane_column  := .enable      (word_load | word_valid[1] | word_valid[2]),
+unit_bad_new.lane_column  := .enable      (word_load | word_valid[1]),
+
+unit_bad_file.lane_memory := chest_sram_2p_256x32.sv
+unit_bad_old.lane_memory  := .enable      (read_return),
+unit_bad_new.lane_memory  := .enable      (request_read),
+
+unit_bad_file.lane_delay := chest_lane.sv
+unit_bad_old.lane_delay  := .enable      (seed_tap_valid),
+unit_bad_new.lane_delay  := .enable      (seed_tap_valid | seed_start),
+
 # SOURCES
 # The request registers of the 1.1 memory wrappers load only on their request, as for equiv-release. The 1.1
 # units gain the inputs that 1.2 added, unread: scan_en of the memory wrappers and the lane sequencer, and the
@@ -210,7 +223,7 @@ survivor-units-bad: survivor_delay_load_bad
 # design then acts at the unit's ports as the unit does. The readers of each bank are listed in its checker. Each
 # bad case runs the same checker on a wrong design, which must break it.
 SHADOW_PROOF := scripts/equiv/shadow_proof.sh
-SHADOW_RELEASE_JOBS := shadow_seed shadow_regressor
+SHADOW_RELEASE_JOBS := shadow_seed shadow_regressor shadow_lane
 SHADOW_JOBS := shadow_delay_load shadow_token_gate
 
 shadow_unit.shadow_seed      := chest_seed
@@ -223,6 +236,22 @@ shadow_checker.shadow_regressor := scripts/equiv/regressor_release_shadow.sv
 shadow_bind.shadow_regressor    := bind chest_regressor regressor_release_shadow u_shadow (.*);
 shadow_bad.shadow_regressor     := regressor
 
+# The lane has a checker for the sequencer, one for each column and one for each memory wrapper. A column takes
+# the 1.1 sequencer's words as its own only where the sequencer's checker shows them equal, and a wrapper takes
+# the 1.1 column's read address only with a read. The macros' read data is free (sram_2p_256x32_free.v). The
+# same job proves what the regressor's checker assumes of a lane's delays (lane_delay_check.sv).
+shadow_unit.shadow_lane       := chest_lane
+shadow_sources.shadow_lane    := chest_sram_2p_256x32.sv chest_recip.sv chest_column.sv chest_lane_sequencer.sv
+shadow_models.shadow_lane     := scripts/equiv/sram_2p_256x32_free.v
+shadow_parameters.shadow_lane := $(unit_parameters.lane)
+shadow_checker.shadow_lane    := scripts/equiv/lane_sequencer_release_shadow.sv scripts/equiv/lane_column_release_shadow.sv \
+                                 scripts/equiv/sram_2p_release_shadow.sv scripts/equiv/lane_delay_check.sv
+shadow_bind.shadow_lane       := bind chest_lane_sequencer lane_sequencer_release_shadow \#(.COLUMNS (COLUMNS)) u_shadow (.*); \
+                                 bind chest_column lane_column_release_shadow \#(.COLUMNS (COLUMNS), .COLUMN (COLUMN)) u_shadow (.*); \
+                                 bind chest_sram_2p_256x32 sram_2p_release_shadow u_shadow (.*); \
+                                 bind chest_lane lane_delay_check u_delay_check (.*);
+shadow_bad.shadow_lane        := lane
+
 shadow_unit.shadow_delay_load     := chest_output
 shadow_checker.shadow_delay_load  := scripts/mutants/survivor_delay_shadow.sv
 shadow_bind.shadow_delay_load     := bind chest_output survivor_delay_shadow u_shadow (.shadow_load (token_valid[2] & 1'b1), .*);
@@ -234,12 +263,15 @@ shadow_bind.shadow_token_gate     := bind chest_output survivor_token_shadow u_s
 shadow_bind.shadow_token_gate_bad := bind chest_output survivor_token_shadow u_shadow (.shadow_open (token_valid[1]), .*);
 
 # $(call shadow_job,JOB,CHECKED_JOB,RTL,BIND,EXPECTED) runs the checker of CHECKED_JOB in EQUIV_UNITS_DIR/JOB.
+# A unit of several files names the others, its models and its parameters in shadow_sources, shadow_models and
+# shadow_parameters.
 define shadow_job
 	rm -rf $(EQUIV_UNITS_DIR)/$(1)
 	mkdir -p $(EQUIV_UNITS_DIR)/$(1)
 	echo $(5) > $(EQUIV_UNITS_DIR)/$(1)/expected
 	echo $(shadow_unit.$(2)) > $(EQUIV_UNITS_DIR)/$(1)/unit
-	$(SHADOW_PROOF) $(EQUIV_UNITS_DIR)/$(1) $(3) $(shadow_unit.$(2)) $(shadow_checker.$(2)) "$(4)"
+	SHADOW_SOURCES="$(shadow_sources.$(2))" SHADOW_MODELS="$(shadow_models.$(2))" SHADOW_PARAMETERS="$(shadow_parameters.$(2))" \
+	  $(SHADOW_PROOF) $(EQUIV_UNITS_DIR)/$(1) $(3) $(shadow_unit.$(2)) "$(shadow_checker.$(2))" "$(4)"
 endef
 
 # A release job's bad case is its unit's bad copy, a survivor's a bad binding on the 1.2 unit.
@@ -256,14 +288,31 @@ endef
 
 $(foreach job,$(SHADOW_RELEASE_JOBS) $(SHADOW_JOBS),$(eval $(call shadow_rules,$(job))))
 
+# The lane's checkers of the column, the memory wrapper and the delays each get a bad copy of their own.
+SHADOW_LANE_BAD := shadow_lane_column_bad shadow_lane_memory_bad shadow_lane_delay_bad
+
+shadow_copy.shadow_lane_column_bad := lane_column
+shadow_copy.shadow_lane_memory_bad := lane_memory
+shadow_copy.shadow_lane_delay_bad  := lane_delay
+
+define shadow_lane_bad_rules
+.PHONY: $(1)
+
+$(1): equiv-units-sources
+	$$(call unit_bad_copy,$(shadow_copy.$(1)))
+	$$(call shadow_job,$(1),shadow_lane,$$(EQUIV_UNITS_DIR)/bad_rtl/$(shadow_copy.$(1))/rtl,$(shadow_bind.shadow_lane),different)
+endef
+
+$(foreach job,$(SHADOW_LANE_BAD),$(eval $(call shadow_lane_bad_rules,$(job))))
+
 .NOTPARALLEL: equiv-units-shadow equiv-units-shadow-bad survivor-shadow survivor-shadow-bad
 .PHONY: equiv-units-shadow equiv-units-shadow-bad survivor-shadow survivor-shadow-bad
 
 equiv-units-shadow: $(SHADOW_RELEASE_JOBS)
 	$(UNIT_SUMMARY) $(EQUIV_UNITS_DIR) $(SHADOW_RELEASE_JOBS)
 
-equiv-units-shadow-bad: $(addsuffix _bad,$(SHADOW_RELEASE_JOBS))
-	$(UNIT_SUMMARY) $(EQUIV_UNITS_DIR) $(addsuffix _bad,$(SHADOW_RELEASE_JOBS))
+equiv-units-shadow-bad: $(addsuffix _bad,$(SHADOW_RELEASE_JOBS)) $(SHADOW_LANE_BAD)
+	$(UNIT_SUMMARY) $(EQUIV_UNITS_DIR) $(addsuffix _bad,$(SHADOW_RELEASE_JOBS)) $(SHADOW_LANE_BAD)
 
 survivor-shadow: $(SHADOW_JOBS)
 	$(UNIT_SUMMARY) $(EQUIV_UNITS_DIR) $(SHADOW_JOBS)
