@@ -730,9 +730,59 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - same netlist
      - 2.611
+   * - ``p2_strip``
+     - ``31d364d``
+     - strip placement from the base's, placer stopped at overflow 0.25, then ``--only power``: 103.63 mW; clones 521 um, core clock 2.927 ns, skew 0.462 ns; not kept, since the register file's region ended 6.8 points over the block's
+     - +0.050 (ECO stage)
+     - 0
+     - +0.099 (ECO stage)
+     - none
+     - 0
+     - same netlist
+     - -
+   * - ``ci14a``
+     - ``31d364d``
+     - CI on a clean clone: 45 of 46 steps pass in 945 s; ``strip-floorplan-final`` fails, the register file's region at 70.7% against the block's 63.9%
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - ``p3_strip``
+     - ``81465b5``
+     - strip placement from the base's, placer to overflow 0.1, then ``--only power``: 104.95 mW against the goal of 106.6 mW; clones 689 um, core clock 2.986 ns, skew 0.466 ns, register file region 68.3%
+     - +0.053 (ECO stage)
+     - 0
+     - +0.089 (ECO stage)
+     - none
+     - 0
+     - same netlist
+     - -
+   * - ``proofs14``
+     - ``962c2ba``
+     - ``make survivor-resets``, ``equiv-units-shadow``, ``survivor-shadow`` and their bad cases: both lost resets and the lane proved at the lane's ports, every bad case broken (``runs/mutants_survivors.rst``, ``runs/equivalence_units.rst``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``r14_strip``
+     - ``aa9b7a0``
+     - ``make signoff-revision REVISION=strip`` with ``--record`` on the strip placed from the base's: SIGNOFF PASS, 30 checks, ``frozen`` 0 changes, power 104.95 mW against 106.6, IR 0.14% VDD and 0.11% VSS, the project's scripts all passing
+     - +0.108
+     - 0
+     - +0.090
+     - none
+     - 0
+     - same netlist
+     - 2.606
 
 ``runs/signoff.csv`` holds the figures of runs ``r13d_base`` and
-``r13d_strip`` (release 1.3) and ``hold_base`` and ``hold_strip`` (the ECO
+``r14_strip`` (release 1.3) and ``hold_base`` and ``hold_strip`` (the ECO
 layouts of release 1.1). It is written by ``signoff run --record`` and held
 by the sign-off's ``record`` check. The records of release 1.0 are
 ``base_closure.rst``, ``mutants_survivors.rst`` and ``release_1.0.rst``,

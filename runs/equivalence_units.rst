@@ -360,5 +360,6 @@ Open
 - The unit netlists are synthesized for these jobs alone. The block's
   netlist against the 1.2 RTL is ``make equiv``, and the block-level
   ``equiv-release`` stays undecided.
-- The other three survivors of the 1.2 draw (``s_floor`` bit 2 and the two
-  lost resets) were not part of this work.
+- Of the other three survivors of the 1.2 draw, ``s_floor`` bit 2 is
+  killed by a DIAG packet of the bench, and the two lost resets are proved
+  at the lane's ports (``make survivor-resets``, in the mutants record).

@@ -46,16 +46,16 @@ chirk_chest-hold-strip,timed_endpoints,85751
 chirk_chest-hold-strip,wire_length_um,1.09373e+07
 chirk_chest-strip,bench_lane_updates_per_symbol,7
 chirk_chest-strip,bench_update_cycles,176
-chirk_chest-strip,cell_area_um2,2.61097e+06
+chirk_chest-strip,cell_area_um2,2.60617e+06
 chirk_chest-strip,core_area_um2,5.88777e+06
 chirk_chest-strip,die_area_um2,6.04005e+06
 chirk_chest-strip,excepted_endpoints,888
 chirk_chest-strip,exceptions,18
-chirk_chest-strip,hold_slack_ns,0.086875
+chirk_chest-strip,hold_slack_ns,0.089593
 chirk_chest-strip,max_delays_ns,6.25
 chirk_chest-strip,period_ns,6.25
-chirk_chest-strip,power_mw,106.918
-chirk_chest-strip,setup_slack_ns,0.164812
+chirk_chest-strip,power_mw,104.952
+chirk_chest-strip,setup_slack_ns,0.107892
 chirk_chest-strip,synth_cells,124796
 chirk_chest-strip,timed_endpoints,87263
-chirk_chest-strip,wire_length_um,1.1228e+07
+chirk_chest-strip,wire_length_um,1.01886e+07

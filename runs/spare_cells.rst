@@ -425,8 +425,73 @@ and 612 um in the strip, measured as ``make clock-spans`` does:
 The strip's routed tree stood at 3.019 ns before the trim, its branches
 later than the late-leaf step's 2.85 ns goal held more sinks, and the step
 raised 2,024 cells, which cost more than the shorter clone trees gained;
-the base lost 0.07 ns of insertion to a channel 0 output register. The
-strip's power goal stays open in ``signoff/pending``.
+the base lost 0.07 ns of insertion to a channel 0 output register.
+
+Strip placement from the base's
+-------------------------------
+
+The clone groups were not the only cost of placing the strip from scratch.
+The placer put the strip's cells in another arrangement than the base's,
+so the registers of one base clone lay up to 1.8 mm apart and the whole
+strip had 7% more wire than the base (legalized half-perimeter 10.13 m
+against 9.43 m), although its outline is 7% smaller. The strip's global
+placement now starts every cell from its place in the base's global
+placement. Each region box of the base is mapped onto the same box of the
+strip, piecewise in x with the edges of the memories in the box as fixed
+points, and linearly in y, and the placer goes on from there
+(``global_placement -incremental``). The base's flow is unchanged, and its
+layouts came out bit for bit as before. Measured on the strip's layouts,
+with the project's clock report and ``make clock-spans`` on the extracted
+layouts and sign-off's power check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - From scratch (``p_strip``)
+     - From the base, placer stopped at overflow 0.25 (``p2_strip``, not kept)
+     - From the base, placer to overflow 0.1 (``p3_strip``)
+   * - Legalized half-perimeter after placement
+     - 10.13 m
+     - 9.01 m
+     - 9.28 m
+   * - Clone registers, mean half-perimeter
+     - 895 um
+     - 521 um
+     - 689 um
+   * - Core clock insertion, skew
+     - 2.272 to 2.989 ns, 0.455 ns
+     - 2.210 to 2.927 ns, 0.462 ns
+     - 2.259 to 2.986 ns, 0.466 ns
+   * - Tree cells resized by the ECO trim
+     - 80
+     - 134
+     - 1,124
+   * - Register file region, final
+     - 67.9% (block 64.0%)
+     - 70.7% (block 63.9%)
+     - 68.3% (block 63.9%)
+   * - Power at the workload (``--only power``)
+     - 106.92 mW
+     - 103.63 mW
+     - 104.95 mW
+   * - of it, clock network, registers, logic
+     - 24.83, 43.66, 34.90 mW
+     - 23.19, 42.57, 34.34 mW
+     - 25.01, 43.16, 33.25 mW
+
+Stopped at an overflow of 0.25, the placer kept the clones tightest and
+drew least, but the detailed placer and the tree stage's repair then
+crowded the register file's region to 6.8 points over the block's
+utilization, which our floorplan check fails (CI run ``ci14a``, 45 of 46
+steps). Buffers of the tree stage's repair made most of the difference
+(259 ``rebuffer`` cells in the region at the tree stage, against 86 before),
+among them buffers of ``fab_rst_n`` and ``scan_en``. Run on to the placer's
+usual 0.1, the clones spread again to 689 um, the ECO trim's late-leaf step
+raised 1,124 tree cells, and the clock network drew 25.01 mW, more than
+before. The shorter data wires still took 1.65 mW off the logic and
+0.5 mW off the registers, and the strip ends at 104.95 mW, 1.65 mW inside
+its goal of 106.6 mW. That version is kept (commit ``81465b5``).
 
 The spare flops in sign-off
 ---------------------------
