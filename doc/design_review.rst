@@ -387,10 +387,13 @@ the routed layouts of both revisions (runs ``r13d_base`` and ``r13d_strip``, lay
      - medium
      - The base writes the spare list, the islands of each spare tap gate
        and the clone groups, and the strip creates exactly those on its own
-       region boxes.
+       region boxes. The strip's placement starts from the base's, so the
+       base's clone groups stay together (689 um per clone, against 895 um
+       when placed from scratch).
      - sign-off's ``frozen`` check of the strip (logic, pins, pin order)
        against the base, the strip's scan shift simulation, ``make
-       spare-report REVISION=strip``
+       spare-report REVISION=strip``, ``make clock-spans REVISION=strip``
+       (run ``r14_strip``)
    * - S5
      - The register file region holds logic of both clocks, and at one
        island per 45,000 um2 it would hold one or two islands of one clock

@@ -217,13 +217,16 @@ outline:
   from the new outline. The front end narrows by the same share as the
   lanes, so its memories stand about 31 um further west than in the base,
   while their pins stay in place.
+- Global placement starts every cell from its place in the base, mapped
+  region box by region box onto the narrower outline, so the strip keeps the
+  base's arrangement and the base's gate clone groups stay together.
 - The scan chains are the base revision's, flop for flop, and repair keeps
   the synthesized logic in both revisions, so the strip's logic equals the
   base's up to sizes and buffers. Its sign-off configuration,
   ``signoff/chirk_chest_strip.toml``, holds logic, pins and pin order frozen
   against the routed base, the east pins excepted.
 - The clock tree is rebuilt. Its insertion delay differs from the base's by
-  0.013 ns on average, so the chip must balance against the figure of the revision it
+  0.008 ns on average, so the chip must balance against the figure of the revision it
   uses.
 - Utilization rises from 59% to about 63% (62.4% in release 1.2, whose strip
   needs no 16x idle trees to stay inside its bound).
@@ -258,17 +261,19 @@ revisions. For the chip:
   cell, one via and one wire. The chip then takes the block's new GDS with
   the same LEF and pins.
 - In ``func`` both gates ahead of every spare flop are closed, so the
-  spares hold still and draw 0.13 mW in the base and 0.18 mW in the strip revision (power breakdown, unit ``spares``, of runs ``p_base`` and ``p_strip``). In
+  spares hold still and draw 0.13 mW in the base and 0.14 mW in the strip
+  revision (power breakdown, unit ``spares``, of runs ``p_base`` and
+  ``r14_strip``). In
   ``shift`` they shift with their chains, which now hold 1,375 or 1,376
   flops (chains 0 to 14) and 346 (chain 15), spare flops included. The test
   program takes the lengths of the new chain reports.
 - The core clock's insertion delay at the slow corner is 2.310 to
-  2.922 ns with a mean of 2.644 ns in the base, and 2.272 to 2.989 ns with
-  a mean of 2.656 ns in the strip revision, spare flops and memories
-  included, with a skew of 0.351 and 0.455 ns (clock report on the extracted
-  layouts of commit ``78620d7``, with the kit's via resistance). Both meet
+  2.922 ns with a mean of 2.644 ns in the base, and 2.259 to 2.986 ns with
+  a mean of 2.652 ns in the strip revision, spare flops and memories
+  included, with a skew of 0.351 and 0.466 ns (clock report on the extracted
+  layouts of commit ``4676b48``, with the kit's via resistance). Both meet
   the specification's 3.0 ns and 0.6 ns.
-  ``fab_clk`` averages 0.68 ns in the base and 0.67 ns in the strip
+  ``fab_clk`` averages 0.68 ns in the base and 0.66 ns in the strip
   revision. The chip balances against the figure of the revision it uses.
 
 Release 1.2

@@ -780,6 +780,26 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - same netlist
      - 2.606
+   * - ``rel14_base``
+     - ``4676b48``
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone, base: SIGNOFF PASS under the release bars, 29 checks, ``record`` 17 of 17; layouts the same bit for bit as those of ``78620d7``
+     - +0.115
+     - 0
+     - +0.099
+     - none
+     - 0
+     - 124,796 synthesized
+     - 2.601
+   * - ``rel14_strip``
+     - ``4676b48``
+     - the same run, strip: SIGNOFF PASS under the release bars, 30 checks, ``frozen`` 0 changes, ``record`` 17 of 17, power 104.95 mW; the project's scripts and the pin comparison (413 pins) pass
+     - +0.108
+     - 0
+     - +0.090
+     - none
+     - 0
+     - same netlist
+     - 2.606
 
 ``runs/signoff.csv`` holds the figures of runs ``r13d_base`` and
 ``r14_strip`` (release 1.3) and ``hold_base`` and ``hold_strip`` (the ECO

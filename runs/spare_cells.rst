@@ -17,7 +17,8 @@ file) and builds coverage to 140 um over every place where a standard cell
 can stand. The base writes its spare list, and the strip creates exactly
 those islands on its own region boxes. The project's spare report
 (``make spare-report``) measured on the routed layouts of commit
-``78620d7`` (runs ``r13d_base`` and ``r13d_strip``):
+``78620d7`` (runs ``r13d_base`` and ``r13d_strip``; the counts and areas are
+the same in run ``r14_strip``):
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +89,7 @@ those islands on its own region boxes. The project's spare report
 
 That is 57,498 um2, 0.91 points of the base's core and 0.98 points of the
 strip's. The farthest standard cell lies 134.2 um from an island in the base
-and 143.8 um in the strip revision (limit 150 um). Every spare flop is in
+and 141.7 um in the strip revision (limit 150 um, run ``r14_strip``). Every spare flop is in
 one chain of its own clock, and the scan shift simulation of each routed
 netlist shifts every chain.
 
@@ -102,12 +103,12 @@ Before and after
      - Base 1.2 (``r12_base``)
      - Base 1.3
      - Strip 1.2 (``r12_strip``)
-     - Strip 1.3
+     - Strip 1.3 (``r14_strip``)
    * - Utilization
      - 59.13%
      - 59.28%
      - 62.41%
-     - 63.95%
+     - 63.87%
    * - Idle tree cells kept at 16x
      - 2,329
      - 0
@@ -122,46 +123,47 @@ Before and after
      - 2.303 to 2.929 ns (no via resistance)
      - 2.310 to 2.922 ns
      - 2.256 to 2.992 ns (no via resistance)
-     - 2.272 to 2.989 ns
+     - 2.259 to 2.986 ns
    * - Core clock skew
      - 0.365 ns
      - 0.351 ns
      - 0.475 ns
-     - 0.455 ns
+     - 0.466 ns
    * - ``fab_clk``, spare flops included
      - 0.50 to 0.74 ns
      - 0.57 to 0.95 ns
      - 0.52 to 0.72 ns
-     - 0.58 to 0.91 ns
+     - 0.59 to 0.92 ns
    * - Power at the workload (sign-off)
      - 103.79 mW
      - 104.06 mW
      - 105.55 mW
-     - 106.92 mW
+     - 104.95 mW
    * - of it, the clock network
      - 23.8 mW
      - 23.96 mW
      - 23.2 mW
-     - 24.83 mW
+     - 25.01 mW
    * - of it, the spares (power breakdown)
      - -
      - 0.128 mW
      - -
-     - 0.183 mW
+     - 0.144 mW
    * - Setup, slow corner
      - +0.123 ns
      - +0.115 ns
      - +0.109 ns
-     - +0.165 ns
+     - +0.108 ns
    * - Hold
      - +0.034 ns
      - +0.099 ns
      - +0.048 ns
-     - +0.087 ns
+     - +0.090 ns
 
-The 1.3 figures are from runs ``r13d_base`` and ``r13d_strip`` on the
-layouts of commit ``78620d7``, the clock figures from the project's clock
-report on the extracted layouts (``make clock-report CLOCK_STAGE=final``).
+The base's 1.3 figures are from run ``r13d_base`` on the layouts of commit
+``78620d7`` and the strip's from run ``r14_strip`` on the layouts of commit
+``aa9b7a0``, the clock figures from the project's clock report on the
+extracted layouts (``make clock-report CLOCK_STAGE=final``).
 Every memory's capture registers trail it by at least 0.155 ns, and every
 request register trails it by at least 0.032 ns, in both revisions. Both
 revisions meet the specification's insertion and skew limits and miss the
@@ -545,19 +547,21 @@ feed points of the IR check move back onto their strap.
 Not checked
 -----------
 
-- Release 1.3 is not declared: items stay open (``signoff/pending``), and
-  the release bars allow none. On a clean clone of commit ``1aa8895`` the
-  base passed the release bars (run ``rel13_base``) and the strip ended
-  SIGNOFF FAIL, 29 checks passing and ``goals`` failing on power (106.92 mW against 106.6), since the release bars take no pending row (run ``rel13_strip``).
+- Release 1.3 is declared on commit ``4676b48``, whose clean clone passed
+  the release bars in both revisions (runs ``rel14_base`` and
+  ``rel14_strip``). The block-level equivalence with release 1.1 stays
+  listed in ``signoff/pending`` as undecided, and the release goal of
+  2.90 ns stays missed (above).
 - Release 1.2's clock figures were measured on the extraction without via
   resistance and were not measured again.
 - The true wires were not given to the placement and tree stages, whose
   estimates still take the platform's figures; only the routed stages
   extract.
-- The strip revision ends 0.32 mW over its power goal (listed). A
-  power recovery by sizing was tried on the base only, and the trial of
-  clone groups chosen on both placements was measured by the clock report
-  and sign-off's power check alone.
+- A power recovery by sizing was tried on the base only, and the trials of
+  clone groups chosen on both placements and of the strip placement stopped
+  at overflow 0.25 were measured by the clock report and sign-off's power
+  check alone. The strip's placement from the base's was not tried with
+  the clone groups chosen on both placements.
 - The late-leaf step's goal of 2.85 ns was not varied between 2.85 and
   3.0 ns on the layouts of ``78620d7``.
 - The kit's extra DRC rules were not run, as in every release.
