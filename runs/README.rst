@@ -800,6 +800,16 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - same netlist
      - 2.606
+   * - ``ci14b``
+     - ``ca9b403``
+     - CI on a clean clone, empty ``HOME``, with the strip placed from the base's: 46 of 46 steps pass in 1,066 s
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 ``runs/signoff.csv`` holds the figures of runs ``r13d_base`` and
 ``r14_strip`` (release 1.3) and ``hold_base`` and ``hold_strip`` (the ECO

@@ -253,7 +253,7 @@ Closed in release 1.3:
   release 1.2 layout (`make memory-table-check`, with its bad copies).
 - `make equiv-layout` proves the routed 1.3 base, spare cells included,
   EQUIVALENT in about two minutes (`runs/equivalence_layout.rst`), so CI
-  no longer passes an undecided proof, and CI takes 1,268 s (run `ci13i`),
+  no longer passes an undecided proof, and CI takes 1,066 s (run `ci14b`),
   within its 30 minutes.
 - The flow's extraction takes the kit's via resistance, so the ECO stage
   no longer times a path better than sign-off does (base: ECO stage
@@ -416,14 +416,16 @@ clock-spans` (how far each gate clone's registers and each tree cell's
 loads lie apart; it measures and judges nothing), `make
 equiv-units` (release 1.2 against release 1.1 unit by unit),
 `make unit-benches`, `make equiv-release`,
-`make pictures`, `make readme-pictures`, `make survivor-proofs`, `make
-vectors`, `make model-check`, `make bench`, `make early`. Each layout target
+`make pictures`, `make readme-pictures`, `make survivor-proofs` (and
+`make survivor-resets`, `make equiv-units-shadow` and their `-bad`
+targets, the shadow proofs of the survivors and of the changed units),
+`make vectors`, `make model-check`, `make bench`, `make early`. Each layout target
 takes `REVISION=strip` for the second revision. `build/` holds every output
 and may be a link to a cache folder.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD with its flow scripts in
-`$FLOW_HOME`, KLayout, Yosys with ABC, Verilator, Python 3, and
+`$FLOW_HOME`, KLayout, Yosys with ABC and sby (the shadow proofs), Verilator, Python 3, and
 ImageMagick for the README pictures. The synthesis, layout, simulation and
 equivalence tools, their versions and the step each runs are in
 [tools/README.rst](tools/README.rst).
