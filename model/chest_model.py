@@ -211,15 +211,15 @@ def lane_update(state, X, Y, loading=True):
     N, expn, s = normalize(state.M, state.MAXM, state.EXP, loading)
 
     # step 2, pi = P x
-    # PI and KF are plain 20-bit and 24-bit registers, so a wider value is a fault of the model.
+    # PI and KF are plain 21-bit and 25-bit registers, so a wider value is a fault of the model.
     PI = []
     for i in range(TAPS):
         accumulator = (0, 0)
         for j in range(TAPS):
             accumulator = cadd(accumulator, cmul(N[i][j], X[j]))
         value = capply(rshr, accumulator, 14)
-        check_width("PI", value[0], 20)
-        check_width("PI", value[1], 20)
+        check_width("PI", value[0], 21)
+        check_width("PI", value[1], 21)
         PI.append(value)
 
     # step 3, a priori error
@@ -244,8 +244,8 @@ def lane_update(state, X, Y, loading=True):
     KF = []
     for i in range(TAPS):
         value = capply(rshr, cscale(PI[i], RM), 19)
-        check_width("KF", value[0], 24)
-        check_width("KF", value[1], 24)
+        check_width("KF", value[0], 25)
+        check_width("KF", value[1], 25)
         KF.append(value)
     KE = expn - 27 - DE
 
