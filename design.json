@@ -68,7 +68,7 @@
       "+test=reset_core",
       "+test=reset_fab",
       "+test=reset_cross",
-      "+test=lengths,lag,lambda",
+      "+test=lengths,lag,lambda,tap_sum,pi_range",
       "+test=zeros",
       "+test=partial_unpaired",
       "+test=longpacket",

@@ -200,8 +200,8 @@ the interface notes and the RTL before its ECO was written. Each finding's fix
 is in the specification (*Lane hold*) and the ECO, and the test or run that
 covers it is named. The patched copy's bench has the runs ``hold`` and
 ``hold_cross``, and holds the 1.0 runs ``lengths``, ``lag`` and ``lambda``
-as one run (``+test=lengths,lag,lambda``), since a bench has at most twelve
-runs. The rows above that name those three runs hold for both benches.
+together in one run, since a bench has at most twelve runs. The rows above
+that name those three runs hold for both benches.
 
 .. list-table::
    :header-rows: 1

@@ -12,6 +12,7 @@ from chest_model import (  # noqa: E402
     LANE_OFFSET,
     PREAMBLE_TAPS,
     SYMBOL_SAMPLES,
+    TAPS,
     UPDATE_CYCLES,
     BlockModel,
     Config,
@@ -109,9 +110,14 @@ class Packet:
     zeros: tuple = None             # reference samples forced to zero, [start, stop)
     doppler: float = 1000.0
     paths: tuple = None             # fixed (delay, gain) pairs in place of a drawn channel
+    words: tuple = None             # hand-made (received, preamble, reference) words in place of drawn signals
 
 
 def packet_signals(rng, packet):
+    if packet.words:
+        received, preamble, reference = packet.words
+        return list(received), list(preamble), list(reference), None
+
     length = max(packet.rx or 0, packet.ref or 0)
     channel = FixedPaths(packet.paths) if packet.paths else Multipath(rng, packet.doppler)
     transmitted = []
@@ -239,6 +245,63 @@ CASES = {
                   [symbols(8), symbols(12, modulation="qam16"), symbols(9)]],
         configs=[(0x7D71, 0x4000)] * 3),
 }
+
+# HAND-MADE PACKETS
+FULL_SCALE = 32767
+PI_RANGE_SYMBOLS = 22
+PI_RANGE_FIRST = 1604
+
+# Each pattern turns the regressor's phase by k eighths of a turn from tap to tap, and None puts a corner of
+# the complex plane on every tap. With two columns the patterns are six samples apart, so they overlap and the
+# later one holds the shared samples.
+PI_RANGE_STEPS = {
+    1: (5, 3, 3, 2, 3, 3, 3, 1, 1, 4, 2, 2, 7, None),
+    2: (7, 1, 4, 5, 6, 3, 5, 2, 4, 1, 1, 6, 6, 7, 1, 3, 4, 1, 6, 2, 2, 3, 7, 7),
+}
+
+
+def complex_word(i, q):
+    return (q & 0xFFFF) << 16 | (i & 0xFFFF)
+
+
+def hand_made(received, preamble, reference):
+    return Packet(rx=len(received), ref=len(reference), words=(tuple(received), tuple(preamble), tuple(reference)))
+
+
+def preamble_on_first_taps(word):
+    return [word if delay < TAPS else 0 for _ in range(2) for delay in range(PREAMBLE_TAPS)]
+
+
+def tap_sum_packet():
+    # Full-scale taps and regressors take the imaginary part of H x to 16 x 8,388,352 x 32,767, above 2^41.
+    corner = complex_word(FULL_SCALE, FULL_SCALE)
+    return hand_made([0] * SYMBOL_SAMPLES, preamble_on_first_taps(corner), [corner] * SYMBOL_SAMPLES)
+
+
+def pi_range_packet(columns):
+    # Zero regressors double P in every update up to EXP = 127, where the diagonal saturates with s held at 0.
+    length = PI_RANGE_SYMBOLS * SYMBOL_SAMPLES
+    reference = [0] * length
+    spacing = update_samples(columns)[1] - update_samples(columns)[0]
+    for u, step in enumerate(PI_RANGE_STEPS[columns]):
+        n = PI_RANGE_FIRST + spacing * u
+        for j in range(TAPS):
+            if step is None:
+                reference[n - j] = complex_word(FULL_SCALE, FULL_SCALE)
+            else:
+                value = FULL_SCALE * cmath.exp(2j * math.pi * j * step / 8)
+                reference[n - j] = complex_word(int(math.floor(value.real + 0.5)), int(math.floor(value.imag + 0.5)))
+    return hand_made([0] * length, preamble_on_first_taps(complex_word(30000, 0)), reference)
+
+
+def pi_range_case(columns):
+    return dict(seed=23, lag=40, gap=200, channels=[[pi_range_packet(columns)]] * 2, configs=[(0x4000, 0x00004000)])
+
+
+CASES.update({
+    "tap_sum": dict(seed=22, lag=30, gap=200, channels=[[tap_sum_packet()]] * 2, configs=[(0x7D71, 0x00004000)]),
+    "pi_range": pi_range_case,
+})
 
 # LANE HOLD
 # Actions of hold.hex, which the testbench carries out at their times on the case's schedule
@@ -424,6 +487,8 @@ def hold_plan(case, configs, events, lines, columns):
 
 
 def generate(name, case, directory, columns):
+    if callable(case):
+        case = case(columns)
     configs, streams, events, lines, last = case_events(case)
 
     # HOLD PLAN

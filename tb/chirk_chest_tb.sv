@@ -2680,7 +2680,7 @@ module chirk_chest_tb;
     else if (name == "zeros") test_zeros();
     else if (name == "hold") test_hold();
     else if (name == "hold_cross") test_hold_cross();
-    else if (name == "lengths" || name == "lag" || name == "lambda") begin
+    else if (name == "lengths" || name == "lag" || name == "lambda" || name == "tap_sum" || name == "pi_range") begin
       power_on();
       run_case(name);
     end else begin
