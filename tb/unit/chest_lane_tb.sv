@@ -74,14 +74,16 @@ module chest_lane_tb #(
   // configurations keep row i in memory i mod 2 at word 8 (i div 2) + j. Writes are seen at the memory
   // wrappers' inputs.
   logic [31:0] covariance [8][8];
-  logic [47:0] gain [8];
+  logic signed [24:0] gain_re [8];
+  logic signed [24:0] gain_im [8];
   logic [47:0] tap [8];
   logic        memory_write [2];
   logic [7:0]  memory_address [2];
 
   for (genvar i = 0; i < 8; i++) begin : g_view
-    assign gain[i] = {dut.g_column[i % COLUMNS].u_column.kf_im[i / COLUMNS], dut.g_column[i % COLUMNS].u_column.kf_re[i / COLUMNS]};
-    assign tap[i]  = {dut.g_column[i % COLUMNS].u_column.h_im[i / COLUMNS], dut.g_column[i % COLUMNS].u_column.h_re[i / COLUMNS]};
+    assign gain_re[i] = dut.g_column[i % COLUMNS].u_column.kf_re[i / COLUMNS];
+    assign gain_im[i] = dut.g_column[i % COLUMNS].u_column.kf_im[i / COLUMNS];
+    assign tap[i]     = {dut.g_column[i % COLUMNS].u_column.h_im[i / COLUMNS], dut.g_column[i % COLUMNS].u_column.h_re[i / COLUMNS]};
   end
 
   if (COLUMNS == 2) begin : g_two
@@ -306,7 +308,7 @@ module chest_lane_tb #(
       check("RM", 64'(dut.rm), 64'(field(14)));
       check("DE", {55'd0, dut.de}, 64'(field(15) & 32'h1FF));
       for (int j = 0; j < 8; j++) begin
-        check($sformatf("KF %0d", j), 64'(gain[j]), {16'd0, vectors[base + 35 + 2*j][23:0], vectors[base + 34 + 2*j][23:0]});
+        check($sformatf("KF %0d", j), {14'd0, gain_im[j], gain_re[j]}, {14'd0, vectors[base + 35 + 2*j][24:0], vectors[base + 34 + 2*j][24:0]});
       end
     end
     check("EXPN", {56'd0, dut.exponent}, 64'(field(16) & 32'hFF));

@@ -8,8 +8,10 @@ import sys
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+import gen_vectors  # noqa: E402
 from chest_model import (  # noqa: E402
     PREAMBLE_TAPS,
+    SYMBOL_SAMPLES,
     TAPS,
     ModelRangeError,
     lane_update,
@@ -17,6 +19,8 @@ from chest_model import (  # noqa: E402
     sat,
     seed_lane,
     tap_gain,
+    unpack_complex,
+    update_samples,
 )
 
 OUTPUT = os.path.join(ROOT, "tests", "cases", "lane")
@@ -236,6 +240,20 @@ def holding(case, packets, updates, lam, mantissa, exponent):
                 case.snapshot()
 
 
+def block_packet(case, packet, columns, lam, mantissa, exponent):
+    # Lane 0's updates of a hand-made packet of the block's cases, at the update positions of the given columns.
+    received, preamble, reference = packet.words
+    case.seed([unpack_complex(w) for w in preamble[:PREAMBLE_TAPS]], lam, mantissa, exponent)
+    samples = [unpack_complex(w) for w in reference]
+    for k in range(len(received) // SYMBOL_SAMPLES):
+        for offset in update_samples(columns):
+            n = SYMBOL_SAMPLES * k + offset
+            X = [samples[n - d] if n >= d else (0, 0) for d in case.state.D]
+            if not case.update(X, unpack_complex(received[n])):
+                raise ModelRangeError("update at sample %d of the block's packet is outside the model's range" % n)
+        case.snapshot()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
@@ -253,6 +271,9 @@ def main():
     # Later plans take seeds after the first ones, so that those keep their vectors.
     later = {
         "held": lambda case: holding(case, 3, 28 * arguments.scale, 0x4000, 0x7FFF, -2),
+        "tap_sum": lambda case: block_packet(case, gen_vectors.tap_sum_packet(), 1, 0x7D71, 0x4000, 0),
+        "pi_range_columns1": lambda case: block_packet(case, gen_vectors.pi_range_packet(1), 1, 0x4000, 0x4000, 0),
+        "pi_range_columns2": lambda case: block_packet(case, gen_vectors.pi_range_packet(2), 2, 0x4000, 0x4000, 0),
     }
 
     for offset, (name, plan) in enumerate(sorted(plans.items()) + list(later.items())):
