@@ -1,4 +1,5 @@
 import filecmp
+import importlib.util
 import math
 import os
 import random
@@ -9,6 +10,7 @@ from dataclasses import replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import chest_model  # noqa: E402
 import gen_vectors  # noqa: E402
 from chest_model import (  # noqa: E402
     PREAMBLE_TAPS,
@@ -30,6 +32,8 @@ from chest_model import (  # noqa: E402
     satm,
     seed_lane,
     shift,
+    tap_word,
+    unpack_complex,
     update_samples,
 )
 
@@ -81,6 +85,39 @@ def recip_whole_step(dm):
     r0 = round((1 << 20) / ((dm >> 15)))
     t = (1 << 36) - dm * r0
     return (r0 * (t >> 15)) >> 9
+
+
+def planted_copy(name, edits):
+    # A copy of the model with text edits, each of which must match exactly once.
+    with open(chest_model.__file__) as handle:
+        text = handle.read()
+    for old, new in edits:
+        if text.count(old) != 1:
+            raise ValueError("%s: the model holds %d copies of %r" % (name, text.count(old), old.strip()))
+        text = text.replace(old, new)
+    folder = os.path.join(SCRATCH, name)
+    os.makedirs(folder, exist_ok=True)
+    path = os.path.join(folder, "chest_model.py")
+    with open(path, "w") as handle:
+        handle.write(text)
+    spec = importlib.util.spec_from_file_location("chest_model_" + name, path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def specified_model():
+    return chest_model
+
+
+def sum_wrapped_copy():
+    error = "    ERR, hit = csat(capply(rshr, csub(cscale(Y, 1 << 20), A), 20), 18)\n"
+    return planted_copy("sum_wrapped", [(error, "    A = capply(to_signed, A, 42)\n" + error)])
+
+
+def pi_wrapped_copy():
+    pi = "        value = capply(rshr, accumulator, 14)\n"
+    return planted_copy("pi_wrapped", [(pi, "        value = capply(to_signed, capply(rshr, accumulator, 14), 20)\n")])
 
 
 class HoldNextSymbol(HoldSchedule):
@@ -260,6 +297,56 @@ def check_hold(schedule):
         symbols, unheld[0], unheld[3])
 
 
+# FULL-SCALE SUMS
+# The gain (I, Q) of each case's first tap word, as the specification's arithmetic gives it and as a lane whose
+# sum wraps at the narrower width sends it. A word that is neither means that the case no longer reaches the range.
+TAP_SUM_WORDS = {"specified": (30739, 30739), "wrapped": (32767, 32767)}
+PI_RANGE_WORDS = {1: {"specified": (-32768, 32767), "wrapped": (32767, -32768)},
+                  2: {"specified": (32767, -32768), "wrapped": (-32768, -32768)}}
+PI_RANGE_SYMBOL = 21
+TAP_SUM_GAIN = 8388352
+
+
+def block_words(model, case, columns, symbol):
+    configs, streams, events, _, _ = gen_vectors.case_events(case)
+    block = model.BlockModel(configs, columns=columns).run(events)
+    return [word for c in range(2) for word in block.channels[c].taps[16 * symbol:16 * symbol + 16]], streams
+
+
+def judge_word(words, expected, where):
+    sent = words[0]
+    gain = unpack_complex(sent)
+    text = "%s sends Q %d, I %d" % (where, gain[1], gain[0])
+    if gain not in expected.values():
+        raise ValueError(text + ", neither the specified nor the wrapped word")
+    specified = tap_word(0, 0, 0, expected["specified"])
+    return sent == specified and words[16] == specified, text
+
+
+def check_tap_sum(source):
+    model = source()
+    case = gen_vectors.CASES["tap_sum"]
+    words, streams = block_words(model, case, 1, 0)
+    preamble = [unpack_complex(word) for _, word in streams[0][1][:PREAMBLE_TAPS]]
+    seeded = model.seed_lane(preamble, LAMBDA_098, 0x4000, 0)
+    if seeded.D != list(range(TAPS)) or seeded.H != [(TAP_SUM_GAIN, TAP_SUM_GAIN)] * TAPS:
+        return False, "seeding gives delays %s and gains %s" % (seeded.D, seeded.H)
+    return judge_word(words, TAP_SUM_WORDS, "tap_sum, symbol 0 on tap0,")
+
+
+def check_pi_range(source):
+    model = source()
+    texts = []
+    ok = True
+    for columns in (1, 2):
+        words, _ = block_words(model, gen_vectors.CASES["pi_range"](columns), columns, PI_RANGE_SYMBOL)
+        good, text = judge_word(words, PI_RANGE_WORDS[columns], "pi_range with %d column%s, symbol %d on tap0," % (
+            columns, "s" if columns == 2 else "", PI_RANGE_SYMBOL))
+        ok &= good
+        texts.append(text)
+    return ok, "; ".join(texts)
+
+
 def fresh_vectors():
     fresh = os.path.join(SCRATCH, "fresh")
     if "fresh" not in RUNS:
@@ -319,6 +406,8 @@ CHECKS = [
     ("lambda clamp", check_clamp, clamp_lambda, clamp_none, "no clamp"),
     ("reciprocal", check_reciprocal, recip, recip_whole_step, "seed table without the half step"),
     ("lane hold", check_hold, HoldSchedule, HoldNextSymbol, "the bit taken one symbol late"),
+    ("tap sum", check_tap_sum, specified_model, sum_wrapped_copy, "H x wrapped at 42 bits"),
+    ("pi range", check_pi_range, specified_model, pi_wrapped_copy, "PI wrapped at 20 bits"),
     ("vectors", generated_matches, committed_vectors, altered_copy, "one tap word altered"),
 ]
 
