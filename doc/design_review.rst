@@ -95,7 +95,8 @@ Plan review
      - Regions sized by their own cell area, front-end macros stacked.
      - region utilization from our floorplan check
    * - B3
-     - The SRAM read margin was about 0.1 ns, not 0.3 ns.
+     - The plan overstated the SRAM read margin at 0.3 ns (specification,
+       *Memories*, gives the figure).
      - medium
      - Capture flops beside ``DOUT``, macros clocked 0.15 to 0.2 ns early,
        gated nets balanced.
@@ -285,8 +286,8 @@ plan, and each names the run that covers it.
    * - P1
      - Balancing each tap only to the skew budget either adds 0.3 ns of
        skew (0.68 ns against 0.6 ns) or leaves a memory's newly gated
-       capture registers up to 0.125 ns ahead of the memory, so that the read
-       path (0.09 ns at zero skew) misses by about 0.035 ns and the request
+       capture registers up to 0.125 ns ahead of the memory, which takes
+       most of the read margin (specification, *Memories*), and the request
        pins need about 0.3 ns more hold delay. A mean advance does not show
        it.
      - high

@@ -542,9 +542,12 @@ Memories
 Every memory is driven from registers at its pins and its read data is
 captured by a register beside its ``DOUT`` pins, with nothing in between, so
 a read request in cycle ``t`` gives data from a register in cycle ``t + 3``.
-At the slow corner the clock to ``DOUT`` is about 5.59 ns with derate, which
-leaves about 0.1 ns at zero skew, so the macros are clocked 0.15 to 0.2 ns
-ahead of their capture registers.
+At the slow corner (1.08 V, 125 C) with ideal clocks, that is at zero skew,
+the read margin is 0.21 ns, the constraints' uncertainty and 5% derate
+included. It is the worst setup slack from ``DOUT`` into the scan capture flop
+(sg13g2_sdfrbpq_1) over the three memory types, and the two-port covariance
+memory sets it. The macros are clocked 0.15 to 0.2 ns ahead of their capture
+registers (*Clock tree*), and that advance adds to the margin.
 
 The sample and reference memories are written from their streams and read
 by the regressor unit. Reads come first. A stream word waits in a two-entry
@@ -730,7 +733,8 @@ over a third of the area.
 - Memories are R0 or MX, at least 20 um from the die edge, with a 4 um halo
   and a 20 um band at 60% density along each pin edge for the capture flops
   and hold cells. Each capture flop is moved next to its ``DOUT`` pin after
-  global placement, because the read leaves only about 0.2 ns.
+  global placement, because the read margin (*Memories*) leaves no room for
+  wire.
 - Regions for the front end, the register file and each lane guide global
   placement and are sized by their own cell area, so that each stays within
   five points of the block's utilization.
