@@ -130,6 +130,8 @@ Second reading
      - A reference packet is paired only with a sample packet that has
        received 1 to 200 samples when reference sample 0 arrives, else it is
        dropped and counted. The sample stream never waits for the reference.
+       A sample packet must not start before the reference sample 0 of the
+       previous packet has arrived.
      - runs ``reset_core`` and ``partial_unpaired``
    * - R2
      - An asynchronous clear from the other domain's reset could hit a

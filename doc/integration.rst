@@ -105,10 +105,13 @@ Stream timing
 
 Inputs are budgeted for an abutting front end (2.5 ns for samples) and the
 reference source (2.8 ns), outputs for the equalizer across the spine
-(3.1 ns). The reference source must deliver reference sample ``m`` no
-earlier than received sample ``m`` and at most 1,500 core cycles after it.
-Between packets the reference source needs at least 128 free cycles for the
-preamble response.
+(3.1 ns). The front end must deliver samples no faster than the sample
+rate, as the interface notes bound it (*Streams*). The reference source must
+deliver reference sample ``m`` no earlier than received sample ``m`` and at
+most 1,500 core cycles after it. A sample packet must not start before the
+reference sample 0 of the previous packet has arrived (specification,
+*Pairing*). Between packets the reference source needs at least 128 free
+cycles for the preamble response.
 
 Timing views
 ------------

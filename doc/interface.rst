@@ -114,11 +114,18 @@ Streams
 
 ``rxN_ready`` is high whenever the core is out of reset and configured. The
 sample stream is never held up by the reference stream, because the sample
-memory is circular. ``refN_ready`` is low while the reference memory holds
-no free word, which happens when the updates fall behind or both tap
-snapshots wait to be sent. With the tap stream never stalled, preamble words
-at most one a cycle and reference samples at most one every 16 cycles,
-``refN_ready`` is never low for more than 4 cycles in a row. ``tapN_valid`` is high while a tap word waits.
+memory is circular. Samples arrive at most at the sample rate: in any ``n``
+consecutive cycles at most ``n / 16 + 16`` samples. Faster samples would
+overwrite words of the sample memory that the updates still read.
+
+``refN_ready`` is low while the reference memory holds no free word, which
+happens when the updates fall behind or both tap snapshots wait to be sent.
+With the tap stream never stalled, every reference sample within the lag
+rule of the specification (*Packets and framing*), preamble words at most
+one a cycle and reference samples at most one every 16 cycles, ``refN_ready``
+is never low for more than 4 cycles in a row.
+
+``tapN_valid`` is high while a tap word waits.
 ``tapN_ready`` acts on the output register in the same cycle, so a word is
 never lost or repeated, whatever the pattern of ``tapN_ready``.
 

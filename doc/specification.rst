@@ -179,6 +179,11 @@ one. A new ``rxN_first`` always starts a new current sample packet, so a
 sample packet with no reference is simply overwritten in the circular sample
 memory and never holds up the sample stream.
 
+A sample packet must not start before the reference sample 0 of the previous
+packet has arrived. Otherwise, with the largest lag and a one-symbol sample
+packet, reference sample 0 arrives after the next sample packet has started,
+and the reference is paired with the wrong samples.
+
 After a core reset each stream drops its words up to its own next first flag.
 A reference packet whose sample packet was dropped is then unpaired, and the
 next complete pair is processed normally.
@@ -201,7 +206,8 @@ once both parts are in memory. Every complete symbol is processed, in order.
   ``LATE`` counts one. The sample memory would otherwise overwrite samples
   that the updates still read. At the stated largest lag this never happens.
 
-A dropped symbol sends no tap words and leaves the lane state as it was.
+A dropped symbol sends no tap words, leaves the lane state as it was and
+counts in no lane statistic.
 
 The counting rules in detail:
 
@@ -215,12 +221,16 @@ The counting rules in detail:
   cut inside that symbol therefore counts in ``PARTIAL``, not in ``LATE``.
 - The ``80k + 200`` rule counts every sample written since the paired
   packet's sample 0, later packets included, and is checked at the earliest
-  start of the symbol's updates.
+  start of the symbol's updates. That start is decided inside the block and
+  is not visible at the ports. Within a few cycles of the threshold either
+  outcome may occur.
 - The current sample packet of the pairing rule is the latest one, also
   after its last sample. A sample word that moves in the same cycle as
   reference sample 0 counts first.
-- A reference packet that ends while a complete symbol still waits for its
-  samples drops that symbol, which counts in ``LATE``.
+- A complete symbol whose reference arrived ahead of its samples still
+  waits for them after its reference packet has ended. It is processed when
+  they arrive, or dropped and counted in ``LATE`` if its sample packet ends
+  first, and the next packet waits for it.
 
 Reference samples before a packet's sample 0 read as zero, so the regressors
 of the first symbol never see another packet's history.
@@ -378,11 +388,21 @@ first lane ``2c`` (antenna 0), ``j`` = 0 to 7, then lane ``2c + 1``. A word is
 {antenna, last, ``D[j]``, gain Q, gain I}, with the gain
 ``sat(rshr(H[j], 8), 16)`` and ``last`` set on the 16th word.
 
+With the tap stream never stalled, the first tap word of a symbol comes
+within 62 cycles of the end of its updates, plus one cycle for each preamble
+word that arrives meanwhile and 16 cycles if the next packet's seeding starts
+meanwhile. The 62 cycles are the RTL's figure, counted from the last
+covariance write request of lane ``2c + 1`` to the first cycle with
+``tapC_valid`` high. Preamble words and seeding take the tap state memory
+first. ``tapC_valid`` may fall between the words of a snapshot.
+
 Snapshots are held in two banks of the tap state memory, each with the 16
 gains and the 16 delays, so a bank keeps the delays it was taken with even
-when the next packet has been seeded. When both banks wait to be sent, the
-lanes hold the next symbol's updates until one bank has been sent. The
-reference stream then stalls, since its memory fills.
+when the next packet has been seeded. When both banks are in use, the lanes
+hold the next symbol's updates until a bank is free. A bank is free once its
+words have been read into the output unit, which holds up to six of them.
+The reference stream stalls while the updates are held, since its memory
+fills.
 
 Lane hold (ECO revision)
 ------------------------
