@@ -140,6 +140,7 @@ The register file answers every transfer with OKAY and no wait state
 (``hreadyout`` is always high, ``hresp`` always low). It decodes
 ``haddr[11:2]`` and treats every transfer as a word access, whatever
 ``hsize``. Addresses that no register uses read as zero and ignore writes.
+Bits that no field names read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +161,7 @@ The register file answers every transfer with OKAY and no wait state
      - 0x00007D71
      - [15:0] forgetting factor ``LAM``, value ``LAM / 2^15``. A write below
        0x4000 or above 0x8000 stores the nearer end and sets
-       ``LAMBDA_CLAMPED``.
+       ``LAMBDA_CLAMPED``. The clamp compares [15:0] only.
    * - 0x008
      - ``DIAG``
      - RW
@@ -184,8 +185,8 @@ The register file answers every transfer with OKAY and no wait state
      - ``CLEAR``
      - WO
      -
-     - writing 1 to [0] clears the fewest updates and the longest update of
-       every lane in the core. Reads 0.
+     - writing 1 to [0] returns the fewest updates and the longest update of
+       every lane in the core to their reset values (0xFF and 0). Reads 0.
    * - 0x018
      - ``COUNT0``
      - RO
@@ -254,9 +255,14 @@ follows.
        without the write
    * - A write of 1 to a ``STATUS`` bit in the cycle its event sets it
      - the bit stays set, so no event is lost
+   * - A write to ``LAMBDA`` that clamps, then a read of ``STATUS``
+     - the write sets ``LAMBDA_CLAMPED`` at once, so a ``STATUS`` read in the
+       next transfer shows it
    * - A write to ``LAMBDA`` or ``DIAG`` during a packet
-     - the packet goes on with the values of its seeding. The next packet
-       takes the new values.
+     - a packet takes the ``LAMBDA`` and ``DIAG`` that the core holds when
+       its seeding starts, after its reference sample 0 and the previous
+       packet's last snapshot. Both lanes take the same values. A write that
+       reaches the core later applies to the next packet.
    * - A write to ``CLEAR`` during a symbol
      - the statistics restart. The symbol in progress is not counted, and
        the first symbol counted is the first whose updates start after the

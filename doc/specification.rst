@@ -369,11 +369,13 @@ the smaller delay ranks higher. The eight kept taps are loaded into lane
 ``2c + a`` in order of increasing delay: ``D[j]`` the delay and
 ``H[j] = tap * 2^8``.
 
-At the same time the lane takes ``LAM`` and the initial diagonal from the
-configuration in force, writes ``M[i][i] = DIAG_MANTISSA`` and zero elsewhere,
-sets ``EXP = DIAG_EXPONENT`` and ``MAXM = DIAG_MANTISSA``, and computes
-``LINV``. A write to ``LAMBDA`` or ``DIAG`` during a packet takes effect at
-the next packet.
+At the same time the lane takes ``LAM`` and the initial diagonal, writes
+``M[i][i] = DIAG_MANTISSA`` and zero elsewhere, sets ``EXP = DIAG_EXPONENT``
+and ``MAXM = DIAG_MANTISSA``, and computes ``LINV``. A packet takes the
+``LAMBDA`` and ``DIAG`` that the core holds when its seeding starts, after its
+reference sample 0 and the previous packet's last snapshot. Both lanes take
+the same values, from one copy made for the channel. A write that reaches the
+core later applies to the next packet.
 
 The preamble words may arrive while the lanes still process the previous
 packet's last symbol. Seeding waits until they are idle and the snapshot of
@@ -641,6 +643,8 @@ end of a fabric reset one ``fab_clk`` edge later than before, which the
      - clears the register file to its reset values. ``hreadyout`` is high
        and ``irq`` low. The core goes on with the configuration it holds
        until the register file sends its reset values after the reset.
+       After ``fab_rst_n``, ``CORE_READY``, the counts and the lane
+       statistics read their reset values until the first status transfer.
    * - both
      - 100 ns
      - as both of the above. The core stays not ready until the register
