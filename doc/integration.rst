@@ -157,8 +157,13 @@ specification is shared out:
 - the block keeps 2% from its TopMetal1 feed points, which is the limit that
   sign-off checks. It measured 0.15% (VDD) and 0.10% (VSS) in the base and 0.12% (VDD) and 0.14% (VSS) in the
   strip revision;
-- the chip's TopMetal2 gets 1%. A 10 um TopMetal2 rail across the 3.2 mm
-  outline is about 4.6 ohm, and at 5 mA it drops about 1.0%.
+- the chip's TopMetal2 gets 1%. At the workload the block draws about
+  104 mW at 1.2 V (typical corner, 104.06 mW in the base and 104.95 mW in
+  the strip revision of release 1.3), about 87 mA over the 10 VDD rails of
+  this plan, or 8.7 mA a rail. A 10 um TopMetal2 rail across the 3.2 mm
+  outline is about 4.6 ohm. Fed from one side, with that current drawn
+  along it, such a rail drops about 1.7%, over the chip's 1%. Fed from both
+  sides it drops about 0.4%.
 
 Scan
 ----

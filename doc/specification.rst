@@ -669,11 +669,12 @@ Clock gating
 ~~~~~~~~~~~~
 
 A register bank that loads only on a condition is clocked through
-``chest_clock_gate`` on that condition, and each gate serves eight registers
+``chest_clock_gate`` on that condition, and each gate serves four registers
 or more. The gate opens on ``scan_en``, so shift clocks every register, and
 its registers stay on chains of their own clock. Synthesis infers gates where
-the RTL gives a bank a load enable. Since release 1.2 the RTL also gates the
-banks that used to load in every cycle, by these rules:
+the RTL gives a bank of 4 bits or more a load enable, and the gate of
+``HOLD`` serves 4 registers. Since release 1.2 the RTL also gates the banks
+that used to load in every cycle, by these rules:
 
 - A memory wrapper gates its request address and data on the request, and
   its capture register on the read's return, a register of the read request
