@@ -270,16 +270,19 @@ lane's ``SATURATION`` count adds one for each marked update.
    ``N[i][j] = M[i][j] * 2^s`` for ``s >= 0``, and for ``s = -1`` gives
    ``rshr(M[i][j], 1)``, with 6 added to the real part of each diagonal
    entry. ``EXPN = EXP - s``.
-2. ``PI[i] = rshr(sum_j N[i][j] * X[j], 14)`` (a 20-bit register, which
-   always fits, except at ``EXP`` = 127 with a mantissa of 2^14 or more, where
-   ``s`` is held at 0 and 21 bits are needed; no input reaches it), so that
-   ``pi = P x`` has the value ``PI * 2^(EXPN - 15)``.
+2. ``PI[i] = rshr(sum_j N[i][j] * X[j], 14)``, so that ``pi = P x`` has the
+   value ``PI * 2^(EXPN - 15)``. Since ``|N| <= 32767`` and
+   ``|X| <= 32768``, each part of ``PI`` is at most 1,048,544 in magnitude
+   and takes 21 bits. It passes 20 bits only when ``s`` is held at 0 at
+   ``EXP`` = 127 with a mantissa of 2^14 or more.
 3. ``A = sum_j H[j] * X[j]`` and
    ``ERR = sat(rshr(Y * 2^20 - A, 20), 18)``: the a priori error
-   ``e = y - sum_j h[j] x[j]``.
+   ``e = y - sum_j h[j] x[j]``. Each part of ``A`` is below 2^42 in
+   magnitude, and one column sums all eight products.
 4. ``Z = max(0, sum_i (X[i].re * PI[i].re + X[i].im * PI[i].im))``, the
    real part of ``x^H pi`` in units of ``2^(EXPN - 30)``. A rounding that
-   makes it negative is held at zero, so that ``d >= lambda``.
+   makes it negative is held at zero, so that ``d >= lambda``. The sum is
+   below 2^39 in magnitude.
 5. The denominator ``d = LAM * 2^-15 + Z * 2^(EXPN - 30)`` as a float with a
    24-bit mantissa ``DM`` in [2^23, 2^24) and exponent ``DE``, so that
    ``d = DM * 2^(DE - 15)``:
@@ -307,7 +310,7 @@ lane's ``SATURATION`` count adds one for each marked update.
    packet, at seeding, from ``d = LAM * 2^-15`` (``Z = 0``):
    ``LINV = floor(RM / 2^(bits(LAM) - 9))``, the value ``1/lambda`` in Q2.16.
 7. Gain vector. ``KP[i] = PI[i] * RM`` and ``KF[i] = rshr(KP[i], 19)``
-   (24 bits). ``k[i] = KF[i] * 2^KE`` with ``KE = EXPN - 27 - DE``, a shared
+   (25 bits, since ``RM`` is at most 8,388,576). ``k[i] = KF[i] * 2^KE`` with ``KE = EXPN - 27 - DE``, a shared
    exponent for the eight entries.
 8. Taps. ``H[j] = sat(H[j] + shift(conj(KF[j]) * ERR, KE + 5), 24)``. This is
    ``h = h + conj(k) e``: the lane tracks the taps of ``y = sum h[j] x[j]``.
@@ -355,8 +358,9 @@ and the update divides by ``lambda >= 0.5``, so a positive definite ``P`` can
 at most double. At ``lambda`` = 0.5 with weak regressors the largest diagonal
 entries can therefore reach 32,786 and saturate at 32,767, an error below
 2^-11 of the entry, which marks the update. This is normal at that end of the
-range, so ``SATURATION`` is then no fault. What else overflows saturates and
-marks the update too. The forgetting factor register accepts 0x4000 to 0x8000 and clamps
+range, so ``SATURATION`` is then no fault. ``PI``, ``A``, ``Z`` and ``KF``
+are held at the widths of steps 2 to 7, the largest that any input gives, so
+they never wrap. What else overflows saturates and marks the update too. The forgetting factor register accepts 0x4000 to 0x8000 and clamps
 other writes to the nearer end, with the status bit ``LAMBDA_CLAMPED``.
 
 Seeding

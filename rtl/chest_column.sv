@@ -27,12 +27,12 @@ module chest_column #(
   input  logic [31:0]                x_stream,
   input  logic [31:0]                x_first,
   input  logic [31:0]                x_second,
-  input  logic [39:0]                pi_first,           // {im, re}, 20 bits each
-  input  logic [39:0]                pi_second,
+  input  logic [41:0]                pi_first,           // {im, re}, 21 bits each
+  input  logic [41:0]                pi_second,
   input  logic [23:0]                rm,
   input  logic [16:0]                linv,
   input  logic [35:0]                error,              // {im, re}, 18 bits each
-  input  logic [47:0]                kf_moved,           // KF of the row whose entries this column takes over
+  input  logic [49:0]                kf_moved,           // KF of the row whose entries this column takes over
   input  logic                       product_big,        // KE + 7 above 31
   input  logic [6:0]                 product_shift,      // 31 - (KE + 7), clamped
   input  logic                       tap_big,            // KE + 5 above 31
@@ -60,12 +60,12 @@ module chest_column #(
   // RESULTS
   output logic                       row_done,
   output logic [2:0]                 row_index,
-  output logic [39:0]                row_pi,
+  output logic [41:0]                row_pi,
   output logic signed [39:0]         z_first,            // x^H pi over the rows taken first by each command
   output logic signed [39:0]         z_second,
-  output logic signed [41:0]         sum_re,             // H x over the rows of this column
-  output logic signed [41:0]         sum_im,
-  output logic [48*(8/COLUMNS)-1:0]  gains,              // KF per local row, {im, re}, 24 bits each
+  output logic signed [43:0]         sum_re,             // H x over the rows of this column
+  output logic signed [43:0]         sum_im,
+  output logic [50*(8/COLUMNS)-1:0]  gains,              // KF per local row, {im, re}, 25 bits each
   output logic [48*(8/COLUMNS)-1:0]  taps,               // H per local row, {im, re}, 24 bits each
   output logic [14:0]                maxm,
   output logic                       saturated
@@ -237,15 +237,15 @@ module chest_column #(
   // STORED REGISTERS
   logic [3:2][2:0]    tap_row;
   logic [3:2]         tap_valid;
-  logic signed [41:0] accumulate_re;
-  logic signed [41:0] accumulate_im;
-  logic signed [23:0] kf_re [ROWS];
-  logic signed [23:0] kf_im [ROWS];
+  logic signed [43:0] accumulate_re;
+  logic signed [43:0] accumulate_im;
+  logic signed [24:0] kf_re [ROWS];
+  logic signed [24:0] kf_im [ROWS];
   logic signed [23:0] h_re [ROWS];
   logic signed [23:0] h_im [ROWS];
 
   for (genvar row = 0; row < ROWS; row++) begin : g_outputs
-    assign gains[48*row +: 48] = {kf_im[row], kf_re[row]};
+    assign gains[50*row +: 50] = {kf_im[row], kf_re[row]};
     assign taps[48*row +: 48]  = {h_im[row], h_re[row]};
   end
 
@@ -302,7 +302,7 @@ module chest_column #(
   end
 
   // BANK OPERANDS
-  // One bank of four 24 x 20 products serves every phase. The wide operand takes the complex factor as
+  // One bank of four 25 x 21 products serves every phase. The wide operand takes the complex factor as
   // {re, im, re, im} and the narrow one {re, im, im, re}, except for x^H pi and the scaling by 1/lambda.
   // KF takes {RM, 0, RM, 0}, one row at a time.
   logic               word_load;
@@ -313,20 +313,20 @@ module chest_column #(
   logic               scale_load;
   logic               bank_load;
   logic [2:0]         kf_row;
-  logic signed [23:0] row_kf_re;
-  logic signed [23:0] row_kf_im;
-  logic signed [23:0] entry_kf_re;
-  logic signed [23:0] entry_kf_im;
+  logic signed [24:0] row_kf_re;
+  logic signed [24:0] row_kf_im;
+  logic signed [24:0] entry_kf_re;
+  logic signed [24:0] entry_kf_im;
   logic [2:0]         h_row;
   logic signed [23:0] row_h_re;
   logic signed [23:0] row_h_im;
   logic signed [31:0] t [2];
   logic signed [32:0] v_next [2];
-  logic signed [23:0] wide_next [4];
-  logic signed [19:0] narrow_next [4];
+  logic signed [24:0] wide_next [4];
+  logic signed [20:0] narrow_next [4];
   logic               operand_clock;
-  logic signed [23:0] wide [4];
-  logic signed [19:0] narrow [4];
+  logic signed [24:0] wide [4];
+  logic signed [20:0] narrow [4];
 
   assign word_load     = tag_valid[4] & ~tag_update[4];
   assign command_z     = command_valid & (command_kind == KIND_Z);
@@ -338,8 +338,8 @@ module chest_column #(
   assign kf_row        = command_tap ? command_row : read_row;
   assign row_kf_re     = kf_re[kf_row[ROW_BITS-1:0]];
   assign row_kf_im     = kf_im[kf_row[ROW_BITS-1:0]];
-  assign entry_kf_re   = (read_moved & ~command_tap) ? signed'(kf_moved[23:0]) : row_kf_re;
-  assign entry_kf_im   = (read_moved & ~command_tap) ? signed'(kf_moved[47:24]) : row_kf_im;
+  assign entry_kf_re   = (read_moved & ~command_tap) ? signed'(kf_moved[24:0]) : row_kf_re;
+  assign entry_kf_im   = (read_moved & ~command_tap) ? signed'(kf_moved[49:25]) : row_kf_im;
   assign h_row         = command_error ? command_row : tap_row[3];
   assign row_h_re      = h_re[h_row[ROW_BITS-1:0]];
   assign row_h_im      = h_im[h_row[ROW_BITS-1:0]];
@@ -353,50 +353,50 @@ module chest_column #(
     wide_next[1]   = entry_kf_im;
     wide_next[2]   = entry_kf_re;
     wide_next[3]   = entry_kf_im;
-    narrow_next[0] = command_tap ? 20'(signed'(error[17:0])) : signed'(pi_first[19:0]);
-    narrow_next[1] = command_tap ? 20'(signed'(error[35:18])) : signed'(pi_first[39:20]);
-    narrow_next[2] = command_tap ? 20'(signed'(error[35:18])) : signed'(pi_first[39:20]);
-    narrow_next[3] = command_tap ? 20'(signed'(error[17:0])) : signed'(pi_first[19:0]);
+    narrow_next[0] = command_tap ? 21'(signed'(error[17:0])) : signed'(pi_first[20:0]);
+    narrow_next[1] = command_tap ? 21'(signed'(error[35:18])) : signed'(pi_first[41:21]);
+    narrow_next[2] = command_tap ? 21'(signed'(error[35:18])) : signed'(pi_first[41:21]);
+    narrow_next[3] = command_tap ? 21'(signed'(error[17:0])) : signed'(pi_first[20:0]);
     if (word_load) begin
-      wide_next[0]   = 24'(normal_re);
-      wide_next[1]   = 24'(normal_im);
-      wide_next[2]   = 24'(normal_re);
-      wide_next[3]   = 24'(normal_im);
-      narrow_next[0] = 20'(signed'(x_stream[15:0]));
-      narrow_next[1] = 20'(signed'(x_stream[31:16]));
-      narrow_next[2] = 20'(signed'(x_stream[31:16]));
-      narrow_next[3] = 20'(signed'(x_stream[15:0]));
+      wide_next[0]   = 25'(normal_re);
+      wide_next[1]   = 25'(normal_im);
+      wide_next[2]   = 25'(normal_re);
+      wide_next[3]   = 25'(normal_im);
+      narrow_next[0] = 21'(signed'(x_stream[15:0]));
+      narrow_next[1] = 21'(signed'(x_stream[31:16]));
+      narrow_next[2] = 21'(signed'(x_stream[31:16]));
+      narrow_next[3] = 21'(signed'(x_stream[15:0]));
     end else if (scale_load) begin
-      wide_next[0] = 24'(signed'(v_next[0][32:16]));
-      wide_next[1] = 24'(signed'({1'b0, v_next[0][15:0]}));
-      wide_next[2] = 24'(signed'(v_next[1][32:16]));
-      wide_next[3] = 24'(signed'({1'b0, v_next[1][15:0]}));
+      wide_next[0] = 25'(signed'(v_next[0][32:16]));
+      wide_next[1] = 25'(signed'({1'b0, v_next[0][15:0]}));
+      wide_next[2] = 25'(signed'(v_next[1][32:16]));
+      wide_next[3] = 25'(signed'({1'b0, v_next[1][15:0]}));
       for (int k = 0; k < 4; k++) begin
-        narrow_next[k] = 20'(linv);
+        narrow_next[k] = 21'(linv);
       end
     end else if (command_error) begin
-      wide_next[0]   = row_h_re;
-      wide_next[1]   = row_h_im;
-      wide_next[2]   = row_h_re;
-      wide_next[3]   = row_h_im;
-      narrow_next[0] = 20'(signed'(x_first[15:0]));
-      narrow_next[1] = 20'(signed'(x_first[31:16]));
-      narrow_next[2] = 20'(signed'(x_first[31:16]));
-      narrow_next[3] = 20'(signed'(x_first[15:0]));
+      wide_next[0]   = 25'(row_h_re);
+      wide_next[1]   = 25'(row_h_im);
+      wide_next[2]   = 25'(row_h_re);
+      wide_next[3]   = 25'(row_h_im);
+      narrow_next[0] = 21'(signed'(x_first[15:0]));
+      narrow_next[1] = 21'(signed'(x_first[31:16]));
+      narrow_next[2] = 21'(signed'(x_first[31:16]));
+      narrow_next[3] = 21'(signed'(x_first[15:0]));
     end else if (command_z) begin
-      wide_next[0]   = 24'(signed'(x_first[15:0]));
-      wide_next[1]   = 24'(signed'(x_first[31:16]));
-      wide_next[2]   = 24'(signed'(x_second[15:0]));
-      wide_next[3]   = 24'(signed'(x_second[31:16]));
-      narrow_next[0] = signed'(pi_first[19:0]);
-      narrow_next[1] = signed'(pi_first[39:20]);
-      narrow_next[2] = command_last ? accumulate_re[33:14] : signed'(pi_second[19:0]);
-      narrow_next[3] = command_last ? accumulate_im[33:14] : signed'(pi_second[39:20]);
+      wide_next[0]   = 25'(signed'(x_first[15:0]));
+      wide_next[1]   = 25'(signed'(x_first[31:16]));
+      wide_next[2]   = 25'(signed'(x_second[15:0]));
+      wide_next[3]   = 25'(signed'(x_second[31:16]));
+      narrow_next[0] = signed'(pi_first[20:0]);
+      narrow_next[1] = signed'(pi_first[41:21]);
+      narrow_next[2] = command_last ? accumulate_re[34:14] : signed'(pi_second[20:0]);
+      narrow_next[3] = command_last ? accumulate_im[34:14] : signed'(pi_second[41:21]);
     end else if (command_gain) begin
-      wide_next[0] = rm;
-      wide_next[1] = 24'sd0;
-      wide_next[2] = rm;
-      wide_next[3] = 24'sd0;
+      wide_next[0] = 25'(rm);
+      wide_next[1] = 25'sd0;
+      wide_next[2] = 25'(rm);
+      wide_next[3] = 25'sd0;
     end
   end
 
@@ -478,7 +478,7 @@ module chest_column #(
 
   // PRODUCTS
   logic               product_clock;
-  logic signed [43:0] product [4];
+  logic signed [45:0] product [4];
 
   chest_clock_gate u_gate_product (
     .clock       (clock),
@@ -524,8 +524,8 @@ module chest_column #(
     term_im[1] = 51'(product[3]) ^ {51{negate_3}};
   end
 
-  // Phase A rows start at 2^13, so PI = rshr(sum, 14) is a plain slice. The sums wrap, which is harmless
-  // while PI fits 20 bits. KF and the scaling by 1/lambda take their rounding constants here.
+  // Phase A rows start at 2^13, so PI = rshr(sum, 14) is a plain slice. KF and the scaling by 1/lambda
+  // take their rounding constants here.
   always_comb begin
     base_re = 51'sd0;
     base_im = 51'sd0;
@@ -564,8 +564,8 @@ module chest_column #(
   );
 
   always_ff @(posedge accumulate_clock) begin
-    accumulate_re <= combined_re[41:0];
-    accumulate_im <= combined_im[41:0];
+    accumulate_re <= combined_re[43:0];
+    accumulate_im <= combined_im[43:0];
   end
 
   assign sum_re = accumulate_re;
@@ -616,13 +616,13 @@ module chest_column #(
 
   assign row_done  = word_valid[3] & (word_j[7] == 3'd7);
   assign row_index = word_row[7];
-  assign row_pi    = {accumulate_im[33:14], accumulate_re[33:14]};
+  assign row_pi    = {accumulate_im[34:14], accumulate_re[34:14]};
 
   // GAIN VECTOR
   for (genvar row = 0; row < ROWS; row++) begin : g_gains
     logic               gain_clock;
-    logic signed [23:0] value_re;
-    logic signed [23:0] value_im;
+    logic signed [24:0] value_re;
+    logic signed [24:0] value_im;
 
     chest_clock_gate u_gate_gain (
       .clock       (clock),
@@ -632,8 +632,8 @@ module chest_column #(
     );
 
     always_ff @(posedge gain_clock) begin
-      value_re <= combined_re[42:19];
-      value_im <= combined_im[42:19];
+      value_re <= combined_re[43:19];
+      value_im <= combined_im[43:19];
     end
 
     assign kf_re[row] = value_re;
@@ -670,18 +670,18 @@ module chest_column #(
 
   // SHIFT BY KE + 7 OR KE + 5
   // The shift runs right on the value times 2^32 and keeps one bit more than the result, for the rounding.
-  logic signed [43:0] t_raw [2];
+  logic signed [45:0] t_raw [2];
   logic               shift_big;
   logic [6:0]         shift_amount;
-  logic signed [75:0] shifted [2];
+  logic signed [77:0] shifted [2];
   logic               shift_clock;
   logic signed [33:0] guard [2];
   logic               over_product [2];
   logic               over_tap [2];
   logic               negative [2];
 
-  assign t_raw[0]     = total_re[43:0];
-  assign t_raw[1]     = total_im[43:0];
+  assign t_raw[0]     = total_re[45:0];
+  assign t_raw[1]     = total_im[45:0];
   assign shift_big    = tap_valid[2] ? tap_big : product_big;
   assign shift_amount = tap_valid[2] ? tap_shift : product_shift;
 
@@ -702,9 +702,9 @@ module chest_column #(
     tap_row[3] <= tap_row[2];
     for (int part = 0; part < 2; part++) begin
       guard[part]        <= shifted[part][33:0];
-      over_product[part] <= shift_big ? (t_raw[part] != 44'sd0) : (shifted[part][75:33] != {43{shifted[part][75]}});
-      over_tap[part]     <= shift_big ? (t_raw[part] != 44'sd0) : (shifted[part][75:27] != {49{shifted[part][75]}});
-      negative[part]     <= shift_big ? t_raw[part][43] : shifted[part][75];
+      over_product[part] <= shift_big ? (t_raw[part] != 46'sd0) : (shifted[part][77:33] != {45{shifted[part][77]}});
+      over_tap[part]     <= shift_big ? (t_raw[part] != 46'sd0) : (shifted[part][77:27] != {51{shifted[part][77]}});
+      negative[part]     <= shift_big ? t_raw[part][45] : shifted[part][77];
     end
   end
 

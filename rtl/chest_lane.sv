@@ -121,12 +121,12 @@ module chest_lane #(
   // COLUMN RESULTS
   logic [COLUMNS-1:0] row_done;
   logic [2:0]         row_index [COLUMNS];
-  logic [39:0]        row_pi [COLUMNS];
+  logic [41:0]        row_pi [COLUMNS];
   logic signed [39:0] column_z_first [COLUMNS];
   logic signed [39:0] column_z_second [COLUMNS];
-  logic signed [41:0] column_sum_re [COLUMNS];
-  logic signed [41:0] column_sum_im [COLUMNS];
-  logic [48*ROWS-1:0] column_gains [COLUMNS];
+  logic signed [43:0] column_sum_re [COLUMNS];
+  logic signed [43:0] column_sum_im [COLUMNS];
+  logic [50*ROWS-1:0] column_gains [COLUMNS];
   logic [48*ROWS-1:0] column_taps [COLUMNS];
   logic [14:0]        column_maxm [COLUMNS];
   logic [COLUMNS-1:0] column_saturated;
@@ -249,12 +249,12 @@ module chest_lane #(
   end
 
   // PI FILE
-  logic [39:0] pi [8];
+  logic [41:0] pi [8];
 
   for (genvar i = 0; i < 8; i++) begin : g_pi
     logic        pi_here;
     logic        pi_clock;
-    logic [39:0] pi_value;
+    logic [41:0] pi_value;
 
     assign pi_here = row_done[i % COLUMNS] & (row_index[i % COLUMNS] == 3'(i / COLUMNS));
 
@@ -279,6 +279,7 @@ module chest_lane #(
   logic [23:0]       rm;
   logic signed [8:0] de;
 
+  // |Z| < 2^39, since |PI| <= 1,048,544 and |X| <= 32,768 in each of 16 products, so bit 39 is the sign.
   always_comb begin
     z_sum = 40'd0;
     for (int c = 0; c < COLUMNS; c++) begin
@@ -415,16 +416,16 @@ module chest_lane #(
   // PI AND X BUSES
   // One register stage carries PI from the file to each column. The ring is still after phase A, so x[i]
   // is taken from position 7 - i.
-  logic [39:0] pi_first [COLUMNS];
-  logic [39:0] pi_second [COLUMNS];
+  logic [41:0] pi_first [COLUMNS];
+  logic [41:0] pi_second [COLUMNS];
   logic [31:0] x_first [COLUMNS];
   logic [31:0] x_second [COLUMNS];
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_buses
     logic        first_clock;
     logic        second_clock;
-    logic [39:0] first_value;
-    logic [39:0] second_value;
+    logic [41:0] first_value;
+    logic [41:0] second_value;
 
     chest_clock_gate u_gate_first (
       .clock       (clock),
@@ -482,19 +483,19 @@ module chest_lane #(
     logic        cross_valid;
     logic [7:0]  cross_address;
     logic [31:0] cross_data;
-    logic [47:0] kf_moved;
+    logic [49:0] kf_moved;
 
     if (COLUMNS == 2) begin : g_cross
       assign cross_valid   = conjugate_valid[1-c] & (conjugate_target[1-c] == 1'(c));
       assign cross_address = conjugate_address[1-c];
       assign cross_data    = conjugate_data[1-c];
       // Column 1 takes over two entries of row 4, whose KF column 0 holds as its local row 2.
-      assign kf_moved      = column_gains[1-c][48*2 +: 48];
+      assign kf_moved      = column_gains[1-c][50*2 +: 50];
     end else begin : g_alone
       assign cross_valid   = 1'b0;
       assign cross_address = 8'd0;
       assign cross_data    = 32'd0;
-      assign kf_moved      = 48'd0;
+      assign kf_moved      = 50'd0;
     end
 
     chest_column #(

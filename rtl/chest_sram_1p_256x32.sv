@@ -70,7 +70,7 @@ module chest_sram_1p_256x32 (
   );
 
   // CAPTURE REGISTER
-  // Nothing may stand between DOUT and this flop: the macro's clock to output leaves about 0.25 ns.
+  // Nothing may stand between DOUT and this flop: at the slow corner and zero skew a read leaves 0.21 ns.
   // Its load condition therefore goes to the clock gate, from a register of the read in the macro.
   logic capture_clock;
 
