@@ -105,10 +105,13 @@ Stream timing
 
 Inputs are budgeted for an abutting front end (2.5 ns for samples) and the
 reference source (2.8 ns), outputs for the equalizer across the spine
-(3.1 ns). The reference source must deliver reference sample ``m`` no
-earlier than received sample ``m`` and at most 1,500 core cycles after it.
-Between packets the reference source needs at least 128 free cycles for the
-preamble response.
+(3.1 ns). The front end must deliver samples no faster than the sample
+rate, as the interface notes bound it (*Streams*). The reference source must
+deliver reference sample ``m`` no earlier than received sample ``m`` and at
+most 1,500 core cycles after it. A sample packet must not start before the
+reference sample 0 of the previous packet has arrived (specification,
+*Pairing*). Between packets the reference source needs at least 128 free
+cycles for the preamble response.
 
 Timing views
 ------------
@@ -154,8 +157,13 @@ specification is shared out:
 - the block keeps 2% from its TopMetal1 feed points, which is the limit that
   sign-off checks. It measured 0.15% (VDD) and 0.10% (VSS) in the base and 0.12% (VDD) and 0.14% (VSS) in the
   strip revision;
-- the chip's TopMetal2 gets 1%. A 10 um TopMetal2 rail across the 3.2 mm
-  outline is about 4.6 ohm, and at 5 mA it drops about 1.0%.
+- the chip's TopMetal2 gets 1%. At the workload the block draws about
+  104 mW at 1.2 V (typical corner, 104.06 mW in the base and 104.95 mW in
+  the strip revision of release 1.3), about 87 mA over the 10 VDD rails of
+  this plan, or 8.7 mA a rail. A 10 um TopMetal2 rail across the 3.2 mm
+  outline is about 4.6 ohm. Fed from one side, with that current drawn
+  along it, such a rail drops about 1.7%, over the chip's 1%. Fed from both
+  sides it drops about 0.4%.
 
 Scan
 ----

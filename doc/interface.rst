@@ -114,11 +114,18 @@ Streams
 
 ``rxN_ready`` is high whenever the core is out of reset and configured. The
 sample stream is never held up by the reference stream, because the sample
-memory is circular. ``refN_ready`` is low while the reference memory holds
-no free word, which happens when the updates fall behind or both tap
-snapshots wait to be sent. With the tap stream never stalled, preamble words
-at most one a cycle and reference samples at most one every 16 cycles,
-``refN_ready`` is never low for more than 4 cycles in a row. ``tapN_valid`` is high while a tap word waits.
+memory is circular. Samples arrive at most at the sample rate: in any ``n``
+consecutive cycles at most ``n / 16 + 16`` samples. Faster samples would
+overwrite words of the sample memory that the updates still read.
+
+``refN_ready`` is low while the reference memory holds no free word, which
+happens when the updates fall behind or both tap snapshots wait to be sent.
+With the tap stream never stalled, every reference sample within the lag
+rule of the specification (*Packets and framing*), preamble words at most
+one a cycle and reference samples at most one every 16 cycles, ``refN_ready``
+is never low for more than 4 cycles in a row.
+
+``tapN_valid`` is high while a tap word waits.
 ``tapN_ready`` acts on the output register in the same cycle, so a word is
 never lost or repeated, whatever the pattern of ``tapN_ready``.
 
@@ -133,6 +140,7 @@ The register file answers every transfer with OKAY and no wait state
 (``hreadyout`` is always high, ``hresp`` always low). It decodes
 ``haddr[11:2]`` and treats every transfer as a word access, whatever
 ``hsize``. Addresses that no register uses read as zero and ignore writes.
+Bits that no field names read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +161,7 @@ The register file answers every transfer with OKAY and no wait state
      - 0x00007D71
      - [15:0] forgetting factor ``LAM``, value ``LAM / 2^15``. A write below
        0x4000 or above 0x8000 stores the nearer end and sets
-       ``LAMBDA_CLAMPED``.
+       ``LAMBDA_CLAMPED``. The clamp compares [15:0] only.
    * - 0x008
      - ``DIAG``
      - RW
@@ -177,8 +185,8 @@ The register file answers every transfer with OKAY and no wait state
      - ``CLEAR``
      - WO
      -
-     - writing 1 to [0] clears the fewest updates and the longest update of
-       every lane in the core. Reads 0.
+     - writing 1 to [0] returns the fewest updates and the longest update of
+       every lane in the core to their reset values (0xFF and 0). Reads 0.
    * - 0x018
      - ``COUNT0``
      - RO
@@ -247,9 +255,14 @@ follows.
        without the write
    * - A write of 1 to a ``STATUS`` bit in the cycle its event sets it
      - the bit stays set, so no event is lost
+   * - A write to ``LAMBDA`` that clamps, then a read of ``STATUS``
+     - the write sets ``LAMBDA_CLAMPED`` at once, so a ``STATUS`` read in the
+       next transfer shows it
    * - A write to ``LAMBDA`` or ``DIAG`` during a packet
-     - the packet goes on with the values of its seeding. The next packet
-       takes the new values.
+     - a packet takes the ``LAMBDA`` and ``DIAG`` that the core holds when
+       its seeding starts, after its reference sample 0 and the previous
+       packet's last snapshot. Both lanes take the same values. A write that
+       reaches the core later applies to the next packet.
    * - A write to ``CLEAR`` during a symbol
      - the statistics restart. The symbol in progress is not counted, and
        the first symbol counted is the first whose updates start after the

@@ -179,6 +179,11 @@ one. A new ``rxN_first`` always starts a new current sample packet, so a
 sample packet with no reference is simply overwritten in the circular sample
 memory and never holds up the sample stream.
 
+A sample packet must not start before the reference sample 0 of the previous
+packet has arrived. Otherwise, with the largest lag and a one-symbol sample
+packet, reference sample 0 arrives after the next sample packet has started,
+and the reference is paired with the wrong samples.
+
 After a core reset each stream drops its words up to its own next first flag.
 A reference packet whose sample packet was dropped is then unpaired, and the
 next complete pair is processed normally.
@@ -201,7 +206,8 @@ once both parts are in memory. Every complete symbol is processed, in order.
   ``LATE`` counts one. The sample memory would otherwise overwrite samples
   that the updates still read. At the stated largest lag this never happens.
 
-A dropped symbol sends no tap words and leaves the lane state as it was.
+A dropped symbol sends no tap words, leaves the lane state as it was and
+counts in no lane statistic.
 
 The counting rules in detail:
 
@@ -215,12 +221,16 @@ The counting rules in detail:
   cut inside that symbol therefore counts in ``PARTIAL``, not in ``LATE``.
 - The ``80k + 200`` rule counts every sample written since the paired
   packet's sample 0, later packets included, and is checked at the earliest
-  start of the symbol's updates.
+  start of the symbol's updates. That start is decided inside the block and
+  is not visible at the ports. Within a few cycles of the threshold either
+  outcome may occur.
 - The current sample packet of the pairing rule is the latest one, also
   after its last sample. A sample word that moves in the same cycle as
   reference sample 0 counts first.
-- A reference packet that ends while a complete symbol still waits for its
-  samples drops that symbol, which counts in ``LATE``.
+- A complete symbol whose reference arrived ahead of its samples still
+  waits for them after its reference packet has ended. It is processed when
+  they arrive, or dropped and counted in ``LATE`` if its sample packet ends
+  first, and the next packet waits for it.
 
 Reference samples before a packet's sample 0 read as zero, so the regressors
 of the first symbol never see another packet's history.
@@ -260,16 +270,19 @@ lane's ``SATURATION`` count adds one for each marked update.
    ``N[i][j] = M[i][j] * 2^s`` for ``s >= 0``, and for ``s = -1`` gives
    ``rshr(M[i][j], 1)``, with 6 added to the real part of each diagonal
    entry. ``EXPN = EXP - s``.
-2. ``PI[i] = rshr(sum_j N[i][j] * X[j], 14)`` (a 20-bit register, which
-   always fits, except at ``EXP`` = 127 with a mantissa of 2^14 or more, where
-   ``s`` is held at 0 and 21 bits are needed; no input reaches it), so that
-   ``pi = P x`` has the value ``PI * 2^(EXPN - 15)``.
+2. ``PI[i] = rshr(sum_j N[i][j] * X[j], 14)``, so that ``pi = P x`` has the
+   value ``PI * 2^(EXPN - 15)``. Since ``|N| <= 32767`` and
+   ``|X| <= 32768``, each part of ``PI`` is at most 1,048,544 in magnitude
+   and takes 21 bits. It passes 20 bits only when ``s`` is held at 0 at
+   ``EXP`` = 127 with a mantissa of 2^14 or more.
 3. ``A = sum_j H[j] * X[j]`` and
    ``ERR = sat(rshr(Y * 2^20 - A, 20), 18)``: the a priori error
-   ``e = y - sum_j h[j] x[j]``.
+   ``e = y - sum_j h[j] x[j]``. Each part of ``A`` is below 2^42 in
+   magnitude, and one column sums all eight products.
 4. ``Z = max(0, sum_i (X[i].re * PI[i].re + X[i].im * PI[i].im))``, the
    real part of ``x^H pi`` in units of ``2^(EXPN - 30)``. A rounding that
-   makes it negative is held at zero, so that ``d >= lambda``.
+   makes it negative is held at zero, so that ``d >= lambda``. The sum is
+   below 2^39 in magnitude.
 5. The denominator ``d = LAM * 2^-15 + Z * 2^(EXPN - 30)`` as a float with a
    24-bit mantissa ``DM`` in [2^23, 2^24) and exponent ``DE``, so that
    ``d = DM * 2^(DE - 15)``:
@@ -297,7 +310,7 @@ lane's ``SATURATION`` count adds one for each marked update.
    packet, at seeding, from ``d = LAM * 2^-15`` (``Z = 0``):
    ``LINV = floor(RM / 2^(bits(LAM) - 9))``, the value ``1/lambda`` in Q2.16.
 7. Gain vector. ``KP[i] = PI[i] * RM`` and ``KF[i] = rshr(KP[i], 19)``
-   (24 bits). ``k[i] = KF[i] * 2^KE`` with ``KE = EXPN - 27 - DE``, a shared
+   (25 bits, since ``RM`` is at most 8,388,576). ``k[i] = KF[i] * 2^KE`` with ``KE = EXPN - 27 - DE``, a shared
    exponent for the eight entries.
 8. Taps. ``H[j] = sat(H[j] + shift(conj(KF[j]) * ERR, KE + 5), 24)``. This is
    ``h = h + conj(k) e``: the lane tracks the taps of ``y = sum h[j] x[j]``.
@@ -345,8 +358,9 @@ and the update divides by ``lambda >= 0.5``, so a positive definite ``P`` can
 at most double. At ``lambda`` = 0.5 with weak regressors the largest diagonal
 entries can therefore reach 32,786 and saturate at 32,767, an error below
 2^-11 of the entry, which marks the update. This is normal at that end of the
-range, so ``SATURATION`` is then no fault. What else overflows saturates and
-marks the update too. The forgetting factor register accepts 0x4000 to 0x8000 and clamps
+range, so ``SATURATION`` is then no fault. ``PI``, ``A``, ``Z`` and ``KF``
+are held at the widths of steps 2 to 7, the largest that any input gives, so
+they never wrap. What else overflows saturates and marks the update too. The forgetting factor register accepts 0x4000 to 0x8000 and clamps
 other writes to the nearer end, with the status bit ``LAMBDA_CLAMPED``.
 
 Seeding
@@ -359,11 +373,13 @@ the smaller delay ranks higher. The eight kept taps are loaded into lane
 ``2c + a`` in order of increasing delay: ``D[j]`` the delay and
 ``H[j] = tap * 2^8``.
 
-At the same time the lane takes ``LAM`` and the initial diagonal from the
-configuration in force, writes ``M[i][i] = DIAG_MANTISSA`` and zero elsewhere,
-sets ``EXP = DIAG_EXPONENT`` and ``MAXM = DIAG_MANTISSA``, and computes
-``LINV``. A write to ``LAMBDA`` or ``DIAG`` during a packet takes effect at
-the next packet.
+At the same time the lane takes ``LAM`` and the initial diagonal, writes
+``M[i][i] = DIAG_MANTISSA`` and zero elsewhere, sets ``EXP = DIAG_EXPONENT``
+and ``MAXM = DIAG_MANTISSA``, and computes ``LINV``. A packet takes the
+``LAMBDA`` and ``DIAG`` that the core holds when its seeding starts, after its
+reference sample 0 and the previous packet's last snapshot. Both lanes take
+the same values, from one copy made for the channel. A write that reaches the
+core later applies to the next packet.
 
 The preamble words may arrive while the lanes still process the previous
 packet's last symbol. Seeding waits until they are idle and the snapshot of
@@ -378,11 +394,21 @@ first lane ``2c`` (antenna 0), ``j`` = 0 to 7, then lane ``2c + 1``. A word is
 {antenna, last, ``D[j]``, gain Q, gain I}, with the gain
 ``sat(rshr(H[j], 8), 16)`` and ``last`` set on the 16th word.
 
+With the tap stream never stalled, the first tap word of a symbol comes
+within 62 cycles of the end of its updates, plus one cycle for each preamble
+word that arrives meanwhile and 16 cycles if the next packet's seeding starts
+meanwhile. The 62 cycles are the RTL's figure, counted from the last
+covariance write request of lane ``2c + 1`` to the first cycle with
+``tapC_valid`` high. Preamble words and seeding take the tap state memory
+first. ``tapC_valid`` may fall between the words of a snapshot.
+
 Snapshots are held in two banks of the tap state memory, each with the 16
 gains and the 16 delays, so a bank keeps the delays it was taken with even
-when the next packet has been seeded. When both banks wait to be sent, the
-lanes hold the next symbol's updates until one bank has been sent. The
-reference stream then stalls, since its memory fills.
+when the next packet has been seeded. When both banks are in use, the lanes
+hold the next symbol's updates until a bank is free. A bank is free once its
+words have been read into the output unit, which holds up to six of them.
+The reference stream stalls while the updates are held, since its memory
+fills.
 
 Lane hold (ECO revision)
 ------------------------
@@ -542,9 +568,12 @@ Memories
 Every memory is driven from registers at its pins and its read data is
 captured by a register beside its ``DOUT`` pins, with nothing in between, so
 a read request in cycle ``t`` gives data from a register in cycle ``t + 3``.
-At the slow corner the clock to ``DOUT`` is about 5.59 ns with derate, which
-leaves about 0.1 ns at zero skew, so the macros are clocked 0.15 to 0.2 ns
-ahead of their capture registers.
+At the slow corner (1.08 V, 125 C) with ideal clocks, that is at zero skew,
+the read margin is 0.21 ns, the constraints' uncertainty and 5% derate
+included. It is the worst setup slack from ``DOUT`` into the scan capture flop
+(sg13g2_sdfrbpq_1) over the three memory types, and the two-port covariance
+memory sets it. The macros are clocked 0.15 to 0.2 ns ahead of their capture
+registers (*Clock tree*), and that advance adds to the margin.
 
 The sample and reference memories are written from their streams and read
 by the regressor unit. Reads come first. A stream word waits in a two-entry
@@ -618,6 +647,8 @@ end of a fabric reset one ``fab_clk`` edge later than before, which the
      - clears the register file to its reset values. ``hreadyout`` is high
        and ``irq`` low. The core goes on with the configuration it holds
        until the register file sends its reset values after the reset.
+       After ``fab_rst_n``, ``CORE_READY``, the counts and the lane
+       statistics read their reset values until the first status transfer.
    * - both
      - 100 ns
      - as both of the above. The core stays not ready until the register
@@ -642,11 +673,12 @@ Clock gating
 ~~~~~~~~~~~~
 
 A register bank that loads only on a condition is clocked through
-``chest_clock_gate`` on that condition, and each gate serves eight registers
+``chest_clock_gate`` on that condition, and each gate serves four registers
 or more. The gate opens on ``scan_en``, so shift clocks every register, and
 its registers stay on chains of their own clock. Synthesis infers gates where
-the RTL gives a bank a load enable. Since release 1.2 the RTL also gates the
-banks that used to load in every cycle, by these rules:
+the RTL gives a bank of 4 bits or more a load enable, and the gate of
+``HOLD`` serves 4 registers. Since release 1.2 the RTL also gates the banks
+that used to load in every cycle, by these rules:
 
 - A memory wrapper gates its request address and data on the request, and
   its capture register on the read's return, a register of the read request
@@ -730,7 +762,8 @@ over a third of the area.
 - Memories are R0 or MX, at least 20 um from the die edge, with a 4 um halo
   and a 20 um band at 60% density along each pin edge for the capture flops
   and hold cells. Each capture flop is moved next to its ``DOUT`` pin after
-  global placement, because the read leaves only about 0.2 ns.
+  global placement, because the read margin (*Memories*) leaves no room for
+  wire.
 - Regions for the front end, the register file and each lane guide global
   placement and are sized by their own cell area, so that each stays within
   five points of the block's utilization.
