@@ -347,6 +347,26 @@ def check_pi_range(source):
     return ok, "; ".join(texts)
 
 
+# LARGEST x^H pi
+
+def z_narrow_copy():
+    z = '    check_width("Z", Z_raw, 40)\n'
+    return planted_copy("z_narrow", [(z, '    check_width("Z", Z_raw, 38)\n')])
+
+
+def check_z_bound(source):
+    # Mantissas of 32767 at EXP = 127, where s is held at 0, and regressors at full scale give about the
+    # largest x^H pi that any input reaches.
+    model = source()
+    state = model.seed_lane([(0, 0)] * PREAMBLE_TAPS, 0x4000, 0x7FFF, 127)
+    state = replace(state, M=[[(-32767, 32767)] * TAPS for _ in range(TAPS)], MAXM=32767)
+    try:
+        _, record = model.lane_update(state, [(-32768, -32768)] * TAPS, (0, 0))
+    except model.ModelRangeError as error:
+        return False, str(error)
+    return abs(record["Z_raw"]) >= 1 << 37, "x^H pi = %d" % record["Z_raw"]
+
+
 def fresh_vectors():
     fresh = os.path.join(SCRATCH, "fresh")
     if "fresh" not in RUNS:
@@ -408,6 +428,7 @@ CHECKS = [
     ("lane hold", check_hold, HoldSchedule, HoldNextSymbol, "the bit taken one symbol late"),
     ("tap sum", check_tap_sum, specified_model, sum_wrapped_copy, "H x wrapped at 42 bits"),
     ("pi range", check_pi_range, specified_model, pi_wrapped_copy, "PI wrapped at 20 bits"),
+    ("z bound", check_z_bound, specified_model, z_narrow_copy, "x^H pi held to 38 bits"),
     ("vectors", generated_matches, committed_vectors, altered_copy, "one tap word altered"),
 ]
 

@@ -211,7 +211,8 @@ def lane_update(state, X, Y, loading=True):
     N, expn, s = normalize(state.M, state.MAXM, state.EXP, loading)
 
     # step 2, pi = P x
-    # PI and KF are plain 21-bit and 25-bit registers, so a wider value is a fault of the model.
+    # PI, KF and the sum of x^H pi are plain 21-bit, 25-bit and 40-bit registers, so a wider value is a fault
+    # of the model.
     PI = []
     for i in range(TAPS):
         accumulator = (0, 0)
@@ -234,6 +235,7 @@ def lane_update(state, X, Y, loading=True):
     for i in range(TAPS):
         Z += X[i][0] * PI[i][0] + X[i][1] * PI[i][1]
     Z_raw = Z
+    check_width("Z", Z_raw, 40)
     Z = max(0, Z)
 
     # steps 5 and 6, denominator and reciprocal
