@@ -573,7 +573,8 @@ the read margin is 0.21 ns, the constraints' uncertainty and 5% derate
 included. It is the worst setup slack from ``DOUT`` into the scan capture flop
 (sg13g2_sdfrbpq_1) over the three memory types, and the two-port covariance
 memory sets it. The macros are clocked 0.15 to 0.2 ns ahead of their capture
-registers (*Clock tree*), and that advance adds to the margin.
+registers (*Clock tree*). That advance adds to the margin, less the 5%
+derate of the two clock paths below their common point.
 
 The sample and reference memories are written from their streams and read
 by the regressor unit. Reads come first. A stream word waits in a two-entry
@@ -739,7 +740,8 @@ revision's 59%. The floorplan script derives it from those figures.
 Utilization counts the final layout's cells, scan flops, clock tree and
 repair buffers included, fill and decap not, and the macros, over the core
 area. The row count is rounded up, so the base lands just under 59% with the
-freeze's cell area. The trial outline before freeze (3,229.6 x 2,018.5 um)
+freeze's cell area. The wider product banks of release 1.4 add 3.4% of cell
+area on the same outline and pins, and the base holds 60.7%. The trial outline before freeze (3,229.6 x 2,018.5 um)
 was sized from the synthesized cells times 1.3.
 
 The regions are sized from the synthesized cells, each flop counted at the
@@ -814,8 +816,8 @@ them:
   8x cells only. Each leaf is then sized to the smallest cell that holds its
   registers' clock slew within 0.15 ns, so 16x cells stand on the trunk,
   hubs and taps.
-- Sized down in full, the tree would take the base below its utilization
-  window (58.5 to 59.5%). The stage gives area back where it costs least:
+- Sized down in full, the tree could take the base below its utilization
+  window (58.5 to 61%). The stage then gives area back where it costs least:
   whole trees behind the gates whose clocks run least return to 16x cells,
   ranked by each gate's toggle rate in the workload
   (``constraints/clock_gate_activity.tcl``, written by ``make

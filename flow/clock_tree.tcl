@@ -896,7 +896,7 @@ puts "leaves sized by load: [llength $leaves]"
 # Cells and macros over the core, fill and decap not counted, as the
 # floorplan check measures it. The outline is fixed, so the smaller tree
 # cells alone can take the base under its window.
-set utilization_range [expr {$revision eq "strip" ? {58.5 65.0} : {58.5 59.5}}]
+set utilization_range [expr {$revision eq "strip" ? {58.5 66.0} : {58.5 61.0}}]
 set utilization_margin 0.05
 
 proc utilization {} {

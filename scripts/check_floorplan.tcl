@@ -3,9 +3,11 @@ source [file join [file dirname [file normalize [info script]]] .. flow settings
 set def_file [setting_from_env CHECK_DEF $build_dir/place.def]
 
 # TARGETS
-# The base holds 59% within half a point. The strip keeps the base's cells in
-# 93% of its area, about 63%, and must not pass 65%.
-set utilization_range [expr {$revision eq "strip" ? {58.5 65.0} : {58.5 59.5}}]
+# The outline holds the cells of the RTL freeze at 59%, and its pins are fixed.
+# The 21-bit PI and 25-bit gains of the update add 3.4% of cell area, so the
+# base may reach 61%. The strip keeps the base's cells in 93% of its area,
+# about 65%, and must not pass 66%.
+set utilization_range [expr {$revision eq "strip" ? {58.5 66.0} : {58.5 61.0}}]
 set region_spread 5.0
 set strip_share 0.07
 set edge_clearance 20.0
