@@ -986,15 +986,15 @@ flops, 4 ``core_clk`` flops, a clock gate and about 15 gates. That takes 5
 ``fab_clk`` islands and 2 ``core_clk`` islands (10 and 4 flops, 7 clock
 gates and 63 gates). One island per 45,000 um2 would give the region one or
 two, so its islands stand on a checkerboard of 75 um pitch inside the
-region, 8 of them in its 300 x 272 um, and the 150 um grid skips it.
+region, 6 of them in its 300 x 261 um, and the 150 um grid skips it.
 
 The checkerboard over the whole core has 171 points, 29 of them on
-memories, and 8 more stand in the register file. Repair and the clock tree place cells where global placement left none, and
+memories, and 6 more stand in the register file. Repair and the clock tree place cells where global placement left none, and
 the strip maps the islands onto narrower regions, so the stage builds
 coverage to 140 um, 10 um inside the pitch, over every point 10 um apart
 where a standard cell can stand (off the memories, their halos and hard
-blockages): 9 islands cover points that moved grid points left beyond that
-reach, and 2 are left out as redundant. The plan's figure of about 115 islands counted the
+blockages): 8 islands cover points that moved grid points left beyond that
+reach, and 1 is left out as redundant. The plan's figure of about 115 islands counted the
 standard-cell area alone; the points along the core's edges and beside the
 memories serve only part of a diamond each, which the count follows. The
 spare stage measured:
@@ -1009,8 +1009,8 @@ spare stage measured:
      - 46
      - 0
    * - register file
-     - 3
-     - 6
+     - 2
+     - 5
    * - lane 0
      - 36
      - 0
@@ -1024,13 +1024,14 @@ spare stage measured:
      - 36
      - 0
    * - all
-     - 180
-     - 6
+     - 179
+     - 5
 
-These are 186 islands of 16 cells, 2,976 cells and 54,672 um2, with the
-spare tap gates, their ties and drivers 57,498 um2: 0.91 points of the
-base's core (6.335 mm2) and 0.98 points of the strip revision's (5.888 mm2),
-which holds the same spares.
+These are 184 islands of 16 cells, 2,944 cells and 54,084 um2, with the
+spare tap gates, their ties and drivers 56,911 um2: 0.90 points of the
+base's core (6.335 mm2) and 0.97 points of the strip revision's (5.888 mm2),
+which holds the same spares. Release 1.3, with a register file region 272 um
+high, had 186 islands.
 
 The spare report of each routed revision lists the islands by region and
 clock and measures the largest distance from any standard cell to its

@@ -810,6 +810,76 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - -
      - -
+   * - ``bench_before``
+     - ``c29e77b``
+     - the testbench with the cases ``tap_sum`` and ``pi_range`` on the RTL of release 1.3: both fail with the words of ``runs/update_widths.rst``; the lane unit testbench fails both at the old widths
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``synth15``
+     - ``0c3cb91``
+     - synthesis of the 21-bit ``PI``, 25-bit gain and 44-bit ``A``
+     - +0.003 (layout estimate)
+     - -
+     - -
+     - -
+     - -
+     - 130,465
+     - 2.070
+   * - ``base15a``
+     - ``0c3cb91``
+     - base through the tree stage: stops on the tree stage's utilization guard, 60.07% against 59.5%
+     - +0.162 (tree stage)
+     - 0
+     - +0.100
+     - -
+     - -
+     - same netlist
+     - -
+   * - ``rec_base``
+     - ``1ca9af0``
+     - base laid out with the windows of 58.5 to 61%, ``signoff run --record`` on bench, size, placement, routing, timing, power and goals: goals fail, power 108.67 mW against release 1.3's 104.8; utilization 60.74%, clock 2.334 to 2.968 ns, skew 0.370 ns
+     - +0.146
+     - 0
+     - +0.087
+     - none
+     - 0
+     - 130,465 synthesized
+     - 2.694
+   * - ``rec_strip``
+     - ``1ca9af0``
+     - the same on the strip: goals fail, power 108.57 mW against 106.6; utilization 65.03%, clock 2.333 to 2.922 ns, skew 0.328 ns; ``make equiv-layout REVISION=strip`` EQUIVALENT in 108 s
+     - +0.118
+     - 0
+     - +0.093
+     - none
+     - 0
+     - same netlist
+     - 2.674
+   * - ``func15``
+     - ``38543f6``
+     - ``signoff run --only lock,design,bench,coverage,mutants``: 16 of 16 runs, lines 99.71%, branches 98.56%, mutants 28 of 30 and 18 of 20; the four survivors are those proved before (``runs/mutants_survivors.rst``, ``runs/equivalence_units.rst``), and ``make survivor-resets`` and its bad cases pass on the new lane
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``rel15_base``
+     - ``38543f6``
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone with ``REVISION``'s base-layer revision at 0x02: another netlist of the same function, routed clock 3.086 ns and a memory advance of 0.092 ns, 114.07 mW; SIGNOFF FAIL on goals and record; stopped before the strip
+     - +0.106
+     - 0
+     - +0.060
+     - 54 (ECO reroute)
+     - 0
+     - 131,177 synthesized
+     - 2.756
 
 ``runs/signoff.csv`` holds the figures of runs ``r13d_base`` and
 ``r14_strip`` (release 1.3) and ``hold_base`` and ``hold_strip`` (the ECO
