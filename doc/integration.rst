@@ -21,11 +21,11 @@ Outlines
    * - base
      - 3,223.58 x 2,014.74 um (6,494,676 um2)
      - 3,192.48 x 1,984.50 um at (15.36, 15.12)
-     - 59.1% (59.13% in release 1.2)
+     - 60.7% (59.28% in release 1.3)
    * - strip
      - 2,997.93 x 2,014.74 um (6,040,050 um2), 93.0% of the base
      - 2,966.88 x 1,984.50 um at (15.36, 15.12)
-     - 63.6% (62.41% in release 1.2)
+     - 65.0% (63.87% in release 1.3)
 
 Both revisions have the origin at the southwest corner and the same height.
 The strip revision ends at x = 2,997.93 um, where the base has its east edge
@@ -155,12 +155,12 @@ The drops of the chip's rails and of the block add, so the 3% a rail of the
 specification is shared out:
 
 - the block keeps 2% from its TopMetal1 feed points, which is the limit that
-  sign-off checks. It measured 0.15% (VDD) and 0.10% (VSS) in the base and 0.12% (VDD) and 0.14% (VSS) in the
-  strip revision;
+  sign-off checks. It measured 0.10% (VDD) and 0.13% (VSS) in the base and
+  0.10% (VDD) and 0.11% (VSS) in the strip revision of release 1.4;
 - the chip's TopMetal2 gets 1%. At the workload the block draws about
-  104 mW at 1.2 V (typical corner, 104.06 mW in the base and 104.95 mW in
-  the strip revision of release 1.3), about 87 mA over the 10 VDD rails of
-  this plan, or 8.7 mA a rail. A 10 um TopMetal2 rail across the 3.2 mm
+  109 mW at 1.2 V (typical corner, 108.67 mW in the base and 108.57 mW in
+  the strip revision of release 1.4), about 91 mA over the 10 VDD rails of
+  this plan, or 9.1 mA a rail. A 10 um TopMetal2 rail across the 3.2 mm
   outline is about 4.6 ohm. Fed from one side, with that current drawn
   along it, such a rail drops about 1.7%, over the chip's 1%. Fed from both
   sides it drops about 0.4%.
@@ -236,8 +236,32 @@ outline:
 - The clock tree is rebuilt. Its insertion delay differs from the base's by
   0.008 ns on average, so the chip must balance against the figure of the revision it
   uses.
-- Utilization rises from 59% to about 63% (62.4% in release 1.2, whose strip
-  needs no 16x idle trees to stay inside its bound).
+- Utilization rises from about 61% to about 65% (60.74% and 65.03% in
+  release 1.4).
+
+Release 1.4
+-----------
+
+Release 1.4 makes the update's arithmetic exact for every legal input
+(specification, *The update*). For the chip:
+
+- No port, outline or supply changes, and every pin, supply shape and
+  memory stays where release 1.3 put it. Tap words differ from release 1.3
+  only where its lanes wrapped: full-scale taps and regressors with
+  ``COLUMNS`` = 1, and ``EXP`` = 127 with a mantissa of 2^14 or more.
+  ``REVISION`` still reads 0x00000100, so it does not tell a 1.4 die from a
+  1.3 die (interface notes, *Revision*).
+- The wider product banks add 3.4% of synthesized cell area. Utilization
+  is 60.7% in the base and 65.0% in the strip revision.
+- The workload power rises to 108.67 mW in the base and 108.57 mW in the
+  strip revision (runs ``rec_base`` and ``rec_strip``, typical corner), 4.6
+  and 3.6 mW above release 1.3, nearly all in the lanes' columns.
+- The core clock's insertion delay at the slow corner is 2.334 to
+  2.968 ns with a mean of 2.653 ns in the base, and 2.333 to 2.922 ns with a
+  mean of 2.648 ns in the strip revision, with a skew of 0.370 and
+  0.328 ns. ``fab_clk`` averages 0.65 ns in the base and 0.69 ns in the
+  strip revision. The chip balances against the figure of the revision it
+  uses.
 
 Release 1.3
 -----------

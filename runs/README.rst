@@ -880,12 +880,33 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - 131,177 synthesized
      - 2.756
+   * - ``rel16_base``
+     - ``2e032ac``
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone, base: SIGNOFF PASS under the release bars, 29 checks, ``record`` 17 of 17, power 108.67 mW against 109.8, IR 0.10% VDD and 0.13% VSS; layouts the same bit for bit as those of ``rec_base``; the project's scripts pass
+     - +0.146
+     - 0
+     - +0.087
+     - none
+     - 0
+     - 130,465 synthesized
+     - 2.694
+   * - ``rel16_strip``
+     - ``2e032ac``
+     - the same run, strip: SIGNOFF PASS under the release bars, 30 checks, ``frozen`` 0 changes, ``record`` 17 of 17, power 108.57 mW against 111.6, IR 0.10% VDD and 0.11% VSS; the project's scripts and the pin comparison (413 pins) pass
+     - +0.118
+     - 0
+     - +0.093
+     - none
+     - 0
+     - same netlist
+     - 2.674
 
-``runs/signoff.csv`` holds the figures of runs ``r13d_base`` and
-``r14_strip`` (release 1.3) and ``hold_base`` and ``hold_strip`` (the ECO
+``runs/signoff.csv`` holds the figures of runs ``rec_base`` and
+``rec_strip`` (release 1.4) and ``hold_base`` and ``hold_strip`` (the ECO
 layouts of release 1.1). It is written by ``signoff run --record`` and held
 by the sign-off's ``record`` check. The records of release 1.0 are
 ``base_closure.rst``, ``mutants_survivors.rst`` and ``release_1.0.rst``,
 that of release 1.1 is ``hold_eco.rst``, that of release 1.2 is
 ``power_recovery.rst``, and those of release 1.3 are ``spare_cells.rst``,
-``equivalence_units.rst`` and ``equivalence_layout.rst``.
+``equivalence_units.rst`` and ``equivalence_layout.rst``, and that of
+release 1.4 is ``update_widths.rst``.

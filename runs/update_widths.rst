@@ -97,7 +97,10 @@ and at most 66% for the strip. The base now holds 60.74% and the strip
 Record runs ``rec_base`` and ``rec_strip`` (``signoff run --record --only
 bench,size,placement,routing,timing,power,goals`` on the layouts of commit
 ``1ca9af0``), with the project's clock report, floorplan check and power
-breakdown:
+breakdown. The release runs ``rel16_base`` and ``rel16_strip`` on a clean
+clone of commit ``2e032ac`` rebuilt the same layouts bit for bit (equal
+``final.def``) and passed the release bars, with IR drops of 0.10% VDD and
+0.13% VSS in the base and 0.10% and 0.11% in the strip.
 
 .. list-table::
    :header-rows: 1

@@ -5,28 +5,31 @@ baseband. It tracks the channel of two 10 MHz channels, each on two antennas,
 with four recursive least-squares lanes of eight taps, and sends the delays
 and gains of every stream to the equalizer after each symbol. It is one flat
 block, `chirk_chest`, in IHP SG13G2 at 160 MHz, with 14 SRAMs and about
-125,000 synthesized cells. It comes in two revisions with the same netlist:
+130,000 synthesized cells. It comes in two revisions with the same netlist:
 the base, and the strip revision, which gives the east 7% of the width to the
 east neighbour with every west, north and south pin in place.
 
-Release 1.3 adds spare cells for metal-only changes and a read-only
-`REVISION` register to both revisions, and splits the largest clock gates
-for insertion margin. **Release 1.3 is declared on commit `4676b48`**:
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone of that commit
-passed both revisions (runs `rel14_base` and `rel14_strip`). Both meet
-their power goals; the strip's placement now starts from the base's,
-which took its workload power from 106.92 to 104.95 mW. Both meet the
-specification's clock insertion and skew limits, measured with the via
-resistance of the kit in the flow's extraction, and miss the release goal
-of 2.90 ns (listed below). The earlier releases stay buildable, as below.
+Release 1.4 makes the update's arithmetic exact for every legal input. Two
+inputs wrapped registers of the lanes: the sum `A = H X` at 42 bits with one
+column, and `PI` at 20 bits at the top exponent. `PI` is now 21 bits, the
+gain 25 and `A` 44, and both revisions were laid out again by the same flow
+on the same outline, memories and pins. **Release 1.4 is declared on
+commit `2e032ac`**: `make signoff SIGNOFF_FLAGS=--release` on a clean clone
+of that commit passed both revisions (runs `rel16_base` and `rel16_strip`).
+The wider product banks cost 3.4% of cell area and 3.6 to 4.6 mW at the
+workload, so the base misses the specification's 59% utilization (60.74%)
+and both revisions miss release 1.3's power goals, whose release 1.4 form
+adds 5.0 mW (listed below). `REVISION` still reads base-layer revision 1, since the netlist with
+the raised constant did not close in layout (listed below). Release 1.3 is
+declared on commit `4676b48` and stays buildable, as below.
 
-| Base revision, release 1.3 | Strip revision, release 1.3 |
+| Base revision, release 1.4 | Strip revision, release 1.4 |
 |---|---|
-| ![Routed base revision of release 1.3 with its spare islands](doc/pictures/final_base.png) | ![Routed strip revision of release 1.3 with its spare islands](doc/pictures/final_strip.png) |
+| ![Routed base revision of release 1.4 with its spare islands](doc/pictures/final_base.png) | ![Routed strip revision of release 1.4 with its spare islands](doc/pictures/final_strip.png) |
 
-The pictures are the routed layouts of commit `4676b48` (`make
+The pictures are the routed layouts of commit `2e032ac` (`make
 readme-pictures`; `make pictures` writes full-size ones into `build/`), with
-a yellow box around each of the 186 spare islands and the 23 smaller spare
+a yellow box around each of the 184 spare islands and the 23 smaller spare
 tap gates: the front-end memories in the west, the register file at its pins
 on the south edge, the four lanes' covariance memories in two back-to-back
 rows and the TopMetal1 straps. The strip revision is 225.65 um narrower and
@@ -40,6 +43,7 @@ holds the same spares on its own region boxes.
 | 1.1 | `3ac4405` | the 1.0 databases with the lane hold ECO of `eco/hold.patch` | `git checkout 3ac4405`, then `make signoff` (both 1.0 revisions, both ECOs, their equivalence and pin comparisons) |
 | 1.2 | `c47f320` | the lane hold in the source, clock gating and a sized clock tree | `git checkout c47f320`, then `make signoff` |
 | 1.3 | `4676b48` | spare islands, `REVISION`, gate clones, the strip placed from the base's | `git checkout 4676b48`, then `make signoff` |
+| 1.4 | `2e032ac` | `PI` in 21 bits, the gain in 25 and `A` in 44 | `git checkout 2e032ac`, then `make signoff` |
 
 A checkout of `2ef62a7` or `3ac4405` rebuilds its databases and GDS as they
 were released: one `make signoff` on a clean checkout of `a94e72b`, whose
@@ -53,6 +57,30 @@ README.
 The ECO stage (`flow/hold.tcl`), its patch, its two sign-off configurations,
 its make targets and its CI steps left the main line with the fold of
 release 1.2. They stay in the history and in both earlier release commits.
+
+## Release 1.4: exact update arithmetic
+
+The record is [runs/update_widths.rst](runs/update_widths.rst).
+
+- With one column the lane summed the eight products of `A = H X` in one
+  42-bit accumulator, which wrapped with taps and regressors near full scale
+  (testbench case `tap_sum`). At `EXP` = 127 with a mantissa of 2^14 or more,
+  which the reset `DIAG` reaches after 20 symbols of zero regressors at
+  `LAMBDA` 0x4000, `PI` needed 21 bits and wrapped at 20 (case `pi_range`).
+  The RTL of release 1.3 sends tap gains that differ from the specification
+  in both cases.
+- The column's accumulators and the lane's column sums are 44 bits, `PI` is
+  21 bits from the column to the lane's `PI` file and back, and the gain
+  `KF` is 25 bits, so the product banks form 25 x 21 products. `x^H pi`
+  stays 40 bits, since it stays below 2^39 (specification, *The update*,
+  steps 2 to 7).
+- Both cases are in the testbench, the lane unit testbench (both `COLUMNS`
+  values) and the model checks, each seen to fail on the RTL of release 1.3
+  and, in the model checks, on planted copies of the model that wrap at the
+  old widths. The model raises on a `PI`, `KF` or `x^H pi` wider than its
+  register.
+- No ECO or metal change of release 1.3 exists, so none is kept aside: the
+  flow's own ECO stage rebuilt both layouts.
 
 ## Release 1.3: spare cells and a metal revision
 
@@ -179,151 +207,115 @@ the chip's floorplan decides between them.
 
 ## Targets and results
 
-Release 1.2 figures are from runs `r12_base` and `r12_strip` (`make signoff`
-with `--record`, commit `4ce4d91`) and the release bars of runs
-`r12_release_base` and `r12_release_strip` (commit `c47f320`); release 1.1
-figures are in that release's README. Release 1.3 figures are from runs
-`r13d_base` (`make signoff-revision` with `--record` on the layouts of
-commit `78620d7`, run from commit `064d660`; the base's layouts of commit
-`4676b48` are the same bit for bit) and `r14_strip` (the same on the
-layouts of commit `aa9b7a0`), with the project's own scripts of those
-runs.
-Release 1.2's clock figures were measured without via resistance (above)
-and were not measured again.
+Release 1.4 figures are from the record runs `rec_base` and `rec_strip`
+(`signoff run --record` on power, timing, placement, routing, size and the
+bench, layouts of commit `1ca9af0`) and the release bars of runs
+`rel16_base` and `rel16_strip` (`make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of commit `2e032ac`), with the project's own scripts of those
+runs. Release 1.3 figures are from runs `r13d_base` and `r14_strip` and the
+release bars of runs `rel14_base` and `rel14_strip` (commit `4676b48`);
+earlier releases' figures are in their READMEs.
 
-| Target | Specification | Base 1.2 | Strip 1.2 | Base 1.3 | Strip 1.3 |
+| Target | Specification | Base 1.3 | Strip 1.3 | Base 1.4 | Strip 1.4 |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | PASS, 30 checks |
-| Release bars (`--release`) | PASS | PASS, 30 checks | PASS, 31 checks | PASS, 29 checks, `record` 17 of 17 (run `rel14_base`) | PASS, 30 checks, `record` 17 of 17 (run `rel14_strip`) |
-| Power at the workload | 1.2: at most 120.0 / 123.0 mW; 1.3: 104.8 / 106.6 mW | 103.8 mW | 105.6 mW | 104.06 mW | 104.95 mW |
-| Spares' power (unit `spares`) | counted in the above | - | - | 0.128 mW | 0.144 mW |
-| Setup, slow corner, `func` | slack >= 0 | +0.123 ns | +0.109 ns | +0.115 ns | +0.108 ns |
-| Hold, every mode and corner | slack >= 0 | +0.034 ns (fast) | +0.048 ns (fast) | +0.099 ns (fast) | +0.090 ns (fast) |
-| Core clock insertion delay | at most 3.0 ns; release 1.3 goal 2.90 ns | 2.303 to 2.929 ns, mean 2.63 (no via resistance) | 2.256 to 2.992 ns, mean 2.59 (no via resistance) | 2.310 to 2.922 ns, mean 2.64 (goal missed) | 2.259 to 2.986 ns, mean 2.65 (goal missed) |
-| Core clock skew, memories and spare flops included | at most 0.6 ns | 0.365 ns | 0.475 ns | 0.351 ns | 0.466 ns |
-| Memory capture advance, each memory | at least 0.150 ns, no request register ahead | 0.155 to 0.176 ns | 0.157 to 0.187 ns | 0.156 to 0.192 ns, requests 0.032 ns behind or more | 0.153 to 0.195 ns, requests 0.026 ns behind or more |
-| Fabric clock insertion delay | - | 0.50 to 0.74 ns | 0.52 to 0.72 ns | 0.57 to 0.95 ns | 0.59 to 0.92 ns |
-| Spare islands, largest distance to a cell | every cell within 150 um | - | - | 186 islands, 134.2 um | same islands, 141.7 um |
-| Register file spares | at least 9 `fab_clk` and 4 `core_clk` flops | - | - | 12 and 6 flops (6 and 3 islands) | same |
-| Static IR drop | at most 2% of the block's 3% | 0.10% VDD, 0.09% VSS | 0.11% VDD, 0.10% VSS | 0.10% VDD, 0.11% VSS | 0.14% VDD, 0.11% VSS |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | PASS, 30 checks, `frozen` 0 changes |
+| Release bars (`--release`) | PASS | PASS, 29 checks, `record` 17 of 17 (run `rel14_base`) | PASS, 30 checks, `record` 17 of 17 (run `rel14_strip`) | PASS, 29 checks, `record` 17 of 17 (run `rel16_base`) | PASS, 30 checks, `record` 17 of 17 (run `rel16_strip`) |
+| Power at the workload | at most 120.0 / 123.0 mW (1.2); goals 104.8 / 106.6 mW (1.3), 109.8 / 111.6 mW (1.4) | 104.06 mW | 104.95 mW | 108.67 mW (1.3 goal missed) | 108.57 mW (1.3 goal missed) |
+| Spares' power (unit `spares`) | counted in the above | 0.128 mW | 0.144 mW | 0.131 mW | 0.162 mW |
+| Setup, slow corner, `func` | slack >= 0 | +0.115 ns | +0.108 ns | +0.146 ns | +0.118 ns |
+| Hold, every mode and corner | slack >= 0 | +0.099 ns (fast) | +0.090 ns (fast) | +0.087 ns (fast) | +0.093 ns (fast) |
+| Core clock insertion delay | at most 3.0 ns; release 1.3 goal 2.90 ns | 2.310 to 2.922 ns, mean 2.64 (goal missed) | 2.259 to 2.986 ns, mean 2.65 (goal missed) | 2.334 to 2.968 ns, mean 2.65 (goal missed) | 2.333 to 2.922 ns, mean 2.65 (goal missed) |
+| Core clock skew, memories and spare flops included | at most 0.6 ns | 0.351 ns | 0.466 ns | 0.370 ns | 0.328 ns |
+| Memory capture advance, each memory | at least 0.150 ns, no request register ahead | 0.156 to 0.192 ns, requests 0.032 ns behind or more | 0.153 to 0.195 ns, requests 0.026 ns behind or more | 0.157 to 0.189 ns, requests 0.031 ns behind or more | 0.159 to 0.192 ns, requests 0.061 ns behind or more |
+| Fabric clock insertion delay | - | 0.57 to 0.95 ns | 0.59 to 0.92 ns | 0.57 to 0.90 ns | 0.60 to 0.88 ns |
+| Spare islands, largest distance to a cell | every cell within 150 um | 186 islands, 134.2 um | same islands, 141.7 um | 184 islands, 134.2 um | same islands, 144.4 um |
+| Register file spares | at least 9 `fab_clk` and 4 `core_clk` flops | 12 and 6 flops (6 and 3 islands) | same | 10 and 4 flops (5 and 2 islands) | same |
+| Static IR drop | at most 2% of the block's 3% | 0.10% VDD, 0.11% VSS | 0.14% VDD, 0.11% VSS | 0.10% VDD, 0.13% VSS | 0.10% VDD, 0.11% VSS |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean |
-| Outline | rectangle, 1.6:1; die at most 6,495,000 um2 | 3,223.58 x 2,014.74 um | 2,997.93 x 2,014.74 um | as 1.2 | as 1.2 |
-| Utilization | base 58.5 to 59.5%, strip at most 65% | 59.13% | 62.41% | 59.28% | 63.87% |
-| Pins | each at its release 1.1 position | 415 of 415 | 415 of 415 | 415 of 415, supply shapes included | 415 of 415; 0 moves of 378 kept pins against the base, east order and spacing kept (413 compared) |
-| Cells | about 105,000 planned | 124,118 synthesized, 450 clock gates | same netlist | 124,796 synthesized; 40 clones and 3,065 spare cells in the layout | same netlist and spares |
-| Equivalence | proved | rtl 19,589 of 20,599 registers; `make equiv-layout` EQUIVALENT | frozen against the base | rtl check PASS (1,007 of 65,562 points on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes |
-| Equivalence with release 1.1 at the ports | proved | undecided | same netlist | every changed unit shown equal at its ports: 5 by the equivalence checker, the seeding unit, the regressor and the lane by shadow proofs (`make equiv-units-shadow`); the block-level proof and three checker jobs undecided (listed) | same netlist |
-| Scan shift, routed netlist | every chain | 16 of 16 | 16 of 16 | 16 of 16, spare flops included | 16 of 16 |
+| Outline | rectangle, 1.6:1; die at most 6,495,000 um2 | 3,223.58 x 2,014.74 um | 2,997.93 x 2,014.74 um | as 1.3 | as 1.3 |
+| Utilization | base 59%, strip about 65% | 59.28% | 63.87% | 60.74% (59% missed, listed) | 65.03% |
+| Pins | each at its release 1.1 position | 415 of 415, supply shapes included | 415 of 415; 0 moves of 378 kept pins against the base, east order and spacing kept (413 compared) | 415 of 415, supply shapes included | 415 of 415; 0 moves of 378 kept pins against the base, east order and spacing kept (413 compared) |
+| Cells | about 105,000 planned | 124,796 synthesized; 40 clones and 3,065 spare cells in the layout | same netlist and spares | 130,465 synthesized; 40 clones and 3,033 spare cells | same netlist and spares |
+| Equivalence | proved | rtl check PASS (1,007 of 65,562 points on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes | rtl check PASS (1,048 of 66,234 points on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes; `make equiv-layout` EQUIVALENT |
+| Equivalence with release 1.1 at the ports | proved | every changed unit shown equal at its ports, the block-level proof undecided (listed) | same netlist | differs on purpose where 1.1 wrapped; release 1.2's proofs stand (listed) | same netlist |
+| Scan shift, routed netlist | every chain | 16 of 16, spare flops included | 16 of 16 | 16 of 16, spare flops included | 16 of 16 |
 | Four-state reset | no unknown control output | 20 of 20 | 20 of 20 | 20 of 20 | 20 of 20 |
-| Testbench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16; 98.84%, 96.58%; 27 of 30, 18 of 20 | same | 16 of 16; 98.99%, 96.76%; 28 of 30, 18 of 20; the two lost-reset survivors proved at the lane's ports | same RTL and bench |
+| Testbench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16; 98.99%, 96.76%; 28 of 30, 18 of 20 | same RTL and bench | 16 of 16, `tap_sum` and `pi_range` included; 99.71%, 98.56%; 28 of 30, 18 of 20, the four survivors those proved before | same RTL and bench |
 
 ## Closed and open
 
-Closed in release 1.3:
+Closed in release 1.4:
 
-- Release 1.3 is declared on commit `4676b48`. `make signoff
-  SIGNOFF_FLAGS=--release` on a clean clone of it passed the base (29
-  checks) and the strip (30 checks, `frozen` 0 changes), each with its
-  `record` check matching all 17 recorded figures, and the project's own
-  scripts and the pin comparison of the pair passed (runs `rel14_base` and
-  `rel14_strip`). The base's layouts are the same bit for bit as those of
-  commit `78620d7`, whose clean clone had passed the release bars too (run
-  `rel13_base`).
-- Spare islands in both revisions on a checkerboard, with the register
-  file's share of both clocks, every spare flop in a scan chain, the spare
-  list written by the base and created exactly by the strip, the hand-off
-  spare list, and our own spare report with its bad case in CI.
-- `REVISION` in the RTL, the model, both testbenches (reset value, writes
-  ignored, no unknown bit) and the interface and integration notes.
-- The review's findings S1 to S5, each with its check (`doc/design_review.rst`).
-- Every one of the five mutant survivors of release 1.2 is killed or
-  proved: the stuck bit of `s_floor` is killed by a new DIAG packet (28 of
-  30 caught), the two that open an output unit gate in more cycles are
-  proved equivalent at that unit's ports, and the two lost resets are
-  proved at the lane's ports from every legal reset (`make
-  survivor-resets`, each with two bad cases that break its checker;
-  `runs/mutants_survivors.rst`).
-- The equivalence of release 1.2 with release 1.1, unit by unit: every
-  changed unit is shown equal to its 1.1 form at its own ports, five by the
-  equivalence checker and the seeding unit, the regressor and the lane by
-  shadow proofs, each job seen to fail on its bad case
-  (`runs/equivalence_units.rst`).
-- Every pin and supply shape of both revisions is at its release 1.1
-  position again: the floorplan places every memory from a table of its
-  release 1.2 layout (`make memory-table-check`, with its bad copies).
-- `make equiv-layout` proves the routed 1.3 base, spare cells included,
-  EQUIVALENT in about two minutes (`runs/equivalence_layout.rst`), so CI
-  no longer passes an undecided proof, and CI takes 1,066 s (run `ci14b`),
-  within its 30 minutes.
-- The flow's extraction takes the kit's via resistance, so the ECO stage
-  no longer times a path better than sign-off does (base: ECO stage
-  +0.052 ns, sign-off +0.121 ns; `runs/spare_cells.rst`).
-- Both routed revisions meet the specification's core clock limits, with
-  memories and spare flops included: 2.922 ns and 0.351 ns of skew in the
-  base, 2.986 ns and 0.466 ns in the strip (on the layouts of `5f5afbb` the
-  strip had ended at 3.037 and 0.677 ns). The tree stage splits a large
-  load in both directions and lets targets share a delay line only within
-  100 um, and the ECO trim holds every early move within the skew limit
-  (commit `78620d7`, `runs/spare_cells.rst`). The tree stage's clock
-  report on the placement's estimate now passes every memory in both
-  revisions, so `clock_memories_base_cts` left the pending list.
-- The base draws 104.06 mW at the workload against its goal of 104.8 mW
-  (it drew 104.82 mW on the layouts of `5f5afbb`), and the strip 104.95 mW
-  against 106.6 mW (it drew 106.92 mW on the layouts of `78620d7`). The
-  strip's placement starts from the base's, which shortened its wire by
-  9% and its logic's switching by 1.65 mW (`runs/spare_cells.rst`, *Strip
-  placement from the base's*).
+- The two overflows of the update arithmetic are mended, and the
+  specification gives the width of `PI`, `A`, `x^H pi` and the gain with
+  the bound that sets it. A `DIAG` exponent of 127 with a mantissa of 2^14
+  or more, which the bench now reaches from the reset `DIAG`, is computed
+  exactly.
+- Both revisions are laid out again from the new netlist with every pin at
+  its release 1.1 position and every memory where release 1.2 put it, and
+  both pass the release bars: base 29 checks, strip 30 with `frozen` 0
+  changes, each with `record` 17 of 17 (runs `rel16_base` and
+  `rel16_strip`).
+- The specification states one SRAM read margin, 0.21 ns at the slow
+  corner with ideal clocks, and the memory wrappers repeat it.
 
-Runs `r13d_base` (`make signoff-revision` with `--record` on the layouts
-of commit `78620d7`, from commit `064d660`) and `r14_strip` (the same on the
-layouts of commit `aa9b7a0`): the base ended SIGNOFF PASS with 29 checks,
-and the strip SIGNOFF PASS with 30 checks, its `frozen` check included
-(logic, pins and pin order against the base, 0 changes). Setup is +0.115
-and +0.108 ns, hold +0.099 and +0.090 ns, and IR, DRC, LVS and antennas are
-clean in both.
+What release 1.3 closed is in its README (commit `4676b48`).
+
+Runs `rel16_base` and `rel16_strip` (`make signoff SIGNOFF_FLAGS=--release`
+on a clean clone of commit `2e032ac`) rebuilt both layouts, which are the
+same bit for bit as those of the record runs `rec_base` and `rec_strip`.
+Both ended SIGNOFF PASS under the release bars. Setup is +0.146 and +0.118 ns,
+hold +0.087 and +0.093 ns, and IR, DRC, LVS and antennas are clean in both.
 The project's own scripts passed on both: route check, scan shift (16
 chains, spare flops included), four-state reset, floorplan and utilization,
 pin and memory tables, spare report, power breakdown and clock report. The
-pin comparison of the pair passed, 413 pins.
+pin comparison of the pair passed, 413 pins. `make equiv-layout` ended
+EQUIVALENT on both routed revisions.
 
 Open:
 
-- The strip's clock network draws 25.01 mW against 23.96 mW in the base.
-  Its clones' registers still span 689 um per clone against 452 um in the
-  base, and the ECO trim's late-leaf step raised 1,124 tree cells. A
-  placement stopped earlier kept the clones at 521 um and drew 103.63 mW,
-  but crowded the register file's region past our floorplan check
-  (`runs/spare_cells.rst`).
-- The release goal of 2.90 ns is missed in both revisions (base 2.922 ns,
-  strip 2.986 ns), after the attempts of `runs/spare_cells.rst`. The
+- The base holds 60.74% of its core against the specification's 59%
+  (`utilization_base` in `signoff/pending`). The outline and the pins are
+  those of release 1.1, and the wider banks add 3.4% of cell area. A larger
+  outline would move every north and east pin.
+- Both revisions miss release 1.3's power goals (104.8 and 106.6 mW) by the
+  wider banks' 3.7 mW of logic and 0.8 mW of registers. Release 1.4's goals
+  add 5.0 mW to them. No power was recovered in this release.
+- The release goal of 2.90 ns is missed in both revisions (base 2.968 ns,
+  strip 2.922 ns), after the attempts of `runs/spare_cells.rst`. The
   placement stages still estimate without vias.
+- `REVISION` reads 0x00000100 in release 1.4 as in 1.3, so it does not tell
+  their dies apart (interface notes, *Revision*). With the base-layer
+  revision raised to 0x02, synthesis gave another netlist of the same
+  function, on which the unchanged flow's routed clock reached 3.086 ns and
+  the workload 114.07 mW (run `rel15_base`). Why the flow is that sensitive
+  to the netlist was not traced.
+- No proof shows that release 1.4 equals release 1.3 wherever 1.3 did not
+  wrap; the testbench, the unit vectors and the model checks stand in.
 - The lost-reset proofs hold for the functional reset alone. With
   `test_mode` high a reset may end before a clock edge and leave the stale
   bit, and that case was not proved harmless.
 - The block-level `make equiv-release` and the equivalence checker's jobs
-  of the seeding unit, the regressor and the lane end undecided (listed in
-  `signoff/pending`); shadow proofs stand in for the three units, and rest
-  on reader lists and neighbour facts read from the RTL.
+  of the seeding unit, the regressor and the lane end undecided on release
+  1.2 (listed in `signoff/pending`); shadow proofs stand in for the three
+  units, and rest on reader lists and neighbour facts read from the RTL.
 - The layout proof does not compare the first tick of each clock after
   power-up (below).
 - No metal-only change was tried on the layouts.
 - The kit's extra DRC rules were not run (below). The IR analysis assumes the
   chip's TopMetal2 rail plan of the integration notes.
-- A DIAG setting with exponent 127 and a mantissa of 2^14 or more reaches the
-  state for which the specification says a 21-bit `PI` is needed and no
-  input reaches it. The bench's new packet stays within 20 bits; a
-  worst-case input was not built.
 
 ## What sign-off and our scripts leave out
 
-- Sign-off's `rtl` check proves 19,589 of 20,599 registers' next states in the
-  1.2 base. The rest, chiefly the product registers of the lanes' columns,
-  the reciprocal units and the seeding units, rest on random runs with no
-  difference: synthesis builds these multipliers in radix-4 digits, and the
-  check does not match them to the RTL's products. The project's own layout
-  equivalence run covers them in full in another form: `make equiv-layout`
-  ends EQUIVALENT on the routed 1.2 base (commit `4ce4d91`) and on the routed
-  1.3 base with its spare cells in (`runs/equivalence_layout.rst`). It proves every output and every
+- Sign-off's `rtl` check proves all but 1,048 of 66,234 compare points in
+  the 1.4 base (run `rel16_base`). The rest, chiefly the products of the
+  lanes' columns, the reciprocal units and the seeding units, rest on 20,000
+  random cycles with no difference: synthesis builds these multipliers in
+  radix-4 digits, and the check does not match them to the RTL's products.
+  The project's own layout equivalence run covers them in full in another
+  form: `make equiv-layout` ends EQUIVALENT on the routed 1.3 base
+  (`runs/equivalence_layout.rst`) and on both routed revisions of release
+  1.4, spare cells in (about two minutes each). It proves every output and every
   memory input pin of the routed netlist equal to the RTL's for all inputs,
   after one tick of each clock from any power-up of the netlist (the RTL
   taking a matching start), with `scan_en` and `test_mode` held at 0. The
@@ -360,7 +352,8 @@ The RTL was frozen at commit `b1a70e5`. One change followed, at commit
 `bde0a91`, for a reason from the slack report: the core's copy of the fabric
 reset is taken from a `fab_clk` register instead of the `fab_rst_n` pin
 (`runs/base_closure.rst`). Release 1.3 adds the `REVISION` register
-(`chest_regs.sv` and the new `chest_metal_bit.sv`). The lane hold of release 1.1 changed no 1.0 RTL
+(`chest_regs.sv` and the new `chest_metal_bit.sv`). Release 1.4 widens `PI`,
+the gain and `A` in `chest_column.sv` and `chest_lane.sv`. The lane hold of release 1.1 changed no 1.0 RTL
 file and stood in `eco/hold.patch`; commit `cf26b40` applied that patch to
 the tree and changed nothing else. The outline holds the routed cell area of
 the freeze (2.580 mm2) and the 1.154 mm2 of memories at 59% and 1.6:1.
