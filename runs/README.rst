@@ -900,6 +900,16 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - same netlist
      - 2.674
+   * - ``ci16``
+     - ``c4a3a73``
+     - CI on a clean clone, empty ``HOME``: 44 of 46 steps pass in 899 s; the clock reports of both revisions at the tree stage fail, one covariance memory's captures 0.149 ns (base) and 0.144 ns (strip) behind it against 0.150 ns, which the routed layouts meet
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 ``runs/signoff.csv`` holds the figures of runs ``rec_base`` and
 ``rec_strip`` (release 1.4) and ``hold_base`` and ``hold_strip`` (the ECO

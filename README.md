@@ -284,6 +284,11 @@ Open:
 - The release goal of 2.90 ns is missed in both revisions (base 2.968 ns,
   strip 2.922 ns), after the attempts of `runs/spare_cells.rst`. The
   placement stages still estimate without vias.
+- On the placement's estimate after the tree stage, one covariance memory's
+  captures trail it by 0.149 ns in the base and 0.144 ns in the strip,
+  against 0.150 ns (`clock_memories_base_cts` and `clock_memories_strip_cts`
+  in `signoff/pending`, CI run `ci16`). The ECO trim on the routed wires
+  restores both, and the final clock report passes every memory.
 - `REVISION` reads 0x00000100 in release 1.4 as in 1.3, so it does not tell
   their dies apart (interface notes, *Revision*). With the base-layer
   revision raised to 0x02, synthesis gave another netlist of the same
