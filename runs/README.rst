@@ -910,6 +910,16 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - -
      - -
+   * - ``ci17``
+     - ``13fd1ad``
+     - CI on a clean clone, empty ``HOME``: 46 of 46 steps pass in 928 s, the tree stage's two listed memory misses printed as LISTED, the layout proof EQUIVALENT in 108 s
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 ``runs/signoff.csv`` holds the figures of runs ``rec_base`` and
 ``rec_strip`` (release 1.4) and ``hold_base`` and ``hold_strip`` (the ECO

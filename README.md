@@ -387,10 +387,9 @@ checks and the pin comparison of the routed layouts. The bad-input runners
 of the project's own checks run too. CI's clock report judges each tree at
 the tree stage, on the placement's estimate, and again on the routed and
 extracted wires, as `make signoff` does. On a clean clone of commit
-`4ad497d` with an empty `HOME`, on an idle machine (run `ci13i`), CI passed
-45 of 45 steps in 1,268 s, the layout proof ending EQUIVALENT in 128 s; on
-commit `1aa8895`, which runs the base's tree stage ahead of the strands
-(run `ci13j`), it passed 46 of 46 steps in 1,226 s, the layout proof EQUIVALENT in 119 s. CI runs are listed in `runs/README.rst`.
+`13fd1ad` with an empty `HOME`, on an idle machine (run `ci17`), CI passed
+46 of 46 steps in 928 s, the layout proof ending EQUIVALENT in 108 s. CI
+runs are listed in `runs/README.rst`.
 
 `make signoff` rebuilds both revisions from a clean checkout, runs the whole
 sign-off of both in both modes with `--record`, then the project's own
