@@ -258,6 +258,13 @@ Closed in release 1.4:
   `rel16_strip`).
 - The specification states one SRAM read margin, 0.21 ns at the slow
   corner with ideal clocks, and the memory wrappers repeat it.
+- The specification and the interface notes state the behaviour at the
+  ports that they had left open or stated falsely: a symbol that waits for
+  its samples, the sample rate, when a sample packet may start,
+  configuration capture at seeding, the tap words' latency (62 cycles),
+  the output unit's six words, unnamed register bits, `CLEAR`, status after
+  a fabric reset and the clock gates' minimum of four registers. The
+  integration notes give the block's current a rail.
 
 What release 1.3 closed is in its README (commit `4676b48`).
 
@@ -278,9 +285,10 @@ Open:
   (`utilization_base` in `signoff/pending`). The outline and the pins are
   those of release 1.1, and the wider banks add 3.4% of cell area. A larger
   outline would move every north and east pin.
-- Both revisions miss release 1.3's power goals (104.8 and 106.6 mW) by the
-  wider banks' 3.7 mW of logic and 0.8 mW of registers. Release 1.4's goals
-  add 5.0 mW to them. No power was recovered in this release.
+- Both revisions miss release 1.3's power goals (104.8 and 106.6 mW): the
+  wider banks add 3.7 mW of logic and 0.8 mW of registers in the base and
+  2.7 and 1.2 mW in the strip. Release 1.4's goals add 5.0 mW to 1.3's. No
+  power was recovered in this release.
 - The release goal of 2.90 ns is missed in both revisions (base 2.968 ns,
   strip 2.922 ns), after the attempts of `runs/spare_cells.rst`. The
   placement stages still estimate without vias.
