@@ -33,7 +33,7 @@ module chirk_chest_tb;
   localparam logic [31:0] DIAG_RESET         = 32'h0000_4000;
   localparam logic [31:0] LANE_RESET         = 32'h0000_00FF;
   localparam logic [31:0] CORE_READY         = 32'h0001_0000;
-  localparam logic [31:0] REVISION_VALUE     = 32'h0000_0100;   // base layers 0x01, metal 0x00
+  localparam logic [31:0] REVISION_VALUE     = 32'h0000_0200;   // base layers 0x02, metal 0x00
   localparam logic [10:0] EVENTS             = 11'h7FE;   // STATUS bits set by the core
 
   // CLOCKS

@@ -14,7 +14,7 @@ module chest_regs_tb;
   localparam logic [11:0] ADDRESS_HOLD       = 12'h030;
   localparam logic [11:0] ADDRESS_REVISION   = 12'h034;
 
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0100;   // base layers 0x01, metal 0x00
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0200;   // base layers 0x02, metal 0x00
 
   localparam logic [160:0] SNAPSHOT_RESET = {1'b0, {4{24'h0000FF}}, 64'h0};
 
