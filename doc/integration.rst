@@ -249,8 +249,8 @@ Release 1.4 makes the update's arithmetic exact for every legal input
   memory stays where release 1.3 put it. Tap words differ from release 1.3
   only where its lanes wrapped: full-scale taps and regressors with
   ``COLUMNS`` = 1, and ``EXP`` = 127 with a mantissa of 2^14 or more.
-  ``REVISION`` still reads 0x00000100, so it does not tell a 1.4 die from a
-  1.3 die (interface notes, *Revision*).
+  ``REVISION`` reads 0x00000200: base-layer revision 2 and metal revision
+  0 (interface notes, *Revision*).
 - The wider product banks add 3.4% of synthesized cell area. Utilization
   is 60.7% in the base and 65.0% in the strip revision.
 - The workload power rises to 108.67 mW in the base and 108.57 mW in the

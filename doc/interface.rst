@@ -209,7 +209,7 @@ Bits that no field names read as zero and ignore writes.
    * - 0x034
      - ``REVISION``
      - RO
-     - 0x00000100
+     - 0x00000200
      - [15:8] base-layer revision, [7:0] metal revision (see *Revision*),
        [31:16] read 0. Layouts before release 1.3 read 0 here.
 
@@ -229,9 +229,7 @@ it.
 
 - The base-layer revision in [15:8] is a constant of the RTL. It is 0x01 for
   the first set of base layers that carries the register, release 1.3, and
-  is meant to rise with every new set of base layers. Release 1.4 has new
-  base layers and still reads 0x01, so this register does not tell a 1.4
-  die from a 1.3 die.
+  rises with every new set of base layers: release 1.4 reads 0x02.
 - The metal revision in [7:0] has eight bits that read 0 in releases 1.3
   and 1.4.
   Each bit's net is driven by a tie-low cell that has a tie-high cell

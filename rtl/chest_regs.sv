@@ -54,7 +54,7 @@ module chest_regs (
   localparam logic [15:0] LAMBDA_MAXIMUM      = 16'h8000;
   localparam logic [14:0] DIAG_MANTISSA_RESET = 15'h4000;
   localparam logic [7:0]  DIAG_EXPONENT_RESET = 8'h00;
-  localparam logic [7:0]  BASE_LAYER_REVISION = 8'h01;   // raised with every new set of base layers
+  localparam logic [7:0]  BASE_LAYER_REVISION = 8'h02;   // raised with every new set of base layers
 
   // Configuration bundle: {hold, clear sequence, exponent, mantissa, lambda}
   localparam int CONFIG_WIDTH = 44;
