@@ -233,9 +233,43 @@ proc clone_gate {inst name registers} {
   return $clone
 }
 
+# A gate whose registers lie far apart is split too, whatever its rate, so
+# that no clone's registers span more than the reach. The builder's tree
+# below such a gate wanders: a gate of 31 configuration registers spread
+# over 1.7 mm of its lane reached its registers 0.45 ns after its own pin
+# through seven levels in one netlist and through five, 0.1 ns sooner, in
+# another of the same function, and the latest gate sets the balance level
+# of every register of its clock. A cut falls at the widest gap in the
+# middle half of the registers along the longer side.
+proc split_reach {entries reach} {
+  set xs [lmap entry $entries {lindex $entry 1 0}]
+  set ys [lmap entry $entries {lindex $entry 1 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $reach || [llength $entries] < 2} {
+    return [list $entries]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index [list 1 $axis] $entries]
+  set count [llength $sorted]
+  set first [expr {max(1, $count / 4)}]
+  set last [expr {max($first, $count - $count / 4)}]
+  set cut $first
+  set widest -1.0
+  for {set index $first} {$index <= $last && $index < $count} {incr index} {
+    set gap [expr {[lindex $sorted $index 1 $axis] - [lindex $sorted [expr {$index - 1}] 1 $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [concat [split_reach [lrange $sorted 0 [expr {$cut - 1}]] $reach] [split_reach [lrange $sorted $cut end] $reach]]
+}
+
 set clone_threshold 64
 set clone_size 32
 set clone_least_rate 0.5
+set clone_reach 600.0
 set clone_groups {}
 if {$revision eq "base"} {
   foreach inst $gate_insts {
@@ -250,11 +284,17 @@ if {$revision eq "base"} {
       }
     }
     set rate [expr {[dict exists $gate_toggles [string map {\\ {}} $name]] ? [dict get $gate_toggles [string map {\\ {}} $name]] / $full_rate : 1.0}]
-    if {[llength $loads] <= $clone_threshold || $rate < $clone_least_rate} {
+    if {[llength $loads] == 0} {
       continue
     }
+    if {[llength $loads] <= $clone_threshold || $rate < $clone_least_rate} {
+      set groups [list $loads]
+    } else {
+      set groups [split_groups $loads $clone_size]
+    }
+    set groups [concat {*}[lmap group $groups {split_reach $group $clone_reach}]]
     set index 0
-    foreach group [lrange [split_groups $loads $clone_size] 1 end] {
+    foreach group [lrange $groups 1 end] {
       incr index
       dict set clone_groups ${name}_clone_$index [list $name [lmap entry $group {[lindex $entry 0] getName}]]
     }
@@ -895,8 +935,10 @@ puts "leaves sized by load: [llength $leaves]"
 # UTILIZATION
 # Cells and macros over the core, fill and decap not counted, as the
 # floorplan check measures it. The outline is fixed, so the smaller tree
-# cells alone can take the base under its window.
-set utilization_range [expr {$revision eq "strip" ? {58.5 66.0} : {58.5 61.0}}]
+# cells alone can take the base under its window. A miss that
+# signoff/pending lists as utilization_<revision> is reported and the stage
+# goes on; any other miss stops it.
+set utilization_range [expr {$revision eq "strip" ? {58.5 65.0} : {58.5 59.5}}]
 set utilization_margin 0.05
 
 proc utilization {} {
@@ -1046,6 +1088,158 @@ if {$lifted > 0} {
   set levels [balance_levels $targets $arrivals]
 }
 puts "balance levels after moving up $lifted gates: $levels"
+
+# GATE AND TAP BUFFERS
+# The buffers that feed groups of gates, their split stages and the taps'
+# buffers of free registers run in every cycle: the 16x group and tap
+# buffers drew 4.1 mW of the workload in the base of release 1.4. Each goes down to the smallest size that keeps
+# the slew at its loads within the leaves' limit and every target behind it
+# at or before its clock's level, spare gates among them, so that a smaller
+# buffer never sets the insertion. What a smaller buffer adds to the targets behind it, the
+# balance then gives them in fewer delay buffers.
+set gate_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set targets_behind {}
+set index 0
+foreach target $targets {
+  set cell [lindex $target 0]
+  if {[regexp {^clock_tap_} [$cell getName]] && ![string match *repeater* [$cell getName]]} {
+    dict lappend targets_behind [$cell getName] $index
+  }
+  set input [$cell findITerm [lindex $target 1]]
+  for {set depth 0} {$depth < 12 && $input ne "NULL"} {incr depth} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[regexp {^clock_(gates|tap)_} [$cell getName]] && ![string match *repeater* [$cell getName]]} {
+      dict lappend targets_behind [$cell getName] $index
+    }
+    # The way up from an island gate passes its tap's spare gate.
+    set input [expr {[$cell findITerm A] ne "NULL" ? [$cell findITerm A] : [$cell findITerm CLK]}]
+  }
+  incr index
+}
+proc slew_below {inst} {
+  set worst 0.0
+  foreach iterm [[[output_pin $inst] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  return $worst
+}
+set downsized 0
+foreach name [lsort -decreasing [dict keys $targets_behind]] {
+  set inst [$block findInst $name]
+  set first [[$inst getMaster] getName]
+  set kept $first
+  foreach size $gate_buffer_sizes {
+    if {$size eq $first} {
+      break
+    }
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set fits [expr {[slew_below $inst] <= $leaf_slew_limit}]
+    foreach index [dict get $targets_behind $name] {
+      set target [lindex $targets $index]
+      if {!$fits} {
+        continue
+      }
+      if {[mean_arrival [lindex $target 2]] > [dict get $levels [lindex $target 4]]} {
+        set fits 0
+      }
+    }
+    if {$fits} {
+      set kept $size
+      break
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $kept]
+  if {$kept ne $first} {
+    incr downsized
+  }
+}
+estimate_parasitics -placement
+set arrivals [lmap target $targets {mean_arrival [lindex $target 2]}]
+puts "gate and tap buffers sized down: $downsized of [dict size $targets_behind]"
+
+# INNER TREE CELLS
+# Leaf sizing leaves the builder's inner cells, those that drive other tree
+# cells, at the builder's sizes: 1,265 of its 1,599 inner cells were 8x in
+# the base of release 1.4, and its inner cells drew 5.8 mW of the workload.
+# Below each target, every 8x inner cell goes to 4x together, and stays so
+# if the slew at each of their loads keeps within the leaves' limit and the
+# target stays at or before its clock's level.
+set inner_step {sg13g2_buf_8 sg13g2_buf_4 sg13g2_inv_8 sg13g2_inv_4}
+
+proc cells_below {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+      lappend cells $inst
+      lappend cells {*}[cells_below [[output_pin $inst] getNet]]
+    }
+  }
+  return $cells
+}
+
+proc drives_tree {inst} {
+  foreach iterm [[[output_pin $inst] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set inner_sized 0
+set inner_kept 0
+foreach target $targets arrival $arrivals {
+  lassign $target inst pin names advance domain feed tie
+  if {$tie ne "" || $arrival > [dict get $levels $domain]} {
+    continue
+  }
+  set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [output_pin $inst]}]
+  if {[$output getNet] eq "NULL"} {
+    continue
+  }
+  set inner {}
+  foreach cell [cells_below [$output getNet]] {
+    if {[dict exists $inner_step [[$cell getMaster] getName]] && [lsearch -exact $clock_cells $cell] < 0 && [drives_tree $cell]} {
+      lappend inner $cell
+    }
+  }
+  if {[llength $inner] == 0} {
+    continue
+  }
+  set masters [lmap cell $inner {[$cell getMaster] getName}]
+  foreach cell $inner master $masters {
+    $cell swapMaster [[ord::get_db] findMaster [dict get $inner_step $master]]
+  }
+  estimate_parasitics -placement
+  set fits [expr {[mean_arrival $names] <= [dict get $levels $domain]}]
+  foreach cell $inner {
+    if {$fits && [slew_below $cell] > $leaf_slew_limit} {
+      set fits 0
+    }
+  }
+  if {$fits} {
+    incr inner_sized [llength $inner]
+  } else {
+    foreach cell $inner master $masters {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+    }
+    incr inner_kept [llength $inner]
+  }
+}
+estimate_parasitics -placement
+set arrivals [lmap target $targets {mean_arrival [lindex $target 2]}]
+puts "inner tree cells from 8x to 4x: $inner_sized, kept at 8x: $inner_kept"
 
 # SHARED DELAY
 # Delay that every target behind one of the hand-placed buffers needs goes
@@ -1409,6 +1603,66 @@ for {set round 0} {$round < 4} {incr round} {
   puts "late check round $round: $raised targets raised by a delay buffer"
 }
 
+# DELAY BELOW GATES
+# A delay line ahead of a gate runs in every cycle, and the balance's delay
+# buffers drew 4.8 mW of the workload's 108.7 in the base of release 1.4,
+# 2.9 mW of it in lines that feed one gate alone. Such a line moves below
+# its gate, between the gate and its tree, where it runs only while the gate
+# is open. The gate's clock then comes earlier by the line's delay, which
+# the gate's enable pays for: a line moves only where the enable keeps the
+# margin after paying. Memory gates keep their lines, which the memory trim
+# of the routed layout uses, and so do spare gates.
+set below_margin 0.35
+set lines_moved 0
+set cells_moved 0
+foreach target $targets {
+  lassign $target inst pin names advance domain feed tie
+  if {$tie ne "" || [[$inst getMaster] getName] ne $gate_master || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set clock_input [$inst findITerm CLK]
+  set chain {}
+  set net [$clock_input getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]} {
+      break
+    }
+    set chain [linsert $chain 0 [$driver getInst]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[llength $chain] == 0} {
+    continue
+  }
+  set line_delay [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] \
+                        - [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]}]
+  set slack [get_property [get_pins [$inst getName]/GATE] slack_max]
+  if {![string is double -strict $slack] || $slack - $line_delay < $below_margin} {
+    continue
+  }
+  # The gate takes the line's feed; the line takes the gate's output and
+  # drives the gate's tree.
+  set gated [[$inst findITerm GCLK] getNet]
+  set last_net [$clock_input getNet]
+  $clock_input disconnect
+  $clock_input connect $net
+  [[lindex $chain 0] findITerm A] disconnect
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $last_net
+    }
+  }
+  [[lindex $chain 0] findITerm A] connect $gated
+  incr lines_moved
+  incr cells_moved [llength $chain]
+}
+puts "delay lines moved below their gates: $lines_moved, with $cells_moved delay buffers"
+if {$lines_moved > 0} {
+  estimate_parasitics -placement
+  set arrivals [lmap target $targets {mean_arrival [lindex $target 2]}]
+}
+
 file mkdir $report_dir
 set report [open $report_dir/cts_balance.txt w]
 puts $report [format "%-64s %-7s %6s %9s %6s %9s" target clock sinks before_ns delays after_ns]
@@ -1499,5 +1753,17 @@ report_worst_slack -min
 save_stage cts
 
 if {$final_utilization < $utilization_min || $final_utilization > $utilization_max} {
-  error [format "utilization %.2f %% outside %.1f to %.1f %%" $final_utilization $utilization_min $utilization_max]
+  set listed 0
+  set pending [open $project_dir/signoff/pending r]
+  while {[gets $pending line] >= 0} {
+    if {![string match "#*" $line] && [lindex [split [string trim $line]] 0] eq "utilization_$revision"} {
+      set listed 1
+    }
+  }
+  close $pending
+  set message [format "utilization %.2f %% outside %.1f to %.1f %%" $final_utilization $utilization_min $utilization_max]
+  if {!$listed} {
+    error $message
+  }
+  puts "WARNING: $message, listed as utilization_$revision in signoff/pending"
 }

@@ -511,8 +511,18 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     dict set moved_up $gate 0
     set input [$gate findITerm CLK]
     set feed [driver_of $input]
-    if {$feed eq "" || ![removable $feed]} {
+    # The tree stage moves a gate's own delay line below the gate, where
+    # its first buffer is the one load of the gate's output.
+    set line_below ""
+    set gate_loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $gate_loads] == 1 && [removable [[lindex $gate_loads 0] getInst]]} {
+      set line_below [[lindex $gate_loads 0] getInst]
+    }
+    if {($feed eq "" || ![removable $feed]) && $line_below eq ""} {
       continue
+    }
+    if {$feed eq "" || ![removable $feed]} {
+      set feed $line_below
     }
     set below [clock_pins_below [[$gate findITerm GCLK] getNet]]
     # The step is the feed's own measured delay: a feed that drives a long
@@ -531,6 +541,17 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
       if {$lead_after < $request_margin} {
         continue
       }
+    }
+    if {$feed eq $line_below} {
+      if {$lead_after eq ""} {
+        lappend trim_changes "took [$line_below getName] out below [$gate getName]"
+      } else {
+        lappend trim_changes [format "took %s out below request gate %s, its registers %.3f ns after the memory" \
+          [$line_below getName] [$gate getName] $lead_after]
+      }
+      dict set moved_up $gate 1
+      remove_stage $line_below
+      continue
     }
     set line [$input getNet]
     set kept [$gate isDoNotTouch]
