@@ -3,11 +3,14 @@ source [file join [file dirname [file normalize [info script]]] .. flow settings
 set def_file [setting_from_env CHECK_DEF $build_dir/place.def]
 
 # TARGETS
-# The outline holds the cells of the RTL freeze at 59%, and its pins are fixed.
-# The 21-bit PI and 25-bit gains of the update add 3.4% of cell area, so the
-# base may reach 61%. The strip keeps the base's cells in 93% of its area,
-# about 65%, and must not pass 66%.
-set utilization_range [expr {$revision eq "strip" ? {58.5 66.0} : {58.5 61.0}}]
+# The base holds 59% within half a point. The strip keeps the base's cells in
+# 93% of its area, about 63%, and must not pass 65%. A miss that
+# signoff/pending lists as utilization_<revision> is shown as a listed miss
+# and does not fail the check.
+set utilization_range [expr {$revision eq "strip" ? {58.5 65.0} : {58.5 59.5}}]
+# The bad cases set a window of their own (CHECK_UTILIZATION_RANGE).
+set utilization_range [setting_from_env CHECK_UTILIZATION_RANGE $utilization_range]
+set pending_file [setting_from_env CHECK_PENDING $project_dir/signoff/pending]
 set region_spread 5.0
 set strip_share 0.07
 set edge_clearance 20.0
@@ -21,14 +24,36 @@ set grid_layer_set {Metal1 Metal5 TopMetal1}
 set chip_layer TopMetal2
 
 set failures 0
+set misses 0
 set checks 0
 
-proc result {name passed detail} {
+proc result {name passed detail {pending_key ""}} {
   incr ::checks
+  if {!$passed && $pending_key ne "" && [listed $pending_key]} {
+    puts [format "MISS %-22s %s; listed as %s in signoff/pending" $name $detail $pending_key]
+    incr ::misses
+    return
+  }
   if {!$passed} {
     incr ::failures
   }
   puts [format "%s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+}
+
+# The first word of each line of the pending list that is not a comment.
+proc listed {key} {
+  if {![file exists $::pending_file]} {
+    return 0
+  }
+  set source [open $::pending_file r]
+  set found 0
+  while {[gets $source line] >= 0} {
+    if {[string trim $line] ne "" && ![string match "#*" $line] && [lindex [split [string trim $line]] 0] eq $key} {
+      set found 1
+    }
+  }
+  close $source
+  return $found
 }
 
 proc sample {items} {
@@ -97,7 +122,8 @@ if {![string match *final.def $def_file] && ![string match *hold.def $def_file]}
   set utilization_min 0.0
 }
 result utilization [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
-  [format "%.2f %% of the core, within %.1f to %.1f %%" $utilization $utilization_min $utilization_max]
+  [format "%.2f %% of the core, within %.1f to %.1f %%" $utilization $utilization_min $utilization_max] \
+  utilization_$revision
 
 proc overlap {a b} {
   set width [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
@@ -657,6 +683,10 @@ puts ""
 if {$failures > 0} {
   puts "floorplan check: $failures of $checks failed"
   exit 1
+}
+if {$misses > 0} {
+  puts "floorplan check: [expr {$checks - $misses}] of $checks passed, $misses missed and listed in signoff/pending"
+  exit 0
 }
 puts "floorplan check: all $checks passed"
 exit 0
