@@ -13,8 +13,7 @@ def = "build/flow/$revision/final.def"
 gds = "build/flow/$revision/final.gds"
 
 # POWER TARGET
-# Release 1.3 adds spare cells and gate clones at most 1.0 mW above release 1.2 (103.8 mW in the base). Release 1.4
-# adds 5.0 mW for the 25 x 21 product banks of the exact update arithmetic.
+# Release 1.3 adds spare cells and gate clones at most 1.0 mW above release 1.2 (103.8 mW in the base).
 [[goal]]
 figure = "power_mw"
-max = 109.8
+max = 104.8

@@ -21,7 +21,6 @@ reason = "the east pins follow the east edge, which moves west by the width of t
 
 # POWER TARGET
 # Release 1.3 adds spare cells and gate clones at most 1.0 mW above release 1.2 (105.6 mW in the strip revision).
-# Release 1.4 adds 5.0 mW for the 25 x 21 product banks of the exact update arithmetic.
 [[goal]]
 figure = "power_mw"
-max = 111.6
+max = 106.6
