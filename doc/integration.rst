@@ -158,11 +158,11 @@ specification is shared out:
   sign-off checks. It measured 0.10% (VDD) and 0.13% (VSS) in the base and
   0.10% (VDD) and 0.11% (VSS) in the strip revision of release 1.4;
 - the chip's TopMetal2 gets 1%. At the workload the block draws about
-  109 mW at 1.2 V (typical corner, 108.67 mW in the base and 108.57 mW in
-  the strip revision of release 1.4), about 91 mA over the 10 VDD rails of
-  this plan, or 9.1 mA a rail. A 10 um TopMetal2 rail across the 3.2 mm
+  105 mW at 1.2 V (typical corner, 104.15 mW in the base and 105.12 mW in
+  the strip revision of release 1.4), about 88 mA over the 10 VDD rails of
+  this plan, or 8.8 mA a rail. A 10 um TopMetal2 rail across the 3.2 mm
   outline is about 4.6 ohm. Fed from one side, with that current drawn
-  along it, such a rail drops about 1.7%, over the chip's 1%. Fed from both
+  along it, such a rail drops about 1.6%, over the chip's 1%. Fed from both
   sides it drops about 0.4%.
 
 Scan
@@ -234,9 +234,9 @@ outline:
   ``signoff/chirk_chest_strip.toml``, holds logic, pins and pin order frozen
   against the routed base, the east pins excepted.
 - The clock tree is rebuilt. Its insertion delay differs from the base's by
-  0.008 ns on average, so the chip must balance against the figure of the revision it
+  0.05 ns on average in release 1.4, so the chip must balance against the figure of the revision it
   uses.
-- Utilization rises from about 61% to about 65% (60.74% and 65.03% in
+- Utilization rises from about 60% to about 65% (60.43% and 64.99% in
   release 1.4).
 
 Release 1.4
@@ -252,14 +252,14 @@ Release 1.4 makes the update's arithmetic exact for every legal input
   ``REVISION`` reads 0x00000200: base-layer revision 2 and metal revision
   0 (interface notes, *Revision*).
 - The wider product banks add 3.4% of synthesized cell area. Utilization
-  is 60.7% in the base and 65.0% in the strip revision.
-- The workload power rises to 108.67 mW in the base and 108.57 mW in the
-  strip revision (runs ``rec_base`` and ``rec_strip``, typical corner), 4.6
-  and 3.6 mW above release 1.3, nearly all in the lanes' columns.
-- The core clock's insertion delay at the slow corner is 2.334 to
-  2.968 ns with a mean of 2.653 ns in the base, and 2.333 to 2.922 ns with a
-  mean of 2.648 ns in the strip revision, with a skew of 0.370 and
-  0.328 ns. ``fab_clk`` averages 0.65 ns in the base and 0.69 ns in the
+  is 60.4% in the base and 65.0% in the strip revision.
+- The workload power is 104.15 mW in the base and 105.12 mW in the strip
+  revision (runs ``rec17_base`` and ``rec17_strip``, typical corner), 0.09
+  and 0.17 mW above release 1.3.
+- The core clock's insertion delay at the slow corner is 2.274 to
+  2.881 ns with a mean of 2.624 ns in the base, and 2.204 to 2.934 ns with a
+  mean of 2.572 ns in the strip revision, with a skew of 0.350 and
+  0.474 ns. ``fab_clk`` averages 0.70 ns in the base and 0.66 ns in the
   strip revision. The chip balances against the figure of the revision it
   uses.
 

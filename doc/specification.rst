@@ -741,7 +741,7 @@ Utilization counts the final layout's cells, scan flops, clock tree and
 repair buffers included, fill and decap not, and the macros, over the core
 area. The row count is rounded up, so the base lands just under 59% with the
 freeze's cell area. The wider product banks of release 1.4 add 3.4% of cell
-area on the same outline and pins, and the base holds 60.7%. The trial outline before freeze (3,229.6 x 2,018.5 um)
+area on the same outline and pins, and the base holds 60.4%. The trial outline before freeze (3,229.6 x 2,018.5 um)
 was sized from the synthesized cells times 1.3.
 
 The regions are sized from the synthesized cells, each flop counted at the
@@ -817,14 +817,24 @@ them:
   registers' clock slew within 0.15 ns, so 16x cells stand on the trunk,
   hubs and taps.
 - Sized down in full, the tree could take the base below its utilization
-  window (58.5 to 61%). The stage then gives area back where it costs least:
-  whole trees behind the gates whose clocks run least return to 16x cells,
-  ranked by each gate's toggle rate in the workload
-  (``constraints/clock_gate_activity.tcl``, written by ``make
-  clock-activity`` from a sign-off run), and it fails outside the window.
+  window (58.5 to 59.5%; the strip revision at most 65%). The stage then
+  gives area back where it costs least: whole trees behind the gates whose
+  clocks run least return to 16x cells, ranked by each gate's toggle rate in
+  the workload (``constraints/clock_gate_activity.tcl``, written by ``make
+  clock-activity`` from a sign-off run). It stops outside the window unless
+  the pending list of the sign-off configuration names the revision's miss.
+- The buffers that feed groups of gates, their split stages and the taps'
+  buffers of free registers run in every cycle. Each goes to the smallest of
+  2x, 4x, 8x and 16x that holds its loads' slew within 0.15 ns and every
+  target behind it, spare gates included, at or before its clock's level.
+  Below each target the builder's 8x inner cells go to 4x together where
+  slew and level hold.
 - A gate that drives more than 64 registers and whose clock runs in at
   least half of the workload's cycles is split into clones of at most 32
-  registers each, grouped by placement (see *Gate clones*). Each
+  registers each, grouped by placement (see *Gate clones*). A gate whose
+  registers span more than 600 um is split too, whatever its rate, at the
+  widest gap of the middle half of its registers along the longer side,
+  until no clone's registers span more. Memory gates stay whole. Each
   clone stands at the centre of its group, takes the gate's own enable and
   test enable and is a target of the balance. The strip revision takes the
   base's clone groups by name, so that both revisions keep one netlist.
@@ -838,6 +848,10 @@ them:
   ahead of each early target (a tap's free registers, each gate, each
   memory) until it lies within 0.1 ns of the level of its clock. Delay that
   every target below one buffer needs goes in once, ahead of that buffer.
+- A line of delay buffers that feeds one gate alone then moves below the
+  gate, between the gate and its tree, where it runs only while the gate is
+  open, if the gate's enable keeps 0.35 ns of setup slack after the line's
+  delay. Memory gates and spare gates keep their lines.
 - Each memory's capture gate is a target tied to that memory, 0.175 ns
   after its clock pin, and its request gates are held not before it. A trim
   of three cell sizes per memory ends the stage.
@@ -904,6 +918,14 @@ the operand and product gates of the four lane columns, 8 gates of 181
 registers in 40 clones. Those trees run most, are built from the smallest
 cells and set the latest arrivals in release 1.2. The ECO stage then moves
 a gate whose registers are still late one step up its delay line.
+
+Gates whose registers lie far apart are split by reach as well, whatever
+their rate: 71 clones in all in release 1.4. The builder's tree below such
+a gate wanders, and the latest target sets the balance level of every
+register of its clock. Lane 3's configuration gate, 31 registers over
+1.7 mm of the lane, took five levels of the builder's tree with one netlist
+and seven, 0.49 ns later, with another of the same function, which moved
+the whole routed ``core_clk`` tree of the base 0.18 ns later.
 
 Spare cells
 -----------

@@ -920,9 +920,149 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - -
      - -
+   * - ``rev2_base``
+     - ``7a7c28a``
+     - base with ``REVISION``'s base-layer revision at 0x02 and the flow of ``54de679``: the figures of ``rel15_base`` exactly, core clock 3.155 ns before the trim and 3.086 ns after the ECO, 4,203 tree cells resized; lane 3's configuration gate (31 registers over 1.7 mm) sets the balance level at 2.809 ns
+     - +0.048
+     - 0
+     - +0.059
+     - -
+     - -
+     - 131,177 synthesized
+     - -
+   * - ``late_sizing``
+     - ``7a7c28a``, tree stage changed
+     - base through the tree stage: the builder's cells below every late target one size up, 707 cells, level 0.001 ns earlier; not kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - same netlist
+     - -
+   * - ``clones_rev2``
+     - ``7a7c28a``, tree stage changed
+     - base with gate clones by reach (71 clones): level 2.457 ns, core clock 2.907 ns before the trim and 2.880 ns after the ECO, 95 cells resized; 107.45 mW, 60.46%
+     - +0.055
+     - 0
+     - +0.083
+     - -
+     - 0
+     - same netlist
+     - -
+   * - ``clones_rev1``
+     - ``7a7c28a``, tree stage changed
+     - the same flow on the netlist of base-layer revision 1, 6 threads: level 2.499 ns, core clock 2.968 ns and 2.908 ns, 512 cells resized
+     - +0.052
+     - 0
+     - +0.091
+     - -
+     - 0
+     - 130,465 synthesized
+     - -
+   * - ``recover``
+     - ``7a7c28a``, tree stage changed
+     - base through the tree stage with power recovery after its setup repair, margins 0.5 and 0.1 ns: no cell changed; not kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - same netlist
+     - -
+   * - ``ties``
+     - ``7a7c28a``, placement changed
+     - base placement with loads within 40 um, then 15 um, sharing tie cells: 2,610 and 1,766 ties fewer, and the placement repair reported 2,321 and 1,766 pins on shared constant nets; not kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - same netlist
+     - -
+   * - ``below_first``
+     - ``7a7c28a``, tree stage and ECO changed
+     - base with delay lines below gates: the ECO's new step shadowed a variable and connected gates' clock pins to their own outputs, which the floorplan check found as flops on no clock; dropped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - same netlist
+     - -
+   * - ``gates_first``
+     - ``7a7c28a``, tree stage and ECO changed
+     - base with smaller gate group buffers, spare gates not traced: a spare branch 0.1 ns late, core clock 2.974 ns; mended in ``below``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - same netlist
+     - -
+   * - ``below``
+     - ``7a7c28a``, tree stage and ECO changed
+     - both revisions with clones by reach, delay lines below gates (373 lines, 643 buffers) and smaller gate group buffers (34 of 100): core clock 2.873 ns (base) and 2.887 ns (strip); 105.04 and 106.67 mW; 60.58% and 65.25%
+     - +0.050
+     - 0
+     - +0.099
+     - -
+     - 0
+     - same netlist
+     - -
+   * - ``taps``
+     - ``7a7c28a``, tree stage and ECO changed
+     - ``below`` with the taps' buffers sized too (56 of 123): core clock 2.879 ns (base) and 2.907 ns (strip); 60.54% and 65.10%; sign-off's slack check on the strip +0.071 and +0.096 ns; power not measured (the machine was replaced)
+     - +0.052
+     - 0
+     - +0.095
+     - -
+     - 0
+     - same netlist
+     - -
+   * - ``inner``
+     - ``d11ef3d``
+     - ``taps`` with the builder's 8x inner cells to 4x (629 in the base, 676 in the strip): core clock 2.881 ns (base) and 2.934 ns (strip); the final layouts, made again on this machine bit for bit
+     - +0.055
+     - 0
+     - +0.092
+     - -
+     - 0
+     - same netlist
+     - -
+   * - ``slowest``
+     - ``d11ef3d``, ECO changed
+     - ``inner`` with the ECO's late-leaf step taking a late branch's slowest stage of any size: base unchanged at 2.881 ns, strip 2.928 ns; not kept
+     - +0.051 (strip)
+     - 0
+     - +0.100 (strip)
+     - -
+     - -
+     - same netlist
+     - -
+   * - ``rec17_base``
+     - ``938a825``
+     - base of ``inner``, ``signoff run --record`` on bench, size, placement, routing, timing, power and goals: all pass, power 104.15 mW against 104.8; utilization 60.43% (listed), clock 2.274 to 2.881 ns, skew 0.350 ns; ``make equiv-layout`` EQUIVALENT
+     - +0.128
+     - 0
+     - +0.096
+     - none
+     - 0
+     - 131,177 synthesized
+     - 2.674
+   * - ``rec17_strip``
+     - ``938a825``
+     - the same on the strip: all pass, power 105.12 mW against 106.6; utilization 64.99%, clock 2.204 to 2.934 ns, skew 0.474 ns; ``make equiv-layout REVISION=strip`` EQUIVALENT
+     - +0.110
+     - 0
+     - +0.060
+     - none
+     - 0
+     - same netlist
+     - 2.672
 
-``runs/signoff.csv`` holds the figures of runs ``rec_base`` and
-``rec_strip`` (release 1.4) and ``hold_base`` and ``hold_strip`` (the ECO
+``runs/signoff.csv`` holds the figures of runs ``rec17_base`` and
+``rec17_strip`` (release 1.4) and ``hold_base`` and ``hold_strip`` (the ECO
 layouts of release 1.1). It is written by ``signoff run --record`` and held
 by the sign-off's ``record`` check. The records of release 1.0 are
 ``base_closure.rst``, ``mutants_survivors.rst`` and ``release_1.0.rst``,

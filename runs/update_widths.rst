@@ -90,7 +90,7 @@ The base's tree stage stopped at first on its own utilization guard (60.07%
 against the window's 59.5%). The outline holds the freeze's cells at 59%
 and cannot grow without moving the north and east pins, so the window of
 the tree stage and of our floorplan check became 58.5 to 61% for the base
-and at most 66% for the strip. The base now holds 60.74% and the strip
+and at most 66% for the strip. The base held 60.74% and the strip
 65.03%, against the specification's 59% and about 65% (listed as
 ``utilization_base`` in ``signoff/pending``).
 
@@ -168,10 +168,10 @@ registers in the base and 2.7 and 1.2 mW in the strip. The four columns'
 logic draws 8.4 to 9.0 mW each in the base (``make power-breakdown`` of run
 ``rec_base``); release 1.3's breakdown by unit was not kept, so how the
 increase splits between units was not measured. That takes the base past
-release 1.3's goal of 104.8 mW and the strip past 106.6 mW. The goals of
-release 1.4 are release 1.3's plus 5.0 mW for the wider banks, 109.8 and
-111.6 mW. Release 1.2's goals of 120.0
-and 123.0 mW still hold with room.
+release 1.3's goal of 104.8 mW and the strip past 106.6 mW. The goals were
+then raised by 5.0 mW for the wider banks, to 109.8 and 111.6 mW; they are
+release 1.3's again, and the layouts of ``base_layers_2.rst`` meet them.
+Release 1.2's goals of 120.0 and 123.0 mW still hold with room.
 
 The base-layer revision
 -----------------------
@@ -196,9 +196,10 @@ The routed tree's latest sink came 0.26 ns after the tree stage's estimate
 ECO's incremental route left an overflow of 54 before its reroute. We did
 not trace which branch ran late. Commit ``2e032ac`` put the constant back to
 0x01, which gives the netlist of the record runs again, and the interface
-notes say that release 1.4's ``REVISION`` does not tell its dies from
-release 1.3's. The flow's sensitivity to a netlist of the same function is
-open.
+notes said that release 1.4's ``REVISION`` did not tell its dies from
+release 1.3's. The cause, a gate whose registers lie far apart, and its
+mend in the tree stage are in ``base_layers_2.rst``, whose layouts carry
+0x02.
 
 What was not checked
 --------------------
@@ -207,4 +208,5 @@ What was not checked
   not wrap. The testbench, the unit vectors and the model checks are the
   evidence.
 - ``COLUMNS`` = 2 was simulated at the lane (unit testbench) but not laid out.
-- No power was recovered to make up for the wider banks.
+- No power was recovered to make up for the wider banks in these layouts;
+  ``base_layers_2.rst`` records the attempts that followed.
