@@ -1060,6 +1060,26 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - same netlist
      - 2.672
+   * - ``rel17_base``
+     - ``b9fd0ba``
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone, base: SIGNOFF PASS under the release bars, 30 checks, ``record`` 17 of 17, power 104.15 mW against 104.8, IR 0.09% VDD and 0.08% VSS, ``rtl`` 1,045 of 66,234 points on random runs; layouts the same bit for bit as those of ``rec17_base``; the project's scripts pass, the floorplan check showing the listed utilization miss (60.43%)
+     - +0.128
+     - 0
+     - +0.096
+     - none
+     - 0
+     - 131,177 synthesized
+     - 2.674
+   * - ``rel17_strip``
+     - ``b9fd0ba``
+     - the same run, strip: SIGNOFF PASS under the release bars, 31 checks, ``frozen`` 0 changes, ``record`` 17 of 17, power 105.12 mW against 106.6, IR 0.11% VDD and 0.08% VSS; the project's scripts and the pin comparison (413 pins) pass
+     - +0.110
+     - 0
+     - +0.060
+     - none
+     - 0
+     - same netlist
+     - 2.672
 
 ``runs/signoff.csv`` holds the figures of runs ``rec17_base`` and
 ``rec17_strip`` (release 1.4) and ``hold_base`` and ``hold_strip`` (the ECO

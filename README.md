@@ -12,22 +12,22 @@ east neighbour with every west, north and south pin in place.
 Release 1.4 makes the update's arithmetic exact for every legal input. Two
 inputs wrapped registers of the lanes: the sum `A = H X` at 42 bits with one
 column, and `PI` at 20 bits at the top exponent. `PI` is now 21 bits, the
-gain 25 and `A` 44, and both revisions were laid out again by the same flow
-on the same outline, memories and pins. **Release 1.4 is declared on
-commit `2e032ac`**: `make signoff SIGNOFF_FLAGS=--release` on a clean clone
-of that commit passed both revisions (runs `rel16_base` and `rel16_strip`).
-The wider product banks cost 3.4% of cell area and 3.6 to 4.6 mW at the
-workload, so the base misses the specification's 59% utilization (60.74%)
-and both revisions miss release 1.3's power goals, whose release 1.4 form
-adds 5.0 mW (listed below). `REVISION` still reads base-layer revision 1, since the netlist with
-the raised constant did not close in layout (listed below). Release 1.3 is
-declared on commit `4676b48` and stays buildable, as below.
+gain 25 and `A` 44, on the same outline, memories and pins, and `REVISION`
+reads 0x00000200, base-layer revision 2. **Release 1.4 is declared on
+commit `b9fd0ba`**: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of that commit ended SIGNOFF PASS on both revisions (runs `rel17_base` and `rel17_strip`). The wider product banks cost 3.4%
+of cell area, so the base holds 60.43% of its core against the
+specification's 59% (listed in `signoff/pending`), and **the base revision
+is not signed off on its utilization**. Power is within release 1.3's goals
+in both revisions (104.15 and 105.12 mW against 104.8 and 106.6 mW), and
+the base meets the 2.90 ns insertion goal (2.881 ns), which the strip
+revision misses (2.934 ns). Release 1.3 is declared on commit `4676b48`
+and stays buildable, as below.
 
 | Base revision, release 1.4 | Strip revision, release 1.4 |
 |---|---|
 | ![Routed base revision of release 1.4 with its spare islands](doc/pictures/final_base.png) | ![Routed strip revision of release 1.4 with its spare islands](doc/pictures/final_strip.png) |
 
-The pictures are the routed layouts of commit `2e032ac` (`make
+The pictures are the routed layouts of commit `b9fd0ba` (`make
 readme-pictures`; `make pictures` writes full-size ones into `build/`), with
 a yellow box around each of the 184 spare islands and the 23 smaller spare
 tap gates: the front-end memories in the west, the register file at its pins
@@ -43,7 +43,7 @@ holds the same spares on its own region boxes.
 | 1.1 | `3ac4405` | the 1.0 databases with the lane hold ECO of `eco/hold.patch` | `git checkout 3ac4405`, then `make signoff` (both 1.0 revisions, both ECOs, their equivalence and pin comparisons) |
 | 1.2 | `c47f320` | the lane hold in the source, clock gating and a sized clock tree | `git checkout c47f320`, then `make signoff` |
 | 1.3 | `4676b48` | spare islands, `REVISION`, gate clones, the strip placed from the base's | `git checkout 4676b48`, then `make signoff` |
-| 1.4 | `2e032ac` | `PI` in 21 bits, the gain in 25 and `A` in 44 | `git checkout 2e032ac`, then `make signoff` |
+| 1.4 | `b9fd0ba` | `PI` in 21 bits, the gain in 25 and `A` in 44; base-layer revision 2 | `git checkout b9fd0ba`, then `make signoff` |
 
 A checkout of `2ef62a7` or `3ac4405` rebuilds its databases and GDS as they
 were released: one `make signoff` on a clean checkout of `a94e72b`, whose
@@ -60,7 +60,8 @@ release 1.2. They stay in the history and in both earlier release commits.
 
 ## Release 1.4: exact update arithmetic
 
-The record is [runs/update_widths.rst](runs/update_widths.rst).
+The records are [runs/update_widths.rst](runs/update_widths.rst) and, for
+the base-layer revision and the layouts, [runs/base_layers_2.rst](runs/base_layers_2.rst).
 
 - With one column the lane summed the eight products of `A = H X` in one
   42-bit accumulator, which wrapped with taps and regressors near full scale
@@ -79,8 +80,20 @@ The record is [runs/update_widths.rst](runs/update_widths.rst).
   and, in the model checks, on planted copies of the model that wrap at the
   old widths. The model raises on a `PI`, `KF` or `x^H pi` wider than its
   register.
-- No ECO or metal change of release 1.3 exists, so none is kept aside: the
-  flow's own ECO stage rebuilt both layouts.
+- `REVISION` at 0x034 reads 0x00000200: base-layer revision 2, metal
+  revision 0, since every base layer of release 1.4 is new (interface
+  notes, *Revision*). Synthesis gives another netlist of the same function
+  for the raised constant, and the flow routes either one's core clock
+  within 0.03 ns of the other's.
+- The tree stage also splits every gate whose registers span more than
+  600 um, whatever its rate (71 clones in all): the builder's tree below
+  such a gate wandered, and the latest gate sets the balance level of every
+  register of its clock. Delay lines that feed one gate alone run below the
+  gate, and the buffers of gate groups and taps and the builder's inner
+  cells take the smallest size that keeps slew and level.
+- No ECO or metal change of release 1.3 or of the first release 1.4
+  layouts (commit `2e032ac`, which read `REVISION` 0x00000100) exists, so
+  none is kept aside: the flow's own ECO stage builds both layouts.
 
 ## Release 1.3: spare cells and a metal revision
 
@@ -207,36 +220,36 @@ the chip's floorplan decides between them.
 
 ## Targets and results
 
-Release 1.4 figures are from the record runs `rec_base` and `rec_strip`
-(`signoff run --record` on power, timing, placement, routing, size and the
-bench, layouts of commit `1ca9af0`) and the release bars of runs
-`rel16_base` and `rel16_strip` (`make signoff SIGNOFF_FLAGS=--release` on a clean
-clone of commit `2e032ac`), with the project's own scripts of those
-runs. Release 1.3 figures are from runs `r13d_base` and `r14_strip` and the
+Release 1.4 figures are from the record runs `rec17_base` and
+`rec17_strip` (`signoff run --record` on power, timing, placement, routing,
+size and the bench, layouts of the flow of commit `d11ef3d`) and the
+release bars of runs `rel17_base` and `rel17_strip` (`make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of commit `b9fd0ba`), with
+the project's own scripts of those runs. Release 1.3 figures are from runs `r13d_base` and `r14_strip` and the
 release bars of runs `rel14_base` and `rel14_strip` (commit `4676b48`);
 earlier releases' figures are in their READMEs.
 
 | Target | Specification | Base 1.3 | Strip 1.3 | Base 1.4 | Strip 1.4 |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | PASS, 30 checks, `frozen` 0 changes |
-| Release bars (`--release`) | PASS | PASS, 29 checks, `record` 17 of 17 (run `rel14_base`) | PASS, 30 checks, `record` 17 of 17 (run `rel14_strip`) | PASS, 29 checks, `record` 17 of 17 (run `rel16_base`) | PASS, 30 checks, `record` 17 of 17 (run `rel16_strip`) |
-| Power at the workload | at most 120.0 / 123.0 mW (1.2); goals 104.8 / 106.6 mW (1.3), 109.8 / 111.6 mW (1.4) | 104.06 mW | 104.95 mW | 108.67 mW (1.3 goal missed) | 108.57 mW (1.3 goal missed) |
-| Spares' power (unit `spares`) | counted in the above | 0.128 mW | 0.144 mW | 0.131 mW | 0.162 mW |
-| Setup, slow corner, `func` | slack >= 0 | +0.115 ns | +0.108 ns | +0.146 ns | +0.118 ns |
-| Hold, every mode and corner | slack >= 0 | +0.099 ns (fast) | +0.090 ns (fast) | +0.087 ns (fast) | +0.093 ns (fast) |
-| Core clock insertion delay | at most 3.0 ns; release 1.3 goal 2.90 ns | 2.310 to 2.922 ns, mean 2.64 (goal missed) | 2.259 to 2.986 ns, mean 2.65 (goal missed) | 2.334 to 2.968 ns, mean 2.65 (goal missed) | 2.333 to 2.922 ns, mean 2.65 (goal missed) |
-| Core clock skew, memories and spare flops included | at most 0.6 ns | 0.351 ns | 0.466 ns | 0.370 ns | 0.328 ns |
-| Memory capture advance, each memory | at least 0.150 ns, no request register ahead | 0.156 to 0.192 ns, requests 0.032 ns behind or more | 0.153 to 0.195 ns, requests 0.026 ns behind or more | 0.157 to 0.189 ns, requests 0.031 ns behind or more | 0.159 to 0.192 ns, requests 0.061 ns behind or more |
-| Fabric clock insertion delay | - | 0.57 to 0.95 ns | 0.59 to 0.92 ns | 0.57 to 0.90 ns | 0.60 to 0.88 ns |
-| Spare islands, largest distance to a cell | every cell within 150 um | 186 islands, 134.2 um | same islands, 141.7 um | 184 islands, 134.2 um | same islands, 144.4 um |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks; not signed off on utilization (listed) | PASS, 31 checks, `frozen` 0 changes |
+| Release bars (`--release`) | PASS | PASS, 29 checks, `record` 17 of 17 (run `rel14_base`) | PASS, 30 checks, `record` 17 of 17 (run `rel14_strip`) | PASS, 30 checks, `record` 17 of 17 (run `rel17_base`) | PASS, 31 checks, `record` 17 of 17 (run `rel17_strip`) |
+| Power at the workload | at most 120.0 / 123.0 mW (1.2); goals 104.8 / 106.6 mW (1.3 and 1.4) | 104.06 mW | 104.95 mW | 104.15 mW (goal met) | 105.12 mW (goal met) |
+| Spares' power (unit `spares`) | counted in the above | 0.128 mW | 0.144 mW | 0.127 mW | 0.133 mW |
+| Setup, slow corner, `func` | slack >= 0 | +0.115 ns | +0.108 ns | +0.128 ns | +0.110 ns |
+| Hold, every mode and corner | slack >= 0 | +0.099 ns (fast) | +0.090 ns (fast) | +0.096 ns (fast) | +0.060 ns (fast) |
+| Core clock insertion delay | at most 3.0 ns; release 1.3 goal 2.90 ns | 2.310 to 2.922 ns, mean 2.64 (goal missed) | 2.259 to 2.986 ns, mean 2.65 (goal missed) | 2.274 to 2.881 ns, mean 2.62 (goal met) | 2.204 to 2.934 ns, mean 2.57 (goal missed) |
+| Core clock skew, memories and spare flops included | at most 0.6 ns | 0.351 ns | 0.466 ns | 0.350 ns | 0.474 ns |
+| Memory capture advance, each memory | at least 0.150 ns, no request register ahead | 0.156 to 0.192 ns, requests 0.032 ns behind or more | 0.153 to 0.195 ns, requests 0.026 ns behind or more | 0.154 to 0.190 ns, requests 0.042 ns behind or more | 0.153 to 0.207 ns, requests 0.017 ns behind or more |
+| Fabric clock insertion delay | - | 0.57 to 0.95 ns | 0.59 to 0.92 ns | 0.58 to 0.89 ns | 0.55 to 0.91 ns |
+| Spare islands, largest distance to a cell | every cell within 150 um | 186 islands, 134.2 um | same islands, 141.7 um | 184 islands, 134.2 um | same islands, 143.3 um |
 | Register file spares | at least 9 `fab_clk` and 4 `core_clk` flops | 12 and 6 flops (6 and 3 islands) | same | 10 and 4 flops (5 and 2 islands) | same |
-| Static IR drop | at most 2% of the block's 3% | 0.10% VDD, 0.11% VSS | 0.14% VDD, 0.11% VSS | 0.10% VDD, 0.13% VSS | 0.10% VDD, 0.11% VSS |
+| Static IR drop | at most 2% of the block's 3% | 0.10% VDD, 0.11% VSS | 0.14% VDD, 0.11% VSS | 0.09% VDD, 0.08% VSS | 0.11% VDD, 0.08% VSS |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean |
 | Outline | rectangle, 1.6:1; die at most 6,495,000 um2 | 3,223.58 x 2,014.74 um | 2,997.93 x 2,014.74 um | as 1.3 | as 1.3 |
-| Utilization | base 59%, strip about 65% | 59.28% | 63.87% | 60.74% (59% missed, listed) | 65.03% |
+| Utilization | base 59%, strip about 65% | 59.28% | 63.87% | 60.43% (59% missed, listed) | 64.99% |
 | Pins | each at its release 1.1 position | 415 of 415, supply shapes included | 415 of 415; 0 moves of 378 kept pins against the base, east order and spacing kept (413 compared) | 415 of 415, supply shapes included | 415 of 415; 0 moves of 378 kept pins against the base, east order and spacing kept (413 compared) |
-| Cells | about 105,000 planned | 124,796 synthesized; 40 clones and 3,065 spare cells in the layout | same netlist and spares | 130,465 synthesized; 40 clones and 3,033 spare cells | same netlist and spares |
-| Equivalence | proved | rtl check PASS (1,007 of 65,562 points on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes | rtl check PASS (1,048 of 66,234 points on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes; `make equiv-layout` EQUIVALENT |
+| Cells | about 105,000 planned | 124,796 synthesized; 40 clones and 3,065 spare cells in the layout | same netlist and spares | 131,177 synthesized; 71 clones and 3,033 spare cells | same netlist and spares |
+| Equivalence | proved | rtl check PASS (1,007 of 65,562 points on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes | rtl check PASS (1,045 of 66,234 points on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes; `make equiv-layout` EQUIVALENT |
 | Equivalence with release 1.1 at the ports | proved | every changed unit shown equal at its ports, the block-level proof undecided (listed) | same netlist | differs on purpose where 1.1 wrapped; release 1.2's proofs stand (listed) | same netlist |
 | Scan shift, routed netlist | every chain | 16 of 16, spare flops included | 16 of 16 | 16 of 16, spare flops included | 16 of 16 |
 | Four-state reset | no unknown control output | 20 of 20 | 20 of 20 | 20 of 20 | 20 of 20 |
@@ -251,11 +264,24 @@ Closed in release 1.4:
   the bound that sets it. A `DIAG` exponent of 127 with a mantissa of 2^14
   or more, which the bench now reaches from the reset `DIAG`, is computed
   exactly.
+- `REVISION` reads 0x00000200, base-layer revision 2, so software tells a
+  release 1.4 die from a release 1.3 die. The testbench and the register
+  file's unit testbench expect it, and both failed on the RTL that read
+  0x00000100.
+- The routed clock no longer swings with a netlist of the same function:
+  the tree stage splits gates by the reach of their registers, and the two
+  netlists' balance levels come within 0.042 ns of each other (runs
+  `clones_rev2` and `clones_rev1`, [runs/base_layers_2.rst](runs/base_layers_2.rst)).
+  The base's core clock reaches 2.881 ns, within the 2.90 ns goal.
+- Release 1.3's power goals stand again, 104.8 and 106.6 mW, and both
+  revisions meet them: 104.15 and 105.12 mW (runs `rec17_base` and
+  `rec17_strip`), from delay lines moved below their gates and smaller
+  gate, tap and inner tree cells.
+- The utilization windows of the specification stand again in the
+  floorplan check and the tree stage's guard (base 58.5 to 59.5%, strip at
+  most 65%). The strip revision holds 64.99%; the base's miss is listed.
 - Both revisions are laid out again from the new netlist with every pin at
-  its release 1.1 position and every memory where release 1.2 put it, and
-  both pass the release bars: base 29 checks, strip 30 with `frozen` 0
-  changes, each with `record` 17 of 17 (runs `rel16_base` and
-  `rel16_strip`).
+  its release 1.1 position and every memory where release 1.2 put it.
 - The specification states one SRAM read margin, 0.21 ns at the slow
   corner with ideal clocks, and the memory wrappers repeat it.
 - The specification and the interface notes state the behaviour at the
@@ -268,41 +294,34 @@ Closed in release 1.4:
 
 What release 1.3 closed is in its README (commit `4676b48`).
 
-Runs `rel16_base` and `rel16_strip` (`make signoff SIGNOFF_FLAGS=--release`
-on a clean clone of commit `2e032ac`) rebuilt both layouts, which are the
-same bit for bit as those of the record runs `rec_base` and `rec_strip`.
-Both ended SIGNOFF PASS under the release bars. Setup is +0.146 and +0.118 ns,
-hold +0.087 and +0.093 ns, and IR, DRC, LVS and antennas are clean in both.
-The project's own scripts passed on both: route check, scan shift (16
-chains, spare flops included), four-state reset, floorplan and utilization,
-pin and memory tables, spare report, power breakdown and clock report. The
-pin comparison of the pair passed, 413 pins. `make equiv-layout` ended
-EQUIVALENT on both routed revisions.
+Runs `rel17_base` and `rel17_strip` (`make signoff SIGNOFF_FLAGS=--release`
+on a clean clone of commit `b9fd0ba`) rebuilt both layouts, which are the
+same bit for bit as those of the record runs `rec17_base` and
+`rec17_strip`. Both ended SIGNOFF PASS under the release bars: base 30
+checks, strip 31 with `frozen` 0 changes, each with `record` 17 of 17.
+Setup is +0.128 and +0.110 ns, hold +0.096 and +0.060 ns, IR 0.09% and
+0.11% (VDD), and DRC, LVS and antennas are clean in both. The project's
+own scripts passed on both: route check, scan shift (16 chains, spare
+flops included), four-state reset, floorplan and utilization (the base's
+60.43% shown as its listed miss), pin and memory tables, spare report,
+power breakdown and clock report. The pin comparison of the pair passed,
+413 pins. `make equiv-layout` ended EQUIVALENT on both routed revisions.
 
 Open:
 
-- The base holds 60.74% of its core against the specification's 59%
-  (`utilization_base` in `signoff/pending`). The outline and the pins are
-  those of release 1.1, and the wider banks add 3.4% of cell area. A larger
-  outline would move every north and east pin.
-- Both revisions miss release 1.3's power goals (104.8 and 106.6 mW): the
-  wider banks add 3.7 mW of logic and 0.8 mW of registers in the base and
-  2.7 and 1.2 mW in the strip. Release 1.4's goals add 5.0 mW to 1.3's. No
-  power was recovered in this release.
-- The release goal of 2.90 ns is missed in both revisions (base 2.968 ns,
-  strip 2.922 ns), after the attempts of `runs/spare_cells.rst`. The
-  placement stages still estimate without vias.
-- On the placement's estimate after the tree stage, one covariance memory's
-  captures trail it by 0.149 ns in the base and 0.144 ns in the strip,
-  against 0.150 ns (`clock_memories_base_cts` and `clock_memories_strip_cts`
-  in `signoff/pending`, CI run `ci16`). The ECO trim on the routed wires
-  restores both, and the final clock report passes every memory.
-- `REVISION` reads 0x00000100 in release 1.4 as in 1.3, so it does not tell
-  their dies apart (interface notes, *Revision*). With the base-layer
-  revision raised to 0x02, synthesis gave another netlist of the same
-  function, on which the unchanged flow's routed clock reached 3.086 ns and
-  the workload 114.07 mW (run `rel15_base`). Why the flow is that sensitive
-  to the netlist was not traced.
+- The base holds 60.43% of its core against the specification's 59%
+  (`utilization_base` in `signoff/pending`), so the base revision is not
+  signed off on its utilization. The outline and the pins are those of
+  release 1.1, and the wider banks add 3.4% of cell area; the attempts of
+  this release took 0.31 points off. A larger outline would move every
+  north and east pin.
+- The strip revision misses the 2.90 ns insertion goal at 2.934 ns, 12 ps
+  later than its first release 1.4 layout. It keeps the base's gate clone
+  groups, since both revisions share one netlist, and its own placement
+  spreads the lane columns' operand groups (12 clones over more than
+  900 um, against at most 782 um in the base); no step that holds the
+  groups together in the strip's placement was tried
+  ([runs/base_layers_2.rst](runs/base_layers_2.rst), *Insertion*).
 - No proof shows that release 1.4 equals release 1.3 wherever 1.3 did not
   wrap; the testbench, the unit vectors and the model checks stand in.
 - The lost-reset proofs hold for the functional reset alone. With
@@ -320,8 +339,8 @@ Open:
 
 ## What sign-off and our scripts leave out
 
-- Sign-off's `rtl` check proves all but 1,048 of 66,234 compare points in
-  the 1.4 base (run `rel16_base`). The rest, chiefly the products of the
+- Sign-off's `rtl` check proves all but 1,045 of 66,234 compare points in
+  the 1.4 base (run `rel17_base`). The rest, chiefly the products of the
   lanes' columns, the reciprocal units and the seeding units, rest on 20,000
   random cycles with no difference: synthesis builds these multipliers in
   radix-4 digits, and the check does not match them to the RTL's products.
@@ -395,8 +414,8 @@ checks and the pin comparison of the routed layouts. The bad-input runners
 of the project's own checks run too. CI's clock report judges each tree at
 the tree stage, on the placement's estimate, and again on the routed and
 extracted wires, as `make signoff` does. On a clean clone of commit
-`13fd1ad` with an empty `HOME`, on an idle machine (run `ci17`), CI passed
-46 of 46 steps in 928 s, the layout proof ending EQUIVALENT in 108 s. CI
+`CI_COMMIT` with an empty `HOME`, on an idle machine (run `ci18`), CI passed
+CI_RESULT. CI
 runs are listed in `runs/README.rst`.
 
 `make signoff` rebuilds both revisions from a clean checkout, runs the whole
