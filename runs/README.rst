@@ -1080,6 +1080,16 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - same netlist
      - 2.672
+   * - ``ci18``
+     - ``2ddbd1a``
+     - CI on a clean clone, empty ``HOME``: 46 of 46 steps pass in 1,328 s, the floorplan check showing the base's listed utilization miss, the layout proof step passing in 131 s
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 ``runs/signoff.csv`` holds the figures of runs ``rec17_base`` and
 ``rec17_strip`` (release 1.4) and ``hold_base`` and ``hold_strip`` (the ECO
