@@ -161,8 +161,8 @@ $(eval $(call layout_stage,spares,spares,$(FLOW_DIR)/global_place.def $(STRIP_SP
 STRIP_CHAIN_SOURCE := $(if $(filter strip,$(REVISION)),$(BASE_DIR)/reports/scan_chains.txt)
 $(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/spares.def $(STRIP_CHAIN_SOURCE)))
 $(eval $(call layout_stage,place,detail_place,$(FLOW_DIR)/scan_stitch.def))
-# The strip takes the base's gate clones and the base's islands of each spare tap gate.
-STRIP_TREE_SOURCE := $(if $(filter strip,$(REVISION)),$(BASE_DIR)/reports/gate_clones.txt $(BASE_DIR)/reports/spare_taps.txt)
+# The strip takes the base's islands of each spare tap gate.
+STRIP_TREE_SOURCE := $(if $(filter strip,$(REVISION)),$(BASE_DIR)/reports/spare_taps.txt)
 $(eval $(call layout_stage,cts,clock_tree,$(FLOW_DIR)/place.def $(CLOCK_ACTIVITY) $(STRIP_TREE_SOURCE)))
 $(eval $(call layout_stage,global_route,global_route,$(FLOW_DIR)/cts.def))
 $(eval $(call layout_stage,route,detail_route,$(FLOW_DIR)/global_route.def))

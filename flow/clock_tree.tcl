@@ -195,8 +195,8 @@ set full_rate 3.2e8
 # each clone's clock pin switches in every cycle, and with every clone the
 # tap's gate buffers need more split stages, which also run in every cycle.
 # Splitting the gates of a tenth and more (106 clones) cost 1.3 mW in the
-# workload. The strip takes the base's groups
-# by name.
+# workload. Each revision cuts its groups from its own placement, so that
+# they hold in the placement that its tree is built on.
 proc split_groups {entries size} {
   if {[llength $entries] <= $size} {
     return [list $entries]
@@ -269,48 +269,33 @@ proc split_reach {entries reach} {
 set clone_threshold 64
 set clone_size 32
 set clone_least_rate 0.5
-set clone_reach 600.0
 set clone_groups {}
-if {$revision eq "base"} {
-  foreach inst $gate_insts {
-    set name [$inst getName]
-    if {[lsearch -exact [lmap wrapper $memory_wrappers {expr {[string first $wrapper $name] == 0}}] 1] >= 0} {
-      continue
-    }
-    set loads {}
-    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        lappend loads [list $load [inst_centre [$load getInst]]]
-      }
-    }
-    set rate [expr {[dict exists $gate_toggles [string map {\\ {}} $name]] ? [dict get $gate_toggles [string map {\\ {}} $name]] / $full_rate : 1.0}]
-    if {[llength $loads] == 0} {
-      continue
-    }
-    if {[llength $loads] <= $clone_threshold || $rate < $clone_least_rate} {
-      set groups [list $loads]
-    } else {
-      set groups [split_groups $loads $clone_size]
-    }
-    set groups [concat {*}[lmap group $groups {split_reach $group $clone_reach}]]
-    set index 0
-    foreach group [lrange $groups 1 end] {
-      incr index
-      dict set clone_groups ${name}_clone_$index [list $name [lmap entry $group {[lindex $entry 0] getName}]]
+foreach inst $gate_insts {
+  set name [$inst getName]
+  if {[lsearch -exact [lmap wrapper $memory_wrappers {expr {[string first $wrapper $name] == 0}}] 1] >= 0} {
+    continue
+  }
+  set loads {}
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads [list $load [inst_centre [$load getInst]]]
     }
   }
-} else {
-  set source [open $base_build_dir/reports/gate_clones.txt r]
-  while {[gets $source line] >= 0} {
-    if {[regexp {^clone (\S+) (\S+) [0-9]+$} $line -> clone gate]} {
-      dict set clone_groups $clone [list $gate {}]
-    } elseif {[regexp {^  (\S+)$} $line -> pin]} {
-      dict set clone_groups $clone [list $gate [concat [lindex [dict get $clone_groups $clone] 1] [list $pin]]]
-    } elseif {![string match "#*" $line]} {
-      error "unread line in the base's clone list: $line"
-    }
+  set rate [expr {[dict exists $gate_toggles [string map {\\ {}} $name]] ? [dict get $gate_toggles [string map {\\ {}} $name]] / $full_rate : 1.0}]
+  if {[llength $loads] == 0} {
+    continue
   }
-  close $source
+  if {[llength $loads] <= $clone_threshold || $rate < $clone_least_rate} {
+    set groups [list $loads]
+  } else {
+    set groups [split_groups $loads $clone_size]
+  }
+  set groups [concat {*}[lmap group $groups {split_reach $group $clone_reach}]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    dict set clone_groups ${name}_clone_$index [list $name [lmap entry $group {[lindex $entry 0] getName}]]
+  }
 }
 set report [open $report_dir/gate_clones.txt w]
 puts $report "# Gate clones of the $revision revision, written by the clock tree stage."

@@ -5,13 +5,11 @@ load_stage grid
 set block [ord::get_db_block]
 
 # STRIP START FROM THE BASE
-# The strip shares the base's netlist and the base's gate clone groups, which
-# were cut from the base's placement. Placed from scratch, the strip put the
-# registers of one clone up to 1.8 mm apart, and every clone's tree then ran
-# that far in every cycle. Each cell therefore starts from its base place,
+# The strip shares the base's netlist. Each cell starts from its base place,
 # mapped box by box into its region's strip box, with the memories' edges in
-# the box held as fixed points, and the placer goes on from there. Stopped
-# early at an overflow of 0.25, it kept the clones tighter, but the detailed
+# the box held as fixed points, and the placer goes on from there, so that
+# the strip's placement keeps the base's arrangement of each region. Stopped
+# early at an overflow of 0.25, the placer moved cells less, but the detailed
 # placer and repair then crowded the register file's region to 6.8 points
 # over the block's utilization.
 proc read_def_section {path section} {

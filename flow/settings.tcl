@@ -106,6 +106,13 @@ set place_density 0.62
 set place_pad 1
 set place_seed 1
 
+# CLOCK TREE
+# No clock gate or gate clone outside the memory wrappers has registers
+# further apart than this, in x or in y, in the placement that its tree is
+# built on (the clock tree stage cuts its clones so, and the clock spans
+# check holds both revisions to it).
+set clone_reach 600.0
+
 # ROUTING
 # Hold into the memories needs more than the specification's 0.05 ns of
 # uncertainty once parasitics are extracted.

@@ -106,7 +106,7 @@ strip_revision() {
 
 # ORDER
 # Synthesis and the base placement come first, since both revisions read them, and the base's tree stage,
-# since the strip's tree stage reads the base's gate clones and spare taps, files that no rule of the strip makes.
+# since the strip's tree stage reads the base's spare taps, a file that no rule of the strip makes.
 START=$SECONDS
 step synth make synth
 function_checks &
