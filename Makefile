@@ -288,12 +288,18 @@ check-floorplan-final: $(FLOW_DIR)/final.def
 	@tail -1 $(FLOW_DIR)/check_floorplan_final.log
 
 # CLOCK TREE
-# clock-spans prints how far each gate clone's registers lie apart and the mean fanout and half-perimeter of the
-# tree builder's cells in the final layout; it measures, and judges nothing.
-.PHONY: clock-spans
-clock-spans: $(FLOW_DIR)/final.def
-	$(PNR_RUN) scripts/clock_spans.tcl > $(FLOW_DIR)/reports/clock_spans.txt 2>&1 || { tail -5 $(FLOW_DIR)/reports/clock_spans.txt; exit 1; }
-	@grep -E '^(clones|cell|leaf|level) ' $(FLOW_DIR)/reports/clock_spans.txt
+# clock-spans fails where a clock gate or clone (memory wrappers and spares aside) has registers further apart
+# than the tree stage's reach in the final layout (CLOCK_SPANS_STAGE=cts: in the tree stage's), and prints each
+# gate's span and the mean fanout and half-perimeter of the tree builder's cells. clock-spans-bad sees it fail on
+# bad copies of the final layout under $(BUILD)/clock_spans_bad.
+.PHONY: clock-spans clock-spans-bad
+CLOCK_SPANS_STAGE ?= final
+clock-spans: $(FLOW_DIR)/$(CLOCK_SPANS_STAGE).def
+	CLOCK_SPANS_STAGE=$(CLOCK_SPANS_STAGE) $(PNR_RUN) scripts/clock_spans.tcl > $(FLOW_DIR)/reports/clock_spans_$(CLOCK_SPANS_STAGE).txt 2>&1 || { grep -E '^FAIL' $(FLOW_DIR)/reports/clock_spans_$(CLOCK_SPANS_STAGE).txt; exit 1; }
+	@grep -E '^(clones|gates|PASS) ' $(FLOW_DIR)/reports/clock_spans_$(CLOCK_SPANS_STAGE).txt
+
+clock-spans-bad: $(FLOW_DIR)/final.def
+	CLOCK_SPANS_TOOL="$(PNR_RUN)" CLOCK_SPANS_BAD_DIR=$(abspath $(BUILD))/clock_spans_bad/$(REVISION) bash tests/cases/clock_spans_bad/run.sh
 
 # Insertion delay and skew of each clock at the slow corner, memory clock pins included.
 # CLOCK_STAGE=final CLOCK_SPEF=$(FLOW_DIR)/eco_slow.spef measures the routed tree on its extraction.

@@ -58,6 +58,8 @@ base_netlist_checks() {
   step clock-report make clock-report
   step clock-report-final make clock-report CLOCK_STAGE=final CLOCK_SPEF=$PWD/build/flow/base/eco_slow.spef
   step clock-report-bad make clock-report-bad
+  step clock-spans make clock-spans
+  step clock-spans-bad make clock-spans-bad
   step floorplan make check-floorplan
   step floorplan-bad make check-floorplan-bad
   step floorplan-final make check-floorplan-final
@@ -97,6 +99,7 @@ strip_revision() {
   step strip-route-check make route-check REVISION=strip
   step strip-clock-report make clock-report REVISION=strip
   step strip-clock-report-final make clock-report REVISION=strip CLOCK_STAGE=final CLOCK_SPEF=$PWD/build/flow/strip/eco_slow.spef
+  step strip-clock-spans make clock-spans REVISION=strip
   step strip-floorplan-final make check-floorplan-final REVISION=strip
   step strip-pin-table make pin-table-check REVISION=strip
   step strip-memory-table make memory-table-check REVISION=strip
