@@ -5,6 +5,12 @@
 # clock gates would each become a target of the hand balance.
 set ::tool_options(clock_tree_synthesis) {-max_skew 0.3 -no_gate_clones}
 
+# On the routed database each changed net is routed again, and a few late
+# ends after the clock trim had setup repair size 2,013 cells and add 1,194
+# buffers in one round (base revision, +0.3% of cell area). -few_cells keeps
+# it to the steps that change a few cells of the failing paths.
+set ::tool_options(repair_timing_routed) {-few_cells}
+
 # Nets of ports under case analysis (scan_en, test_mode) keep all their loads
 # unless repair is told to buffer them too.
 set ::tool_options(repair_design_ports) {-case_ports}
