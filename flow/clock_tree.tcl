@@ -1675,11 +1675,12 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 
 # REPAIR AFTER THE TREE
-# Hold into the SRAMs needs a margin of 0.1 ns.
+# Hold into the SRAMs needs a margin of 0.1 ns (settings, ROUTING).
 estimate_parasitics -placement
 keep_spares
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+guard_memory_hold
+repair_timing -hold -hold_margin $hold_margin
 release_spares
 detailed_placement
 check_placement

@@ -29,6 +29,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup
+guard_memory_hold
 repair_timing -hold -hold_margin $hold_margin
 release_spares
 global_route -start_incremental

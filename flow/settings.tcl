@@ -115,9 +115,46 @@ set clone_reach 600.0
 
 # ROUTING
 # Hold into the memories needs more than the specification's 0.05 ns of
-# uncertainty once parasitics are extracted.
-set hold_margin 0.1
+# uncertainty once parasitics are extracted, so repair ahead of the routed
+# ECO keeps 0.1 ns at the memories' inputs and 0.05 ns elsewhere, the
+# margin that the ECO keeps everywhere. A margin of 0.1 ns at every end
+# padded paths that the ECO pads again on the extraction: in the strip
+# revision of release 1.4 the hold buffers and delay cells of repair took
+# 0.46% of the core, against a window that it met by 0.01 points.
+set hold_margin 0.05
+set memory_hold_margin 0.1
 set eco_hold_margin 0.05
+
+# A clock pin's own uncertainty takes the place of its clock's, so each
+# memory clock pin gets the clock's hold uncertainty from the constraints
+# plus what the memories need beyond the others.
+proc guard_memory_hold {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "no memory clock pin for the hold guard"
+  }
+  set source [open $::sdc_file r]
+  set uncertainty ""
+  while {[gets $source line] >= 0} {
+    regexp {^set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $line -> uncertainty
+  }
+  close $source
+  if {$uncertainty eq ""} {
+    error "no hold uncertainty of all clocks in $::sdc_file"
+  }
+  set_clock_uncertainty -hold [expr {$uncertainty + $::memory_hold_margin - $::hold_margin}] $pins
+  puts "hold guard of [format %.3f [expr {$::memory_hold_margin - $::hold_margin}]] ns on [llength $pins] memory clock pins"
+}
 # Sign-off's own extraction read from 0.0 to 0.06 ns away from the ECO's on
 # the same layout, so the ECO keeps 0.05 ns of setup in hand.
 set eco_setup_margin 0.05
