@@ -122,8 +122,15 @@ proc remove_stage {inst} {
 # meets the slew on placement wires, and the routed wires slow those small
 # cells most. On the way up from each sink past the goal to its gate, the
 # builder's cell with the longest stage under 8x goes up one size, so only
-# the late branches grow and the clock power stays where it was.
+# the late branches grow and the clock power stays where it was. A pass
+# takes only the sinks within leaf_window of the latest one, which set the
+# insertion: raising every sink past the goal in the routed strip revision
+# resized 478 cells for 4,200 um2, 0.07% of its core, most of them on
+# branches that ended earlier than the latest sink anyway. Since a pass
+# takes the top 0.02 ns alone, a round runs up to eight passes.
 set insertion_goal 2.85
+set leaf_window 0.02
+set leaf_passes 8
 set size_steps {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8}
 
 # Below the largest gates the builder's tree has five levels of 8x cells, and
@@ -136,6 +143,19 @@ set wide_steps {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
 set core_clock_pins [all_registers -clock core_clk -clock_pins -edge_triggered]
 proc latest_sink {} {
   return [tcl::mathfunc::max {*}[lmap pin $::core_clock_pins {get_property $pin arrival_max_rise}]]
+}
+
+proc latest_pin {} {
+  set latest ""
+  set arrival_max -1e9
+  foreach pin $::core_clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $arrival_max} {
+      set arrival_max $arrival
+      set latest $pin
+    }
+  }
+  return $latest
 }
 
 proc output_pin {inst} {
@@ -251,6 +271,16 @@ proc cone_registers {iterm direction depth} {
   return [lsort -unique $found]
 }
 
+# The tap buffer of the hand-built tree above a register clock pin.
+proc tap_of {pin} {
+  set cell [driver_of [sta::sta_to_db_pin $pin]]
+  while {$cell ne "" && ![regexp {^clock_tap_} [$cell getName]]} {
+    set input [$cell findITerm A]
+    set cell [expr {$input eq "NULL" ? "" : [driver_of $input]}]
+  }
+  return $cell
+}
+
 # The clock gate ahead of a register clock pin, through the tree below it.
 proc gate_of {pin} {
   set cell [driver_of [sta::sta_to_db_pin $pin]]
@@ -288,6 +318,14 @@ foreach inst [$block getInsts] {
   set gate [lindex [lsort -stride 2 -index 1 -integer -decreasing $gates] 0]
   dict set memories $name [dict create macro $inst clocks [dict get $register_pins $name] \
     captures $capture_pins requests $request_pins capture_gate $gate]
+}
+
+# Clock pins of the memories' request and capture registers, by name.
+set memory_register_pins {}
+dict for {name memory} $memories {
+  foreach pin [concat [dict get $memory captures] {*}[dict get $memory requests]] {
+    dict set memory_register_pins [string map {\\ {}} [get_full_name $pin]] 1
+  }
 }
 
 proc memory_timing {memory} {
@@ -342,6 +380,13 @@ proc removable {cell} {
   return [regexp {^clock_(delay|trim)_} [$cell getName]]
 }
 
+# A buffer of the tree stage's fanout split, which shares one feed among at
+# most the kit's fanout limit of loads.
+set fanout_limit 8
+proc split_stage {cell} {
+  return [expr {$cell ne "" && [regexp {^clock_.*_split_[0-9]+$} [$cell getName]]}]
+}
+
 # The builder's cells below a gate that drive registers alone, kept to
 # those of 2x to 8x so that idle trees kept at 16x for area stay so.
 proc leaves_below {net} {
@@ -393,10 +438,12 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
   global_route -start_incremental
 
   # LATE LEAVES
-  for {set pass 0} {$pass < 4} {incr pass} {
+  set held {}
+  for {set pass 0} {$pass < $leaf_passes} {incr pass} {
     set raised {}
+    set late_edge [expr {max($insertion_goal, [latest_sink] - $leaf_window)}]
     foreach pin $core_clock_pins {
-      if {[get_property $pin arrival_max_rise] <= $insertion_goal} {
+      if {[get_property $pin arrival_max_rise] <= $late_edge} {
         continue
       }
       set slowest ""
@@ -427,6 +474,9 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
           set cell [driver_of [$cell findITerm A]]
         }
       }
+      if {$slowest ne "" && [dict exists $held $slowest]} {
+        continue
+      }
       if {$slowest ne ""} {
         set master [[$slowest getMaster] getName]
         dict set raised $slowest [expr {[dict exists $size_steps $master] ? [dict get $size_steps $master] : [dict get $wide_steps $master]}]
@@ -444,13 +494,46 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
       break
     }
 
-    # A larger cell loads the one above it, so a pass that leaves the latest
-    # sink later than before is undone, and the raising ends there.
+    # A larger cell loads the one above it. While a pass leaves the latest
+    # sink later than before, the raises that load the latest sink's path
+    # are undone: first those hanging on the path's nets beside it, then
+    # those on the path. Undone cells are held at their size for the rest
+    # of the round. Undoing the whole pass instead, as one of 164 raises
+    # had put the latest sink 0.013 ns later, left the routed strip
+    # revision's latest sink at 2.935 ns.
     set latest [latest_sink]
     set previous {}
     dict for {cell master} $raised {
       dict set previous $cell [[$cell getMaster] getName]
       size_knob $cell $master
+    }
+    for {set undo 0} {[latest_sink] > $latest && $undo < 12} {incr undo} {
+      set path {}
+      set cell [driver_of [sta::sta_to_db_pin [latest_pin]]]
+      while {$cell ne "" && [$cell findITerm A] ne "NULL"} {
+        lappend path $cell
+        set cell [driver_of [$cell findITerm A]]
+      }
+      set undone {}
+      foreach cell $path {
+        foreach iterm [[[$cell findITerm [output_pin $cell]] getNet] getITerms] {
+          set load [$iterm getInst]
+          if {[$iterm isInputSignal] && [dict exists $previous $load] && $load ni $path} {
+            lappend undone $load
+          }
+        }
+      }
+      if {[llength $undone] == 0} {
+        set undone [lmap cell $path {expr {[dict exists $previous $cell] ? $cell : [continue]}}]
+      }
+      if {[llength $undone] == 0} {
+        break
+      }
+      foreach cell $undone {
+        size_knob $cell [dict get $previous $cell]
+        dict unset previous $cell
+        dict set held $cell 1
+      }
     }
     if {[latest_sink] > $latest} {
       dict for {cell master} $previous {
@@ -496,6 +579,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     }
   }
   set moved_up {}
+  set split_edge [expr {[latest_sink] - $leaf_window}]
   foreach pin $core_clock_pins {
     if {[get_property $pin arrival_max_rise] <= $insertion_goal} {
       continue
@@ -518,10 +602,23 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     if {[llength $gate_loads] == 1 && [removable [[lindex $gate_loads 0] getInst]]} {
       set line_below [[lindex $gate_loads 0] getInst]
     }
-    if {($feed eq "" || ![removable $feed]) && $line_below eq ""} {
+    # A gate with no delay line that hangs on a split buffer of the tree
+    # stage, whose stage can take 0.35 ns over a long wire, moves up past it
+    # onto the net that feeds it, while that net stays within the kit's
+    # fanout limit. Each such gate loads that net, which feeds the others
+    # of its tap: moving every gate later than the goal so put the routed
+    # base's latest sink at 3.090 ns. Only the gates whose registers set the
+    # insertion, within leaf_window of the latest sink, move so.
+    set split_move 0
+    if {($feed eq "" || ![removable $feed]) && $line_below eq "" && [split_stage $feed]
+        && [get_property $pin arrival_max_rise] > $split_edge} {
+      set fanout [llength [lmap iterm [[[$feed findITerm A] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+      set split_move [expr {$fanout < $fanout_limit}]
+    }
+    if {($feed eq "" || ![removable $feed]) && $line_below eq "" && !$split_move} {
       continue
     }
-    if {$feed eq "" || ![removable $feed]} {
+    if {($feed eq "" || ![removable $feed]) && !$split_move} {
       set feed $line_below
     }
     set below [clock_pins_below [[$gate findITerm GCLK] getNet]]
@@ -574,7 +671,55 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
       odb::dbNet_destroy $line
     }
   }
-  puts "round $round: [llength [lsearch -all [dict values $moved_up] 1]] late gates moved up a delay line"
+  puts "round $round: [llength [lsearch -all [dict values $moved_up] 1]] late gates moved up a delay line or past a split buffer"
+
+  # LATE TAPS
+  # A register without a gate hangs on its tap's tree, and the balance may
+  # have put the tap itself at the end of a line of delay buffers. Where such
+  # a register is still later than the goal, the tap moves one step up its
+  # line, under the same skew floor as a gate. A tap that clocks a memory's
+  # request or capture registers stays for the memory trim.
+  set lowest [early_floor]
+  set moved_taps {}
+  foreach pin $core_clock_pins {
+    if {[get_property $pin arrival_max_rise] <= $insertion_goal || [gate_of $pin] ne ""} {
+      continue
+    }
+    set tap [tap_of $pin]
+    if {$tap eq "" || [dict exists $moved_taps $tap]} {
+      continue
+    }
+    dict set moved_taps $tap 0
+    set input [$tap findITerm A]
+    set feed [driver_of $input]
+    if {$feed eq "" || ![removable $feed]} {
+      continue
+    }
+    set below [clock_pins_below [[$tap findITerm [output_pin $tap]] getNet]]
+    if {[llength $below] == 0 || [llength [lmap name $below {expr {[dict exists $memory_register_pins [string map {\\ {}} $name]] ? $name : [continue]}}]] > 0} {
+      continue
+    }
+    set step [stage_delay $feed]
+    if {[tcl::mathfunc::min {*}[lmap name $below {get_property [get_pins $name] arrival_max_rise}]] - $step * $late_derate < $lowest} {
+      continue
+    }
+    set line [$input getNet]
+    set kept [$tap isDoNotTouch]
+    $tap setDoNotTouch 0
+    $input disconnect
+    $input connect [[$feed findITerm A] getNet]
+    $tap setDoNotTouch $kept
+    lappend trim_changes "moved [$tap getName] ahead of [$feed getName]"
+    dict set moved_taps $tap 1
+    if {[llength [$line getITerms]] == 1} {
+      dict unset original_masters $feed
+      lappend trim_changes "removed [$feed getName], left without loads"
+      $feed setDoNotTouch 0
+      odb::dbInst_destroy $feed
+      odb::dbNet_destroy $line
+    }
+  }
+  puts "round $round: [llength [lsearch -all [dict values $moved_taps] 1]] late taps moved up a delay line"
 
   # SPARE TRIM
   # The timer reaches the spare flops only with the scan enable high, since
@@ -779,7 +924,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
   keep_spares
   set_max_transition $repair_slew_limit [current_design]
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin {*}[tool_options repair_timing_routed]
   repair_timing -hold -hold_margin $eco_hold_margin
   release_spares
   detailed_placement
