@@ -331,7 +331,7 @@ signoff-revision: $(FLOW_DIR)/final.gds
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(REVISION) 2>&1 | tee $(BUILD)/signoff/$(REVISION).log; \
 	status=$${PIPESTATUS[0]}; \
-	for check in route-check scan-sim-final reset-sim-final check-floorplan-final pin-table-check memory-table-check spare-report power-breakdown power-breakdown-bad; do \
+	for check in route-check scan-sim-final reset-sim-final check-floorplan-final clock-spans pin-table-check memory-table-check spare-report power-breakdown power-breakdown-bad; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final CLOCK_SPEF=$(abspath $(FLOW_DIR))/eco_slow.spef || status=1; \
