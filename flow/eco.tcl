@@ -739,6 +739,8 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     }
   }
   set spare_removed 0
+  set spare_moved 0
+  set spare_edge [expr {[latest_sink] - $leaf_window}]
   foreach name [lsort -command {apply {{a b} {
       expr {[lindex [dict get $::spare_needs $b] 0] > [lindex [dict get $::spare_needs $a] 0] ? 1 : -1}}}} [dict keys $spare_needs]] {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
@@ -747,6 +749,36 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
       if {$up ne "" && [regexp {^spare_[0-9]+_gate$} [$up getName]]} {
         set iterm [$up findITerm CLK]
         continue
+      }
+      # With no delay buffer left up to its tap's spare gate, a spare flop
+      # within leaf_window of the latest sink moves that gate past a split
+      # buffer that it hangs on, as a late gate does.
+      if {$up ne "" && [regexp {^spare_gate_} [$up getName]] && [$up findITerm CLK] ne "NULL"} {
+        set feed [driver_of [$up findITerm CLK]]
+        if {[lindex [dict get $spare_needs $name] 0] > $spare_edge && [split_stage $feed]
+            && [llength [lmap iterm [[[$feed findITerm A] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] < $fanout_limit} {
+          set below [spare_flops_below [[$up findITerm GCLK] getNet]]
+          set earliest [tcl::mathfunc::min {*}[lmap pin $below {get_property [get_pins $pin] arrival_max_rise}]]
+          if {$earliest - [stage_delay $feed] * $late_derate >= $lowest} {
+            set input [$up findITerm CLK]
+            set line [$input getNet]
+            set kept [$up isDoNotTouch]
+            $up setDoNotTouch 0
+            $input disconnect
+            $input connect [[$feed findITerm A] getNet]
+            $up setDoNotTouch $kept
+            lappend trim_changes "moved [$up getName]/CLK ahead of [$feed getName]"
+            incr spare_moved
+            if {[llength [$line getITerms]] == 1} {
+              dict unset original_masters $feed
+              lappend trim_changes "removed [$feed getName], left without loads"
+              $feed setDoNotTouch 0
+              odb::dbInst_destroy $feed
+              odb::dbNet_destroy $line
+            }
+          }
+        }
+        break
       }
       if {$up eq "" || [$up findITerm A] eq "NULL"} {
         break
@@ -771,7 +803,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     }
   }
   set_case_analysis 0 [get_ports $scan_enable_port]
-  puts "round $round: spare trim took out $spare_removed delay buffers"
+  puts "round $round: spare trim took out $spare_removed delay buffers and moved $spare_moved spare gates past a split buffer"
 
   # MEMORY TRIM
   # After the first round only the memories outside the window, less a
