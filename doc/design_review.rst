@@ -388,15 +388,18 @@ the routed layouts of both revisions (runs ``r13d_base`` and ``r13d_strip``, lay
        its island count, chain order and frozen logic would differ, and
        so would gate clones made by its own placement.
      - medium
-     - The base writes the spare list, the islands of each spare tap gate
-       and the clone groups, and the strip creates exactly those on its own
-       region boxes. The strip's placement starts from the base's, so the
-       base's clone groups stay together (689 um per clone, against 895 um
-       when placed from scratch).
+     - The base writes the spare list and the islands of each spare tap
+       gate, and the strip creates exactly those on its own region boxes.
+       Gate clones are the one exception: taken from the base by name, the
+       strip's placement spread 12 of them over more than 900 um, so each
+       revision cuts its clones from its own placement, which the
+       ``frozen`` check allows as cloned gates.
      - sign-off's ``frozen`` check of the strip (logic, pins, pin order)
        against the base, the strip's scan shift simulation, ``make
-       spare-report REVISION=strip``, ``make clock-spans REVISION=strip``
-       (run ``r14_strip``)
+       spare-report REVISION=strip``, ``make clock-spans REVISION=strip``,
+       which fails any gate or clone beyond the tree stage's reach (it
+       fails 21 on the strip of run ``rec17_strip``; runs ``rel18_strip``
+       and ``runs/strip_clones.rst``)
    * - S5
      - The register file region holds logic of both clocks, and at one
        island per 45,000 um2 it would hold one or two islands of one clock

@@ -155,10 +155,11 @@ The drops of the chip's rails and of the block add, so the 3% a rail of the
 specification is shared out:
 
 - the block keeps 2% from its TopMetal1 feed points, which is the limit that
-  sign-off checks. It measured 0.10% (VDD) and 0.13% (VSS) in the base and
-  0.10% (VDD) and 0.11% (VSS) in the strip revision of release 1.4;
+  sign-off checks. It measured 0.09% (VDD) and 0.08% (VSS) in the base and
+  0.11% (VDD) and 0.08% (VSS) in the strip revision of release 1.4 (runs
+  ``rel18_base`` and ``rel18_strip``);
 - the chip's TopMetal2 gets 1%. At the workload the block draws about
-  105 mW at 1.2 V (typical corner, 104.15 mW in the base and 105.12 mW in
+  105 mW at 1.2 V (typical corner, 103.70 mW in the base and 103.49 mW in
   the strip revision of release 1.4), about 88 mA over the 10 VDD rails of
   this plan, or 8.8 mA a rail. A 10 um TopMetal2 rail across the 3.2 mm
   outline is about 4.6 ohm. Fed from one side, with that current drawn
@@ -227,16 +228,18 @@ outline:
   while their pins stay in place.
 - Global placement starts every cell from its place in the base, mapped
   region box by region box onto the narrower outline, so the strip keeps the
-  base's arrangement and the base's gate clone groups stay together.
+  base's arrangement.
 - The scan chains are the base revision's, flop for flop, and repair keeps
   the synthesized logic in both revisions, so the strip's logic equals the
   base's up to sizes and buffers. Its sign-off configuration,
   ``signoff/chirk_chest_strip.toml``, holds logic, pins and pin order frozen
   against the routed base, the east pins excepted.
-- The clock tree is rebuilt. Its insertion delay differs from the base's by
-  0.05 ns on average in release 1.4, so the chip must balance against the figure of the revision it
-  uses.
-- Utilization rises from about 60% to about 65% (60.43% and 64.99% in
+- The clock tree is rebuilt, with gate clones cut from the strip's own
+  placement. Its insertion delay differs from the base's by
+  0.003 ns on average in release 1.4 (2.614 against 2.617 ns) and by up to
+  0.03 ns at its ends, so the chip must balance against the figure of the
+  revision it uses.
+- Utilization rises from about 60% to about 65% (60.34% and 64.96% in
   release 1.4).
 
 Release 1.4
@@ -252,14 +255,14 @@ Release 1.4 makes the update's arithmetic exact for every legal input
   ``REVISION`` reads 0x00000200: base-layer revision 2 and metal revision
   0 (interface notes, *Revision*).
 - The wider product banks add 3.4% of synthesized cell area. Utilization
-  is 60.4% in the base and 65.0% in the strip revision.
-- The workload power is 104.15 mW in the base and 105.12 mW in the strip
-  revision (runs ``rec17_base`` and ``rec17_strip``, typical corner), 0.09
-  and 0.17 mW above release 1.3.
-- The core clock's insertion delay at the slow corner is 2.274 to
-  2.881 ns with a mean of 2.624 ns in the base, and 2.204 to 2.934 ns with a
-  mean of 2.572 ns in the strip revision, with a skew of 0.350 and
-  0.474 ns. ``fab_clk`` averages 0.70 ns in the base and 0.66 ns in the
+  is 60.3% in the base and 65.0% in the strip revision.
+- The workload power is 103.70 mW in the base and 103.49 mW in the strip
+  revision (runs ``rel18_base`` and ``rel18_strip``, typical corner), 0.36
+  and 1.46 mW below release 1.3.
+- The core clock's insertion delay at the slow corner is 2.260 to
+  2.890 ns with a mean of 2.617 ns in the base, and 2.234 to 2.904 ns with a
+  mean of 2.614 ns in the strip revision, with a skew of 0.374 and
+  0.414 ns. ``fab_clk`` averages 0.70 ns in the base and 0.66 ns in the
   strip revision. The chip balances against the figure of the revision it
   uses.
 

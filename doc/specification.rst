@@ -741,7 +741,7 @@ Utilization counts the final layout's cells, scan flops, clock tree and
 repair buffers included, fill and decap not, and the macros, over the core
 area. The row count is rounded up, so the base lands just under 59% with the
 freeze's cell area. The wider product banks of release 1.4 add 3.4% of cell
-area on the same outline and pins, and the base holds 60.4%. The trial outline before freeze (3,229.6 x 2,018.5 um)
+area on the same outline and pins, and the base holds 60.3%. The trial outline before freeze (3,229.6 x 2,018.5 um)
 was sized from the synthesized cells times 1.3.
 
 The regions are sized from the synthesized cells, each flop counted at the
@@ -836,8 +836,9 @@ them:
   widest gap of the middle half of its registers along the longer side,
   until no clone's registers span more. Memory gates stay whole. Each
   clone stands at the centre of its group, takes the gate's own enable and
-  test enable and is a target of the balance. The strip revision takes the
-  base's clone groups by name, so that both revisions keep one netlist.
+  test enable and is a target of the balance. Each revision cuts its groups
+  from its own placement, so the reach holds in the placement that its tree
+  is built on; the strip's logic stays the base's up to cloned gates.
 - Each clock gate stands at the centre of its registers, and a tap buffer
   that would drive more than eight pins gets a split stage of its own ahead
   of the balance.
@@ -857,9 +858,17 @@ them:
   of three cell sizes per memory ends the stage.
 - Routed wires move a memory against its capture registers by up to 0.1 ns
   and slow the smallest leaves most, so the ECO stage trims again on the
-  extracted wires, in two rounds: each memory's capture registers come to
+  extracted wires, in three rounds: each memory's capture registers come to
   0.16 to 0.19 ns after it with no request register ahead of it, and the
-  branches of sinks later than 2.85 ns get their slowest cells raised.
+  branches of the sinks within 0.02 ns of the latest one and later than
+  2.85 ns get their slowest cells raised, a raise that makes the latest
+  sink later being taken back. A gate or a tap later than 2.85 ns moves one
+  step up its line of delay buffers, and a gate or a tap's spare gate whose
+  sinks are within 0.02 ns of the latest one moves past the split buffer
+  that it hangs on, while the net above keeps at most eight pins. Every
+  such move keeps the skew within 0.6 ns.
+- Hold repair ahead of the ECO keeps 0.1 ns at the memories' inputs and
+  0.05 ns at every other end, the margin that the ECO keeps everywhere.
 - ``fab_clk`` has one tap at the centre of the register file, with
   repeaters every 450 um from its pin.
 
@@ -867,7 +876,9 @@ them:
 the memory clock pins and the spare gates included, and lists every memory's
 capture advance and earliest request register. It fails a memory whose
 capture registers trail it by less than 0.150 ns, or any request register
-ahead of it.
+ahead of it. ``make clock-spans`` fails any clock gate or clone, the memory
+wrappers' and the spare gates aside, whose registers lie further apart in x
+or in y than the reach of 600 um in the routed layout.
 
 Gate clones
 ~~~~~~~~~~~
@@ -920,7 +931,8 @@ cells and set the latest arrivals in release 1.2. The ECO stage then moves
 a gate whose registers are still late one step up its delay line.
 
 Gates whose registers lie far apart are split by reach as well, whatever
-their rate: 71 clones in all in release 1.4. The builder's tree below such
+their rate: 71 clones in the base and 68 in the strip revision in release
+1.4. The builder's tree below such
 a gate wanders, and the latest target sets the balance level of every
 register of its clock. Lane 3's configuration gate, 31 registers over
 1.7 mm of the lane, took five levels of the builder's tree with one netlist

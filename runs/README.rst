@@ -1090,13 +1090,104 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - -
      - -
+   * - ``own_clones``
+     - ``b62f5f8``
+     - both revisions, ``make final``: each cuts its gate clones from its own placement (71 and 68 clones); ``make clock-spans`` passes both (widest 598 and 585 um) and fails the strip of ``rec17_strip`` (21 gates and clones, up to 1,772 um); base the same bit for bit; strip core clock 2.935 ns, utilization 65.08%; slacks not read
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - same netlist
+     - -
+   * - ``split_up``
+     - ``b62f5f8``, ECO changed
+     - every gate later than 2.85 ns moved past its split buffer: 56 moved in the strip, core clock 3.033 ns (strip) and 3.090 ns (base); not kept
+     - +0.052 (strip)
+     - 0
+     - +0.100 (strip)
+     - -
+     - 0
+     - same netlist
+     - -
+   * - ``path_undo`` to ``split_window``
+     - ``b62f5f8`` to ``8075580``
+     - five steps of the ECO and hold repair, each laid out on both revisions (``runs/strip_clones.rst``, *Insertion*): strip 2.902 to 2.939 ns and 64.94 to 65.11%; base 2.881 to 2.890 ns and 60.33 to 60.52%
+     - +0.039 to +0.055
+     - 0
+     - +0.092 to +0.097
+     - -
+     - 0
+     - same netlist
+     - -
+   * - ``leaf_passes``
+     - ``fb34d3b``
+     - eight late-leaf passes a round: strip 2.913 ns, 64.95%; base 2.890 ns, 60.34%
+     - +0.050 (strip)
+     - 0
+     - +0.094 (strip)
+     - -
+     - 0
+     - same netlist
+     - -
+   * - ``spare_split``
+     - ``9e0a0c1``
+     - a late spare island's tap gate moved past its split buffer: strip 2.904 ns, 64.96%; base 2.890 ns, 60.34%; a fourth trim round (``rounds4``) changed nothing
+     - +0.050 (strip)
+     - 0
+     - +0.094 (strip)
+     - -
+     - 0
+     - same netlist
+     - -
+   * - ``rec18_base``
+     - ``9e0a0c1``
+     - base, ``signoff run --record`` on bench, size, placement, routing, timing, power and goals: all pass, power 103.70 mW against 104.8
+     - +0.114
+     - 0
+     - +0.098
+     - none
+     - 0
+     - 131,177 synthesized
+     - 2.668
+   * - ``rec18_strip``
+     - ``9e0a0c1``
+     - the same on the strip: all pass, power 103.49 mW against 106.6; utilization 64.96%, clock 2.234 to 2.904 ns, skew 0.414 ns
+     - +0.129
+     - 0
+     - +0.088
+     - none
+     - 0
+     - same netlist
+     - 2.670
+   * - ``rel18_base``
+     - ``9e0a0c1``
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone, base; its sign-off was ended by the machine's memory limit while ``rec18_strip`` ran beside it, and ran again alone on the same clone (``make signoff-revision REVISION=base``): SIGNOFF PASS under the release bars, 30 checks, ``record`` 17 of 17, power 103.70 mW against 104.8, IR 0.09% VDD and 0.08% VSS, ``rtl`` 1,045 of 66,234 points on random runs; the project's scripts pass, the floorplan check showing the listed utilization miss (60.34%), core clock 2.260 to 2.890 ns, skew 0.374 ns; ``make equiv-layout`` EQUIVALENT
+     - +0.114
+     - 0
+     - +0.098
+     - none
+     - 0
+     - 131,177 synthesized
+     - 2.668
+   * - ``rel18_strip``
+     - ``9e0a0c1``
+     - the same run, strip: SIGNOFF PASS under the release bars, 31 checks, ``frozen`` 0 changes, ``record`` 17 of 17, power 103.49 mW against 106.6, IR 0.11% VDD and 0.08% VSS; the project's scripts and the pin comparison (413 pins) pass, utilization 64.96%, core clock 2.234 to 2.904 ns, skew 0.414 ns; ``make equiv-layout REVISION=strip`` EQUIVALENT
+     - +0.129
+     - 0
+     - +0.088
+     - none
+     - 0
+     - same netlist
+     - 2.670
 
-``runs/signoff.csv`` holds the figures of runs ``rec17_base`` and
-``rec17_strip`` (release 1.4) and ``hold_base`` and ``hold_strip`` (the ECO
+``runs/signoff.csv`` holds the figures of runs ``rec18_base`` and
+``rec18_strip`` (release 1.4) and ``hold_base`` and ``hold_strip`` (the ECO
 layouts of release 1.1). It is written by ``signoff run --record`` and held
 by the sign-off's ``record`` check. The records of release 1.0 are
 ``base_closure.rst``, ``mutants_survivors.rst`` and ``release_1.0.rst``,
 that of release 1.1 is ``hold_eco.rst``, that of release 1.2 is
 ``power_recovery.rst``, and those of release 1.3 are ``spare_cells.rst``,
-``equivalence_units.rst`` and ``equivalence_layout.rst``, and that of
-release 1.4 is ``update_widths.rst``.
+``equivalence_units.rst`` and ``equivalence_layout.rst``, and those of
+release 1.4 are ``update_widths.rst``, ``base_layers_2.rst`` and
+``strip_clones.rst``.

@@ -14,20 +14,24 @@ inputs wrapped registers of the lanes: the sum `A = H X` at 42 bits with one
 column, and `PI` at 20 bits at the top exponent. `PI` is now 21 bits, the
 gain 25 and `A` 44, on the same outline, memories and pins, and `REVISION`
 reads 0x00000200, base-layer revision 2. **Release 1.4 is declared on
-commit `b9fd0ba`**: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of that commit ended SIGNOFF PASS on both revisions (runs `rel17_base` and `rel17_strip`). The wider product banks cost 3.4%
-of cell area, so the base holds 60.43% of its core against the
-specification's 59% (listed in `signoff/pending`), and **the base revision
-is not signed off on its utilization**. Power is within release 1.3's goals
-in both revisions (104.15 and 105.12 mW against 104.8 and 106.6 mW), and
-the base meets the 2.90 ns insertion goal (2.881 ns), which the strip
-revision misses (2.934 ns). Release 1.3 is declared on commit `4676b48`
-and stays buildable, as below.
+commit `9e0a0c1`**, its third layout, in which each revision cuts its
+clock gate clones from its own placement: `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of that commit ended SIGNOFF PASS
+on both revisions (runs `rel18_base` and `rel18_strip`). The wider product
+banks cost 3.4% of cell area, so the base holds 60.34% of its core against
+the specification's 59% (listed in `signoff/pending`), and **the base
+revision is not signed off on its utilization**. Power is within release
+1.3's goals in both revisions (103.70 and 103.49 mW against 104.8 and
+106.6 mW). The base meets the 2.90 ns insertion goal (2.890 ns); the strip
+revision misses it by 4 ps (2.904 ns), within the 2.922 ns listed for its
+first layout. The second release 1.4 layout (commit `b9fd0ba`) and release
+1.3 (commit `4676b48`) stay buildable, as below.
 
 | Base revision, release 1.4 | Strip revision, release 1.4 |
 |---|---|
 | ![Routed base revision of release 1.4 with its spare islands](doc/pictures/final_base.png) | ![Routed strip revision of release 1.4 with its spare islands](doc/pictures/final_strip.png) |
 
-The pictures are the routed layouts of commit `b9fd0ba` (`make
+The pictures are the routed layouts of commit `9e0a0c1` (`make
 readme-pictures`; `make pictures` writes full-size ones into `build/`), with
 a yellow box around each of the 184 spare islands and the 23 smaller spare
 tap gates: the front-end memories in the west, the register file at its pins
@@ -43,7 +47,7 @@ holds the same spares on its own region boxes.
 | 1.1 | `3ac4405` | the 1.0 databases with the lane hold ECO of `eco/hold.patch` | `git checkout 3ac4405`, then `make signoff` (both 1.0 revisions, both ECOs, their equivalence and pin comparisons) |
 | 1.2 | `c47f320` | the lane hold in the source, clock gating and a sized clock tree | `git checkout c47f320`, then `make signoff` |
 | 1.3 | `4676b48` | spare islands, `REVISION`, gate clones, the strip placed from the base's | `git checkout 4676b48`, then `make signoff` |
-| 1.4 | `b9fd0ba` | `PI` in 21 bits, the gain in 25 and `A` in 44; base-layer revision 2 | `git checkout b9fd0ba`, then `make signoff` |
+| 1.4 | `9e0a0c1` | `PI` in 21 bits, the gain in 25 and `A` in 44; base-layer revision 2; gate clones of each revision's own placement | `git checkout 9e0a0c1`, then `make signoff` |
 
 A checkout of `2ef62a7` or `3ac4405` rebuilds its databases and GDS as they
 were released: one `make signoff` on a clean checkout of `a94e72b`, whose
@@ -54,14 +58,22 @@ now holds only the limits, so `signoff lock` passes again on checkouts of
 were not run again on those checkouts. Each release's own targets are in its
 README.
 
+Release 1.4 was first declared on commit `b9fd0ba`, whose layouts (runs
+`rel17_base` and `rel17_strip`) the strip revision's clone groups, the ECO
+stage's clock trim and the hold repair ahead of it have since changed;
+`git checkout b9fd0ba`, then `make signoff`, rebuilds them with that
+commit's ECO stage.
+
 The ECO stage (`flow/hold.tcl`), its patch, its two sign-off configurations,
 its make targets and its CI steps left the main line with the fold of
 release 1.2. They stay in the history and in both earlier release commits.
 
 ## Release 1.4: exact update arithmetic
 
-The records are [runs/update_widths.rst](runs/update_widths.rst) and, for
-the base-layer revision and the layouts, [runs/base_layers_2.rst](runs/base_layers_2.rst).
+The records are [runs/update_widths.rst](runs/update_widths.rst), for
+the base-layer revision and the second layouts [runs/base_layers_2.rst](runs/base_layers_2.rst),
+and for the gate clones of each revision and the third layouts
+[runs/strip_clones.rst](runs/strip_clones.rst).
 
 - With one column the lane summed the eight products of `A = H X` in one
   42-bit accumulator, which wrapped with taps and regressors near full scale
@@ -86,14 +98,26 @@ the base-layer revision and the layouts, [runs/base_layers_2.rst](runs/base_laye
   for the raised constant, and the flow routes either one's core clock
   within 0.03 ns of the other's.
 - The tree stage also splits every gate whose registers span more than
-  600 um, whatever its rate (71 clones in all): the builder's tree below
-  such a gate wandered, and the latest gate sets the balance level of every
-  register of its clock. Delay lines that feed one gate alone run below the
-  gate, and the buffers of gate groups and taps and the builder's inner
-  cells take the smallest size that keeps slew and level.
-- No ECO or metal change of release 1.3 or of the first release 1.4
-  layouts (commit `2e032ac`, which read `REVISION` 0x00000100) exists, so
-  none is kept aside: the flow's own ECO stage builds both layouts.
+  600 um, whatever its rate: the builder's tree below such a gate wandered,
+  and the latest gate sets the balance level of every register of its
+  clock. Each revision cuts its clones from its own placement (71 in the
+  base, 68 in the strip), since the strip's placement had spread 12 of the
+  base's groups over more than 900 um. `make clock-spans` fails any gate or
+  clone beyond that reach; it fails the strip of the second layout (21
+  gates and clones, up to 1,772 um) and passes both new layouts. Delay
+  lines that feed one gate alone run below the gate, and the buffers of
+  gate groups and taps and the builder's inner cells take the smallest size
+  that keeps slew and level.
+- The ECO stage's clock trim takes back only the raises that make the
+  latest sink later, raises only the branches within 0.02 ns of the latest
+  sink, moves a late tap up its delay line and a gate or spare gate that
+  sets the insertion past its split buffer. Hold repair ahead of it keeps
+  0.1 ns at the memories' inputs and 0.05 ns elsewhere, and its setup
+  repair changes only a few cells of the failing paths.
+- No ECO or metal change of release 1.3 or of the earlier release 1.4
+  layouts (commit `2e032ac`, which read `REVISION` 0x00000100, and commit
+  `b9fd0ba`) exists, so none is kept aside: the flow's own ECO stage builds
+  the layouts, and that of `b9fd0ba` runs at that commit.
 
 ## Release 1.3: spare cells and a metal revision
 
@@ -220,36 +244,37 @@ the chip's floorplan decides between them.
 
 ## Targets and results
 
-Release 1.4 figures are from the record runs `rec17_base` and
-`rec17_strip` (`signoff run --record` on power, timing, placement, routing,
-size and the bench, layouts of the flow of commit `d11ef3d`) and the
-release bars of runs `rel17_base` and `rel17_strip` (`make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of commit `b9fd0ba`), with
-the project's own scripts of those runs. Release 1.3 figures are from runs `r13d_base` and `r14_strip` and the
+Release 1.4 figures are from the release runs `rel18_base` and
+`rel18_strip` (`make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+commit `9e0a0c1`), with the project's own scripts of those runs and `make
+equiv-layout` on that clone, and from the record runs `rec18_base` and
+`rec18_strip` (`signoff run --record` on power, timing, placement,
+routing, size and the bench, on the same layouts). Release 1.3 figures are from runs `r13d_base` and `r14_strip` and the
 release bars of runs `rel14_base` and `rel14_strip` (commit `4676b48`);
 earlier releases' figures are in their READMEs.
 
 | Target | Specification | Base 1.3 | Strip 1.3 | Base 1.4 | Strip 1.4 |
 |---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks; not signed off on utilization (listed) | PASS, 31 checks, `frozen` 0 changes |
-| Release bars (`--release`) | PASS | PASS, 29 checks, `record` 17 of 17 (run `rel14_base`) | PASS, 30 checks, `record` 17 of 17 (run `rel14_strip`) | PASS, 30 checks, `record` 17 of 17 (run `rel17_base`) | PASS, 31 checks, `record` 17 of 17 (run `rel17_strip`) |
-| Power at the workload | at most 120.0 / 123.0 mW (1.2); goals 104.8 / 106.6 mW (1.3 and 1.4) | 104.06 mW | 104.95 mW | 104.15 mW (goal met) | 105.12 mW (goal met) |
-| Spares' power (unit `spares`) | counted in the above | 0.128 mW | 0.144 mW | 0.127 mW | 0.133 mW |
-| Setup, slow corner, `func` | slack >= 0 | +0.115 ns | +0.108 ns | +0.128 ns | +0.110 ns |
-| Hold, every mode and corner | slack >= 0 | +0.099 ns (fast) | +0.090 ns (fast) | +0.096 ns (fast) | +0.060 ns (fast) |
-| Core clock insertion delay | at most 3.0 ns; release 1.3 goal 2.90 ns | 2.310 to 2.922 ns, mean 2.64 (goal missed) | 2.259 to 2.986 ns, mean 2.65 (goal missed) | 2.274 to 2.881 ns, mean 2.62 (goal met) | 2.204 to 2.934 ns, mean 2.57 (goal missed) |
-| Core clock skew, memories and spare flops included | at most 0.6 ns | 0.351 ns | 0.466 ns | 0.350 ns | 0.474 ns |
-| Memory capture advance, each memory | at least 0.150 ns, no request register ahead | 0.156 to 0.192 ns, requests 0.032 ns behind or more | 0.153 to 0.195 ns, requests 0.026 ns behind or more | 0.154 to 0.190 ns, requests 0.042 ns behind or more | 0.153 to 0.207 ns, requests 0.017 ns behind or more |
-| Fabric clock insertion delay | - | 0.57 to 0.95 ns | 0.59 to 0.92 ns | 0.58 to 0.89 ns | 0.55 to 0.91 ns |
+| Release bars (`--release`) | PASS | PASS, 29 checks, `record` 17 of 17 (run `rel14_base`) | PASS, 30 checks, `record` 17 of 17 (run `rel14_strip`) | PASS, 30 checks, `record` 17 of 17 (run `rel18_base`) | PASS, 31 checks, `record` 17 of 17 (run `rel18_strip`) |
+| Power at the workload | at most 120.0 / 123.0 mW (1.2); goals 104.8 / 106.6 mW (1.3 and 1.4) | 104.06 mW | 104.95 mW | 103.70 mW (goal met) | 103.49 mW (goal met) |
+| Spares' power (unit `spares`) | counted in the above | 0.128 mW | 0.144 mW | 0.126 mW | 0.133 mW |
+| Setup, slow corner, `func` | slack >= 0 | +0.115 ns | +0.108 ns | +0.114 ns | +0.129 ns |
+| Hold, every mode and corner | slack >= 0 | +0.099 ns (fast) | +0.090 ns (fast) | +0.098 ns (fast) | +0.088 ns (fast) |
+| Core clock insertion delay | at most 3.0 ns; release 1.3 goal 2.90 ns | 2.310 to 2.922 ns, mean 2.64 (goal missed) | 2.259 to 2.986 ns, mean 2.65 (goal missed) | 2.260 to 2.890 ns, mean 2.62 (goal met) | 2.234 to 2.904 ns, mean 2.61 (goal missed by 4 ps) |
+| Core clock skew, memories and spare flops included | at most 0.6 ns | 0.351 ns | 0.466 ns | 0.374 ns | 0.414 ns |
+| Clock gates and clones within the tree stage's reach | - | - | - | 479 judged, widest 598 um of 600 | 479 judged, widest 585 um of 600 |
+| Memory capture advance, each memory | at least 0.150 ns, no request register ahead | 0.156 to 0.192 ns, requests 0.032 ns behind or more | 0.153 to 0.195 ns, requests 0.026 ns behind or more | 0.157 to 0.236 ns, requests 0.025 ns behind or more | 0.155 to 0.210 ns, requests 0.018 ns behind or more |
+| Fabric clock insertion delay | - | 0.57 to 0.95 ns | 0.59 to 0.92 ns | 0.59 to 0.89 ns | 0.55 to 0.91 ns |
 | Spare islands, largest distance to a cell | every cell within 150 um | 186 islands, 134.2 um | same islands, 141.7 um | 184 islands, 134.2 um | same islands, 143.3 um |
 | Register file spares | at least 9 `fab_clk` and 4 `core_clk` flops | 12 and 6 flops (6 and 3 islands) | same | 10 and 4 flops (5 and 2 islands) | same |
 | Static IR drop | at most 2% of the block's 3% | 0.10% VDD, 0.11% VSS | 0.14% VDD, 0.11% VSS | 0.09% VDD, 0.08% VSS | 0.11% VDD, 0.08% VSS |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean |
 | Outline | rectangle, 1.6:1; die at most 6,495,000 um2 | 3,223.58 x 2,014.74 um | 2,997.93 x 2,014.74 um | as 1.3 | as 1.3 |
-| Utilization | base 59%, strip about 65% | 59.28% | 63.87% | 60.43% (59% missed, listed) | 64.99% |
+| Utilization | base 59%, strip about 65% | 59.28% | 63.87% | 60.34% (59% missed, listed) | 64.96% |
 | Pins | each at its release 1.1 position | 415 of 415, supply shapes included | 415 of 415; 0 moves of 378 kept pins against the base, east order and spacing kept (413 compared) | 415 of 415, supply shapes included | 415 of 415; 0 moves of 378 kept pins against the base, east order and spacing kept (413 compared) |
-| Cells | about 105,000 planned | 124,796 synthesized; 40 clones and 3,065 spare cells in the layout | same netlist and spares | 131,177 synthesized; 71 clones and 3,033 spare cells | same netlist and spares |
-| Equivalence | proved | rtl check PASS (1,007 of 65,562 points on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes | rtl check PASS (1,045 of 66,234 points on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes; `make equiv-layout` EQUIVALENT |
+| Cells | about 105,000 planned | 124,796 synthesized; 40 clones and 3,065 spare cells in the layout | same netlist and spares | 131,177 synthesized; 71 clones and 3,033 spare cells | same netlist and spares; 68 clones of its own placement |
+| Equivalence | proved | rtl check PASS (1,007 of 65,562 points on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes | rtl check PASS (1,045 of 66,234 points on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes; rtl check PASS (same points); `make equiv-layout` EQUIVALENT |
 | Equivalence with release 1.1 at the ports | proved | every changed unit shown equal at its ports, the block-level proof undecided (listed) | same netlist | differs on purpose where 1.1 wrapped; release 1.2's proofs stand (listed) | same netlist |
 | Scan shift, routed netlist | every chain | 16 of 16, spare flops included | 16 of 16 | 16 of 16, spare flops included | 16 of 16 |
 | Four-state reset | no unknown control output | 20 of 20 | 20 of 20 | 20 of 20 | 20 of 20 |
@@ -272,14 +297,21 @@ Closed in release 1.4:
   the tree stage splits gates by the reach of their registers, and the two
   netlists' balance levels come within 0.042 ns of each other (runs
   `clones_rev2` and `clones_rev1`, [runs/base_layers_2.rst](runs/base_layers_2.rst)).
-  The base's core clock reaches 2.881 ns, within the 2.90 ns goal.
+  The base's core clock reaches 2.890 ns, within the 2.90 ns goal.
+- Each revision cuts its gate clones from its own placement, so the reach
+  holds in the strip too: `make clock-spans` fails the strip of the second
+  layout (21 gates and clones over 600 um, up to 1,772 um) and passes both
+  new layouts, and CI runs it. The strip's core clock comes to 2.904 ns,
+  within the 2.922 ns listed for its first layout, from 2.934 ns
+  ([runs/strip_clones.rst](runs/strip_clones.rst)).
 - Release 1.3's power goals stand again, 104.8 and 106.6 mW, and both
-  revisions meet them: 104.15 and 105.12 mW (runs `rec17_base` and
-  `rec17_strip`), from delay lines moved below their gates and smaller
-  gate, tap and inner tree cells.
+  revisions meet them: 103.70 and 103.49 mW (runs `rel18_base` and
+  `rel18_strip`), from delay lines moved below their gates, smaller gate,
+  tap and inner tree cells and hold repair kept to 0.05 ns outside the
+  memories.
 - The utilization windows of the specification stand again in the
   floorplan check and the tree stage's guard (base 58.5 to 59.5%, strip at
-  most 65%). The strip revision holds 64.99%; the base's miss is listed.
+  most 65%). The strip revision holds 64.96%; the base's miss is listed.
 - Both revisions are laid out again from the new netlist with every pin at
   its release 1.1 position and every memory where release 1.2 put it.
 - The specification states one SRAM read margin, 0.21 ns at the slow
@@ -294,34 +326,45 @@ Closed in release 1.4:
 
 What release 1.3 closed is in its README (commit `4676b48`).
 
-Runs `rel17_base` and `rel17_strip` (`make signoff SIGNOFF_FLAGS=--release`
-on a clean clone of commit `b9fd0ba`) rebuilt both layouts, which are the
-same bit for bit as those of the record runs `rec17_base` and
-`rec17_strip`. Both ended SIGNOFF PASS under the release bars: base 30
-checks, strip 31 with `frozen` 0 changes, each with `record` 17 of 17.
-Setup is +0.128 and +0.110 ns, hold +0.096 and +0.060 ns, IR 0.09% and
+Runs `rel18_base` and `rel18_strip` (`make signoff SIGNOFF_FLAGS=--release`
+on a clean clone of commit `9e0a0c1`) rebuilt both layouts, whose DEFs are
+the same bit for bit as those of the record runs `rec18_base` and
+`rec18_strip`. The base's sign-off in that run was ended by the machine's
+memory limit while a record run ran beside it, and was run again alone on
+the same clone (`make signoff-revision REVISION=base
+SIGNOFF_FLAGS=--release`). Both ended SIGNOFF PASS under the release bars:
+base 30 checks, strip 31 with `frozen` 0 changes, each with `record` 17 of
+17. Setup is +0.114 and +0.129 ns, hold +0.098 and +0.088 ns, IR 0.09% and
 0.11% (VDD), and DRC, LVS and antennas are clean in both. The project's
 own scripts passed on both: route check, scan shift (16 chains, spare
 flops included), four-state reset, floorplan and utilization (the base's
-60.43% shown as its listed miss), pin and memory tables, spare report,
-power breakdown and clock report. The pin comparison of the pair passed,
-413 pins. `make equiv-layout` ended EQUIVALENT on both routed revisions.
+60.34% shown as its listed miss), clock spans, pin and memory tables,
+spare report, power breakdown and clock report. The pin comparison of the
+pair passed, 413 pins. `make equiv-layout` ended EQUIVALENT on both routed
+revisions.
 
 Open:
 
-- The base holds 60.43% of its core against the specification's 59%
+- The base holds 60.34% of its core against the specification's 59%
   (`utilization_base` in `signoff/pending`), so the base revision is not
   signed off on its utilization. The outline and the pins are those of
   release 1.1, and the wider banks add 3.4% of cell area; the attempts of
-  this release took 0.31 points off. A larger outline would move every
+  this release took 0.40 points off. A larger outline would move every
   north and east pin.
-- The strip revision misses the 2.90 ns insertion goal at 2.934 ns, 12 ps
-  later than its first release 1.4 layout. It keeps the base's gate clone
-  groups, since both revisions share one netlist, and its own placement
-  spreads the lane columns' operand groups (12 clones over more than
-  900 um, against at most 782 um in the base); no step that holds the
-  groups together in the strip's placement was tried
-  ([runs/base_layers_2.rst](runs/base_layers_2.rst), *Insertion*).
+- The strip revision misses the 2.90 ns insertion goal by 4 ps, at
+  2.904 ns, after three attempts: its own clone groups (2.935 ns), the ECO
+  trim's late leaves, taps and split buffers (2.913 ns) and the spare gates
+  past their split buffers (2.904 ns). Its latest registers are those of
+  channel 0's output entry 1, whose builder tree runs through a buffer
+  300 um away, and whose gate stays behind a 0.36 ns split stage since the
+  gate buffer above already feeds eight pins, the kit's limit
+  ([runs/strip_clones.rst](runs/strip_clones.rst)).
+- `make clock-spans` judges neither the memory wrappers' gates, which the
+  tree stage keeps whole (their registers line a memory's edge, up to
+  1,198 um apart in the base), nor the spare gates.
+- The strip's utilization, 64.96% against at most 65%, moved by up to
+  0.1 points with each change of the clock trim through the repair that
+  follows it.
 - No proof shows that release 1.4 equals release 1.3 wherever 1.3 did not
   wrap; the testbench, the unit vectors and the model checks stand in.
 - The lost-reset proofs hold for the functional reset alone. With
@@ -340,7 +383,7 @@ Open:
 ## What sign-off and our scripts leave out
 
 - Sign-off's `rtl` check proves all but 1,045 of 66,234 compare points in
-  the 1.4 base (run `rel17_base`). The rest, chiefly the products of the
+  the 1.4 base (run `rel18_base`). The rest, chiefly the products of the
   lanes' columns, the reciprocal units and the seeding units, rest on 20,000
   random cycles with no difference: synthesis builds these multipliers in
   radix-4 digits, and the check does not match them to the RTL's products.
@@ -396,20 +439,20 @@ The test command, which CI runs:
 
     make ci
 
-It runs synthesis, the base placement and the base's tree stage (whose gate
-clones and spare taps the strip takes), then three strands side by side: the model checks, the
+It runs synthesis, the base placement and the base's tree stage (whose
+spare taps the strip takes), then three strands side by side: the model checks, the
 unit testbenches with their planted faults, and the testbench with coverage
 and mutants through the sign-off command; the base revision through
 placement (early sign-off, floorplan and scan targets), the clock tree,
 global and detailed routing and the timing ECO, with the routed-layout checks
 (router DRC, antennas and slack against signoff/pending, the clock tree
-report, the sign-off command's layout checks on the routed DEF, the floorplan
+report, the clock spans and their bad copies, the sign-off command's layout checks on the routed DEF, the floorplan
 targets, the timing views' check, the release 1.1 pin table, the memory
 table and its bad copies, the spare report and its bad copies), the reset
 and scan simulations of the routed netlist and its equivalence with the RTL;
 and the strip revision through placement (early sign-off, floorplan
 targets, the pin comparison on the placed layouts) and detailed routing,
-with its route, clock, floorplan, pin table, memory table and spare report
+with its route, clock, clock spans, floorplan, pin table, memory table and spare report
 checks and the pin comparison of the routed layouts. The bad-input runners
 of the project's own checks run too. CI's clock report judges each tree at
 the tree stage, on the placement's estimate, and again on the routed and
@@ -421,7 +464,7 @@ runs are listed in `runs/README.rst`.
 `make signoff` rebuilds both revisions from a clean checkout, runs the whole
 sign-off of both in both modes with `--record`, then the project's own
 scripts on each routed layout (router DRC and slack, scan shift, four-state
-reset simulation, floorplan and utilization, spares, clock insertion and
+reset simulation, floorplan and utilization, clock spans, spares, clock insertion and
 skew) and
 the pin table of each revision, the power breakdown of each run and the pin
 comparison of the pair. It runs outside CI. Flat timing across a
@@ -436,8 +479,9 @@ table from a layout named by `MEMORY_TABLE_DEF`), `make equiv-layout-bad`,
 `make
 power-breakdown` (`SIGNOFF_RUN=` a sign-off run), `make clock-activity`,
 `make spare-report` (`make views` hands off its spare list), `make
-clock-spans` (how far each gate clone's registers and each tree cell's
-loads lie apart; it measures and judges nothing), `make
+clock-spans` (fails a clock gate or clone whose registers lie further apart
+than the tree stage's reach, and prints each gate's span and the tree
+cells' loads; `make clock-spans-bad` runs its bad copies), `make
 equiv-units` (release 1.2 against release 1.1 unit by unit),
 `make unit-benches`, `make equiv-release`,
 `make pictures`, `make readme-pictures`, `make survivor-proofs` (and
