@@ -1180,6 +1180,16 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - same netlist
      - 2.670
+   * - ``ci19``
+     - ``3658b1a``
+     - CI on a clean clone, empty ``HOME``: 49 of 49 steps pass in 1,130 s, the clock spans check on both revisions and its bad copies among them, the floorplan check showing the base's listed utilization miss, the layout proof step passing in 130 s
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 ``runs/signoff.csv`` holds the figures of runs ``rec18_base`` and
 ``rec18_strip`` (release 1.4) and ``hold_base`` and ``hold_strip`` (the ECO

@@ -457,8 +457,8 @@ checks and the pin comparison of the routed layouts. The bad-input runners
 of the project's own checks run too. CI's clock report judges each tree at
 the tree stage, on the placement's estimate, and again on the routed and
 extracted wires, as `make signoff` does. On a clean clone of commit
-`2ddbd1a` with an empty `HOME`, on an idle machine (run `ci18`), CI passed
-46 of 46 steps in 1,328 s, the layout proof step passing in 131 s. CI
+`3658b1a` with an empty `HOME`, on an idle machine (run `ci19`), CI passed
+49 of 49 steps in 1,130 s, the layout proof step passing in 130 s. CI
 runs are listed in `runs/README.rst`.
 
 `make signoff` rebuilds both revisions from a clean checkout, runs the whole
