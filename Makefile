@@ -145,8 +145,8 @@ $(FLOW_DIR)/$(1).def: $(FLOW_DIR)/$(1).md5
 	$$(PNR_RUN) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; rm -f $$@; exit 1; }
 endef
 
-# Each revision places its memories from its table of the release 1.2 layout.
-MEMORY_TABLE = constraints/memories_release_1.2_$(REVISION).tsv
+# Each revision places its memories from its table of the release 1.4 layout.
+MEMORY_TABLE = constraints/memories_release_1.4_$(REVISION).tsv
 $(eval $(call layout_stage,floorplan,floorplan,$(NETLIST) $(MEMORY_TABLE)))
 # Each revision takes its pins from its table of the release 1.1 layout.
 $(eval $(call layout_stage,pins,pins,$(FLOW_DIR)/floorplan.def constraints/pins_release_1.1_$(REVISION).tsv))
@@ -479,16 +479,16 @@ pin-table-bad: $(if $(PIN_TABLE_DEF),,$(FLOW_DIR)/final.def)
 	  PIN_BAD_DIR=$(abspath $(BUILD))/pin_table_bad bash tests/cases/pin_table_bad/run.sh
 
 # MEMORY TABLE
-# The supply straps are cut around each memory, so every memory stays where the release 1.2 layout of its
+# The supply straps are cut around each memory, so every memory stays where the release 1.4 layout of its
 # revision put it, whose supply pin shapes are those of release 1.1. The committed table of each revision is
 # written from that layout (MEMORY_TABLE_DEF), the floorplan places the memories from it, and
 # memory-table-check holds the final layout to it. memory-table-bad sees the check fail on bad copies.
 .PHONY: memory-table memory-table-check memory-table-bad
 
 memory-table:
-	@test -n "$(MEMORY_TABLE_DEF)" || { echo "MEMORY_TABLE_DEF must name the release 1.2 layout of the $(REVISION) revision"; exit 1; }
+	@test -n "$(MEMORY_TABLE_DEF)" || { echo "MEMORY_TABLE_DEF must name the release 1.4 layout of the $(REVISION) revision"; exit 1; }
 	python3 scripts/memory_table.py $(MEMORY_TABLE_DEF) $(MEMORY_TABLE) --command "make memory-table REVISION=$(REVISION)" \
-	  --source "the release 1.2 $(REVISION) layout"
+	  --source "the release 1.4 $(REVISION) layout"
 
 memory-table-check: $(FLOW_DIR)/final.def
 	@mkdir -p $(FLOW_DIR)/reports

@@ -359,7 +359,11 @@ proc place_memory {name x y orientation} {
 }
 
 set placed_memories {}
-set row_y [list [expr {$y1 - $covariance_height}] $y1 [expr {$y3 - $covariance_height}] $y3]
+# Each pair stands back to back about its boundary line, its two memories
+# half the pair gap off the line.
+set half_gap [expr {$memory_pair_gap / 2.0}]
+set row_y [list [expr {$y1 - $half_gap - $covariance_height}] [expr {$y1 + $half_gap}] \
+             [expr {$y3 - $half_gap - $covariance_height}] [expr {$y3 + $half_gap}]]
 foreach lane $lanes {
   set orientation [expr {$lane % 2 == 0 ? "R0" : "MX"}]
   foreach name [dict get $lane_memories $lane] x $column_x {
@@ -369,16 +373,18 @@ foreach lane $lanes {
 
 set middle_y $y2
 lassign $sample_memories sample_0 sample_1
-place_memory $sample_0 $sample_side_band [expr {$middle_y - $sample_height}] R0
-place_memory $sample_1 $sample_side_band $middle_y MX
+place_memory $sample_0 $sample_side_band [expr {$middle_y - $half_gap - $sample_height}] R0
+place_memory $sample_1 $sample_side_band [expr {$middle_y + $half_gap}] MX
 
 set stack_x [round_to [expr {($narrow_width - $single_width) / 2.0}] $site_width]
 lassign $reference_memories reference_0 reference_1
-place_memory $reference_0 $stack_x $front_pin_band R0
-place_memory $reference_1 $stack_x [expr {$front_pin_band + $single_height}] MX
+set reference_line [expr {$front_pin_band + $single_height}]
+place_memory $reference_0 $stack_x [expr {$reference_line - $half_gap - $single_height}] R0
+place_memory $reference_1 $stack_x [expr {$reference_line + $half_gap}] MX
 lassign $tap_state_memories tap_state_0 tap_state_1
-place_memory $tap_state_0 $stack_x [expr {$core_height - $front_pin_band - 2.0 * $single_height}] R0
-place_memory $tap_state_1 $stack_x [expr {$core_height - $front_pin_band - $single_height}] MX
+set tap_state_line [expr {$core_height - $front_pin_band - $single_height}]
+place_memory $tap_state_0 $stack_x [expr {$tap_state_line - $half_gap - $single_height}] R0
+place_memory $tap_state_1 $stack_x [expr {$tap_state_line + $half_gap}] MX
 
 if {[llength $placed_memories] != [dict size $memory_table_rows]} {
   error "placed [llength $placed_memories] memories, $memory_table lists [dict size $memory_table_rows]"
