@@ -331,7 +331,7 @@ signoff-revision: $(FLOW_DIR)/final.gds
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(REVISION) 2>&1 | tee $(BUILD)/signoff/$(REVISION).log; \
 	status=$${PIPESTATUS[0]}; \
-	for check in route-check scan-sim-final reset-sim-final check-floorplan-final clock-spans pin-table-check memory-table-check spare-report power-breakdown power-breakdown-bad; do \
+	for check in route-check scan-sim-final reset-sim-final check-floorplan-final clock-spans pin-table-check memory-table-check memory-edges spare-report power-breakdown power-breakdown-bad; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final CLOCK_SPEF=$(abspath $(FLOW_DIR))/eco_slow.spef || status=1; \
@@ -499,6 +499,26 @@ memory-table-check: $(FLOW_DIR)/final.def
 memory-table-bad: $(FLOW_DIR)/final.def
 	MEMORY_TABLE=$(MEMORY_TABLE) MEMORY_TABLE_DEF=$< MEMORY_BAD_DIR=$(abspath $(BUILD))/memory_table_bad/$(REVISION) \
 	  bash tests/cases/memory_table_bad/run.sh
+
+# MEMORY EDGES
+# Sign-off's drc takes the kit's memories as black boxes, so it never holds the shapes inside one memory
+# against those inside its neighbour. memory-edges cuts a ring around every memory's boundary out of the
+# routed GDS and runs the kit's main deck and extra rules on it (scripts/memory_edge_drc.py).
+# memory-edges-bad sees it fail on a copy with one pair of memories back to back, on a copy with a memory
+# taken out and on a missing file, and pass the unmodified pair.
+MEMORY_EDGES_THREADS ?= 8
+.PHONY: memory-edges memory-edges-bad
+
+memory-edges: $(FLOW_DIR)/final.gds
+	@mkdir -p $(FLOW_DIR)/reports
+	$(KLAYOUT_PYTHON) scripts/memory_edge_drc.py $< --top chirk_chest --expect 14 --threads $(MEMORY_EDGES_THREADS) \
+	  --run-dir $(BUILD)/memory_edges/$(REVISION) --report $(FLOW_DIR)/reports/memory_edges.txt > /dev/null || \
+	  { grep '^FAIL' $(FLOW_DIR)/reports/memory_edges.txt; exit 1; }
+	@tail -1 $(FLOW_DIR)/reports/memory_edges.txt
+
+memory-edges-bad: $(FLOW_DIR)/final.gds
+	PYTHON_EXE=$(KLAYOUT_PYTHON) MEMORY_EDGES_THREADS=$(MEMORY_EDGES_THREADS) MEMORY_EDGES_BAD_LAYOUT=$(abspath $<) \
+	  MEMORY_EDGES_BAD_DIR=$(abspath $(BUILD))/memory_edges_bad/$(REVISION) bash tests/cases/memory_edges_bad/run.sh
 
 # MUTANT SURVIVORS
 # The survivors of the 1.2 draw that change a gate's enable in the output unit are proved at that unit's ports

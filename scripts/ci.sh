@@ -74,6 +74,8 @@ base_netlist_checks() {
   step pin-table-bad make pin-table-bad
   step memory-table make memory-table-check
   step memory-table-bad make memory-table-bad
+  step memory-edges make memory-edges MEMORY_EDGES_THREADS=4
+  step memory-edges-bad make memory-edges-bad MEMORY_EDGES_THREADS=4
   step spare-report make spare-report
   step spare-report-bad make spare-report-bad
 }
@@ -103,6 +105,7 @@ strip_revision() {
   step strip-floorplan-final make check-floorplan-final REVISION=strip
   step strip-pin-table make pin-table-check REVISION=strip
   step strip-memory-table make memory-table-check REVISION=strip
+  step strip-memory-edges make memory-edges REVISION=strip MEMORY_EDGES_THREADS=4
   step strip-spare-report make spare-report REVISION=strip
   wait
 }
