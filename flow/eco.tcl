@@ -320,11 +320,18 @@ foreach inst [$block getInsts] {
     captures $capture_pins requests $request_pins capture_gate $gate]
 }
 
-# Clock pins of the memories' request and capture registers, by name.
-set memory_register_pins {}
+# Clock pins of the memories' capture registers, by name, and the memories
+# of each request register's clock pins.
+set memory_capture_pins {}
+set memory_request_pins {}
 dict for {name memory} $memories {
-  foreach pin [concat [dict get $memory captures] {*}[dict get $memory requests]] {
-    dict set memory_register_pins [string map {\\ {}} [get_full_name $pin]] 1
+  foreach pin [dict get $memory captures] {
+    dict set memory_capture_pins [string map {\\ {}} [get_full_name $pin]] 1
+  }
+  foreach pins [dict get $memory requests] {
+    foreach pin $pins {
+      dict lappend memory_request_pins [string map {\\ {}} [get_full_name $pin]] $name
+    }
   }
 }
 
@@ -678,7 +685,9 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
   # have put the tap itself at the end of a line of delay buffers. Where such
   # a register is still later than the goal, the tap moves one step up its
   # line, under the same skew floor as a gate. A tap that clocks a memory's
-  # request or capture registers stays for the memory trim.
+  # capture registers stays for the memory trim. One that clocks request
+  # registers moves as a request gate does: while each of them still trails
+  # its memory by the request margin after the step.
   set lowest [early_floor]
   set moved_taps {}
   foreach pin $core_clock_pins {
@@ -696,11 +705,29 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
       continue
     }
     set below [clock_pins_below [[$tap findITerm [output_pin $tap]] getNet]]
-    if {[llength $below] == 0 || [llength [lmap name $below {expr {[dict exists $memory_register_pins [string map {\\ {}} $name]] ? $name : [continue]}}]] > 0} {
+    if {[llength $below] == 0 || [llength [lmap name $below {expr {[dict exists $memory_capture_pins [string map {\\ {}} $name]] ? $name : [continue]}}]] > 0} {
       continue
     }
     set step [stage_delay $feed]
     if {[tcl::mathfunc::min {*}[lmap name $below {get_property [get_pins $name] arrival_max_rise}]] - $step * $late_derate < $lowest} {
+      continue
+    }
+    set lead_after ""
+    set request_below {}
+    foreach name $below {
+      set key [string map {\\ {}} $name]
+      if {[dict exists $memory_request_pins $key]} {
+        foreach memory [dict get $memory_request_pins $key] {
+          dict lappend request_below $memory $name
+        }
+      }
+    }
+    dict for {memory names} $request_below {
+      set lead [expr {[tcl::mathfunc::min {*}[lmap name $names {mid_arrival [get_pins $name]}]] - $step
+                      - [mid_arrival [dict get $memories $memory clocks]]}]
+      set lead_after [expr {$lead_after eq "" ? $lead : min($lead_after, $lead)}]
+    }
+    if {$lead_after ne "" && $lead_after < $request_margin} {
       continue
     }
     set line [$input getNet]
@@ -709,7 +736,12 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     $input disconnect
     $input connect [[$feed findITerm A] getNet]
     $tap setDoNotTouch $kept
-    lappend trim_changes "moved [$tap getName] ahead of [$feed getName]"
+    if {$lead_after eq ""} {
+      lappend trim_changes "moved [$tap getName] ahead of [$feed getName]"
+    } else {
+      lappend trim_changes [format "moved %s ahead of %s, its request registers %.3f ns after their memories" \
+        [$tap getName] [$feed getName] $lead_after]
+    }
     dict set moved_taps $tap 1
     if {[llength [$line getITerms]] == 1} {
       dict unset original_masters $feed
