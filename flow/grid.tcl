@@ -32,7 +32,15 @@ add_pdn_stripe -grid memories -layer $memory_strap_layer -width $macro_strap_wid
 add_pdn_connect -grid memories -layers [list $memory_pin_layer $memory_strap_layer]
 add_pdn_connect -grid memories -layers [list $memory_strap_layer $strap_layer]
 
-pdngen -failed_via_report $report_dir/grid_failed_vias.rpt
+# A halo edge close to a rail costs that rail its via stacks, and the grid
+# is then fed over far longer spans, so any via that can't be placed stops
+# the stage.
+set failed_vias $report_dir/grid_failed_vias.rpt
+file delete $failed_vias
+pdngen -failed_via_report $failed_vias
+if {[file exists $failed_vias] && [file size $failed_vias] > 0} {
+  error "the grid could not place every via: $failed_vias"
+}
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
