@@ -35,8 +35,10 @@ import argparse
 import glob
 import os
 import re
+import signal
 import subprocess
 import sys
+import time
 
 import klayout.db as kdb
 import klayout.rdb as krdb
@@ -164,7 +166,18 @@ def start_decks(gds, top, run_dir, threads):
         raise CheckError(f"the kit's DRC runner {runner} is missing")
     command = [sys.executable, runner, f"--path={gds}", f"--topcell={top}", f"--run_dir={run_dir}",
                f"--mp={threads}", "--density_thr=1", "--no_density"]
-    return subprocess.Popen(command, stdout=open(os.path.join(run_dir, "drc.log"), "w"), stderr=subprocess.STDOUT)
+    return subprocess.Popen(command, stdout=open(os.path.join(run_dir, "drc.log"), "w"), stderr=subprocess.STDOUT,
+                            start_new_session=True)
+
+
+def stop(runs):
+    """Ends every run's whole process group: the runner's workers and their KLayout jobs too."""
+    for _, process in runs:
+        try:
+            os.killpg(process.pid, signal.SIGKILL)
+        except ProcessLookupError:
+            pass
+        process.wait()
 
 
 def deck_results(run_dir, status):
@@ -196,12 +209,13 @@ def main():
     parser.add_argument("--band", type=float, default=1.5)
     parser.add_argument("--threads", type=int, default=8, help="threads in all, shared among the parts")
     parser.add_argument("--parts", type=int, default=4, help="runs side by side, each on a share of the rings")
-    parser.add_argument("--timeout", type=int, default=3600, help="seconds that a part may take")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds that the runs may take in all")
     parser.add_argument("--window", help="X1,Y1,X2,Y2 in um: check only the memories that touch this box")
     args = parser.parse_args()
 
     lines = [f"layout {args.gds}", f"cell   {args.top}",
              f"ring {args.margin:g} um either side of each memory's boundary; markers counted within {args.band:g} um of it"]
+    runs = []
     try:
         if args.band >= args.margin:
             raise CheckError("the band must lie inside the cut")
@@ -271,7 +285,6 @@ def main():
         shares = group(rings, margin, max(1, args.parts))
         parts = len(shares)
         os.makedirs(args.run_dir, exist_ok=True)
-        runs = []
         for part, share in enumerate(shares):
             output = kdb.Layout()
             output.dbu = dbu
@@ -287,13 +300,13 @@ def main():
             runs.append((part_dir, start_decks(cut_gds, "memory_edges", part_dir, max(1, args.threads // parts))))
         markers = set()
         statuses = []
+        deadline = time.monotonic() + args.timeout
         for part_dir, process in runs:
             try:
-                status = process.wait(timeout=args.timeout)
+                status = process.wait(timeout=max(0.0, deadline - time.monotonic()))
             except subprocess.TimeoutExpired:
-                for _, other in runs:
-                    other.kill()
-                raise CheckError(f"the decks in {part_dir} did not finish within {args.timeout} s")
+                stop(runs)
+                raise CheckError(f"the decks did not finish within {args.timeout} s")
             statuses.append(status)
             results = deck_results(part_dir, status)
             database = krdb.ReportDatabase("memory_edges")
@@ -338,6 +351,7 @@ def main():
         lines.append(f"memory edges: {verdict}, {count} markers, {len(memories)} memories")
         status = 0 if count == 0 else 1
     except (CheckError, OSError, RuntimeError) as error:
+        stop(runs)
         lines.append(f"FAIL can't run: {error}")
         lines.append("memory edges: FAIL, the check did not run")
         status = 1

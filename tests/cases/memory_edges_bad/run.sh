@@ -73,6 +73,16 @@ else
 fi
 rm -f "$out/drop.gds"
 
+# Decks that run past the time-out, whose jobs must all end with the check.
+if [ -n "$window" ]; then
+  expect_failure timeout "did not finish within 5 s" -- "$layout" --expect 14 --window "$window" --timeout 5
+  sleep 2
+  if pgrep -f "$out/timeout/" > /dev/null; then
+    miss "timeout: jobs of the run outlived the check: $(pgrep -f "$out/timeout/" | tr '\n' ' ')"
+    kill -KILL $(pgrep -f "$out/timeout/") 2>/dev/null
+  fi
+fi
+
 # No layout at all.
 expect_failure missing "can't run" -- "$out/missing.gds" --expect 14
 
