@@ -378,17 +378,13 @@ place_memory $sample_1 $sample_side_band [expr {$middle_y + $half_gap}] MX
 
 set stack_x [round_to [expr {($narrow_width - $single_width) / 2.0}] $site_width]
 lassign $reference_memories reference_0 reference_1
-# The stacks take the whole gap on the side of the die edge. Half a gap
-# each way brought the outer halos of the reference stack's upper and the
-# tap state stack's lower memory within 0.12 um of a Metal1 rail, whose
-# via stacks to TopMetal1 the grid then dropped.
 set reference_line [expr {$front_pin_band + $single_height}]
-place_memory $reference_0 $stack_x [expr {$reference_line - $memory_pair_gap - $single_height}] R0
-place_memory $reference_1 $stack_x $reference_line MX
+place_memory $reference_0 $stack_x [expr {$reference_line - $half_gap - $single_height}] R0
+place_memory $reference_1 $stack_x [expr {$reference_line + $half_gap}] MX
 lassign $tap_state_memories tap_state_0 tap_state_1
 set tap_state_line [expr {$core_height - $front_pin_band - $single_height}]
-place_memory $tap_state_0 $stack_x [expr {$tap_state_line - $single_height}] R0
-place_memory $tap_state_1 $stack_x [expr {$tap_state_line + $memory_pair_gap}] MX
+place_memory $tap_state_0 $stack_x [expr {$tap_state_line - $half_gap - $single_height}] R0
+place_memory $tap_state_1 $stack_x [expr {$tap_state_line + $half_gap}] MX
 
 if {[llength $placed_memories] != [dict size $memory_table_rows]} {
   error "placed [llength $placed_memories] memories, $memory_table lists [dict size $memory_table_rows]"

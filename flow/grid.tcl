@@ -25,12 +25,22 @@ add_pdn_connect -grid core -layers [list $rail_layer $strap_layer]
 # The memories' supply pins run north and south on Metal4 (VDD! in the
 # lower part, VDDARRAY! in the upper, VSS! over the full height), so Metal5
 # straps across the whole macro meet all three.
-define_pdn_grid -name memories -macro -cells $memory_masters -grid_over_boundary \
-  -voltage_domains CORE -halo $macro_halo
-add_pdn_stripe -grid memories -layer $memory_strap_layer -width $macro_strap_width \
-  -pitch $macro_strap_pitch -offset $macro_strap_offset
-add_pdn_connect -grid memories -layers [list $memory_pin_layer $memory_strap_layer]
-add_pdn_connect -grid memories -layers [list $memory_strap_layer $strap_layer]
+# Each memory stands half the pair gap further out than the shared edge of
+# an abutted pair, so its pin edge's halo is that much narrower here, and
+# the core grid's rails are cut where they were with the pairs abutted. A
+# full halo there brought two rails within 0.12 um of a halo and cost them
+# their via stacks. R0 memories have their pin edge south, MX memories north.
+set pin_edge_halo [expr {$macro_halo - $memory_pair_gap / 2.0}]
+foreach {grid orientation halo} [list \
+    memories_south R0 [list $macro_halo $pin_edge_halo $macro_halo $macro_halo] \
+    memories_north MX [list $macro_halo $macro_halo $macro_halo $pin_edge_halo]] {
+  define_pdn_grid -name $grid -macro -cells $memory_masters -orient $orientation -grid_over_boundary \
+    -voltage_domains CORE -halo $halo
+  add_pdn_stripe -grid $grid -layer $memory_strap_layer -width $macro_strap_width \
+    -pitch $macro_strap_pitch -offset $macro_strap_offset
+  add_pdn_connect -grid $grid -layers [list $memory_pin_layer $memory_strap_layer]
+  add_pdn_connect -grid $grid -layers [list $memory_strap_layer $strap_layer]
+}
 
 # A halo edge close to a rail costs that rail its via stacks, and the grid
 # is then fed over far longer spans, so any via that can't be placed stops

@@ -80,7 +80,8 @@ set pin_hor_layer Metal3
 # north edges (R0 below, MX above), and the pin edges face out. The kit's
 # memory layouts draw NWell up to that edge and Metal2 within 0.03 um of it,
 # so two memories back to back break NW.b (0.62 um) and M2.b (0.21 um). The
-# two keep this gap between their edges.
+# two keep this gap between their edges: each stands half of it further out
+# than the shared edge of an abutted pair.
 set memory_pair_gap 1.0
 # Each revision's memories are placed from its table of the release 1.4
 # layout, whose supply straps keep every release 1.1 supply pin shape. The
