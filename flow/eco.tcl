@@ -173,6 +173,14 @@ set insertion_before [latest_sink]
 # arrivals, so the reach in late arrivals is the limit times the derate.
 set skew_limit 0.6
 set skew_guard 0.04
+# A gate moved past a split buffer loads the net that feeds it. Where a
+# delay buffer drove that net, two such gates took its stage to 0.26 ns and
+# made the registers below the split the latest sinks, so the move needs a
+# buffer of the tree's own sizes above.
+proc strong_feed {split} {
+  set above [driver_of [$split findITerm A]]
+  return [expr {$above ne "" && ![removable $above]}]
+}
 proc early_floor {} {
   set earliest [tcl::mathfunc::min {*}[lmap pin $::core_clock_pins {get_property $pin arrival_max_rise}]]
   return [expr {max($earliest, [latest_sink] - ($::skew_limit - $::skew_guard) * $::late_derate)}]
@@ -618,7 +626,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     # insertion, within leaf_window of the latest sink, move so.
     set split_move 0
     if {($feed eq "" || ![removable $feed]) && $line_below eq "" && [split_stage $feed]
-        && [get_property $pin arrival_max_rise] > $split_edge} {
+        && [get_property $pin arrival_max_rise] > $split_edge && [strong_feed $feed]} {
       set fanout [llength [lmap iterm [[[$feed findITerm A] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
       set split_move [expr {$fanout < $fanout_limit}]
     }
@@ -783,11 +791,12 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
         continue
       }
       # With no delay buffer left up to its tap's spare gate, a spare flop
-      # within leaf_window of the latest sink moves that gate past a split
-      # buffer that it hangs on, as a late gate does.
+      # within leaf_window of the latest sink moves that gate past the split
+      # buffer or delay buffer that it hangs on, as a late gate does.
       if {$up ne "" && [regexp {^spare_gate_} [$up getName]] && [$up findITerm CLK] ne "NULL"} {
         set feed [driver_of [$up findITerm CLK]]
-        if {[lindex [dict get $spare_needs $name] 0] > $spare_edge && [split_stage $feed]
+        if {[lindex [dict get $spare_needs $name] 0] > $spare_edge && $feed ne "" && ([split_stage $feed] || [removable $feed])
+            && [strong_feed $feed]
             && [llength [lmap iterm [[[$feed findITerm A] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] < $fanout_limit} {
           set below [spare_flops_below [[$up findITerm GCLK] getNet]]
           set earliest [tcl::mathfunc::min {*}[lmap pin $below {get_property [get_pins $pin] arrival_max_rise}]]
@@ -835,7 +844,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     }
   }
   set_case_analysis 0 [get_ports $scan_enable_port]
-  puts "round $round: spare trim took out $spare_removed delay buffers and moved $spare_moved spare gates past a split buffer"
+  puts "round $round: spare trim took out $spare_removed delay buffers and moved $spare_moved spare gates up"
 
   # MEMORY TRIM
   # After the first round only the memories outside the window, less a
