@@ -28,8 +28,8 @@ add_pdn_connect -grid core -layers [list $rail_layer $strap_layer]
 # Each memory stands half the pair gap further out than the shared edge of
 # an abutted pair, so its pin edge's halo is that much narrower here, and
 # the core grid's rails are cut where they were with the pairs abutted. A
-# full halo there brought two rails within 0.12 um of a halo and cost them
-# their via stacks. R0 memories have their pin edge south, MX memories north.
+# halo edge close to a rail costs the rail its via stacks to TopMetal1.
+# R0 memories have their pin edge south, MX memories north.
 set pin_edge_halo [expr {$macro_halo - $memory_pair_gap / 2.0}]
 foreach {grid orientation halo} [list \
     memories_south R0 [list $macro_halo $pin_edge_halo $macro_halo $macro_halo] \
@@ -42,9 +42,8 @@ foreach {grid orientation halo} [list \
   add_pdn_connect -grid $grid -layers [list $memory_strap_layer $strap_layer]
 }
 
-# A halo edge close to a rail costs that rail its via stacks, and the grid
-# is then fed over far longer spans, so any via that can't be placed stops
-# the stage.
+# A rail without its via stacks is fed over far longer spans, so any via
+# that can't be placed stops the stage.
 set failed_vias $report_dir/grid_failed_vias.rpt
 file delete $failed_vias
 pdngen -failed_via_report $failed_vias

@@ -81,8 +81,10 @@ set pin_hor_layer Metal3
 # memory layouts draw NWell up to that edge and Metal2 within 0.03 um of it,
 # so two memories back to back break NW.b (0.62 um) and M2.b (0.21 um). The
 # two keep this gap between their edges: each stands half of it further out
-# than the shared edge of an abutted pair.
-set memory_pair_gap 1.0
+# than the shared edge of an abutted pair. Sign-off's DRC takes the memories
+# as black boxes, so it sees the two NWells as different nets, which must
+# leave 1.8 um between them (NW.b1).
+set memory_pair_gap 2.0
 # Each revision's memories are placed from its table of the release 1.4
 # layout, whose supply straps keep every release 1.1 supply pin shape. The
 # floorplan still computes each memory's spot from the regions, and stops
