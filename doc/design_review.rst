@@ -410,3 +410,70 @@ the routed layouts of both revisions (runs ``r13d_base`` and ``r13d_strip``, lay
        2 ``core_clk`` islands are kept.
      - ``make spare-report`` by region and clock (6 ``fab_clk`` and 3
        ``core_clk`` islands in the register file)
+
+Change review: memory pair gap
+------------------------------
+
+The two memories of each pair stood back to back with their north edges
+abutted, and the kit's memory layouts draw NWell up to that edge and Metal2
+within 0.03 um of it. Cut out of the routed GDS and run through the kit's
+main deck and extra rules, every shared edge broke M2.b and the two-port
+pairs NW.b too, which sign-off's DRC does not see since it takes the kit's
+memories as black boxes (row G1). The change that keeps a gap between the
+two memories of a pair, the check that runs the kit's decks at every
+memory's edge and the ECO's late-tap step were then read against the
+requirements, the plan and the built layouts by a reviewer with no part in
+them. Rows G2 to G4 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Abutted pairs: 6,720 M2.b and 16 NW.b markers on the seven shared
+       edges of the base of release 1.4's third layout. Sign-off's DRC
+       passed it.
+     - high
+     - The two memories of a pair keep 2.0 um between their north edges.
+       NW.b asks 0.62 um, but sign-off's DRC sees the NWells of two black
+       boxes as different nets and asks the 1.8 um of NW.b1, which failed
+       a gap of 1.0 um.
+     - ``make memory-edges`` on both routed revisions, in CI and ``make
+       signoff``; ``make memory-edges-bad`` (a pair moved back to back
+       fails with M2.b and NW.b); sign-off's ``drc``
+   * - G2
+     - The grid cut its rails at each memory's halo, 4 um from the moved
+       memory. The reference stack's upper and the tap state stack's lower
+       memory then put a halo 0.12 um from a Metal1 rail, and the grid
+       dropped 9 via stacks to TopMetal1 in the base and 8 in the strip.
+       The VSS rail at 317.52 um was then fed at points 604.8 um apart.
+     - medium
+     - The grid's halo on each memory's pin edge is narrower by the half
+       gap that the memory moved, so the core grid's rails, via stacks and
+       straps are those of release 1.3, and the grid stage stops on any
+       via it can't place.
+     - the grid stage of both revisions (no failed via; with the full halo
+       it stops on 9 vias), the rails and via stacks compared with release
+       1.3's grid, sign-off's IR check
+   * - G3
+     - The base's core clock came to 2.926 ns with the gap, against the
+       2.90 ns goal that the third layout met (2.890 ns).
+     - low
+     - A late tap that clocks memory request registers moves up its
+       delay line while they still trail their memories, and a gate moves
+       past a split buffer only below a buffer of the tree's own sizes.
+       The base ends at 2.930 ns, and the miss is listed with its figure.
+     - ``make clock-report CLOCK_STAGE=final`` on each routed revision
+       (``runs/memory_edges.rst``)
+   * - G4
+     - On a time-out the memory edge check killed only the DRC runner,
+       whose workers started new KLayout jobs after the check had ended.
+     - low
+     - Each run starts in a process group of its own, and a time-out or a
+       failure kills the whole group.
+     - ``make memory-edges-bad`` (a 5 s time-out fails and leaves no job)

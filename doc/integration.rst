@@ -248,21 +248,23 @@ Release 1.4
 Release 1.4 makes the update's arithmetic exact for every legal input
 (specification, *The update*). For the chip:
 
-- No port, outline or supply changes, and every pin, supply shape and
-  memory stays where release 1.3 put it. Tap words differ from release 1.3
-  only where its lanes wrapped: full-scale taps and regressors with
-  ``COLUMNS`` = 1, and ``EXP`` = 127 with a mantissa of 2^14 or more.
+- No port, outline or supply changes, and every pin and supply shape
+  stays where release 1.3 put it. Each memory stands 1.0 um further out
+  from its pair's shared edge than in release 1.3, so the two memories of
+  a pair are 2.0 um apart: abutted, the kit's memory layouts break NW.b
+  and M2.b. Tap words differ from release 1.3 only where its lanes
+  wrapped: full-scale taps and regressors with ``COLUMNS`` = 1, and
+  ``EXP`` = 127 with a mantissa of 2^14 or more.
   ``REVISION`` reads 0x00000200: base-layer revision 2 and metal revision
   0 (interface notes, *Revision*).
 - The wider product banks add 3.4% of synthesized cell area. Utilization
-  is 60.3% in the base and 65.0% in the strip revision.
-- The workload power is 103.70 mW in the base and 103.49 mW in the strip
-  revision (runs ``rel18_base`` and ``rel18_strip``, typical corner), 0.36
-  and 1.46 mW below release 1.3.
-- The core clock's insertion delay at the slow corner is 2.260 to
-  2.890 ns with a mean of 2.617 ns in the base, and 2.234 to 2.904 ns with a
-  mean of 2.614 ns in the strip revision, with a skew of 0.374 and
-  0.414 ns. ``fab_clk`` averages 0.70 ns in the base and 0.66 ns in the
+  is 60.6% in the base and 65.1% in the strip revision.
+- The workload power is 103.82 mW in the base and 104.07 mW in the strip
+  revision (runs ``rel19_base`` and ``rel19_strip``, typical corner).
+- The core clock's insertion delay at the slow corner is 2.348 to
+  2.856 ns with a mean of 2.633 ns in the base, and 2.317 to 2.864 ns with
+  a mean of 2.611 ns in the strip revision, with a skew of 0.249 and
+  0.288 ns. ``fab_clk`` averages 0.73 ns in the base and 0.67 ns in the
   strip revision. The chip balances against the figure of the revision it
   uses.
 

@@ -761,6 +761,14 @@ over a third of the area.
   do lanes 2 and 3, so no pin edge faces another memory.
 - No memory lies in the east 7% of the width, and no north or south pin.
   The second revision therefore removes cells only.
+- The two memories of each back-to-back pair keep 2.0 um between their
+  north edges. The kit's memory layouts draw NWell up to that edge and
+  Metal2 within 0.03 um of it, so abutted memories break NW.b (0.62 um) and
+  M2.b (0.21 um). Sign-off's DRC takes the kit's memories as black boxes:
+  it sees the two NWells as different nets, which must stand 1.8 um apart
+  (NW.b1), and it does not see the other shapes inside. ``make
+  memory-edges`` runs the kit's decks on a ring around every memory of the
+  routed layout.
 - Memories are R0 or MX, at least 20 um from the die edge, with a 4 um halo
   and a 20 um band at 60% density along each pin edge for the capture flops
   and hold cells. Each capture flop is moved next to its ``DOUT`` pin after
@@ -779,9 +787,11 @@ over a third of the area.
   on the south, tap streams on the north, scan ports and ``irq`` on the east.
 - Signals route on Metal1 to Metal5. The grid has Metal1 rails and TopMetal1
   straps (3 um wide at a pitch of 100.8 um), and Metal5 straps across each
-  memory's Metal4 supply pins. Metal5 straps along the rows were dropped,
-  because they left the rails beside them without vias to TopMetal1.
-  TopMetal2 belongs to the chip.
+  memory's Metal4 supply pins. The rails stop at each memory's halo, 3.0 um
+  on its pin edge, where they stopped with the pairs abutted, so that no
+  rail loses a via stack to TopMetal1 beside a halo edge. Metal5 straps
+  along the rows were dropped, because they left the rails beside them
+  without vias to TopMetal1. TopMetal2 belongs to the chip.
 
 Clock tree
 ----------

@@ -1190,6 +1190,86 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - -
      - -
+   * - ``edges_third``
+     - ``53d708c``
+     - ``make memory-edges`` on the routed base of release 1.4's third layout (memory pairs abutted): FAIL, M2.b 6,720 and NW.b 16 markers on the seven shared edges, no other rule, in 2 min 45 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - same netlist
+     - -
+   * - ``gap1_half``
+     - ``362953c``
+     - ``make final``, pairs 1.0 um apart with the full grid halo: ``make memory-edges`` passes both revisions; core clock 2.942 ns (base) and 2.847 ns (strip); the grid lost 9 and 8 via stacks of two rails (``runs/memory_edges.rst``); slacks from the base's ECO report
+     - +0.052
+     - 0
+     - +0.095
+     - none
+     - 0
+     - same netlist
+     - -
+   * - ``gap1_taps``
+     - ``2815343``
+     - the same, a late tap with memory request registers moves up its delay line: base 2.926 ns; taps ahead of gates 2.926 ns and a fourth trim round 3.058 ns not kept; slacks from the base's ECO report
+     - +0.056
+     - 0
+     - +0.095
+     - none
+     - 0
+     - same netlist
+     - -
+   * - ``gap1_stacks``
+     - ``aae711f``
+     - the stacks take the whole gap: grid whole, base core clock 3.106 ns (a spare flop behind a 0.39 ns delay stage), 3.011 ns with the spare gate moved up, strip 3.018 ns; not kept; slacks from the base's ECO report
+     - +0.050
+     - 0
+     - +0.098
+     - none
+     - 0
+     - same netlist
+     - -
+   * - ``gap1_halo``
+     - ``0a009d0``
+     - pin-edge grid halo, 1.0 um gap: base core clock 3.077 ns, skew 0.654 ns, two gates moved onto a delay buffer's net; slacks from the base's ECO report
+     - +0.059
+     - 0
+     - +0.096
+     - none
+     - 0
+     - same netlist
+     - -
+   * - ``gap1_split``
+     - ``0251708``
+     - split moves only below a tree buffer: base 2.276 to 2.930 ns, skew 0.395 ns; strip 2.224 to 2.847 ns, skew 0.371 ns; slacks from the base's ECO report
+     - +0.059
+     - 0
+     - +0.096
+     - none
+     - 0
+     - same netlist
+     - -
+   * - ``gap1_base``
+     - ``0251708``
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone, stopped after the base's ``drc`` failed: ``rule/NW.b1``, 1,052 markers in the 1.0 um gaps, since sign-off takes the two NWells of a pair as different nets; every other check run up to then passed
+     - -
+     - -
+     - -
+     - -
+     - 1,052
+     - same netlist
+     - -
+   * - ``gap2``
+     - ``943192b``
+     - ``make final``, pairs 2.0 um apart: base 2.348 to 2.856 ns, skew 0.249 ns, utilization 60.58%; strip 2.317 to 2.864 ns, skew 0.288 ns, utilization 65.14% (listed); ``make memory-edges`` passes both revisions; slacks from the base's ECO report
+     - +0.050
+     - 0
+     - +0.099
+     - none
+     - 0
+     - same netlist
+     - -
 
 ``runs/signoff.csv`` holds the figures of runs ``rec18_base`` and
 ``rec18_strip`` (release 1.4) and ``hold_base`` and ``hold_strip`` (the ECO

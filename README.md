@@ -14,24 +14,27 @@ inputs wrapped registers of the lanes: the sum `A = H X` at 42 bits with one
 column, and `PI` at 20 bits at the top exponent. `PI` is now 21 bits, the
 gain 25 and `A` 44, on the same outline, memories and pins, and `REVISION`
 reads 0x00000200, base-layer revision 2. **Release 1.4 is declared on
-commit `9e0a0c1`**, its third layout, in which each revision cuts its
-clock gate clones from its own placement: `make signoff
+commit `57d86ff`**, its fourth layout, in which the two memories of each
+pair stand 2.0 um apart. Abutted, as in every earlier layout, they break
+the kit's rules NW.b and M2.b along their shared edges, which sign-off's
+DRC does not see, since it takes the kit's memories as black boxes; `make
+memory-edges` now runs the kit's decks there. `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone of that commit ended SIGNOFF PASS
-on both revisions (runs `rel18_base` and `rel18_strip`). The wider product
-banks cost 3.4% of cell area, so the base holds 60.34% of its core against
-the specification's 59% (listed in `signoff/pending`), and **the base
-revision is not signed off on its utilization**. Power is within release
-1.3's goals in both revisions (103.70 and 103.49 mW against 104.8 and
-106.6 mW). The base meets the 2.90 ns insertion goal (2.890 ns); the strip
-revision misses it by 4 ps (2.904 ns), within the 2.922 ns listed for its
-first layout. The second release 1.4 layout (commit `b9fd0ba`) and release
-1.3 (commit `4676b48`) stay buildable, as below.
+on both revisions (runs `rel19_base` and `rel19_strip`). The wider product
+banks cost 3.4% of cell area, so the base holds 60.58% of its core against
+the specification's 59%, and the strip 65.14% against about 65% (both
+listed in `signoff/pending`), and **neither revision is signed off on its
+utilization**. Power is within release 1.3's goals in both revisions
+(103.82 and 104.07 mW against 104.8 and 106.6 mW), and both meet the 2.90 ns
+insertion goal (2.856 and 2.864 ns). The third release 1.4 layout (commit
+`9e0a0c1`), the second (commit `b9fd0ba`) and release 1.3 (commit
+`4676b48`) stay buildable, as below, with their memory pairs abutted.
 
 | Base revision, release 1.4 | Strip revision, release 1.4 |
 |---|---|
 | ![Routed base revision of release 1.4 with its spare islands](doc/pictures/final_base.png) | ![Routed strip revision of release 1.4 with its spare islands](doc/pictures/final_strip.png) |
 
-The pictures are the routed layouts of commit `9e0a0c1` (`make
+The pictures are the routed layouts of commit `57d86ff` (`make
 readme-pictures`; `make pictures` writes full-size ones into `build/`), with
 a yellow box around each of the 184 spare islands and the 23 smaller spare
 tap gates: the front-end memories in the west, the register file at its pins
@@ -47,7 +50,7 @@ holds the same spares on its own region boxes.
 | 1.1 | `3ac4405` | the 1.0 databases with the lane hold ECO of `eco/hold.patch` | `git checkout 3ac4405`, then `make signoff` (both 1.0 revisions, both ECOs, their equivalence and pin comparisons) |
 | 1.2 | `c47f320` | the lane hold in the source, clock gating and a sized clock tree | `git checkout c47f320`, then `make signoff` |
 | 1.3 | `4676b48` | spare islands, `REVISION`, gate clones, the strip placed from the base's | `git checkout 4676b48`, then `make signoff` |
-| 1.4 | `9e0a0c1` | `PI` in 21 bits, the gain in 25 and `A` in 44; base-layer revision 2; gate clones of each revision's own placement | `git checkout 9e0a0c1`, then `make signoff` |
+| 1.4 | `57d86ff` | `PI` in 21 bits, the gain in 25 and `A` in 44; base-layer revision 2; gate clones of each revision's own placement; memory pairs 2.0 um apart | `git checkout 57d86ff`, then `make signoff` |
 
 A checkout of `2ef62a7` or `3ac4405` rebuilds its databases and GDS as they
 were released: one `make signoff` on a clean checkout of `a94e72b`, whose
@@ -62,7 +65,10 @@ Release 1.4 was first declared on commit `b9fd0ba`, whose layouts (runs
 `rel17_base` and `rel17_strip`) the strip revision's clone groups, the ECO
 stage's clock trim and the hold repair ahead of it have since changed;
 `git checkout b9fd0ba`, then `make signoff`, rebuilds them with that
-commit's ECO stage.
+commit's ECO stage. It was declared again on commit `9e0a0c1` (runs
+`rel18_base` and `rel18_strip`). The layouts of both, like those of every
+earlier release, stand the memories of each pair back to back and break
+NW.b and M2.b there (`runs/memory_edges.rst`).
 
 The ECO stage (`flow/hold.tcl`), its patch, its two sign-off configurations,
 its make targets and its CI steps left the main line with the fold of
@@ -72,8 +78,9 @@ release 1.2. They stay in the history and in both earlier release commits.
 
 The records are [runs/update_widths.rst](runs/update_widths.rst), for
 the base-layer revision and the second layouts [runs/base_layers_2.rst](runs/base_layers_2.rst),
-and for the gate clones of each revision and the third layouts
-[runs/strip_clones.rst](runs/strip_clones.rst).
+for the gate clones of each revision and the third layouts
+[runs/strip_clones.rst](runs/strip_clones.rst), and for the memory pairs'
+gap and the fourth layouts [runs/memory_edges.rst](runs/memory_edges.rst).
 
 - With one column the lane summed the eight products of `A = H X` in one
   42-bit accumulator, which wrapped with taps and regressors near full scale
@@ -114,10 +121,31 @@ and for the gate clones of each revision and the third layouts
   sets the insertion past its split buffer. Hold repair ahead of it keeps
   0.1 ns at the memories' inputs and 0.05 ns elsewhere, and its setup
   repair changes only a few cells of the failing paths.
+- The two memories of each pair stand 2.0 um apart. Abutted, as up to the
+  third layout, the kit's memory layouts broke M2.b on all seven shared
+  edges and NW.b on the four of the two-port pairs (6,720 and 16 markers
+  in the base), which sign-off's DRC does not see, since it takes the kit's
+  memories as black boxes. It sees the two NWells of a pair as different
+  nets, so it wants the 1.8 um of NW.b1 between them, and it failed a gap
+  of 1.0 um on that rule. `make memory-edges` runs the kit's main deck and
+  extra rules on a ring around every memory of the routed GDS; it fails
+  the third layout and passes both new ones, and CI and `make signoff` run
+  it. The grid's halo on each memory's pin edge gives back the 1.0 um that
+  the memory moved, so the rails end where they did in release 1.3, but
+  for two segments over the single-port stacks whose rows the placement
+  halo now cuts, and the grid stage stops on any via it can't place
+  ([runs/memory_edges.rst](runs/memory_edges.rst)).
+- The ECO stage's clock trim also moves a late tap that clocks memory
+  request registers, while they still trail their memories, and a tap's
+  spare gate past a delay buffer. A gate moves past a split buffer only
+  where a buffer of the tree's own sizes drives the net that it joins,
+  since two gates moved onto a delay buffer's net had made the registers
+  below the split the latest sinks.
 - No ECO or metal change of release 1.3 or of the earlier release 1.4
-  layouts (commit `2e032ac`, which read `REVISION` 0x00000100, and commit
-  `b9fd0ba`) exists, so none is kept aside: the flow's own ECO stage builds
-  the layouts, and that of `b9fd0ba` runs at that commit.
+  layouts (commit `2e032ac`, which read `REVISION` 0x00000100, and commits
+  `b9fd0ba` and `9e0a0c1`) exists, so none is kept aside: the flow's own
+  ECO stage builds the layouts, and that of each earlier commit runs at
+  that commit.
 
 ## Release 1.3: spare cells and a metal revision
 
@@ -244,37 +272,38 @@ the chip's floorplan decides between them.
 
 ## Targets and results
 
-Release 1.4 figures are from the release runs `rel18_base` and
-`rel18_strip` (`make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-commit `9e0a0c1`), with the project's own scripts of those runs and `make
-equiv-layout` on that clone, and from the record runs `rec18_base` and
-`rec18_strip` (`signoff run --record` on power, timing, placement,
+Release 1.4 figures are from the release runs `rel19_base` and
+`rel19_strip` (`make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+commit `57d86ff`), with the project's own scripts of those runs and `make
+equiv-layout` on that clone, and from the record runs `rec19_base` and
+`rec19_strip` (`signoff run --record` on power, timing, placement,
 routing, size and the bench, on the same layouts). Release 1.3 figures are from runs `r13d_base` and `r14_strip` and the
 release bars of runs `rel14_base` and `rel14_strip` (commit `4676b48`);
 earlier releases' figures are in their READMEs.
 
 | Target | Specification | Base 1.3 | Strip 1.3 | Base 1.4 | Strip 1.4 |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks; not signed off on utilization (listed) | PASS, 31 checks, `frozen` 0 changes |
-| Release bars (`--release`) | PASS | PASS, 29 checks, `record` 17 of 17 (run `rel14_base`) | PASS, 30 checks, `record` 17 of 17 (run `rel14_strip`) | PASS, 30 checks, `record` 17 of 17 (run `rel18_base`) | PASS, 31 checks, `record` 17 of 17 (run `rel18_strip`) |
-| Power at the workload | at most 120.0 / 123.0 mW (1.2); goals 104.8 / 106.6 mW (1.3 and 1.4) | 104.06 mW | 104.95 mW | 103.70 mW (goal met) | 103.49 mW (goal met) |
-| Spares' power (unit `spares`) | counted in the above | 0.128 mW | 0.144 mW | 0.126 mW | 0.133 mW |
-| Setup, slow corner, `func` | slack >= 0 | +0.115 ns | +0.108 ns | +0.114 ns | +0.129 ns |
-| Hold, every mode and corner | slack >= 0 | +0.099 ns (fast) | +0.090 ns (fast) | +0.098 ns (fast) | +0.088 ns (fast) |
-| Core clock insertion delay | at most 3.0 ns; release 1.3 goal 2.90 ns | 2.310 to 2.922 ns, mean 2.64 (goal missed) | 2.259 to 2.986 ns, mean 2.65 (goal missed) | 2.260 to 2.890 ns, mean 2.62 (goal met) | 2.234 to 2.904 ns, mean 2.61 (goal missed by 4 ps) |
-| Core clock skew, memories and spare flops included | at most 0.6 ns | 0.351 ns | 0.466 ns | 0.374 ns | 0.414 ns |
-| Clock gates and clones within the tree stage's reach | - | - | - | 479 judged, widest 598 um of 600 | 479 judged, widest 585 um of 600 |
-| Memory capture advance, each memory | at least 0.150 ns, no request register ahead | 0.156 to 0.192 ns, requests 0.032 ns behind or more | 0.153 to 0.195 ns, requests 0.026 ns behind or more | 0.157 to 0.236 ns, requests 0.025 ns behind or more | 0.155 to 0.210 ns, requests 0.018 ns behind or more |
-| Fabric clock insertion delay | - | 0.57 to 0.95 ns | 0.59 to 0.92 ns | 0.59 to 0.89 ns | 0.55 to 0.91 ns |
-| Spare islands, largest distance to a cell | every cell within 150 um | 186 islands, 134.2 um | same islands, 141.7 um | 184 islands, 134.2 um | same islands, 143.3 um |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks; not signed off on utilization (listed) | PASS, 31 checks, `frozen` 0 changes; not signed off on utilization (listed) |
+| Release bars (`--release`) | PASS | PASS, 29 checks, `record` 17 of 17 (run `rel14_base`) | PASS, 30 checks, `record` 17 of 17 (run `rel14_strip`) | PASS, 30 checks, `record` 17 of 17 (run `rel19_base`) | PASS, 31 checks, `record` 17 of 17 (run `rel19_strip`) |
+| Power at the workload | at most 120.0 / 123.0 mW (1.2); goals 104.8 / 106.6 mW (1.3 and 1.4) | 104.06 mW | 104.95 mW | 103.82 mW (goal met) | 104.07 mW (goal met) |
+| Spares' power (unit `spares`) | counted in the above | 0.128 mW | 0.144 mW | 0.155 mW | 0.133 mW |
+| Setup, slow corner, `func` | slack >= 0 | +0.115 ns | +0.108 ns | +0.118 ns | +0.107 ns |
+| Hold, every mode and corner | slack >= 0 | +0.099 ns (fast) | +0.090 ns (fast) | +0.056 ns (fast) | +0.086 ns (fast) |
+| Core clock insertion delay | at most 3.0 ns; release 1.3 goal 2.90 ns | 2.310 to 2.922 ns, mean 2.64 (goal missed) | 2.259 to 2.986 ns, mean 2.65 (goal missed) | 2.348 to 2.856 ns, mean 2.63 (goal met) | 2.317 to 2.864 ns, mean 2.61 (goal met) |
+| Core clock skew, memories and spare flops included | at most 0.6 ns | 0.351 ns | 0.466 ns | 0.249 ns | 0.288 ns |
+| Clock gates and clones within the tree stage's reach | - | - | - | 479 judged, widest 594 um of 600 | 470 judged, widest 583 um of 600 |
+| Memory capture advance, each memory | at least 0.150 ns, no request register ahead | 0.156 to 0.192 ns, requests 0.032 ns behind or more | 0.153 to 0.195 ns, requests 0.026 ns behind or more | 0.157 to 0.193 ns, requests 0.025 ns behind or more | 0.154 to 0.202 ns, requests 0.026 ns behind or more |
+| Fabric clock insertion delay | - | 0.57 to 0.95 ns | 0.59 to 0.92 ns | 0.64 to 0.90 ns | 0.59 to 0.91 ns |
+| Spare islands, largest distance to a cell | every cell within 150 um | 186 islands, 134.2 um | same islands, 141.7 um | 184 islands, 134.2 um | same islands, 141.8 um |
 | Register file spares | at least 9 `fab_clk` and 4 `core_clk` flops | 12 and 6 flops (6 and 3 islands) | same | 10 and 4 flops (5 and 2 islands) | same |
-| Static IR drop | at most 2% of the block's 3% | 0.10% VDD, 0.11% VSS | 0.14% VDD, 0.11% VSS | 0.09% VDD, 0.08% VSS | 0.11% VDD, 0.08% VSS |
+| Static IR drop | at most 2% of the block's 3% | 0.10% VDD, 0.11% VSS | 0.14% VDD, 0.11% VSS | 0.11% VDD, 0.08% VSS | 0.09% VDD, 0.09% VSS |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean |
+| Memory edges (`make memory-edges`), the kit's main deck and extra rules | clean | not run; pairs abut | not run; pairs abut | clean, 0 markers, 14 memories | clean, 0 markers, 14 memories |
 | Outline | rectangle, 1.6:1; die at most 6,495,000 um2 | 3,223.58 x 2,014.74 um | 2,997.93 x 2,014.74 um | as 1.3 | as 1.3 |
-| Utilization | base 59%, strip about 65% | 59.28% | 63.87% | 60.34% (59% missed, listed) | 64.96% |
+| Utilization | base 59%, strip about 65% | 59.28% | 63.87% | 60.58% (59% missed, listed) | 65.14% (65% missed, listed) |
 | Pins | each at its release 1.1 position | 415 of 415, supply shapes included | 415 of 415; 0 moves of 378 kept pins against the base, east order and spacing kept (413 compared) | 415 of 415, supply shapes included | 415 of 415; 0 moves of 378 kept pins against the base, east order and spacing kept (413 compared) |
-| Cells | about 105,000 planned | 124,796 synthesized; 40 clones and 3,065 spare cells in the layout | same netlist and spares | 131,177 synthesized; 71 clones and 3,033 spare cells | same netlist and spares; 68 clones of its own placement |
-| Equivalence | proved | rtl check PASS (1,007 of 65,562 points on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes | rtl check PASS (1,045 of 66,234 points on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes; rtl check PASS (same points); `make equiv-layout` EQUIVALENT |
+| Cells | about 105,000 planned | 124,796 synthesized; 40 clones and 3,065 spare cells in the layout | same netlist and spares | 131,177 synthesized; 71 clones and 3,033 spare cells | same netlist and spares; 62 clones of its own placement |
+| Equivalence | proved | rtl check PASS (1,007 of 65,562 points on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes | rtl check PASS (1,045 of 20,823 registers' next states on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes; rtl check PASS (same registers); `make equiv-layout` EQUIVALENT |
 | Equivalence with release 1.1 at the ports | proved | every changed unit shown equal at its ports, the block-level proof undecided (listed) | same netlist | differs on purpose where 1.1 wrapped; release 1.2's proofs stand (listed) | same netlist |
 | Scan shift, routed netlist | every chain | 16 of 16, spare flops included | 16 of 16 | 16 of 16, spare flops included | 16 of 16 |
 | Four-state reset | no unknown control output | 20 of 20 | 20 of 20 | 20 of 20 | 20 of 20 |
@@ -297,23 +326,31 @@ Closed in release 1.4:
   the tree stage splits gates by the reach of their registers, and the two
   netlists' balance levels come within 0.042 ns of each other (runs
   `clones_rev2` and `clones_rev1`, [runs/base_layers_2.rst](runs/base_layers_2.rst)).
-  The base's core clock reaches 2.890 ns, within the 2.90 ns goal.
 - Each revision cuts its gate clones from its own placement, so the reach
   holds in the strip too: `make clock-spans` fails the strip of the second
-  layout (21 gates and clones over 600 um, up to 1,772 um) and passes both
-  new layouts, and CI runs it. The strip's core clock comes to 2.904 ns,
-  within the 2.922 ns listed for its first layout, from 2.934 ns
+  layout (21 gates and clones over 600 um, up to 1,772 um) and passes the
+  third and fourth layouts, and CI runs it
   ([runs/strip_clones.rst](runs/strip_clones.rst)).
+- The memory pairs stand 2.0 um apart, and no longer break NW.b and M2.b
+  along their shared edges: `make memory-edges` fails the third layout
+  (6,720 M2.b and 16 NW.b markers in the base) and passes both revisions
+  of the fourth, and sign-off's DRC, which wants NW.b1 between the
+  NWells of two black boxes, passes them too. No via of the grid fails,
+  and the grid stage stops on any via that it can't place
+  ([runs/memory_edges.rst](runs/memory_edges.rst)).
+- Both revisions meet the 2.90 ns insertion goal: 2.856 ns in the base and
+  2.864 ns in the strip revision, with skews of 0.249 and 0.288 ns.
 - Release 1.3's power goals stand again, 104.8 and 106.6 mW, and both
-  revisions meet them: 103.70 and 103.49 mW (runs `rel18_base` and
-  `rel18_strip`), from delay lines moved below their gates, smaller gate,
+  revisions meet them: 103.82 and 104.07 mW (runs `rel19_base` and
+  `rel19_strip`), from delay lines moved below their gates, smaller gate,
   tap and inner tree cells and hold repair kept to 0.05 ns outside the
   memories.
 - The utilization windows of the specification stand again in the
   floorplan check and the tree stage's guard (base 58.5 to 59.5%, strip at
-  most 65%). The strip revision holds 64.96%; the base's miss is listed.
+  most 65%). Both revisions' misses are listed.
 - Both revisions are laid out again from the new netlist with every pin at
-  its release 1.1 position and every memory where release 1.2 put it.
+  its release 1.1 position and every memory 1.0 um further out from its
+  pair's shared edge than release 1.2 put it.
 - The specification states one SRAM read margin, 0.21 ns at the slow
   corner with ideal clocks, and the memory wrappers repeat it.
 - The specification and the interface notes state the behaviour at the
@@ -326,45 +363,42 @@ Closed in release 1.4:
 
 What release 1.3 closed is in its README (commit `4676b48`).
 
-Runs `rel18_base` and `rel18_strip` (`make signoff SIGNOFF_FLAGS=--release`
-on a clean clone of commit `9e0a0c1`) rebuilt both layouts, whose DEFs are
-the same bit for bit as those of the record runs `rec18_base` and
-`rec18_strip`. The base's sign-off in that run was ended by the machine's
-memory limit while a record run ran beside it, and was run again alone on
-the same clone (`make signoff-revision REVISION=base
-SIGNOFF_FLAGS=--release`). Both ended SIGNOFF PASS under the release bars:
-base 30 checks, strip 31 with `frozen` 0 changes, each with `record` 17 of
-17. Setup is +0.114 and +0.129 ns, hold +0.098 and +0.088 ns, IR 0.09% and
-0.11% (VDD), and DRC, LVS and antennas are clean in both. The project's
-own scripts passed on both: route check, scan shift (16 chains, spare
-flops included), four-state reset, floorplan and utilization (the base's
-60.34% shown as its listed miss), clock spans, pin and memory tables,
-spare report, power breakdown and clock report. The pin comparison of the
-pair passed, 413 pins. `make equiv-layout` ended EQUIVALENT on both routed
-revisions.
+Runs `rel19_base` and `rel19_strip` (`make signoff SIGNOFF_FLAGS=--release`
+on a clean clone of commit `57d86ff`) rebuilt both layouts and ended
+SIGNOFF PASS under the release bars: base 30 checks, strip 31 with `frozen`
+0 changes, each with `record` 17 of 17. Setup is +0.118 and +0.107 ns, hold
++0.056 and +0.086 ns, IR 0.11% and 0.09% (VDD), and DRC, LVS and antennas
+are clean in both. The project's own scripts passed on both: route check,
+scan shift (16 chains, spare flops included), four-state reset, floorplan
+and utilization (both revisions' misses shown as listed), clock spans,
+pin and memory tables, memory edges, spare report, power breakdown and
+clock report. The pin comparison of the pair passed, 413 pins. `make
+equiv-layout` ended EQUIVALENT on both routed revisions of that clone.
+The record runs `rec19_base` and `rec19_strip` renewed `runs/signoff.csv`
+on the same layouts.
 
 Open:
 
-- The base holds 60.34% of its core against the specification's 59%
+- The base holds 60.58% of its core against the specification's 59%
   (`utilization_base` in `signoff/pending`), so the base revision is not
   signed off on its utilization. The outline and the pins are those of
-  release 1.1, and the wider banks add 3.4% of cell area; the attempts of
-  this release took 0.40 points off. A larger outline would move every
-  north and east pin.
-- The strip revision misses the 2.90 ns insertion goal by 4 ps, at
-  2.904 ns, after three attempts: its own clone groups (2.935 ns), the ECO
-  trim's late leaves, taps and split buffers (2.913 ns) and the spare gates
-  past their split buffers (2.904 ns). Its latest registers are those of
-  channel 0's output entry 1, whose builder tree runs through a buffer
-  300 um away, and whose gate stays behind a 0.36 ns split stage since the
-  gate buffer above already feeds eight pins, the kit's limit
-  ([runs/strip_clones.rst](runs/strip_clones.rst)).
+  release 1.1, and the wider banks add 3.4% of cell area; the attempts on
+  the third layout took 0.40 points off, and the fourth layout holds 0.24
+  points more than the third. A larger outline would move every north and
+  east pin.
+- The strip revision holds 65.14% of its core against the specification's
+  "about 65%", which the floorplan check holds at 65.0%
+  (`utilization_strip` in `signoff/pending`), so it is not signed off on
+  its utilization either. The fourth layout came out 0.18 points fuller
+  than the third through the hold repair after its clock trim; no attempt
+  was made on it.
 - `make clock-spans` judges neither the memory wrappers' gates, which the
   tree stage keeps whole (their registers line a memory's edge, up to
   1,198 um apart in the base), nor the spare gates.
-- The strip's utilization, 64.96% against at most 65%, moved by up to
-  0.1 points with each change of the clock trim through the repair that
-  follows it.
+- Each layout change moves the core clock's latest sink by up to
+  0.15 ns through the tree and the ECO's clock trim (2.856 to 3.106 ns in
+  the base over the attempts of the fourth layout), and the strip's
+  utilization by up to 0.2 points through the repair that follows.
 - No proof shows that release 1.4 equals release 1.3 wherever 1.3 did not
   wrap; the testbench, the unit vectors and the model checks stand in.
 - The lost-reset proofs hold for the functional reset alone. With
@@ -377,8 +411,10 @@ Open:
 - The layout proof does not compare the first tick of each clock after
   power-up (below).
 - No metal-only change was tried on the layouts.
-- The kit's extra DRC rules were not run (below). The IR analysis assumes the
-  chip's TopMetal2 rail plan of the integration notes.
+- The kit's extra DRC rules were not run on the whole die (below). The IR
+  analysis assumes the chip's TopMetal2 rail plan of the integration notes.
+- The layouts of every earlier release break NW.b and M2.b where their
+  memory pairs abut; no earlier release is patched.
 
 ## What sign-off and our scripts leave out
 
@@ -400,9 +436,18 @@ Open:
   one, so a register whose value reaches no output and no memory pin is not
   compared, and glitches and clock-domain behaviour are left out (the glitch
   rule is off with two clocks).
-- The kit's extra DRC rules were not run (`[decks] extra_rules = false`).
-  They run on one core and take hours on a die of this size, and a release of
-  over 10,000 cells leaves them out. The 590 main rules ran.
+- The kit's extra DRC rules were not run on the whole die (`[decks]
+  extra_rules = false`). They run on one core and take hours on a die of
+  this size, and a release of over 10,000 cells leaves them out. The 590
+  main rules ran. `make memory-edges` runs the main deck and the extra
+  rules on a ring of 4 um either side of every memory's boundary.
+- Sign-off's DRC takes the kit's memories as black boxes. `make
+  memory-edges` holds their shapes against their neighbours' within that
+  ring, and counts a marker only within 1.5 um of a boundary and only where
+  a lone copy of the memory, cut the same way, does not show it. The
+  memories' insides are the kit's and are not checked; a rule that reaches
+  further than 2.5 um also sees the cut's edges, and is judged there only
+  against the lone copies.
 - Crossings are checked for structure only: Gray coding, pulse widths and
   data stability are left to the testbench.
 - The IR analysis is static, fed at the assumed crossings of the chip's
@@ -448,11 +493,12 @@ global and detailed routing and the timing ECO, with the routed-layout checks
 (router DRC, antennas and slack against signoff/pending, the clock tree
 report, the clock spans and their bad copies, the sign-off command's layout checks on the routed DEF, the floorplan
 targets, the timing views' check, the release 1.1 pin table, the memory
-table and its bad copies, the spare report and its bad copies), the reset
+table and its bad copies, the memory edge check and its bad copies, the
+spare report and its bad copies), the reset
 and scan simulations of the routed netlist and its equivalence with the RTL;
 and the strip revision through placement (early sign-off, floorplan
 targets, the pin comparison on the placed layouts) and detailed routing,
-with its route, clock, clock spans, floorplan, pin table, memory table and spare report
+with its route, clock, clock spans, floorplan, pin table, memory table, memory edge and spare report
 checks and the pin comparison of the routed layouts. The bad-input runners
 of the project's own checks run too. CI's clock report judges each tree at
 the tree stage, on the placement's estimate, and again on the routed and
@@ -464,8 +510,8 @@ runs are listed in `runs/README.rst`.
 `make signoff` rebuilds both revisions from a clean checkout, runs the whole
 sign-off of both in both modes with `--record`, then the project's own
 scripts on each routed layout (router DRC and slack, scan shift, four-state
-reset simulation, floorplan and utilization, clock spans, spares, clock insertion and
-skew) and
+reset simulation, floorplan and utilization, clock spans, memory tables and
+edges, spares, clock insertion and skew) and
 the pin table of each revision, the power breakdown of each run and the pin
 comparison of the pair. It runs outside CI. Flat timing across a
 hierarchy does not apply, since the block is one level. `make signoff
@@ -475,7 +521,9 @@ synth`, `make place`, `make route`, `make final`, `make gds`, `make views`
 corner, each written in a session of its own and checked to be its own
 corner's by `make views-check`), `make power-sources`, `make pin-compare`, `make pin-table-check`, `make
 memory-table-check` (and `make memory-table`, which writes a revision's
-table from a layout named by `MEMORY_TABLE_DEF`), `make equiv-layout-bad`,
+table from a layout named by `MEMORY_TABLE_DEF`), `make memory-edges` (the
+kit's DRC on a ring around every memory; `make memory-edges-bad` runs its
+bad copies), `make equiv-layout-bad`,
 `make
 power-breakdown` (`SIGNOFF_RUN=` a sign-off run), `make clock-activity`,
 `make spare-report` (`make views` hands off its spare list), `make
