@@ -454,12 +454,13 @@ them. Rows G2 to G4 are its findings.
        The VSS rail at 317.52 um was then fed at points 604.8 um apart.
      - medium
      - The grid's halo on each memory's pin edge is narrower by the half
-       gap that the memory moved, so the core grid's rails, via stacks and
-       straps are those of release 1.3, and the grid stage stops on any
-       via it can't place.
+       gap that the memory moved, so the core grid's rails end where they
+       did in release 1.3, but for two segments over the single-port
+       stacks whose rows the placement halo now cuts, and the grid stage
+       stops on any via it can't place.
      - the grid stage of both revisions (no failed via; with the full halo
-       it stops on 9 vias), the rails and via stacks compared with release
-       1.3's grid, sign-off's IR check
+       and the 1.0 um gap it stops on 9 vias), the rails and via stacks
+       compared with release 1.3's grid, sign-off's IR check
    * - G3
      - The base's core clock came to 2.926 ns with the gap, against the
        2.90 ns goal that the third layout met (2.890 ns).

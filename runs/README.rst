@@ -1270,14 +1270,64 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - same netlist
      - -
+   * - ``rel19_base``
+     - ``57d86ff``
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone, base: SIGNOFF PASS under the release bars, 30 checks, ``record`` 17 of 17, ``drc`` 3 of 3, power 103.82 mW against 104.8, IR 0.11% VDD and 0.08% VSS, ``rtl`` 1,045 of 20,823 registers' next states on random runs; the project's scripts pass, the floorplan check showing the listed utilization miss (60.58%), ``make memory-edges`` 0 markers, core clock 2.348 to 2.856 ns, skew 0.249 ns; ``make equiv-layout`` EQUIVALENT
+     - +0.118
+     - 0
+     - +0.056
+     - none
+     - 0
+     - same netlist
+     - 2.684
+   * - ``rel19_strip``
+     - ``57d86ff``
+     - the same run, strip: SIGNOFF PASS under the release bars, 31 checks, ``frozen`` 0 changes, ``record`` 17 of 17, power 104.07 mW against 106.6, IR 0.09% VDD and 0.09% VSS; the project's scripts and the pin comparison (413 pins) pass, the floorplan check showing the listed utilization miss (65.14%), ``make memory-edges`` 0 markers, core clock 2.317 to 2.864 ns, skew 0.288 ns; ``make equiv-layout`` EQUIVALENT
+     - +0.107
+     - 0
+     - +0.086
+     - none
+     - 0
+     - same netlist
+     - 2.681
+   * - ``rec19_base``
+     - ``57d86ff``
+     - base, ``signoff run --record`` on bench, size, placement, routing, timing, power and goals on the layouts of ``rel19_base``: all pass, power 103.82 mW against 104.8
+     - +0.118
+     - 0
+     - +0.056
+     - none
+     - -
+     - same netlist
+     - 2.684
+   * - ``rec19_strip``
+     - ``57d86ff``
+     - strip, the same on the layouts of ``rel19_strip``, beside ``rec19_base``: all pass, power 104.07 mW against 106.6
+     - +0.107
+     - 0
+     - +0.086
+     - none
+     - -
+     - same netlist
+     - 2.681
+   * - ``ci20``
+     - ``4e9e945``
+     - CI on a clean clone, empty ``HOME``, beside the two record runs: 51 of 52 steps pass in 1,135 s; ``strip-clock-report`` failed on the strip's tree stage (channel 0's reference memory's capture advance 0.137 ns, two request registers of channel 1 ahead of their memories on the placement's estimate), which the next commit lists; ``memory-edges`` 158 s, ``memory-edges-bad`` 188 s, ``strip-memory-edges`` 176 s
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
-``runs/signoff.csv`` holds the figures of runs ``rec18_base`` and
-``rec18_strip`` (release 1.4) and ``hold_base`` and ``hold_strip`` (the ECO
+``runs/signoff.csv`` holds the figures of runs ``rec19_base`` and
+``rec19_strip`` (release 1.4) and ``hold_base`` and ``hold_strip`` (the ECO
 layouts of release 1.1). It is written by ``signoff run --record`` and held
 by the sign-off's ``record`` check. The records of release 1.0 are
 ``base_closure.rst``, ``mutants_survivors.rst`` and ``release_1.0.rst``,
 that of release 1.1 is ``hold_eco.rst``, that of release 1.2 is
 ``power_recovery.rst``, and those of release 1.3 are ``spare_cells.rst``,
 ``equivalence_units.rst`` and ``equivalence_layout.rst``, and those of
-release 1.4 are ``update_widths.rst``, ``base_layers_2.rst`` and
-``strip_clones.rst``.
+release 1.4 are ``update_widths.rst``, ``base_layers_2.rst``,
+``strip_clones.rst`` and ``memory_edges.rst``.

@@ -179,7 +179,13 @@ revision holds 65.14% of its core, 0.18 points more than the third layout,
 through the hold repair after its clock trim (1,135 hold buffers in the
 ECO's first round), against the 65.0% that the floorplan check holds for
 the specification's "about 65%". It is listed as ``utilization_strip``;
-no attempt was made on it. The base holds 60.58%, listed as before.
+no attempt was made on it. The base holds 60.58%, listed as before. At
+the strip's tree stage, on the placement's estimate, channel 0's
+reference memory has a capture advance of 0.137 ns and the request
+registers of channel 1's reference and sample memories lead them by 0.031
+and 0.073 ns, which CI's clock report found; the ECO's memory trim mends
+them on the routed extraction, and the tree-stage miss is listed as
+``clock_memories_strip_cts``.
 
 ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
 ``57d86ff`` (runs ``rel19_base`` and ``rel19_strip``) ended SIGNOFF PASS on

@@ -395,6 +395,11 @@ Open:
 - `make clock-spans` judges neither the memory wrappers' gates, which the
   tree stage keeps whole (their registers line a memory's edge, up to
   1,198 um apart in the base), nor the spare gates.
+- At the tree stage, on the placement's estimate, the strip revision's
+  channel 0 reference memory has a capture advance of 0.137 ns, under
+  0.150 ns, and two request registers of channel 1 lead their memories by
+  0.031 and 0.073 ns (`clock_memories_strip_cts` in `signoff/pending`).
+  The ECO stage's memory trim mends all three on the routed layout.
 - Each layout change moves the core clock's latest sink by up to
   0.15 ns through the tree and the ECO's clock trim (2.856 to 3.106 ns in
   the base over the attempts of the fourth layout), and the strip's
