@@ -1320,6 +1320,16 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - -
      - -
+   * - ``ci21``
+     - ``71036f3``
+     - CI on a clean clone, empty ``HOME``: 52 of 52 steps pass in 1,095 s, ``memory-edges`` on both revisions and ``memory-edges-bad`` among them, the strip's tree-stage clock report showing its listed memory miss, the floorplan checks showing both revisions' listed utilization misses
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 ``runs/signoff.csv`` holds the figures of runs ``rec19_base`` and
 ``rec19_strip`` (release 1.4) and ``hold_base`` and ``hold_strip`` (the ECO
