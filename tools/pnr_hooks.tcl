@@ -11,6 +11,14 @@ set ::tool_options(clock_tree_synthesis) {-max_skew 0.3 -no_gate_clones}
 # it to the steps that change a few cells of the failing paths.
 set ::tool_options(repair_timing_routed) {-few_cells}
 
+# Hold repair also pads ends that meet its margin narrowly, for coupling and
+# variation, which sign-off does not time. In the routed ECO of the fourth
+# release 1.4 layouts its first round put in 1,552 (base) and 1,135 (strip)
+# hold buffers for 74 and 10 ends under the margin. -hold_missed_only keeps
+# each hold repair to the ends under its margin, so that the margins of
+# flow/settings.tcl are what repair keeps.
+set ::tool_options(repair_hold) {-hold_missed_only}
+
 # Nets of ports under case analysis (scan_en, test_mode) keep all their loads
 # unless repair is told to buffer them too.
 set ::tool_options(repair_design_ports) {-case_ports}
