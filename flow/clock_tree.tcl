@@ -1680,7 +1680,7 @@ estimate_parasitics -placement
 keep_spares
 repair_timing -setup
 guard_memory_hold
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options repair_hold]
 release_spares
 detailed_placement
 check_placement

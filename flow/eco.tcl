@@ -991,6 +991,19 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     }
   }
 
+  # ROUTED TREE
+  # A gate or tap that the trim moves joins a net whose extraction lacks it,
+  # and the timer estimates such a net anew, which can put the registers
+  # behind it far later than their routed wires do (up to 0.8 ns for the
+  # spare flops behind a moved spare gate in the routed base). The trimmed
+  # tree is therefore routed and extracted before repair times it, so that
+  # hold repair pads no path for an estimate.
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/eco_tree_drc.rpt -verbose 0
+  extracted_slacks
+  global_route -start_incremental
+
   # REPAIR
   # Slew and load are repaired on the extracted wires first, since detours of the
   # router can leave a long net over its limits.
@@ -998,7 +1011,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
   set_max_transition $repair_slew_limit [current_design]
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $eco_setup_margin {*}[tool_options repair_timing_routed]
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options repair_hold]
   release_spares
   detailed_placement
   global_route -end_incremental

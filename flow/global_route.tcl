@@ -30,7 +30,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup
 guard_memory_hold
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options repair_hold]
 release_spares
 global_route -start_incremental
 detailed_placement

@@ -123,16 +123,15 @@ set place_seed 1
 set clone_reach 600.0
 
 # ROUTING
-# Hold into the memories needs more than the specification's 0.05 ns of
-# uncertainty once parasitics are extracted, so repair ahead of the routed
-# ECO keeps 0.1 ns at the memories' inputs and 0.05 ns elsewhere, the
-# margin that the ECO keeps everywhere. A margin of 0.1 ns at every end
-# padded paths that the ECO pads again on the extraction: in the strip
-# revision of release 1.4 the hold buffers and delay cells of repair took
-# 0.46% of the core, against a window that it met by 0.01 points.
+# Hold margins beyond the specification's 0.05 ns of uncertainty, which
+# repair keeps and never pads beyond (tool layer, repair_hold). Ahead of the
+# routed ECO, repair keeps 0.1 ns at the memories' inputs, whose hold needs
+# more once parasitics are extracted, and 0.05 ns elsewhere, since the ECO
+# pads again on the extraction. The ECO keeps 0.1 ns at every end: sign-off's
+# own extraction read the base's worst hold path 0.041 ns under the flow's.
 set hold_margin 0.05
 set memory_hold_margin 0.1
-set eco_hold_margin 0.05
+set eco_hold_margin 0.1
 
 # A clock pin's own uncertainty takes the place of its clock's, so each
 # memory clock pin gets the clock's hold uncertainty from the constraints
