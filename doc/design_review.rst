@@ -468,7 +468,7 @@ them. Rows G2 to G4 are its findings.
      - A late tap that clocks memory request registers moves up its
        delay line while they still trail their memories, and a gate moves
        past a split buffer only below a buffer of the tree's own sizes.
-       The base ends at 2.930 ns, and the miss is listed with its figure.
+       The base ends at 2.852 ns, within the 2.90 ns goal.
      - ``make clock-report CLOCK_STAGE=final`` on each routed revision
        (``runs/memory_edges.rst``)
    * - G4

@@ -21,11 +21,11 @@ Outlines
    * - base
      - 3,223.58 x 2,014.74 um (6,494,676 um2)
      - 3,192.48 x 1,984.50 um at (15.36, 15.12)
-     - 60.7% (59.28% in release 1.3)
+     - 60.26% (59.28% in release 1.3)
    * - strip
      - 2,997.93 x 2,014.74 um (6,040,050 um2), 93.0% of the base
      - 2,966.88 x 1,984.50 um at (15.36, 15.12)
-     - 65.0% (63.87% in release 1.3)
+     - 64.95% (63.87% in release 1.3)
 
 Both revisions have the origin at the southwest corner and the same height.
 The strip revision ends at x = 2,997.93 um, where the base has its east edge
@@ -231,15 +231,15 @@ outline:
   base's arrangement.
 - The scan chains are the base revision's, flop for flop, and repair keeps
   the synthesized logic in both revisions, so the strip's logic equals the
-  base's up to sizes and buffers. Its sign-off configuration,
-  ``signoff/chirk_chest_strip.toml``, holds logic, pins and pin order frozen
-  against the routed base, the east pins excepted.
+  base's up to sizes, buffers and clock gate clones. Its sign-off
+  configuration, ``signoff/chirk_chest_strip.toml``, holds logic, pins and
+  pin order frozen against the routed base, the east pins excepted.
 - The clock tree is rebuilt, with gate clones cut from the strip's own
-  placement. Its insertion delay differs from the base's by
-  0.003 ns on average in release 1.4 (2.614 against 2.617 ns) and by up to
-  0.03 ns at its ends, so the chip must balance against the figure of the
-  revision it uses.
-- Utilization rises from about 60% to about 65% (60.34% and 64.96% in
+  placement (71 in the base, 62 in the strip). Its insertion delay differs
+  from the base's by 0.030 ns on average in release 1.4 (2.600 against
+  2.630 ns), with ends of 2.312 to 2.848 ns against 2.336 to 2.852 ns, so
+  the chip must balance against the figure of the revision it uses.
+- Utilization rises from about 60% to about 65% (60.26% and 64.95% in
   release 1.4).
 
 Release 1.4
@@ -258,13 +258,13 @@ Release 1.4 makes the update's arithmetic exact for every legal input
   ``REVISION`` reads 0x00000200: base-layer revision 2 and metal revision
   0 (interface notes, *Revision*).
 - The wider product banks add 3.4% of synthesized cell area. Utilization
-  is 60.6% in the base and 65.1% in the strip revision.
-- The workload power is 103.82 mW in the base and 104.07 mW in the strip
-  revision (runs ``rel19_base`` and ``rel19_strip``, typical corner).
-- The core clock's insertion delay at the slow corner is 2.348 to
-  2.856 ns with a mean of 2.633 ns in the base, and 2.317 to 2.864 ns with
-  a mean of 2.611 ns in the strip revision, with a skew of 0.249 and
-  0.288 ns. ``fab_clk`` averages 0.73 ns in the base and 0.67 ns in the
+  is 60.26% in the base and 64.95% in the strip revision.
+- The workload power is 103.53 mW in the base and 103.83 mW in the strip
+  revision (runs ``rel20_base`` and ``rel20_strip``, typical corner).
+- The core clock's insertion delay at the slow corner is 2.336 to
+  2.852 ns with a mean of 2.630 ns in the base, and 2.312 to 2.848 ns with
+  a mean of 2.600 ns in the strip revision, with a skew of 0.257 and
+  0.279 ns. ``fab_clk`` averages 0.73 ns in the base and 0.67 ns in the
   strip revision. The chip balances against the figure of the revision it
   uses.
 

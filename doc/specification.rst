@@ -741,7 +741,7 @@ Utilization counts the final layout's cells, scan flops, clock tree and
 repair buffers included, fill and decap not, and the macros, over the core
 area. The row count is rounded up, so the base lands just under 59% with the
 freeze's cell area. The wider product banks of release 1.4 add 3.4% of cell
-area on the same outline and pins, and the base holds 60.3%. The trial outline before freeze (3,229.6 x 2,018.5 um)
+area on the same outline and pins, and the base holds 60.26%. The trial outline before freeze (3,229.6 x 2,018.5 um)
 was sized from the synthesized cells times 1.3.
 
 The regions are sized from the synthesized cells, each flop counted at the
@@ -878,7 +878,8 @@ them:
   that it hangs on, while the net above keeps at most eight pins. Every
   such move keeps the skew within 0.6 ns.
 - Hold repair ahead of the ECO keeps 0.1 ns at the memories' inputs and
-  0.05 ns at every other end, the margin that the ECO keeps everywhere.
+  0.05 ns at every other end, and the ECO keeps 0.1 ns at every end on its
+  extraction. No hold repair pads an end beyond its margin.
 - ``fab_clk`` has one tap at the centre of the register file, with
   repeaters every 450 um from its pin.
 
@@ -941,7 +942,7 @@ cells and set the latest arrivals in release 1.2. The ECO stage then moves
 a gate whose registers are still late one step up its delay line.
 
 Gates whose registers lie far apart are split by reach as well, whatever
-their rate: 71 clones in the base and 68 in the strip revision in release
+their rate: 71 clones in the base and 62 in the strip revision in release
 1.4. The builder's tree below such
 a gate wanders, and the latest target sets the balance level of every
 register of its clock. Lane 3's configuration gate, 31 registers over

@@ -997,7 +997,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
   # behind it far later than their routed wires do (up to 0.8 ns for the
   # spare flops behind a moved spare gate in the routed base). The trimmed
   # tree is therefore routed and extracted before repair times it, so that
-  # hold repair pads no path for an estimate.
+  # hold repair pads no path for the estimate of a moved clock pin.
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $report_dir/eco_tree_drc.rpt -verbose 0

@@ -127,8 +127,9 @@ set clone_reach 600.0
 # repair keeps and never pads beyond (tool layer, repair_hold). Ahead of the
 # routed ECO, repair keeps 0.1 ns at the memories' inputs, whose hold needs
 # more once parasitics are extracted, and 0.05 ns elsewhere, since the ECO
-# pads again on the extraction. The ECO keeps 0.1 ns at every end: sign-off's
-# own extraction read the base's worst hold path 0.041 ns under the flow's.
+# repairs hold again on the extraction. The ECO keeps 0.1 ns at every end,
+# because sign-off's own extraction read the base's worst hold path 0.041 ns
+# under the flow's.
 set hold_margin 0.05
 set memory_hold_margin 0.1
 set eco_hold_margin 0.1

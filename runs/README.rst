@@ -1330,6 +1330,126 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - 0
      - -
      - -
+   * - ``slack_now_base``
+     - ``4463664``
+     - ``signoff run --only slack`` on the base of the fourth layout rebuilt from this commit: 36 of 36 pass; the worst hold is the input ``ref0_data[25]``, whose capture clock sign-off puts 0.040 ns later than the flow's extraction (``runs/hold_padding.rst``)
+     - +0.118
+     - 0
+     - +0.056
+     - -
+     - -
+     - same netlist
+     - 2.684
+   * - ``slack_now_strip``
+     - ``4463664``
+     - the same, strip: 36 of 36 pass
+     - +0.107
+     - 0
+     - +0.086
+     - -
+     - -
+     - same netlist
+     - 2.681
+   * - ``h1``
+     - working tree on ``4463664``
+     - a copy of the ECO stage that writes every end under 0.1 ns of hold before each repair, from the fourth layout's routed stage: in the base's first round 20 spare-flop scan inputs miss by 10.23 ns in all (worst -0.722 ns) on estimated clock nets; the strip has 10 ends under the margin; not a layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - same netlist
+     - -
+   * - ``e1``
+     - working tree on ``4463664``
+     - the ECO stage of the working tree, the trimmed tree routed and extracted before repair, from the fourth layout's routed stage: final cell area 1,493 um2 under the fourth layout's in the base, 548 in the strip; slacks from the base's ECO report
+     - +0.052
+     - 0
+     - +0.100
+     - none
+     - 0
+     - same netlist
+     - 2.682
+   * - ``hold_x1``
+     - working tree on ``4463664``
+     - ``make gds`` of the working tree: ``e1`` and hold repair after the tree and on global routes kept to the ends under its margin: base 60.43%, strip 65.13%; slacks from the base's ECO report
+     - +0.052
+     - 0
+     - +0.092
+     - none
+     - 0
+     - same netlist
+     - 2.674
+   * - ``hold_x2``
+     - working tree on ``4463664``
+     - and the tree stage's setup repair on a few cells at a time: the tree stage left setup at -3.210 ns; base 60.44%, strip 65.09% with core clock 2.952 ns (goal missed); not kept
+     - +0.050
+     - 0
+     - +0.055
+     - none
+     - 0
+     - same netlist
+     - 2.675
+   * - ``hold_x3``
+     - working tree on ``4463664``
+     - ``hold_x1`` and a step in each ECO round that takes out hold cells whose paths keep 0.11 ns after their delay: base 60.39%, strip 65.09%, the rounds' repairs padding again most of what it took out; not kept
+     - +0.052
+     - 0
+     - +0.092
+     - none
+     - 0
+     - same netlist
+     - 2.672
+   * - ``hold_x4``
+     - working tree on ``4463664``
+     - and the step once more after the last round: base 60.32%, strip 65.01%, 2,112 and 2,068 hold cells taken out; not kept
+     - +0.052
+     - 0
+     - +0.092
+     - none
+     - 0
+     - same netlist
+     - 2.667
+   * - ``hold_x5``
+     - working tree on ``4463664``
+     - and the ECO's hold repair kept to a flat 0.1 ns with no padding: base 60.25%, strip 64.95%, the step taking out 104 and 37 cells
+     - +0.052
+     - 0
+     - +0.100
+     - none
+     - 0
+     - same netlist
+     - 2.662
+   * - ``slack_x5_base``
+     - working tree on ``4463664``
+     - ``signoff run --only slack`` on the base of ``hold_x5``: 36 of 36 pass
+     - +0.136
+     - 0
+     - +0.071
+     - -
+     - -
+     - same netlist
+     - 2.662
+   * - ``hold_m1``
+     - ``18bef22``
+     - ``make gds``, every hold repair kept to its margin, the ECO's at 0.1 ns, the trimmed tree routed before repair: base 60.26%, core clock 2.336 to 2.852 ns, skew 0.257 ns; strip 64.95%, 2.312 to 2.848 ns, skew 0.279 ns; slacks from the base's ECO report
+     - +0.052
+     - 0
+     - +0.100
+     - none
+     - 0
+     - same netlist
+     - 2.663
+   * - ``fourth_check``
+     - ``1b8336d``
+     - the floorplan check with this commit's pending list (no ``utilization_strip`` row) on the fourth layout's strip, rebuilt from ``4463664``: FAIL, 65.14%; on the strip of ``hold_m1``: all 44 pass, 64.95%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - same netlist
+     - -
 
 ``runs/signoff.csv`` holds the figures of runs ``rec19_base`` and
 ``rec19_strip`` (release 1.4) and ``hold_base`` and ``hold_strip`` (the ECO

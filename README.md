@@ -14,27 +14,29 @@ inputs wrapped registers of the lanes: the sum `A = H X` at 42 bits with one
 column, and `PI` at 20 bits at the top exponent. `PI` is now 21 bits, the
 gain 25 and `A` 44, on the same outline, memories and pins, and `REVISION`
 reads 0x00000200, base-layer revision 2. **Release 1.4 is declared on
-commit `57d86ff`**, its fourth layout, in which the two memories of each
-pair stand 2.0 um apart. Abutted, as in every earlier layout, they break
-the kit's rules NW.b and M2.b along their shared edges, which sign-off's
-DRC does not see, since it takes the kit's memories as black boxes; `make
-memory-edges` now runs the kit's decks there. `make signoff
+commit `1b8336d`**, its fifth layout. The two memories of each pair stand
+2.0 um apart, since abutted they break the kit's rules NW.b and M2.b along
+their shared edges, which sign-off's DRC does not see (it takes the kit's
+memories as black boxes). `make memory-edges` runs the kit's decks there.
+Every hold repair keeps its margin and pads no end beyond it. `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone of that commit ended SIGNOFF PASS
-on both revisions (runs `rel19_base` and `rel19_strip`). The wider product
-banks cost 3.4% of cell area, so the base holds 60.58% of its core against
-the specification's 59%, and the strip 65.14% against about 65% (both
-listed in `signoff/pending`), and **neither revision is signed off on its
-utilization**. Power is within release 1.3's goals in both revisions
-(103.82 and 104.07 mW against 104.8 and 106.6 mW), and both meet the 2.90 ns
-insertion goal (2.856 and 2.864 ns). The third release 1.4 layout (commit
-`9e0a0c1`), the second (commit `b9fd0ba`) and release 1.3 (commit
-`4676b48`) stay buildable, as below, with their memory pairs abutted.
+on both revisions (runs `rel20_base` and `rel20_strip`). The strip holds
+64.95% of its core, within the specification's "about 65%". The wider
+product banks cost 3.4% of cell area, so the base holds 60.26% against the
+specification's 59% (listed in `signoff/pending`), and **the base revision
+is not signed off on its utilization**. Power is within release 1.3's goals
+in both revisions (103.53 and 103.83 mW against 104.8 and 106.6 mW), and
+both meet the 2.90 ns insertion goal (2.852 and 2.848 ns). The fourth
+release 1.4 layout (commit `57d86ff`), the third (commit `9e0a0c1`), the
+second (commit `b9fd0ba`) and release 1.3 (commit `4676b48`) stay
+buildable, as below; the third and earlier have their memory pairs
+abutted.
 
 | Base revision, release 1.4 | Strip revision, release 1.4 |
 |---|---|
 | ![Routed base revision of release 1.4 with its spare islands](doc/pictures/final_base.png) | ![Routed strip revision of release 1.4 with its spare islands](doc/pictures/final_strip.png) |
 
-The pictures are the routed layouts of commit `57d86ff` (`make
+The pictures are the routed layouts of commit `1b8336d` (`make
 readme-pictures`; `make pictures` writes full-size ones into `build/`), with
 a yellow box around each of the 184 spare islands and the 23 smaller spare
 tap gates: the front-end memories in the west, the register file at its pins
@@ -50,7 +52,7 @@ holds the same spares on its own region boxes.
 | 1.1 | `3ac4405` | the 1.0 databases with the lane hold ECO of `eco/hold.patch` | `git checkout 3ac4405`, then `make signoff` (both 1.0 revisions, both ECOs, their equivalence and pin comparisons) |
 | 1.2 | `c47f320` | the lane hold in the source, clock gating and a sized clock tree | `git checkout c47f320`, then `make signoff` |
 | 1.3 | `4676b48` | spare islands, `REVISION`, gate clones, the strip placed from the base's | `git checkout 4676b48`, then `make signoff` |
-| 1.4 | `57d86ff` | `PI` in 21 bits, the gain in 25 and `A` in 44; base-layer revision 2; gate clones of each revision's own placement; memory pairs 2.0 um apart | `git checkout 57d86ff`, then `make signoff` |
+| 1.4 | `1b8336d` | `PI` in 21 bits, the gain in 25 and `A` in 44; base-layer revision 2; gate clones of each revision's own placement; memory pairs 2.0 um apart; hold repair kept to its margins | `git checkout 1b8336d`, then `make signoff` |
 
 A checkout of `2ef62a7` or `3ac4405` rebuilds its databases and GDS as they
 were released: one `make signoff` on a clean checkout of `a94e72b`, whose
@@ -68,7 +70,10 @@ stage's clock trim and the hold repair ahead of it have since changed;
 commit's ECO stage. It was declared again on commit `9e0a0c1` (runs
 `rel18_base` and `rel18_strip`). The layouts of both, like those of every
 earlier release, stand the memories of each pair back to back and break
-NW.b and M2.b there (`runs/memory_edges.rst`).
+NW.b and M2.b there (`runs/memory_edges.rst`). It was declared a third time
+on commit `57d86ff` (runs `rel19_base` and `rel19_strip`), whose hold repair
+padded ends beyond its margins and left the strip revision at 65.14% of its
+core (`runs/hold_padding.rst`).
 
 The ECO stage (`flow/hold.tcl`), its patch, its two sign-off configurations,
 its make targets and its CI steps left the main line with the fold of
@@ -79,8 +84,10 @@ release 1.2. They stay in the history and in both earlier release commits.
 The records are [runs/update_widths.rst](runs/update_widths.rst), for
 the base-layer revision and the second layouts [runs/base_layers_2.rst](runs/base_layers_2.rst),
 for the gate clones of each revision and the third layouts
-[runs/strip_clones.rst](runs/strip_clones.rst), and for the memory pairs'
-gap and the fourth layouts [runs/memory_edges.rst](runs/memory_edges.rst).
+[runs/strip_clones.rst](runs/strip_clones.rst), for the memory pairs'
+gap and the fourth layouts [runs/memory_edges.rst](runs/memory_edges.rst),
+and for the hold repair and the fifth layouts
+[runs/hold_padding.rst](runs/hold_padding.rst).
 
 - With one column the lane summed the eight products of `A = H X` in one
   42-bit accumulator, which wrapped with taps and regressors near full scale
@@ -108,7 +115,7 @@ gap and the fourth layouts [runs/memory_edges.rst](runs/memory_edges.rst).
   600 um, whatever its rate: the builder's tree below such a gate wandered,
   and the latest gate sets the balance level of every register of its
   clock. Each revision cuts its clones from its own placement (71 in the
-  base, 68 in the strip), since the strip's placement had spread 12 of the
+  base, 62 in the strip), since the strip's placement had spread 12 of the
   base's groups over more than 900 um. `make clock-spans` fails any gate or
   clone beyond that reach; it fails the strip of the second layout (21
   gates and clones, up to 1,772 um) and passes both new layouts. Delay
@@ -118,9 +125,17 @@ gap and the fourth layouts [runs/memory_edges.rst](runs/memory_edges.rst).
 - The ECO stage's clock trim takes back only the raises that make the
   latest sink later, raises only the branches within 0.02 ns of the latest
   sink, moves a late tap up its delay line and a gate or spare gate that
-  sets the insertion past its split buffer. Hold repair ahead of it keeps
-  0.1 ns at the memories' inputs and 0.05 ns elsewhere, and its setup
-  repair changes only a few cells of the failing paths.
+  sets the insertion past its split buffer. Its setup repair changes only
+  a few cells of the failing paths.
+- Hold repair ahead of the ECO keeps 0.1 ns at the memories' inputs and
+  0.05 ns elsewhere, and the ECO keeps 0.1 ns at every end of its
+  extraction. No hold repair pads an end beyond its margin: the padding
+  for coupling, which sign-off does not time, had put 1,552 (base) and
+  1,135 (strip) hold buffers into the ECO's first round for 74 and 10 ends
+  under the margin. Each ECO round routes and extracts the trimmed tree
+  before its repair, since the estimate of a moved clock pin had put
+  spare flops 0.8 ns late and their scan inputs were padded for it
+  ([runs/hold_padding.rst](runs/hold_padding.rst)).
 - The two memories of each pair stand 2.0 um apart. Abutted, as up to the
   third layout, the kit's memory layouts broke M2.b on all seven shared
   edges and NW.b on the four of the two-port pairs (6,720 and 16 markers
@@ -143,9 +158,9 @@ gap and the fourth layouts [runs/memory_edges.rst](runs/memory_edges.rst).
   below the split the latest sinks.
 - No ECO or metal change of release 1.3 or of the earlier release 1.4
   layouts (commit `2e032ac`, which read `REVISION` 0x00000100, and commits
-  `b9fd0ba` and `9e0a0c1`) exists, so none is kept aside: the flow's own
-  ECO stage builds the layouts, and that of each earlier commit runs at
-  that commit.
+  `b9fd0ba`, `9e0a0c1` and `57d86ff`) exists, so none is kept aside: the
+  flow's own ECO stage builds the layouts, and that of each earlier commit
+  runs at that commit.
 
 ## Release 1.3: spare cells and a metal revision
 
@@ -272,38 +287,38 @@ the chip's floorplan decides between them.
 
 ## Targets and results
 
-Release 1.4 figures are from the release runs `rel19_base` and
-`rel19_strip` (`make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-commit `57d86ff`), with the project's own scripts of those runs and `make
-equiv-layout` on that clone, and from the record runs `rec19_base` and
-`rec19_strip` (`signoff run --record` on power, timing, placement,
+Release 1.4 figures are from the release runs `rel20_base` and
+`rel20_strip` (`make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+commit `1b8336d`), with the project's own scripts of those runs and `make
+equiv-layout` on that clone, and from the record runs `rec20_base` and
+`rec20_strip` (`signoff run --record` on power, timing, placement,
 routing, size and the bench, on the same layouts). Release 1.3 figures are from runs `r13d_base` and `r14_strip` and the
 release bars of runs `rel14_base` and `rel14_strip` (commit `4676b48`);
 earlier releases' figures are in their READMEs.
 
 | Target | Specification | Base 1.3 | Strip 1.3 | Base 1.4 | Strip 1.4 |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks; not signed off on utilization (listed) | PASS, 31 checks, `frozen` 0 changes; not signed off on utilization (listed) |
-| Release bars (`--release`) | PASS | PASS, 29 checks, `record` 17 of 17 (run `rel14_base`) | PASS, 30 checks, `record` 17 of 17 (run `rel14_strip`) | PASS, 30 checks, `record` 17 of 17 (run `rel19_base`) | PASS, 31 checks, `record` 17 of 17 (run `rel19_strip`) |
-| Power at the workload | at most 120.0 / 123.0 mW (1.2); goals 104.8 / 106.6 mW (1.3 and 1.4) | 104.06 mW | 104.95 mW | 103.82 mW (goal met) | 104.07 mW (goal met) |
-| Spares' power (unit `spares`) | counted in the above | 0.128 mW | 0.144 mW | 0.155 mW | 0.133 mW |
-| Setup, slow corner, `func` | slack >= 0 | +0.115 ns | +0.108 ns | +0.118 ns | +0.107 ns |
-| Hold, every mode and corner | slack >= 0 | +0.099 ns (fast) | +0.090 ns (fast) | +0.056 ns (fast) | +0.086 ns (fast) |
-| Core clock insertion delay | at most 3.0 ns; release 1.3 goal 2.90 ns | 2.310 to 2.922 ns, mean 2.64 (goal missed) | 2.259 to 2.986 ns, mean 2.65 (goal missed) | 2.348 to 2.856 ns, mean 2.63 (goal met) | 2.317 to 2.864 ns, mean 2.61 (goal met) |
-| Core clock skew, memories and spare flops included | at most 0.6 ns | 0.351 ns | 0.466 ns | 0.249 ns | 0.288 ns |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks; not signed off on utilization (listed) | PASS, 31 checks, `frozen` 0 changes |
+| Release bars (`--release`) | PASS | PASS, 29 checks, `record` 17 of 17 (run `rel14_base`) | PASS, 30 checks, `record` 17 of 17 (run `rel14_strip`) | PASS, 30 checks, `record` 17 of 17 (run `rel20_base`) | PASS, 31 checks, `record` 17 of 17 (run `rel20_strip`) |
+| Power at the workload | at most 120.0 / 123.0 mW (1.2); goals 104.8 / 106.6 mW (1.3 and 1.4) | 104.06 mW | 104.95 mW | 103.53 mW (goal met) | 103.83 mW (goal met) |
+| Spares' power (unit `spares`) | counted in the above | 0.128 mW | 0.144 mW | 0.131 mW | 0.132 mW |
+| Setup, slow corner, `func` | slack >= 0 | +0.115 ns | +0.108 ns | +0.136 ns | +0.099 ns |
+| Hold, every mode and corner | slack >= 0 | +0.099 ns (fast) | +0.090 ns (fast) | +0.071 ns (fast) | +0.077 ns (fast) |
+| Core clock insertion delay | at most 3.0 ns; release 1.3 goal 2.90 ns | 2.310 to 2.922 ns, mean 2.64 (goal missed) | 2.259 to 2.986 ns, mean 2.65 (goal missed) | 2.336 to 2.852 ns, mean 2.63 (goal met) | 2.312 to 2.848 ns, mean 2.60 (goal met) |
+| Core clock skew, memories and spare flops included | at most 0.6 ns | 0.351 ns | 0.466 ns | 0.257 ns | 0.279 ns |
 | Clock gates and clones within the tree stage's reach | - | - | - | 479 judged, widest 594 um of 600 | 470 judged, widest 583 um of 600 |
-| Memory capture advance, each memory | at least 0.150 ns, no request register ahead | 0.156 to 0.192 ns, requests 0.032 ns behind or more | 0.153 to 0.195 ns, requests 0.026 ns behind or more | 0.157 to 0.193 ns, requests 0.025 ns behind or more | 0.154 to 0.202 ns, requests 0.026 ns behind or more |
+| Memory capture advance, each memory | at least 0.150 ns, no request register ahead | 0.156 to 0.192 ns, requests 0.032 ns behind or more | 0.153 to 0.195 ns, requests 0.026 ns behind or more | 0.153 to 0.185 ns, requests 0.005 ns behind or more | 0.162 to 0.195 ns, requests 0.022 ns behind or more |
 | Fabric clock insertion delay | - | 0.57 to 0.95 ns | 0.59 to 0.92 ns | 0.64 to 0.90 ns | 0.59 to 0.91 ns |
 | Spare islands, largest distance to a cell | every cell within 150 um | 186 islands, 134.2 um | same islands, 141.7 um | 184 islands, 134.2 um | same islands, 141.8 um |
 | Register file spares | at least 9 `fab_clk` and 4 `core_clk` flops | 12 and 6 flops (6 and 3 islands) | same | 10 and 4 flops (5 and 2 islands) | same |
-| Static IR drop | at most 2% of the block's 3% | 0.10% VDD, 0.11% VSS | 0.14% VDD, 0.11% VSS | 0.11% VDD, 0.08% VSS | 0.09% VDD, 0.09% VSS |
+| Static IR drop | at most 2% of the block's 3% | 0.10% VDD, 0.11% VSS | 0.14% VDD, 0.11% VSS | 0.12% VDD, 0.08% VSS | 0.10% VDD, 0.10% VSS |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean |
 | Memory edges (`make memory-edges`), the kit's main deck and extra rules | clean | not run; pairs abut | not run; pairs abut | clean, 0 markers, 14 memories | clean, 0 markers, 14 memories |
 | Outline | rectangle, 1.6:1; die at most 6,495,000 um2 | 3,223.58 x 2,014.74 um | 2,997.93 x 2,014.74 um | as 1.3 | as 1.3 |
-| Utilization | base 59%, strip about 65% | 59.28% | 63.87% | 60.58% (59% missed, listed) | 65.14% (65% missed, listed) |
+| Utilization | base 59%, strip about 65% | 59.28% | 63.87% | 60.26% (59% missed, listed) | 64.95% |
 | Pins | each at its release 1.1 position | 415 of 415, supply shapes included | 415 of 415; 0 moves of 378 kept pins against the base, east order and spacing kept (413 compared) | 415 of 415, supply shapes included | 415 of 415; 0 moves of 378 kept pins against the base, east order and spacing kept (413 compared) |
 | Cells | about 105,000 planned | 124,796 synthesized; 40 clones and 3,065 spare cells in the layout | same netlist and spares | 131,177 synthesized; 71 clones and 3,033 spare cells | same netlist and spares; 62 clones of its own placement |
-| Equivalence | proved | rtl check PASS (1,007 of 65,562 points on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes | rtl check PASS (1,045 of 20,823 registers' next states on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes; rtl check PASS (same registers); `make equiv-layout` EQUIVALENT |
+| Equivalence | proved | rtl check PASS (1,007 of 65,562 points on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes | rtl check PASS (1,045 of 66,234 points on random runs); `make equiv-layout` EQUIVALENT, spare cells in | frozen against the base, 0 changes; rtl check PASS (same points); `make equiv-layout` EQUIVALENT |
 | Equivalence with release 1.1 at the ports | proved | every changed unit shown equal at its ports, the block-level proof undecided (listed) | same netlist | differs on purpose where 1.1 wrapped; release 1.2's proofs stand (listed) | same netlist |
 | Scan shift, routed netlist | every chain | 16 of 16, spare flops included | 16 of 16 | 16 of 16, spare flops included | 16 of 16 |
 | Four-state reset | no unknown control output | 20 of 20 | 20 of 20 | 20 of 20 | 20 of 20 |
@@ -329,25 +344,28 @@ Closed in release 1.4:
 - Each revision cuts its gate clones from its own placement, so the reach
   holds in the strip too: `make clock-spans` fails the strip of the second
   layout (21 gates and clones over 600 um, up to 1,772 um) and passes the
-  third and fourth layouts, and CI runs it
+  third, fourth and fifth layouts, and CI runs it
   ([runs/strip_clones.rst](runs/strip_clones.rst)).
 - The memory pairs stand 2.0 um apart, and no longer break NW.b and M2.b
   along their shared edges: `make memory-edges` fails the third layout
   (6,720 M2.b and 16 NW.b markers in the base) and passes both revisions
-  of the fourth, and sign-off's DRC, which wants NW.b1 between the
+  of the fourth and the fifth, and sign-off's DRC, which wants NW.b1 between the
   NWells of two black boxes, passes them too. No via of the grid fails,
   and the grid stage stops on any via that it can't place
   ([runs/memory_edges.rst](runs/memory_edges.rst)).
-- Both revisions meet the 2.90 ns insertion goal: 2.856 ns in the base and
-  2.864 ns in the strip revision, with skews of 0.249 and 0.288 ns.
+- Both revisions meet the 2.90 ns insertion goal: 2.852 ns in the base and
+  2.848 ns in the strip revision, with skews of 0.257 and 0.279 ns.
 - Release 1.3's power goals stand again, 104.8 and 106.6 mW, and both
-  revisions meet them: 103.82 and 104.07 mW (runs `rel19_base` and
-  `rel19_strip`), from delay lines moved below their gates, smaller gate,
-  tap and inner tree cells and hold repair kept to 0.05 ns outside the
-  memories.
+  revisions meet them: 103.53 and 103.83 mW (runs `rel20_base` and
+  `rel20_strip`), from delay lines moved below their gates, smaller gate,
+  tap and inner tree cells and hold repair kept to its margins.
 - The utilization windows of the specification stand again in the
   floorplan check and the tree stage's guard (base 58.5 to 59.5%, strip at
-  most 65%). Both revisions' misses are listed.
+  most 65%). The strip revision holds 64.95% of its core and meets its
+  window. Hold repair no longer pads ends that meet its margin, which had
+  left the fourth layout's strip at 65.14%. With the strip's row taken out
+  of `signoff/pending` the floorplan check fails that layout and passes the
+  fifth (run `fourth_check`). The base's miss is listed.
 - Both revisions are laid out again from the new netlist with every pin at
   its release 1.1 position and every memory 1.0 um further out from its
   pair's shared edge than release 1.2 put it.
@@ -363,47 +381,49 @@ Closed in release 1.4:
 
 What release 1.3 closed is in its README (commit `4676b48`).
 
-Runs `rel19_base` and `rel19_strip` (`make signoff SIGNOFF_FLAGS=--release`
-on a clean clone of commit `57d86ff`) rebuilt both layouts and ended
+Runs `rel20_base` and `rel20_strip` (`make signoff SIGNOFF_FLAGS=--release`
+on a clean clone of commit `1b8336d`) rebuilt both layouts and ended
 SIGNOFF PASS under the release bars: base 30 checks, strip 31 with `frozen`
-0 changes, each with `record` 17 of 17. Setup is +0.118 and +0.107 ns, hold
-+0.056 and +0.086 ns, IR 0.11% and 0.09% (VDD), and DRC, LVS and antennas
+0 changes, each with `record` 17 of 17. Setup is +0.136 and +0.099 ns, hold
++0.071 and +0.077 ns, IR 0.12% and 0.10% (VDD), and DRC, LVS and antennas
 are clean in both. The project's own scripts passed on both: route check,
 scan shift (16 chains, spare flops included), four-state reset, floorplan
-and utilization (both revisions' misses shown as listed), clock spans,
-pin and memory tables, memory edges, spare report, power breakdown and
-clock report. The pin comparison of the pair passed, 413 pins. `make
-equiv-layout` ended EQUIVALENT on both routed revisions of that clone.
-The record runs `rec19_base` and `rec19_strip` renewed `runs/signoff.csv`
-on the same layouts.
+and utilization (the base's miss shown as listed), clock spans, pin and
+memory tables, memory edges, spare report, power breakdown and clock
+report. The pin comparison of the pair passed, 413 pins. `make
+equiv-layout` ended EQUIVALENT on both routed revisions of that clone. The
+record runs `rec20_base` and `rec20_strip` renewed `runs/signoff.csv` on
+the same layouts.
 
 Open:
 
-- The base holds 60.58% of its core against the specification's 59%
+- The base holds 60.26% of its core against the specification's 59%
   (`utilization_base` in `signoff/pending`), so the base revision is not
   signed off on its utilization. The outline and the pins are those of
-  release 1.1, and the wider banks add 3.4% of cell area; the attempts on
-  the third layout took 0.40 points off, and the fourth layout holds 0.24
-  points more than the third. A larger outline would move every north and
-  east pin.
-- The strip revision holds 65.14% of its core against the specification's
-  "about 65%", which the floorplan check holds at 65.0%
-  (`utilization_strip` in `signoff/pending`), so it is not signed off on
-  its utilization either. The fourth layout came out 0.18 points fuller
-  than the third through the hold repair after its clock trim; no attempt
-  was made on it.
+  release 1.1, and the wider banks add 3.4% of cell area. A larger outline
+  would move every north and east pin.
+- The strip revision meets its window by 0.05 points. Each layout change
+  moves the clock trim, and the repair that follows it, so a later layout
+  can land on either side (`runs/hold_padding.rst`).
+- In the base, the request registers of channel 1's tap memory trail it by
+  0.005 ns on the routed layout, which meets the order but not the ECO
+  trim's own aim of 0.02 ns, and the lowest capture advance is 0.153 ns
+  against the floor of 0.150 ns.
 - `make clock-spans` judges neither the memory wrappers' gates, which the
   tree stage keeps whole (their registers line a memory's edge, up to
   1,198 um apart in the base), nor the spare gates.
 - At the tree stage, on the placement's estimate, the strip revision's
-  channel 0 reference memory has a capture advance of 0.137 ns, under
+  channel 0 reference memory has a capture advance of 0.144 ns, under
   0.150 ns, and two request registers of channel 1 lead their memories by
-  0.031 and 0.073 ns (`clock_memories_strip_cts` in `signoff/pending`).
+  0.031 and 0.068 ns (`clock_memories_strip_cts` in `signoff/pending`).
   The ECO stage's memory trim mends all three on the routed layout.
 - Each layout change moves the core clock's latest sink by up to
-  0.15 ns through the tree and the ECO's clock trim (2.856 to 3.106 ns in
-  the base over the attempts of the fourth layout), and the strip's
-  utilization by up to 0.2 points through the repair that follows.
+  0.25 ns through the tree and the ECO's clock trim (2.856 to 3.106 ns in
+  the base over the attempts of the fourth layout).
+- Hold cells remain at the memories' inputs, whose hold time at the fast
+  corner is about 0.37 ns, and at scan inputs, since the chains are
+  stitched by place before the tree (1,033 and 447 of the base's 1,738).
+  Neither was worked on.
 - No proof shows that release 1.4 equals release 1.3 wherever 1.3 did not
   wrap; the testbench, the unit vectors and the model checks stand in.
 - The lost-reset proofs hold for the functional reset alone. With
