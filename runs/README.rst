@@ -1450,9 +1450,59 @@ file give the paths, the diagnosis and the fix of each decisive run.
      - -
      - same netlist
      - -
+   * - ``rel20_base``
+     - ``1b8336d``
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone, base: SIGNOFF PASS under the release bars, 30 checks, ``record`` 17 of 17, ``drc`` 3 of 3, power 103.53 mW against 104.8, IR 0.12% VDD and 0.08% VSS; the project's scripts pass, the floorplan check showing the listed utilization miss (60.26%), ``make memory-edges`` 0 markers, core clock 2.336 to 2.852 ns, skew 0.257 ns; ``make equiv-layout`` EQUIVALENT; layouts equal byte for byte to ``hold_m1``'s
+     - +0.136
+     - 0
+     - +0.071
+     - none
+     - 0
+     - same netlist
+     - 2.663
+   * - ``rel20_strip``
+     - ``1b8336d``
+     - the same run, strip: SIGNOFF PASS under the release bars, 31 checks, ``frozen`` 0 changes, ``record`` 17 of 17, power 103.83 mW against 106.6, IR 0.10% VDD and 0.10% VSS; the project's scripts and the pin comparison (413 pins) pass, the floorplan check passing at 64.95%, ``make memory-edges`` 0 markers, core clock 2.312 to 2.848 ns, skew 0.279 ns; ``make equiv-layout`` EQUIVALENT
+     - +0.099
+     - 0
+     - +0.077
+     - none
+     - 0
+     - same netlist
+     - 2.670
+   * - ``rec20_base``
+     - ``1b8336d``
+     - base, ``signoff run --record`` on bench, size, placement, routing, timing, power and goals on the layouts of ``rel20_base``: all pass, power 103.53 mW against 104.8
+     - +0.136
+     - 0
+     - +0.071
+     - none
+     - -
+     - same netlist
+     - 2.663
+   * - ``rec20_strip``
+     - ``1b8336d``
+     - strip, the same on the layouts of ``rel20_strip``, beside ``rec20_base``: all pass, power 103.83 mW against 106.6
+     - +0.099
+     - 0
+     - +0.077
+     - none
+     - -
+     - same netlist
+     - 2.670
+   * - ``ci22``
+     - ``bdfd7ce``
+     - CI on a clean clone, empty ``HOME``, beside the two record runs: 52 of 52 steps pass in 1,365 s, the floorplan checks passing the strip and showing the base's listed utilization miss, the strip's tree-stage clock report showing its listed memory miss
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
-``runs/signoff.csv`` holds the figures of runs ``rec19_base`` and
-``rec19_strip`` (release 1.4) and ``hold_base`` and ``hold_strip`` (the ECO
+``runs/signoff.csv`` holds the figures of runs ``rec20_base`` and
+``rec20_strip`` (release 1.4) and ``hold_base`` and ``hold_strip`` (the ECO
 layouts of release 1.1). It is written by ``signoff run --record`` and held
 by the sign-off's ``record`` check. The records of release 1.0 are
 ``base_closure.rst``, ``mutants_survivors.rst`` and ``release_1.0.rst``,
@@ -1460,4 +1510,4 @@ that of release 1.1 is ``hold_eco.rst``, that of release 1.2 is
 ``power_recovery.rst``, and those of release 1.3 are ``spare_cells.rst``,
 ``equivalence_units.rst`` and ``equivalence_layout.rst``, and those of
 release 1.4 are ``update_widths.rst``, ``base_layers_2.rst``,
-``strip_clones.rst`` and ``memory_edges.rst``.
+``strip_clones.rst``, ``memory_edges.rst`` and ``hold_padding.rst``.

@@ -528,9 +528,9 @@ checks and the pin comparison of the routed layouts. The bad-input runners
 of the project's own checks run too. CI's clock report judges each tree at
 the tree stage, on the placement's estimate, and again on the routed and
 extracted wires, as `make signoff` does. On a clean clone of commit
-`71036f3` with an empty `HOME`, on an idle machine (run `ci21`), CI passed
-52 of 52 steps in 1,095 s, the memory edge check on both revisions and its
-bad copies among them. CI runs are listed in `runs/README.rst`.
+`bdfd7ce` with an empty `HOME`, beside two record runs (run `ci22`), CI
+passed 52 of 52 steps in 1,365 s, the memory edge check on both revisions
+and its bad copies among them. CI runs are listed in `runs/README.rst`.
 
 `make signoff` rebuilds both revisions from a clean checkout, runs the whole
 sign-off of both in both modes with `--record`, then the project's own
